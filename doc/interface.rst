@@ -1,0 +1,532 @@
+Redbud-PSW interface
+====================
+
+Redbud-PSW is the data link layer and switching core of a four-port PCI
+Express Gen2 x1 switch. Port 0 is the upstream port and ports 1 to 3 are
+downstream ports. This page gives what is seen at the pins of both levels
+(``redbud_psw`` and the port partition ``psw_port``) and in the
+configuration registers, fully enough to write a testbench from. The
+design and its budgets are explained in the plan.
+
+Conventions
+-----------
+
+Symbols, bytes and words
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A PIPE word carries four symbols. Symbol 0 is the first on the wire and
+sits in ``rx_data[7:0]`` with its K flag in ``rx_datak[0]``; symbol 3 sits
+in ``rx_data[31:24]`` and ``rx_datak[3]``. The transmit side uses the same
+order.
+
+Inside the core a TLP travels as 32-bit doublewords (DW) in the layout of
+the PCI Express Base Specification: byte 0 of a DW, the first on the wire,
+is in bits [31:24]. So ``DW0[31:29]`` is Fmt, ``DW0[28:24]`` is Type and
+``DW0[9:0]`` is Length. A TLP on the core side is its header (3 or 4 DW),
+its payload (Length DW, or none) and its digest (1 DW when TD is set).
+
+Control symbols
+~~~~~~~~~~~~~~~
+
+=====  ======  ===========================================
+name   code    use
+=====  ======  ===========================================
+STP    K27.7   start of TLP, ``8'hFB`` with K set
+SDP    K28.2   start of DLLP, ``8'h5C`` with K set
+END    K29.7   end of a good TLP or DLLP, ``8'hFD`` with K set
+EDB    K30.7   end of a nullified TLP, ``8'hFE`` with K set
+=====  ======  ===========================================
+
+Between packets the block sends logical idle (data ``8'h00``, K clear).
+
+A TLP on the link is STP, two sequence bytes (``{4'b0000, seq[11:8]}``
+then ``seq[7:0]``), the TLP bytes, four LCRC bytes and END. A DLLP is SDP,
+four DLLP bytes, two CRC bytes and END. Both are a multiple of four
+symbols long. The block always starts a packet in symbol 0, so its own
+packets never share a word. A received packet may start in any symbol,
+and a packet may start in the symbol right after the END of the previous
+one.
+
+CRCs
+~~~~
+
+Both CRCs are the reflected forms of the Base Specification's
+polynomials, computed over bytes in wire order, each byte from its bit 0.
+
+* LCRC: polynomial ``32'h04C11DB7`` (reflected ``32'hEDB88320``), start
+  value all ones, result inverted. It covers the two sequence bytes and
+  every TLP byte. The four LCRC bytes are sent least significant byte
+  first. This is the CRC-32 of Ethernet and zlib, so in Python
+  ``zlib.crc32(seq_bytes + tlp_bytes).to_bytes(4, "little")`` gives the
+  four bytes in wire order.
+* DLLP CRC: polynomial ``16'h100B`` (reflected ``16'hD008``), start value
+  ``16'hFFFF``, result inverted, over the four DLLP bytes. The two CRC
+  bytes are sent least significant byte first.
+
+A nullified TLP carries the inverted LCRC and ends with EDB.
+
+Test vectors, bytes in wire order:
+
+==============  ===================================================  ===============
+CRC             covered bytes                                        CRC bytes
+==============  ===================================================  ===============
+LCRC            ``00 00 00 00 00 01 01 00 00 0f 00 00 00 00``        ``cb fa 3a 88``
+LCRC            ``00 05 40 00 00 01 00 00 00 00 fe ed 00 00 00 10``  ``ed 8c ed ca``
+                ``de ad be ef``
+DLLP CRC        ``00 00 00 00``                                      ``b3 62``
+DLLP CRC        ``10 00 0a bc``                                      ``7b ca``
+DLLP CRC        ``40 05 00 40``                                      ``0c 70``
+DLLP CRC        ``a0 04 c0 3c``                                      ``56 47``
+==============  ===================================================  ===============
+
+DLLPs
+~~~~~
+
+===============  ==========  ==============================================
+DLLP             byte 0      bytes 1 to 3
+===============  ==========  ==============================================
+Ack              ``00``      ``{12'h000, AckNak_Seq_Num[11:0]}``
+Nak              ``10``      same
+InitFC1-P/NP/Cpl ``40/50/60``  ``{2'b00, HdrFC[7:2]}``, ``{HdrFC[1:0], 2'b00, DataFC[11:8]}``, ``DataFC[7:0]``
+InitFC2-P/NP/Cpl ``C0/D0/E0``  same
+UpdateFC-P/NP/Cpl ``80/90/A0`` same
+===============  ==========  ==============================================
+
+Only virtual channel 0 exists. Any other DLLP type is discarded.
+
+Top level ``redbud_psw``
+------------------------
+
+West edge
+~~~~~~~~~
+
+=====================  ===  ===========================================
+port                   dir  function
+=====================  ===  ===========================================
+core_clk               in   125 MHz core clock
+scan_clk               in   25 MHz scan shift clock
+core_rst_n             in   core reset, asynchronous assert, synchronized release
+p0_rst_n .. p3_rst_n   in   port reset, asynchronous assert
+scan_mode              in   1 in scan shift, 0 in function
+scan_en                in   scan shift enable
+scan_in[39:0]          in   scan chain inputs
+scan_out[39:0]         out  scan chain outputs, low while scan_mode is 0
+pN_link_up             in   port N's MAC has the link in L0, asynchronous
+pN_link_training       in   port N's MAC is in Recovery or Configuration, asynchronous
+pN_dl_up               out  port N is in DL_Active
+pN_link_disable        out  request to port N's MAC to take the link down
+pN_retrain_req         out  request to port N's MAC to retrain the link
+=====================  ===  ===========================================
+
+Scan chains 0 to 7 belong to the top. Chains ``8 + 8*N`` to ``15 + 8*N``
+belong to port N's partition. In the RTL every ``scan_out`` bit is tied
+low and every ``scan_in`` bit is unread: the chains are stitched after
+placement. The tester holds every reset pin high during shift.
+
+South edge, under partition N
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ===  ===========================================
+port                   dir  function
+=====================  ===  ===========================================
+pclkN                  in   125 MHz PIPE clock of port N's PHY
+pN_rx_data[31:0]       in   received symbols
+pN_rx_datak[3:0]       in   K flags of the received symbols
+pN_rx_valid            in   the received word holds symbols
+pN_rx_status[2:0]      in   PIPE receive status of the word
+pN_tx_ready            in   the MAC takes the transmit word in this cycle
+pN_tx_data[31:0]       out  transmitted symbols
+pN_tx_datak[3:0]       out  K flags of the transmitted symbols
+=====================  ===  ===========================================
+
+Every south-edge port is synchronous to ``pclkN``. Inputs change 0.6 to
+3.2 ns after the rising edge of ``pclkN`` at the pin. Outputs must be
+stable from 3.6 ns before to 0.3 ns after the PHY's next rising edge.
+
+PIPE receive
+~~~~~~~~~~~~
+
+A word with ``rx_valid`` low is ignored, and the packet in progress
+continues with the next valid word. ``rx_status`` of 3'b100 (decode
+error), 3'b111 (disparity error), 3'b101 (elastic buffer overflow) or
+3'b110 (underflow) on a valid word marks the packet in progress as
+received in error. A TLP so marked is treated like one with a bad LCRC,
+and a DLLP so marked is discarded. Other status codes are ignored.
+
+PIPE transmit
+~~~~~~~~~~~~~
+
+The block presents one word on ``tx_data`` and ``tx_datak`` in every
+cycle. The MAC takes the word in each cycle where ``tx_ready`` is high.
+In a cycle where ``tx_ready`` is low the word is not taken, and the block
+holds the same word in the next cycle. While ``link_up`` is low the block
+sends logical idle and the MAC is expected to ignore it.
+
+Sideband
+~~~~~~~~
+
+``pN_link_up`` and ``pN_link_training`` are asynchronous and are
+synchronized inside partition N. ``pN_dl_up``, ``pN_link_disable`` and
+``pN_retrain_req`` come from registers in partition N's pclk domain and
+change at most once every few microseconds, so the MAC samples them
+asynchronously.
+
+* ``pN_link_disable`` is high while port N's data link layer is in reset,
+  while its Link Disable bit is set, while a Secondary Bus Reset covers
+  it (section Resets), and after a port reset until ``pN_link_up`` has
+  been seen low. The MAC takes the link down (to Detect or Disabled)
+  while it is high.
+* ``pN_retrain_req`` rises on a REPLAY_NUM rollover or a write of Retrain
+  Link, and falls once ``pN_link_training`` has been seen high.
+* ``pN_dl_up`` is high in DL_Active.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+``core_clk`` and ``pclk0`` to ``pclk3`` are asynchronous to each other.
+In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode
+both are 1, every clock of the block is replaced by ``scan_clk`` at the
+clock muxes, and every reset synchronizer passes its raw reset pin.
+
+Port partition ``psw_port``
+---------------------------
+
+The partition is the data link layer of one port with its ingress queues
+and replay buffer. It has no parameter that an instance overrides.
+``REPLAY_ENTRIES`` (16 to 32) sets the number of outstanding TLPs.
+
+South edge: ``pclk``, ``rx_data[31:0]``, ``rx_datak[3:0]``, ``rx_valid``,
+``rx_status[2:0]``, ``tx_ready``, ``tx_data[31:0]``, ``tx_datak[3:0]``,
+with the meaning of the top's ``pN_`` ports.
+
+North edge, control and scan:
+
+=====================  ===  ========  ====================================
+port                   dir  clock     function
+=====================  ===  ========  ====================================
+core_clk               in             core clock after the top's clock mux
+scan_clk               in             scan shift clock, for the pclk mux
+core_rst_n             in   async     core reset
+port_rst_n             in   async     this port's reset pin
+scan_mode              in   static    scan shift mode
+scan_en                in   static    scan shift enable
+scan_in[7:0]           in   scan_clk  chains 0 to 3 pclk, 4 to 7 core_clk
+scan_out[7:0]          out  scan_clk  tied low in the RTL
+link_up                in   async     MAC link up
+link_training          in   async     MAC in Recovery or Configuration
+dl_up                  out  pclk      DL_Active
+link_disable           out  pclk      link-disable request
+retrain_req            out  pclk      retrain request
+cfg_link_disable       in   core_clk  take the link down (Link Disable, Secondary Bus Reset)
+cfg_retrain            in   core_clk  one-cycle pulse, Retrain Link written
+=====================  ===  ========  ====================================
+
+The three core_clk interfaces to the top follow. Every output of the
+partition on them comes straight from a register, and every input goes
+straight into a register.
+
+Ingress heads and stream ``ig_``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three ingress queues are numbered by type: 0 posted, 1 non-posted,
+2 completion. For queue ``t`` the partition presents the head TLP's
+routing fields.
+
+======================  ===  =============================================
+port                    dir  function
+======================  ===  =============================================
+ig_head_valid[2:0]      out  queue t has a head
+ig_head_older[2:0]      out  the head of queue t is older than the posted head (bit 0 is always 1)
+ig_head_dw0[95:0]       out  DW0 of each head, queue t in bits [32t+31:32t]
+ig_head_dw2[95:0]       out  DW2 of each head
+ig_head_dw3[95:0]       out  DW3 of each head (0 for a 3-DW header)
+ig_pop                  in   take the head of queue ig_pop_type
+ig_pop_type[1:0]        in   queue
+ig_pop_drop             in   discard the TLP without streaming it
+ig_pop_cfg0             in   clear Type bit 0 in DW0 of the stream (Type 1 to Type 0 conversion)
+ig_pop_dest[2:0]        in   returned unchanged on ig_dest with the stream
+ig_valid                out  stream word valid
+ig_sop                  out  first word of a TLP
+ig_eop                  out  last word of a TLP
+ig_data[31:0]           out  stream word
+ig_dest[2:0]            out  the ig_pop_dest of the TLP being streamed
+======================  ===  =============================================
+
+Rules:
+
+* A head is presented only for a TLP whose LCRC and sequence number were
+  good. ``ig_head_older[t]`` for t = 1 or 2 is high when every posted TLP
+  that arrived on the link before head t has been popped.
+* ``ig_pop`` may be high only for a queue whose ``ig_head_valid`` is high.
+  If the pop is sampled at rising edge n, ``ig_head_valid[t]`` is low from
+  edge n+1 for at least two cycles, and the next head of that queue
+  appears later.
+* For a pop without ``ig_pop_drop`` sampled at edge n, the partition
+  launches the first stream word at edge n+4, then one word at every edge
+  until the last, with no gap. Header words come first, then the payload,
+  then the digest.
+* The top pops again no earlier than edge n+W, where W is the number of
+  words of the TLP popped at edge n (header, payload and digest), or edge
+  n+1 after a dropped pop. So streams never overlap and can follow each
+  other with no gap.
+* A dropped pop frees the TLP's space as if it had been streamed.
+* Payload space is freed as each block of four payload words is read, and
+  the rest at the end of the TLP. Header space is freed at the pop.
+* Once a pop is sampled, the stream completes whatever happens to
+  ``port_rst_n``, ``link_up`` or the link.
+* While the port is down (``fc_dl_up`` low) or in reset, no head is
+  presented. TLPs queued when the link went down are discarded.
+
+Egress stream and replay space ``eg_``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================  ===  =============================================
+port                    dir  function
+======================  ===  =============================================
+eg_valid                in   stream word valid
+eg_sop                  in   first word of a TLP
+eg_eop                  in   last word of a TLP
+eg_data[31:0]           in   stream word
+eg_space_limit[10:0]    out  replay buffer word limit
+eg_entry_limit[7:0]     out  replay tracking table limit
+======================  ===  =============================================
+
+The egress stream carries TLPs that the top has granted to this port, one
+word per cycle with no gap inside a TLP. The partition writes every word
+into the replay buffer. There is no back-pressure. The top holds two
+counts, modulo 2048 and 256, of the words and TLPs it has granted to the
+port since the port last came up, and grants a TLP of W words only if
+
+``(eg_space_limit - granted_words - W) mod 2048 < 1024`` and
+``(eg_entry_limit - granted_tlps - 1) mod 256 < 128``.
+
+The partition starts the limits at 512 and ``REPLAY_ENTRIES`` when the
+port comes up and advances them as Acks release words and TLPs. A stream
+word that arrives while the port is down is discarded.
+
+Credits ``fc_``
+~~~~~~~~~~~~~~~
+
+======================  ===  =============================================
+port                    dir  function
+======================  ===  =============================================
+fc_dl_up                out  DL_Up in core_clk
+fc_link_training        out  link_training in core_clk
+fc_ph_limit[7:0]        out  posted header credit limit
+fc_pd_limit[11:0]       out  posted data credit limit
+fc_nph_limit[7:0]       out  non-posted header credit limit
+fc_npd_limit[11:0]      out  non-posted data credit limit
+fc_cplh_limit[7:0]      out  completion header credit limit
+fc_cpld_limit[11:0]     out  completion data credit limit
+fc_infinite[5:0]        out  the type was advertised infinite, in the order ph, pd, nph, npd, cplh, cpld (bit 0 is ph)
+======================  ===  =============================================
+
+The limits are the link partner's CREDIT_LIMIT values from InitFC and
+UpdateFC. The top grants a TLP that needs ``h`` header and ``d`` data
+credits of a type only if, for each finite count of that type,
+``(limit - consumed - need) mod 2^n <= 2^(n-1)`` with n = 8 for headers
+and 12 for data, and then adds the need to its consumed count. The top
+clears its consumed counts and granted counts while ``fc_dl_up`` is low.
+Once ``fc_dl_up`` falls it stays low for at least 128 core_clk cycles, and
+it rises only after the partition has emptied its ingress queues and
+replay buffer and reset its limits.
+
+Credit return: the last symbol of an UpdateFC at the ``rx_data`` pins
+reaches the ``fc_`` limit register within 7 core_clk cycles.
+
+Data link layer
+---------------
+
+Link states
+~~~~~~~~~~~
+
+The data link layer is in DL_Inactive while ``link_up`` is low, while its
+pclk domain is in reset and until the core side has emptied the port's
+queues. It then enters DL_Init and sends InitFC1-P, InitFC1-NP and
+InitFC1-Cpl back to back, repeating the set, until it has received an
+InitFC1 or InitFC2 of every type. It then sends InitFC2 sets until it
+receives an InitFC2, an UpdateFC or a TLP, and enters DL_Active. A fall of
+``link_up`` in any state returns it to DL_Inactive.
+
+Advertised credits
+~~~~~~~~~~~~~~~~~~
+
+=====  ====  =====  =====  =====  =====
+PH     PD    NPH    NPD    CPLH   CPLD
+=====  ====  =====  =====  =====  =====
+20     64    12     4      19     60
+=====  ====  =====  =====  =====  =====
+
+None is infinite. The receiver drops a TLP that would exceed the
+advertised credits, after acknowledging it, and counts it in no register.
+UpdateFC is sent as space frees, and also for every type at least once
+every 3,750 pclk cycles (30 us).
+
+Maximum payload size is 256 bytes. A received TLP with a larger Length,
+or whose length on the link disagrees with its header, is dropped after
+it is acknowledged.
+
+Receive
+~~~~~~~
+
+A received TLP is checked against LCRC and NEXT_RCV_SEQ:
+
+=============================================  ==========================
+case                                           action
+=============================================  ==========================
+good LCRC, seq = NEXT_RCV_SEQ                  accept, increment NEXT_RCV_SEQ, schedule Ack
+good LCRC, seq earlier (duplicate)             discard, schedule Ack
+good LCRC, seq later                           discard, Nak unless one is scheduled
+bad LCRC, or marked by rx_status               discard, Nak unless one is scheduled
+EDB with inverted LCRC (nullified)             discard silently
+EDB with any other LCRC                        discard, Nak unless one is scheduled
+=============================================  ==========================
+
+"Earlier" means ``(NEXT_RCV_SEQ - seq) mod 4096`` is 1 to 2048. The Ack or
+Nak carries ``NEXT_RCV_SEQ - 1``. NAK_SCHEDULED clears when a TLP is
+accepted. A scheduled Ack is sent within 64 pclk cycles of the first TLP
+that it acknowledges. A Nak is sent as soon as the transmitter is free.
+
+Transmit and replay
+~~~~~~~~~~~~~~~~~~~
+
+TLPs are numbered from 0 after DL_Inactive. Each stays in the replay
+buffer until an Ack or Nak covers it. Up to ``REPLAY_ENTRIES`` TLPs and 512
+words may be outstanding.
+
+* An Ack or Nak with ``(AckNak_Seq_Num - ACKD_SEQ) mod 4096`` in 1 to the
+  number outstanding releases the TLPs up to that number. One that equals
+  ACKD_SEQ releases nothing. Any other number is ignored.
+* A Nak then replays every remaining TLP, in order, with its own number.
+* REPLAY_TIMER runs while TLPs are outstanding, restarts when an Ack or
+  Nak releases a TLP and when a replay starts, and holds while
+  ``link_training`` is high. At 512 pclk cycles it starts a replay.
+* REPLAY_NUM counts replays without progress and clears when a TLP is
+  released. A replay that would take it from 3 to 0 instead raises
+  ``retrain_req``, and the replay follows once the link has retrained.
+
+Order of transmission: the packet in progress, then a Nak, then an Ack
+whose timer has expired, then an UpdateFC, then a replayed TLP, then a new
+TLP.
+
+Switching
+---------
+
+Routing
+~~~~~~~
+
+Each head is routed by its type against the configuration registers of
+section Configuration space. Port k is one of 1 to 3, the source port is
+s, and a window is the memory window or the prefetchable window of a
+downstream port.
+
+================  ==============  ==========================================
+TLP               from            goes to
+================  ==============  ==========================================
+memory request    port 0          port k whose window holds the address, if port 0's Memory Space Enable is set
+memory request    port k          port j (j not k) whose window holds the address; else port 0 unless the address is in port k's own window. Bus Master Enable of port k must be set
+I/O request       any             unroutable (I/O windows are not implemented)
+config type 0     port 0          local, header of port 0
+config type 1     port 0          bus = port 0 secondary: local, header of port d+1 for device d in 0 to 2. secondary < bus <= subordinate: port k whose range holds the bus, converted to type 0 if bus = port k's secondary
+config            port k          unroutable
+completion        port 0          port k whose bus range holds the requester bus
+completion        port k          port j (j not k) whose bus range holds the requester bus; else port 0 unless it is in port 0's secondary to subordinate range
+message, routing 000 (to root)    port k  port 0
+message, routing 001 or 010      any      as a memory request or a completion of the same address or ID
+message, other routing           any      local, discarded
+================  ==============  ==========================================
+
+A TLP that goes nowhere, or to a port whose ``fc_dl_up`` is low, is
+unroutable. An unroutable non-posted request is answered with an
+Unsupported Request completion on its own port, and an unroutable posted
+request or completion is discarded with its credits freed. A device,
+function or register that does not exist also gives UR for a configuration
+request.
+
+Configuration writes to any header take effect in every route unit before
+their completion leaves port 0. A TLP that the host sends after receiving
+the completion is routed with the new value.
+
+Ordering and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A posted head is always eligible. A non-posted or completion head is
+eligible while it is older than the posted head of its port. Each port
+offers one eligible head at a time to the arbiter of its destination. Each
+egress arbiter takes the three other ports and its own local completer in
+round-robin order, and grants when the destination has the credits and
+replay space. When the head whose turn it is lacks credits or space, the
+arbiter reserves that credit type for it and grants no other head of the
+type until it fits, so a large TLP is never starved by small ones.
+Completions of one port leave in the order they arrived on it, and so do
+posted TLPs.
+
+Completers
+~~~~~~~~~~
+
+The switch's own completions carry Completer ID ``{bus, device, 3'b000}``
+of the header that answers, or of port s's header for UR, and copy the
+request's Requester ID, Tag, TC and Attr. Configuration reads return a
+CplD of one DW with Byte Count 4 and Lower Address 0. Configuration writes
+return a Cpl. UR completions are a Cpl with status 3'b001 and Byte Count 4.
+A configuration write that is poisoned (EP set) is not applied and is
+answered with UR.
+
+Configuration space
+-------------------
+
+Four type-1 headers, one for each port, are reached only by configuration
+requests from port 0. Byte enables apply to writes. Registers not listed
+read 0 and ignore writes.
+
+======  ==================  =====  ==============================================
+offset  register            type   content
+======  ==================  =====  ==============================================
+00h     Vendor ID, Device   RO     ``16'h1F5A``, ``16'h5057``
+04h     Command, Status     RW/RO  bit 1 Memory Space Enable, bit 2 Bus Master Enable; status bit 20 (Capabilities List) is 1
+08h     Revision, Class     RO     ``32'h06040000``
+0Ch     Header Type         RO     ``8'h01`` in bits [23:16]
+18h     Bus numbers         RW     Primary [7:0], Secondary [15:8], Subordinate [23:16]
+20h     Memory window       RW     base [15:4] = address [31:20], limit [31:20] = address [31:20]
+24h     Prefetchable window RW     as 20h; bits [3:0] and [19:16] read ``4'h1`` (64-bit)
+28h     Prefetchable base   RW     address [63:32]
+2Ch     Prefetchable limit  RW     address [63:32]
+34h     Capabilities ptr    RO     ``8'h40``
+3Ch     Bridge Control      RW     bit 22 (Secondary Bus Reset)
+40h     PCIe Capability     RO     ID 10h, version 2, port type 5 (port 0) or 6 (ports 1 to 3)
+44h     Device Capabilities RO     Max_Payload_Size Supported 1 (256 bytes)
+48h     Device Control      RW     bits [14:0] stored
+4Ch     Link Capabilities   RO     speed 2, width 1, bit 20 (DL Active Reporting) on ports 1 to 3, port number in [31:24]
+50h     Link Control        RW     bit 4 Link Disable and bit 5 Retrain Link (ports 1 to 3; Retrain reads 0)
+50h     Link Status         RO     speed 2 in [19:16], width 1 in [25:20], bit 27 Link Training, bit 29 DL_Link_Active
+======  ==================  =====  ==============================================
+
+A memory window holds address A when base <= A[31:20] <= limit. The
+prefetchable window compares ``{upper, A[31:20]}`` against
+``{upper base, base}`` and ``{upper limit, limit}``, with A[63:32] zero for
+a 32-bit address. A window whose base is above its limit is empty. Port k's
+bus range is Secondary to Subordinate.
+
+Port 0's header answers at bus and device captured from the last type 0
+configuration write to it (completer ID before any write: ``16'h0000``).
+The downstream headers answer on port 0's secondary bus at devices 0, 1
+and 2.
+
+Resets
+------
+
+=====================  =========================================================
+event                  result
+=====================  =========================================================
+core_rst_n low         everything, including every configuration register; every link goes down
+pN_rst_n low           port N's data link layer and queues; its link goes down. The core half stops offering and accepting, finishes the TLP it is streaming, and then resets
+link down on port N    port N's queues, replay buffer and credit limits are emptied; the top clears its counts for port N
+link down on port 0    also resets all four headers and holds ``link_disable`` on ports 1 to 3 (hot reset passed down)
+Secondary Bus Reset    in port 0's header: ``link_disable`` on ports 1 to 3. In port k's header: on port k
+=====================  =========================================================
+
+Port 0's own ``link_disable`` is driven only by ``p0_rst_n`` and
+``core_rst_n``. While a port's logic is in reset, it offers and accepts
+no transfer, and the top treats the port as down. A port accepts traffic
+in the first cycle after its reset ends, as soon as its link is up and
+it has reached DL_Active.
