@@ -1,0 +1,69 @@
+Redbud-PSW design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each worked concrete
+cases through it and reported only faults that they could show. A second
+reading of the plan found R12 to R17. Every finding changed the plan, and
+each has a test or run that covers it. Bench runs are named by their
+``+test=`` argument.
+
+======  ==============================================================  ========  ==============================================================  ====================================
+id      failing case                                                    severity  fix                                                             covered by
+======  ==============================================================  ========  ==============================================================  ====================================
+R1      Two UpdateFC of one type arrive two pclk cycles apart. A single  serious   A ring of four limit entries per credit type with a Gray-coded  bench ``fc`` (back-to-back UpdateFC
+        held limit register is rewritten while the core side captures            write index, captured into a core_clk register in the          on every port, the partner checks
+        it, so 0x0FF to 0x100 can be taken as 0x1FF and the arbiter              partition. Credit return becomes 7 cycles to arbiter X and 8  every TLP against its credits);
+        grants credits the partner doesn't have.                                 to the other route units.                                      credit-return bench
+R2      A port reset clears the pclk half of every crossing while the   serious   The port reset stops the core half, which is reset only after  bench ``reset_port``
+        core half samples it. A Gray count can be captured mid-clear,            its current stream ends, and the pclk half leaves DL_Inactive
+        and a stale write goes out with a good LCRC.                             only after the core side confirms it has emptied the queues.
+R3      The data link layer had no control path to the MAC. A reset     serious   Sideband outputs ``pN_link_disable`` and ``pN_retrain_req``    bench ``reset_port``, ``errors``
+        with the link up leaves the partner in DL_Active and us in               and input ``pN_link_training``. A reset of the data link
+        DL_Init for good, and REPLAY_NUM rollover can't retrain.                 layer takes the link down.
+R4      Every IHP scan flop has an asynchronous reset, and the reset    serious   The reset synchronizer passes its raw pin in scan mode. No     scan shift simulation (issue of the
+        synchronizers' last stages are on the chains, so shifting a 0            chain ends on a synchronizer's first stage.                    first full pass; not run yet)
+        resets a domain mid-load.
+R5      UpdateFC was sent only as space frees. One lost UpdateFC leaves  serious   UpdateFC for every type at least every 30 us.                  bench ``fc`` (lost UpdateFC)
+        the partner at zero credits with an empty queue that never
+        frees again.
+R6      Requests that the switch consumes had no path to the            serious   A fifth, local crossbar output to the configuration space      bench ``enum``
+        configuration space or completers. Enumeration hangs on the              and the UR completer.
+        first CfgWr.
+R7      A request routed to a port whose link never came up is never    serious   DL_Up crosses into core_clk on ``fc_dl_up``. Port-down         bench ``link_down``
+        completed, and port 0's non-posted queue blocks.                         handling applies whenever it is low.
+R8      Two arbiters could grant one source in one cycle, and one       serious   Each port offers one head at a time and nothing while it       bench ``order``
+        SRAM stream went to two outputs.                                         streams, except its next head near the end.
+R9      Four-word header slots left no room for the digest. Five        serious   Five-word header slots: 20 posted, 12 non-posted, 19           bench ``fc`` (full fill with 4-DW
+        4-DW-header 256-byte writes with TD need 325 payload words.              completion.                                                    headers and digests)
+R10     44 completion data credits cover only 2.8 of the 3.8            serious   Payload split 256, 16 and 240 words (PD 64, NPD 4, CplD 60).   bench ``workload``
+        completions in flight, so completions run at about 66%.
+R11     The window broadcast and the band's other wiring need 920 to    serious   Each route unit keeps its own window copy, written over a      top global route (first full pass);
+        1,060 wires across a slice boundary against about 720 tracks.            configuration write bus. A write's completion leaves only      bench ``enum`` (route right after a
+                                                                                 after every copy is updated.                                   window write)
+R12     A completion routed to a port that is down blocks its queue     serious   Completions to a port that is down, or to none, are popped     bench ``link_down``
+        head for good, and later completions to other ports wait                 without streaming and their credits freed.
+        behind it.
+R13     Secondary Bus Reset in port 0's header drove                    serious   Port 0's Secondary Bus Reset disables ports 1 to 3 only. A     bench ``link_down``
+        ``p0_link_disable``, so the host lost the switch. A hot reset            loss of port 0's link resets the headers and disables ports
+        from the host reset nothing below the switch.                            1 to 3.
+R14     A link that drops without a pin reset came back with old        serious   Every loss of DL_Up empties the port's queues and replay       bench ``reset_port``, ``link_down``
+        queues and credit counts, so the partner could overflow the              buffer and clears its limits, and the top clears its counts.
+        queue and the arbiter never granted again.                               DL_Init waits for the core side's confirmation.
+R15     A port reset cleared the core half in mid-transfer. The top's   serious   The reset's assertion is synchronized into core_clk, offers    bench ``reset_port``
+        flops saw an asynchronous change, the destination got half a             stop, the current stream finishes, and only then is the core
+        TLP, and its credits were lost for good.                                 half reset.
+R16     A short port reset released ``link_disable`` before the MAC     serious   ``pN_link_disable`` is held after a port reset until           bench ``reset_port``
+        took the link down, so the partner stayed in DL_Active and               ``pN_link_up`` has been seen low.
+        we stayed in DL_Init.
+R17     Small TLPs could take every returned credit, so a 256-byte      moderate  The arbiter reserves a credit type for the head whose          bench ``order`` (fairness case)
+        write from another port never fitted.                                    round-robin turn it is until it fits.
+======  ==============================================================  ========  ==============================================================  ====================================
+
+Checked and found sound: SRAM sizes and Liberty figures, the partition
+square of about 1,207 um at 52%, the partition stack and die arithmetic,
+the PIPE transmit path (0.4 to 0.6 ns of slack at slow), PIPE receive hold
+(about 2.1 ns, three delay cells a bit), partition hold buffers of 13,000
+to 22,000 um2 against 28,800, the replay buffer against the Ack round
+trip, the one-cycle arbiter across the band, the IR-drop split and the
+ordering rules.

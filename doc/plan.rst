@@ -1,0 +1,394 @@
+Redbud-PSW plan
+===============
+
+Redbud-PSW is the data link and switching core of a four-port PCI Express
+Gen2 x1 switch in IHP SG13G2, clocked at 125 MHz. Port 0 is the upstream
+port and ports 1 to 3 are downstream. Each port's MAC sits outside the
+block and hands us four symbols a clock on a 32-bit PIPE-style interface,
+which is the Gen2 x1 line rate. The block holds the data link layer of
+every port, the ingress queues and replay buffers, the routing, the
+arbitration and the crossbar, and the four type-1 configuration headers
+of the switch. What is seen at the pins and in the registers is given in
+the interface specification. This page explains how the design works and
+derives its main sizes and margins.
+
+Levels
+------
+
+The port partition ``psw_port`` is hardened once and placed four times
+(``u_port0`` to ``u_port3``, west to east). The top ``redbud_psw`` holds
+the switching logic, the four partitions and the port buffers.
+
+==========  ===========================  ==========================================================
+level       unit                         job
+==========  ===========================  ==========================================================
+psw_port    receive aligner              finds STP, SDP, END and EDB in any symbol of the word and aligns packets
+psw_port    receive TLP checker          LCRC, NEXT_RCV_SEQ, duplicates, nullified TLPs, writes the ingress queues
+psw_port    receive DLLP checker         CRC16, decodes Ack, Nak, InitFC1, InitFC2 and UpdateFC
+psw_port    Ack scheduler                Ack coalescing timer and NAK_SCHEDULED
+psw_port    flow-control scheduler       InitFC sequence, UpdateFC as space frees and every 30 us
+psw_port    link control                 DL_Inactive, DL_Init, DL_Active, link-disable and retrain requests
+psw_port    ingress queues               header and payload SRAMs, written on pclk, read on core_clk
+psw_port    credit crossing              received credit limits and DL_Up into core_clk through a ring per type
+psw_port    egress writer                writes granted TLPs into the replay buffer on core_clk
+psw_port    replay engine                tracking table, Ack/Nak, REPLAY_TIMER, REPLAY_NUM, purge
+psw_port    transmit framer              sequence numbers, LCRC, DLLP CRC16, framing
+redbud_psw  route unit (one per port)    routes the three queue heads against its own window copy, offers one
+redbud_psw  egress arbiter (one per port)  credit and space check, round-robin grant and crossbar select in one cycle
+redbud_psw  TLP crossbar                 4x4, 32 bits, plus a local output to the configuration space and completer
+redbud_psw  credit crossbar              each arbiter's credit status to the other ports' route units
+redbud_psw  configuration space          four type-1 headers, window copies written over a write bus
+redbud_psw  completer                    configuration completions and UR completions
+==========  ===========================  ==========================================================
+
+Every SRAM, clock mux and synchronizer stands behind a wrapper module
+(``psw_sram_256x32``, ``psw_sram_512x32``, ``psw_clock_mux``,
+``psw_sync``, ``psw_reset_sync``), so the flow finds them by module name.
+
+Data flow
+---------
+
+A TLP entering port X is registered at the partition's south edge on
+``pclkX``, aligned, and written into the header and payload SRAMs through
+port A while it arrives. Once its LCRC and sequence number are good, the
+write pointer of its queue advances. The committed count crosses into
+core_clk as a Gray count. The core side reads the next header of each
+queue into registers and shows its routing fields to the route unit above
+the partition in the north band.
+
+The route unit routes the three heads against its own copy of the bridge
+windows, picks one by the ordering rules and by the credit status of its
+destination, and offers it to the destination's egress arbiter. The
+arbiter of port Y checks Y's link credits and replay space, grants,
+commits the credits and steers the crossbar in one cycle. The source
+partition then streams the TLP out of its SRAMs through the crossbar into
+partition Y at one word per clock, and partition Y writes it into its
+replay buffer. The transmit side of Y reads the replay buffer on
+``pclkY``, numbers the TLP, appends the LCRC and sends it. The TLP stays
+in the replay buffer until the link partner acknowledges it.
+
+The stream leaves the source exactly four cycles after the pop. The
+arbiters and the route units count the words of every TLP they grant, so
+the next grant for a source or a destination comes just when the current
+stream ends. Streams follow each other with no gap and never overlap. A
+256-byte posted write takes 67 words in the core and 69 words on the
+link, so the core keeps up with a fully loaded link.
+
+Requests that the switch consumes take a fifth, local output of the
+crossbar to the configuration space and the completer: configuration
+requests to the switch's own headers, non-posted requests that can't be
+routed, and posted requests and completions that are to be discarded.
+Discards are popped without streaming.
+
+Clocks
+------
+
+=================  ====================  ========  ==========================================
+clock              source                period    reaches
+=================  ====================  ========  ==========================================
+core_clk           west-edge pin         8 ns      the top and the core side of every partition
+pclk0 to pclk3     south-edge pin of N   8 ns      the pclk side of partition N
+scan_clk           west-edge pin         40 ns     every tree in shift mode
+=================  ====================  ========  ==========================================
+
+The five functional clocks are asynchronous to each other. Every
+crossing lies inside a partition, so the top is a single core_clk domain.
+Crossings are bounded by ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``, never by clock groups. The core_clk mux sits at
+the top's root and each pclk mux inside its partition. Both select
+scan_clk when ``scan_mode`` is 1.
+
+Insertion delay is at most 5.1 ns for core_clk from the top pin through
+the hierarchy, and at most 2.7 ns for each pclk (we aim at 2.2 to 2.5).
+Skew is at most 0.6 ns in each domain.
+
+Crossings
+~~~~~~~~~
+
+===============================  ==========================================================
+crossing                         scheme
+===============================  ==========================================================
+ingress committed counts         Gray count, two-flop synchronizer, pclk to core_clk
+ingress read pointers            Gray count, two-flop synchronizer, core_clk to pclk
+credit limits                    ring of four entries per type, Gray write index synchronized, entry captured
+replay write pointer             Gray count, core_clk to pclk
+replay released words and TLPs   Gray counts stepped once per pclk, pclk to core_clk
+DL_Up, link training             two-flop synchronizers
+flush handshake                  level request and acknowledge through two-flop synchronizers
+===============================  ==========================================================
+
+The released-word pointer moves by one per pclk cycle toward the true
+value, so its Gray code changes in one bit at a time even when an Ack
+frees several TLPs at once.
+
+Credit return
+~~~~~~~~~~~~~
+
+The requirements fix credit return at 10 core_clk cycles from the last
+symbol of an UpdateFC at port X's PIPE pins to the credit count that
+gates TLPs from the three other ports. We plan 7 cycles to arbiter X and 8
+to the copies at the other ports' route units:
+
+============================================================  ========  ======
+step                                                          clock     cycles
+============================================================  ========  ======
+PIPE input register                                           pclk      1
+align, CRC16, decode, write the ring entry, advance its index  pclk      2
+phase of core_clk against pclk                                          up to 1
+two-flop synchronizer of the index                            core_clk  2
+entry captured into the limit register read by arbiter X     core_clk  1
+credit crossbar register to the other route units             core_clk  1
+============================================================  ========  ======
+
+Two UpdateFC DLLPs of one type can arrive two pclk cycles apart. A single
+held register would be rewritten while the core side captures it, so each
+type has a ring of four entries, and each entry stays still for at least
+eight pclk cycles after its index moves.
+
+Sizes and margins
+-----------------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+Utilization counts standard cells and macros over the core, as the
+sign-off command and the placer report it. The three SRAMs take
+
+=================================  =============  =========
+macro                              size (um)      area (um2)
+=================================  =============  =========
+RM_IHPSG13_2P_512x32_c2_bm_bist    685.49 x 219.77  150,650
+RM_IHPSG13_2P_512x32_c2_bm_bist    685.49 x 219.77  150,650
+RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97   96,267
+total                                               397,567
+=================================  =============  =========
+
+With about 360,000 um2 of cells after the tree and repair, 52% gives a core
+of (397,567 + 360,000) / 0.52 = 1,456,900 um2, a square of about 1,207 um.
+The first floorplan uses 1,200 um. The outline is fixed at RTL freeze from
+the measured cell area.
+
+The die follows: four partitions of 1,207 um and three 20 um channels make
+4,888 um, so the die is about 4,900 um wide. Its height is the 15 um strip
+for the PIPE port buffers, the partition and a north band of about 225 um,
+about 1,460 um with margins.
+
+North band wiring
+~~~~~~~~~~~~~~~~~
+
+The band's horizontal layers are Metal3 and Metal5 at a pitch of 0.42 um,
+so 225 um holds about 1,070 tracks before derating. A slice boundary
+carries about 420 wires: the credit crossbar, the grants and selects, the
+32-bit crossbar data paths and the configuration write bus of about 50
+wires. The bridge windows, about 600 bits for four bridges, never cross
+the band, since each route unit keeps its own copy. This costs about
+2,000 flops at the top, so we expect the top nearer 17,500 cells than the
+15,000 of the requirements' estimate.
+
+Credits and the credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Header slots are five words, so a 4-DW header keeps its TLP digest beside
+it and the switch forwards ECRC unchanged. The header SRAM holds 20
+posted, 12 non-posted and 19 completion slots (255 words). The payload
+SRAM holds 256 posted, 16 non-posted and 240 completion words. A TLP's
+payload starts at a four-word boundary, so one data credit is exactly one
+block of four words. The advertised credits equal these sizes:
+
+=====  ====  =====  =====  =====  =====
+PH     PD    NPH    NPD    CPLH   CPLD
+=====  ====  =====  =====  =====  =====
+20     64    12     4      19     60
+=====  ====  =====  =====  =====  =====
+
+The credit loop is the time from the link partner spending a credit to
+its return. For a 256-byte write:
+
+========================================================  ======
+step                                                      cycles
+========================================================  ======
+partner sends the TLP                                     69
+outside latency, partner to us                            40
+receive, commit, crossing and head prefetch               16
+route, offer, grant and pop to stream                     8
+crossing of the read pointer, UpdateFC scheduled          6
+wait for the TLP in progress on our transmitter (mean)    35
+UpdateFC on the link                                      2
+outside latency, us to partner                            40
+partner decodes it                                        4
+========================================================  ======
+
+That is about 220 cycles, and about 260 with the last block of the TLP,
+which is freed as the stream ends. A credit of 64 PD covers 256 words,
+3.7 TLPs or 256 cycles of the link, and 60 CplD covers 3.5 TLPs. Payload
+credits are freed as each block is read, so the first UpdateFC for a TLP
+leaves before the TLP has left the queue. Completions of 44 credits would
+cover only 2.8 TLPs, which is why the completion share is 240 words.
+
+Replay buffer against the Ack round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The replay buffer (512 words) is the egress FIFO and the retry buffer at
+once. A 256-byte write takes 67 words, so it holds 7 such TLPs, 469
+cycles of link time. The Ack round trip is the TLP on the link (69), 40
+cycles each way outside the block, the partner's Ack coalescing (up to 64)
+and the DLLP and its decode (about 6), about 220 cycles. The buffer
+therefore covers the round trip twice over at line rate.
+``REPLAY_ENTRIES`` of 16 to 32 doesn't bind for 256-byte payloads, since 7
+entries are in use at most. It binds only for short TLPs, whose rate is
+limited by the head refill anyway.
+
+After the first synthesis ``REPLAY_ENTRIES`` is set within 16 to 32 to
+bring the partition nearest 16,000 cells. The counts and the choice are in
+the run records.
+
+Timers
+~~~~~~
+
+===========================  =============  ===================================
+timer                        pclk cycles    reason
+===========================  =============  ===================================
+Ack coalescing               64             256 symbol times, under a third of REPLAY_TIMER
+REPLAY_TIMER                 512            Ack coalescing, two TLPs and the outside round trip with margin
+UpdateFC refresh             3,750          30 us, so a lost UpdateFC is repaired within 30 us
+===========================  =============  ===================================
+
+PIPE budgets against insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Receive inputs change 0.6 to 3.2 ns after pclk at the pin. With 2.2 to
+2.7 ns of insertion to the capture flops, every receive input starts
+short of hold by about 2.1 ns (2.7 - 0.6 + 0.05 of uncertainty, less the
+flop's small hold time). Each of the 36 receive bits of a port therefore
+gets delay cells in the partition. Setup is loose: data arrives at the
+latest 3.2 ns plus the added 2.1 ns, against 8 ns plus the insertion.
+
+Transmit outputs must be stable from 3.6 ns before to 0.3 ns after the
+PHY's next edge. The launch flop drives the pin through the two port
+buffers (one in the partition, one in the top's strip), at most 4.16 ns
+from the pclk pin at slow, against 8 - 3.6 = 4.4 ns. Hold is easy, since
+the output can't change before the insertion delay has passed.
+
+SRAM read and hold paths
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner the 512x32 macro's clock to DOUT is 6.56 ns and the
+256x32 macro's is 5.25 ns, against an 8 ns period. With 0.24 ns of
+uncertainty, 5% derate and the capture flop's setup, the 512x32 read
+keeps about 0.6 ns. Read data therefore goes straight into a register at
+the macro's pins, and the macro may be clocked slightly ahead of that
+register.
+
+Hold on the address and data pins is 0.85 and 1.03 ns at the slow corner
+and 0.34 and 0.40 ns at the fast one. The launch flops' clock to output
+covers part of it. About 160 SRAM input pins in a partition need some
+0.7 ns of added delay at slow.
+
+Hold buffers and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold buffers may take at most 8% of the standard-cell area at each level,
+about 28,800 um2 in a partition. The receive inputs need about 36 x 3
+delay cells (1,800 um2), the SRAM pins about 160 x 2 (5,200 um2), and
+scan shift inside a domain little, since chains keep to one domain. We
+expect 13,000 to 22,000 um2.
+
+The static drop limit of 2.5% per rail is shared between the levels,
+since their drops add: 1.5% in the partition and 1.0% at the top.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The pclk logic and the PIPE pins sit in a south band about 220 um tall,
+and the core_clk logic in a north band about 150 um tall. The SRAMs stand
+flush with the west edge. From the south: the replay buffer in R0 with its
+pins facing the south band, where its pclk read feeds the transmit
+framer; a channel of at least 60 um; the header SRAM in R0 facing that
+channel; and the payload SRAM in MX with its pins facing the north band,
+where its core_clk read is captured. An east column of about 480 um holds
+the replay table, link control and the vertical paths between the bands.
+SRAM halos are 20 um on the sides without pins.
+
+The PIPE pins are on the south edge. Every other pin is on the north edge,
+in the order of the top's slices.
+
+Top
+~~~
+
+The partitions sit in a row 15 um above the south edge, with 20 um
+channels. The 15 um strip below them holds the top's buffers for the PIPE
+ports. The north band holds the top's logic in four slices, each above its
+partition, with the configuration space at the west end above port 0. The
+300 by 150 um keep-out in the northeast corner takes the east end of
+port 3's slice. core_clk, reset, scan and PHY sideband pins are on the
+west edge at the band's height.
+
+Power
+~~~~~
+
+Partitions route on Metal1 to Metal5 and put their grid on Metal5 and
+TopMetal1. The SRAMs' supply pins run on Metal4 and are crossed by Metal5
+stripes. The partition's supply pins are its TopMetal1 stripes. The top
+routes on Metal1 to TopMetal1, puts its grid on TopMetal2 and joins the
+partitions' TopMetal1 stripes by a macro grid.
+
+Resets
+------
+
+``core_rst_n`` resets the core_clk domain, and through each partition's
+reset synchronizer every pclk domain. Releases are synchronized. Each
+reset synchronizer passes its raw reset pin while ``scan_mode`` is 1, so
+shifting a chain never resets a domain.
+
+``pN_rst_n`` resets port N's pclk domain at once. It also stops the core
+half of port N from offering and accepting transfers. Its assertion is
+synchronized into core_clk, the TLP being streamed out of port N finishes
+(at most 71 words), and only then is the core half reset. This keeps the
+top's arbiter and crossbar flops, which are not in port N's reset, away
+from an asynchronous change, and no other port ever sees half a TLP.
+
+A reset or a link loss takes port N down. While it is down, port N
+presents no heads, and the top grants nothing to it. Non-posted requests
+routed to it are answered with UR, and posted requests and completions to
+it are discarded with their credits freed. The port empties its ingress
+queues and replay buffer and clears its credit limits, and the top clears
+its consumed and granted counts for the port. The data link layer leaves
+DL_Inactive only after the core side has confirmed this through a
+handshake, so both ends restart from empty queues and zero counts.
+``pN_link_disable`` stays high after a port reset until the MAC has taken
+the link down, so a short reset pulse can't leave the partner in
+DL_Active while we restart in DL_Init.
+
+A loss of port 0's link is a hot reset from the host. It resets the four
+configuration headers and holds the links of ports 1 to 3 disabled until
+port 0 is up again. Secondary Bus Reset in port 0's header disables the
+links of ports 1 to 3, never port 0's own.
+
+Scan
+----
+
+Every flop is a scan flop. Chains hold at most 1,000 flops and stay in
+one clock domain. The top has chains 0 to 7 on core_clk, and each
+partition has four on pclk and four on core_clk. In shift mode scan_clk
+reaches top flops over core_clk's tree and port flops over each pclk
+tree, more than 2 ns apart, so a chain that had to cross domains would
+get a lockup latch. Chains are stitched by location after the first
+global placement. The flow leaves ``scan_en`` free so that shift paths
+get hold repair, and ``scan_en`` gets a buffer tree.
+
+Verification
+------------
+
+The Ack, Nak and replay rules are model-checked in Murphi: one model
+covers the messages between two link ends, the other the transmit
+pipeline that reads the replay state and writes it later. The reference
+model and the self-checking top-level testbench follow the interface
+specification, and the testbench's link partners run their own data link
+layer with error injection. The workload run prints ``FIGURE
+line_rate_pct N``, the lowest over the four ports and both directions of
+TLP and DLLP bytes per pclk cycle as a percentage of 4, over a steady
+window of 256-byte posted writes in a port permutation with a stream of
+256-byte completions from the upstream port.
