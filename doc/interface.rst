@@ -409,6 +409,28 @@ Order of transmission: the packet in progress, then a Nak, then an Ack
 whose timer has expired, then an UpdateFC, then a replayed TLP, then a new
 TLP.
 
+Where events meet, the rules below hold. They were settled with the
+protocol models.
+
+* After a REPLAY_NUM rollover REPLAY_NUM is 0, and the replay that
+  follows the retrain does not count again.
+* From the rise of ``retrain_req`` until the link has retrained,
+  REPLAY_TIMER is held at 0 and no TLP is sent. DLLPs still go out. A Nak
+  in that time releases what it covers and starts no further replay.
+* A Nak that releases TLPs clears REPLAY_NUM and then replays the rest.
+  Only a Nak that releases nothing, and every timer expiry, count as a
+  replay. A Nak that leaves nothing outstanding does nothing more.
+* An Ack or Nak carries NEXT_RCV_SEQ - 1 as it is when the DLLP is sent.
+  Sending a Nak also clears a scheduled Ack.
+* A replay skips TLPs that are released while it runs, but the TLP being
+  sent is always finished. An Ack that releases the TLP being sent does
+  not stop it, and it goes out whole as a duplicate.
+* A released TLP's words and tracking entry return to the egress writer
+  (through ``eg_space_limit`` and ``eg_entry_limit``) only after its last
+  word has been read for transmission.
+* A Nak or timer expiry during a replay restarts the replay from the
+  first unacknowledged TLP after the packet in progress.
+
 Switching
 ---------
 
