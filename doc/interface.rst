@@ -71,7 +71,7 @@ Test vectors, bytes in wire order:
 CRC             covered bytes                                        CRC bytes
 ==============  ===================================================  ===============
 LCRC            ``00 00 00 00 00 01 01 00 00 0f 00 00 00 00``        ``cb fa 3a 88``
-LCRC            ``00 05 40 00 00 01 00 00 00 00 fe ed 00 00 00 10``  ``ed 8c ed ca``
+LCRC            ``00 05 40 00 00 01 00 00 00 0f fe ed 00 10``        ``04 e9 4a 0a``
                 ``de ad be ef``
 DLLP CRC        ``00 00 00 00``                                      ``b3 62``
 DLLP CRC        ``10 00 0a bc``                                      ``7b ca``
@@ -362,6 +362,13 @@ advertised credits, after acknowledging it, and counts it in no register.
 UpdateFC is sent as space frees, and also for every type at least once
 every 3,750 pclk cycles (30 us).
 
+TLPs go to the queues by Fmt and Type: Type ``10xxx`` (messages) and
+memory writes are posted, ``0101x`` are completions, and every other
+request is non-posted. A TLP with a TLP prefix (Fmt[2] set) is dropped.
+Only the first InitFC1 and InitFC2 of each type in DL_Init are recorded.
+An advertised 0 means infinite, and a later UpdateFC for that type is
+ignored. A TLP received in DL_Init is accepted and ends FC_INIT2.
+
 Maximum payload size is 256 bytes. A received TLP with a larger Length,
 or whose length on the link disagrees with its header, is dropped after
 it is acknowledged.
@@ -384,8 +391,9 @@ EDB with any other LCRC                        discard, Nak unless one is schedu
 
 "Earlier" means ``(NEXT_RCV_SEQ - seq) mod 4096`` is 1 to 2048. The Ack or
 Nak carries ``NEXT_RCV_SEQ - 1``. NAK_SCHEDULED clears when a TLP is
-accepted. A scheduled Ack is sent within 64 pclk cycles of the first TLP
-that it acknowledges. A Nak is sent as soon as the transmitter is free.
+accepted. A scheduled Ack is requested 16 pclk cycles after the first TLP
+that it acknowledges, and goes out after the packet in progress, so
+within 88 pclk cycles. A Nak is sent as soon as the transmitter is free.
 
 Transmit and replay
 ~~~~~~~~~~~~~~~~~~~

@@ -232,7 +232,8 @@ The replay buffer (512 words) is the egress FIFO and the retry buffer at
 once. A 256-byte write takes 67 words, so it holds 7 such TLPs, 469
 cycles of link time. The Ack round trip is the TLP on the link (69), 40
 cycles each way outside the block, the partner's Ack coalescing (up to 64)
-and the DLLP and its decode (about 6), about 220 cycles. The buffer
+and the DLLP and its decode (about 6), about 220 cycles at the partner's
+worst Ack delay of 64 cycles. The buffer
 therefore covers the round trip twice over at line rate.
 ``REPLAY_ENTRIES`` of 16 to 32 doesn't bind for 256-byte payloads, since 7
 entries are in use at most. It binds only for short TLPs, whose rate is
@@ -248,7 +249,7 @@ Timers
 ===========================  =============  ===================================
 timer                        pclk cycles    reason
 ===========================  =============  ===================================
-Ack coalescing               64             256 symbol times, under a third of REPLAY_TIMER
+Ack coalescing               16             the Ack then waits for the packet in progress, 88 cycles at worst
 REPLAY_TIMER                 512            Ack coalescing, two TLPs and the outside round trip with margin
 UpdateFC refresh             3,750          30 us, so a lost UpdateFC is repaired within 30 us
 ===========================  =============  ===================================
