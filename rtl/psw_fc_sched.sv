@@ -1,0 +1,155 @@
+// Flow-control scheduler. In DL_Init it offers InitFC1 sets, then InitFC2
+// sets, back to back. In DL_Active it keeps CREDITS_ALLOCATED per type from
+// the space the core side has freed and offers an UpdateFC when a type's
+// allocation moved, at most once per UPDATE_SPACING cycles for each type,
+// and for every type at least once per refresh period.
+module psw_fc_sched (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic [1:0]     dl_state,
+  input  logic           fc_init1_done,
+  input  logic [2:0][5:0] header_freed,
+  input  logic [2:0][6:0] block_freed,
+  input  logic           fc_sent,
+  output logic           fc_req,
+  output logic [31:0]    fc_req_dllp
+);
+
+  import psw_rx_pkg::*;
+
+  // UpdateFC limits: the refresh leaves room for the transmitter to be busy well inside 3,750 cycles
+  localparam logic [4:0] UPDATE_SPACING = 5'd31;
+  localparam logic [11:0] REFRESH_PERIOD = 12'd3500;
+
+  logic [2:0][7:0]  allocated_header;
+  logic [2:0][11:0] allocated_data;
+  logic [2:0][5:0]  header_freed_seen;
+  logic [2:0][6:0]  block_freed_seen;
+  logic [2:0][7:0]  sent_header;
+  logic [2:0][11:0] sent_data;
+  logic [2:0][4:0]  spacing;
+  logic [2:0]       refresh_due;
+  logic [11:0]      refresh_timer;
+  logic [1:0]       request_type;
+  logic [1:0]       init_type;
+
+  logic [2:0]       update_wanted;
+  logic             choose;
+  logic [1:0]       chosen_type;
+  logic [1:0]       candidate;
+  logic             chosen_found;
+  logic [1:0]       init_next;
+  logic [1:0]       init_offer;
+
+  function automatic logic [31:0] fc_dllp(input logic [7:0] dllp_type, input logic [7:0] header, input logic [11:0] data);
+    return {data[7:0], header[1:0], 2'b00, data[11:8], 2'b00, header[7:2], dllp_type};
+  endfunction
+
+  function automatic logic [1:0] type_after(input logic [1:0] queue);
+    return (queue == 2'd2) ? 2'd0 : queue + 2'd1;
+  endfunction
+
+  // which type goes next, round robin after the last one offered
+  always_comb begin
+    for (int queue = 0; queue < 3; queue++) begin
+      update_wanted[queue] = refresh_due[queue] || ((spacing[queue] == UPDATE_SPACING) && ((allocated_header[queue] != sent_header[queue]) || (allocated_data[queue] != sent_data[queue])));
+    end
+  end
+
+  always_comb begin
+    chosen_type = request_type;
+    chosen_found = 1'b0;
+    candidate = request_type;
+    for (int step = 2; step >= 0; step--) begin
+      candidate = type_after(request_type);
+      if (step >= 1) candidate = type_after(candidate);
+      if (step >= 2) candidate = type_after(candidate);
+      if (update_wanted[candidate]) begin
+        chosen_type = candidate;
+        chosen_found = 1'b1;
+      end
+    end
+  end
+
+  assign choose = !fc_req || fc_sent;
+  assign init_next = type_after(init_type);
+  assign init_offer = fc_sent ? init_next : init_type;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocated_header <= ADVERTISED_HEADER;
+      allocated_data <= ADVERTISED_DATA;
+      header_freed_seen <= '0;
+      block_freed_seen <= '0;
+      sent_header <= ADVERTISED_HEADER;
+      sent_data <= ADVERTISED_DATA;
+      spacing <= '0;
+      refresh_due <= '0;
+      refresh_timer <= '0;
+      request_type <= 2'd0;
+      init_type <= 2'd0;
+      fc_req <= 1'b0;
+      fc_req_dllp <= '0;
+    end else if (dl_state == DL_INACTIVE) begin
+      allocated_header <= ADVERTISED_HEADER;
+      allocated_data <= ADVERTISED_DATA;
+      header_freed_seen <= header_freed;
+      block_freed_seen <= block_freed;
+      sent_header <= ADVERTISED_HEADER;
+      sent_data <= ADVERTISED_DATA;
+      spacing <= '0;
+      refresh_due <= '0;
+      refresh_timer <= '0;
+      request_type <= 2'd0;
+      init_type <= 2'd0;
+      fc_req <= 1'b0;
+      fc_req_dllp <= '0;
+    end else begin
+
+      // credits come back as the core side frees space
+      for (int queue = 0; queue < 3; queue++) begin
+        allocated_header[queue] <= allocated_header[queue] + {2'b00, header_freed[queue] - header_freed_seen[queue]};
+        allocated_data[queue] <= allocated_data[queue] + {5'd0, block_freed[queue] - block_freed_seen[queue]};
+      end
+      header_freed_seen <= header_freed;
+      block_freed_seen <= block_freed;
+
+      // per-type spacing and the common refresh
+      for (int queue = 0; queue < 3; queue++) begin
+        if (fc_sent && (request_type == queue[1:0]) && (dl_state == DL_ACTIVE)) begin
+          spacing[queue] <= 5'd0;
+          refresh_due[queue] <= 1'b0;
+        end else if (spacing[queue] != UPDATE_SPACING) begin
+          spacing[queue] <= spacing[queue] + 5'd1;
+        end
+      end
+      if (refresh_timer == REFRESH_PERIOD) begin
+        refresh_timer <= 12'd0;
+        refresh_due <= 3'b111;
+      end else begin
+        refresh_timer <= refresh_timer + 12'd1;
+      end
+
+      // the values an UpdateFC carried
+      if (fc_sent && (dl_state == DL_ACTIVE)) begin
+        sent_header[request_type] <= {fc_req_dllp[13:8], fc_req_dllp[23:22]};
+        sent_data[request_type] <= {fc_req_dllp[19:16], fc_req_dllp[31:24]};
+      end
+
+      // the request
+      if (dl_state == DL_INIT) begin
+        fc_req <= 1'b1;
+        init_type <= init_offer;
+        request_type <= init_offer;
+        fc_req_dllp <= fc_dllp({fc_init1_done, 1'b1, init_offer, 4'h0}, ADVERTISED_HEADER[init_offer], ADVERTISED_DATA[init_offer]);
+      end else if (choose) begin
+        fc_req <= chosen_found;
+        request_type <= chosen_type;
+        fc_req_dllp <= fc_dllp({2'b10, chosen_type, 4'h0}, allocated_header[chosen_type], allocated_data[chosen_type]);
+      end else begin
+        fc_req_dllp <= fc_dllp({2'b10, request_type, 4'h0}, allocated_header[request_type], allocated_data[request_type]);
+      end
+    end
+  end
+
+endmodule
