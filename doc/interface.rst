@@ -425,9 +425,10 @@ protocol models.
 * From the rise of ``retrain_req`` until the link has retrained,
   REPLAY_TIMER is held at 0 and no TLP is sent. DLLPs still go out. A Nak
   in that time releases what it covers and starts no further replay.
-* A Nak that releases TLPs clears REPLAY_NUM and then replays the rest.
-  Only a Nak that releases nothing, and every timer expiry, count as a
-  replay. A Nak that leaves nothing outstanding does nothing more.
+* A Nak that releases TLPs clears REPLAY_NUM and then replays the rest,
+  which counts as one replay. A Nak that releases nothing and every timer
+  expiry also count. A Nak that leaves nothing outstanding does nothing
+  more.
 * An Ack or Nak carries NEXT_RCV_SEQ - 1 as it is when the DLLP is sent.
   Sending a Nak also clears a scheduled Ack.
 * A replay skips TLPs that are released while it runs, but the TLP being
