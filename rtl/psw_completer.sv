@@ -1,0 +1,323 @@
+// Local sink and completer. It grants one local offer at a time, takes the
+// TLP from the local output of the crossbar, and answers it: configuration
+// requests through the configuration space with a CplD or Cpl on port 0,
+// everything else with an Unsupported Request completion on its own port.
+// The completion is offered to that port's egress arbiter and streamed with
+// the same latency from grant as a partition's stream.
+module psw_completer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [3:0]  local_offer,
+  output logic [3:0]  local_grant,
+  output logic        local_ready,
+
+  input  logic        local_valid,
+  input  logic        local_sop,
+  input  logic        local_eop,
+  input  logic [31:0] local_data,
+  input  logic [1:0]  local_source,
+  input  logic        local_config,
+
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [1:0]  access_header,
+  output logic [9:0]  access_register,
+  output logic [3:0]  access_byte_enable,
+  output logic [31:0] access_data,
+  output logic [7:0]  access_bus,
+  output logic [4:0]  access_device,
+  input  logic        access_done,
+  input  logic [31:0] access_read_data,
+  input  logic [7:0]  upstream_bus,
+  input  logic [4:0]  upstream_device,
+  input  logic [7:0]  upstream_secondary,
+
+  input  logic [3:0]  fc_dl_up,
+  output logic [3:0]  offer_valid,
+  output logic [8:0]  offer_data_credits,
+  output logic [10:0] offer_words,
+  input  logic [3:0]  grant,
+
+  output logic        completion_valid,
+  output logic        completion_sop,
+  output logic        completion_eop,
+  output logic [31:0] completion_data,
+  output logic [1:0]  completion_port
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    RECEIVE,
+    DECODE,
+    ACCESS,
+    OFFER,
+    LAUNCH,
+    STREAM
+  } state_t;
+
+  state_t      state_q;
+  logic [1:0]  turn_q;
+  logic [1:0]  source_q;
+  logic        config_q;
+  logic [2:0]  word_index_q;
+  logic        request_write;
+  logic        request_type0;
+  logic        request_poisoned;
+  logic [2:0]  request_class;
+  logic [2:0]  request_attributes;
+  logic [15:0] requester_id;
+  logic [7:0]  request_tag;
+  logic [3:0]  request_byte_enable;
+  logic [7:0]  request_bus;
+  logic [4:0]  request_device;
+  logic [2:0]  request_function;
+  logic [9:0]  request_register;
+  logic [31:0] request_data;
+  logic        with_data_q;
+  logic [2:0]  status_q;
+  logic [15:0] completer_id_q;
+  logic [31:0] read_data_q;
+  logic [1:0]  launch_wait_q;
+  logic [3:0]  port_up_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_up_q <= '0;
+    end else begin
+      port_up_q <= fc_dl_up;
+    end
+  end
+
+  // Request decode
+  logic       function_exists;
+  logic       unsupported;
+  logic [1:0] request_header;
+
+  assign function_exists  = (request_function == 3'd0) && (request_type0 || request_device <= 5'd2);
+  assign unsupported      = !config_q || !function_exists || (request_write && request_poisoned);
+  assign request_header   = request_type0 ? 2'd0 : request_device[1:0] + 2'd1;
+
+  // Completer ID of a header: port 0 answers at its captured bus and device,
+  // port k at device k-1 on port 0's secondary bus.
+  function automatic logic [15:0] header_id(input logic [1:0] header,
+                                            input logic [7:0] bus,
+                                            input logic [4:0] device,
+                                            input logic [7:0] secondary);
+    if (header == 2'd0) begin
+      return {bus, device, 3'd0};
+    end
+    return {secondary, 5'(header - 2'd1), 3'd0};
+  endfunction
+
+  // Round-robin pick of a local offer
+  logic       pick_found;
+  logic [1:0] pick_port;
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_port  = 2'd0;
+    for (int step = 3; step >= 0; step--) begin
+      logic [1:0] port;
+      port = turn_q + 2'(step);
+      if (local_offer[port]) begin
+        pick_found = 1'b1;
+        pick_port  = port;
+      end
+    end
+  end
+
+  // Completion words: config data leaves in wire byte order, byte 0 in [31:24]
+  logic [31:0] completion_word [4];
+
+  assign completion_word[0] = {with_data_q ? 3'b010 : 3'b000, 5'b01010, 1'b0, request_class, 1'b0,
+                               request_attributes[2], 4'd0, request_attributes[1:0], 2'd0,
+                               with_data_q ? 10'd1 : 10'd0};
+  assign completion_word[1] = {completer_id_q, status_q, 1'b0, 12'd4};
+  assign completion_word[2] = {requester_id, request_tag, 8'd0};
+  assign completion_word[3] = {read_data_q[7:0], read_data_q[15:8], read_data_q[23:16], read_data_q[31:24]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q            <= IDLE;
+      turn_q             <= '0;
+      local_grant        <= '0;
+      local_ready        <= 1'b0;
+      source_q           <= '0;
+      config_q           <= 1'b0;
+      word_index_q       <= '0;
+      request_write       <= 1'b0;
+      request_type0       <= 1'b0;
+      request_poisoned    <= 1'b0;
+      request_class       <= '0;
+      request_attributes  <= '0;
+      requester_id        <= '0;
+      request_tag         <= '0;
+      request_byte_enable <= '0;
+      request_bus         <= '0;
+      request_device      <= '0;
+      request_function    <= '0;
+      request_register    <= '0;
+      request_data        <= '0;
+      with_data_q        <= 1'b0;
+      status_q           <= '0;
+      completer_id_q     <= '0;
+      read_data_q        <= '0;
+      launch_wait_q      <= '0;
+      access_valid       <= 1'b0;
+      access_write       <= 1'b0;
+      access_header      <= '0;
+      access_register    <= '0;
+      access_byte_enable <= '0;
+      access_data        <= '0;
+      access_bus         <= '0;
+      access_device      <= '0;
+      offer_valid        <= '0;
+      offer_data_credits <= '0;
+      offer_words        <= '0;
+      completion_valid   <= 1'b0;
+      completion_sop     <= 1'b0;
+      completion_eop     <= 1'b0;
+      completion_data    <= '0;
+      completion_port    <= '0;
+    end else begin
+      local_grant      <= '0;
+      access_valid     <= 1'b0;
+      completion_valid <= 1'b0;
+      completion_sop   <= 1'b0;
+      completion_eop   <= 1'b0;
+      local_ready      <= (state_q == IDLE) && !pick_found;
+
+      case (state_q)
+        IDLE: begin
+          if (pick_found) begin
+            local_grant[pick_port] <= 1'b1;
+            turn_q                 <= pick_port + 2'd1;
+            word_index_q           <= '0;
+            state_q                <= RECEIVE;
+          end
+        end
+
+        // keep the header and the first data word, drop the rest
+        RECEIVE: begin
+          if (local_valid) begin
+            if (local_sop) begin
+              request_write      <= local_data[30];
+              request_type0      <= !local_data[24];
+              request_poisoned   <= local_data[14];
+              request_class      <= local_data[22:20];
+              request_attributes <= {local_data[18], local_data[13:12]};
+              source_q           <= local_source;
+              config_q           <= local_config;
+            end
+            case (word_index_q)
+              3'd1: begin
+                requester_id        <= local_data[31:16];
+                request_tag         <= local_data[15:8];
+                request_byte_enable <= local_data[3:0];
+              end
+              3'd2: begin
+                request_bus      <= local_data[31:24];
+                request_device   <= local_data[23:19];
+                request_function <= local_data[18:16];
+                request_register <= local_data[11:2];
+              end
+              3'd3: request_data <= local_data;
+              default: begin
+              end
+            endcase
+            if (word_index_q != 3'd7) begin
+              word_index_q <= word_index_q + 3'd1;
+            end
+            if (local_eop) begin
+              state_q <= DECODE;
+            end
+          end
+        end
+
+        DECODE: begin
+          if (unsupported) begin
+            with_data_q    <= 1'b0;
+            status_q       <= 3'b001;
+            completer_id_q <= header_id(source_q, upstream_bus, upstream_device, upstream_secondary);
+            state_q        <= OFFER;
+          end else begin
+            access_valid       <= 1'b1;
+            access_write       <= request_write;
+            access_header      <= request_header;
+            access_register    <= request_register;
+            access_byte_enable <= request_byte_enable;
+            access_data        <= {request_data[7:0], request_data[15:8], request_data[23:16], request_data[31:24]};
+            access_bus         <= request_bus;
+            access_device      <= request_device;
+            with_data_q        <= !request_write;
+            status_q           <= 3'b000;
+            state_q            <= ACCESS;
+          end
+        end
+
+        ACCESS: begin
+          if (access_done) begin
+            read_data_q    <= access_read_data;
+            completer_id_q <= header_id(access_header, upstream_bus, upstream_device, upstream_secondary);
+            state_q        <= OFFER;
+          end
+        end
+
+        // completions to a port that is down are dropped
+        OFFER: begin
+          if (|grant) begin
+            offer_valid   <= '0;
+            launch_wait_q <= 2'd3;
+            state_q       <= LAUNCH;
+          end else if (!port_up_q[source_q]) begin
+            offer_valid <= '0;
+            state_q     <= IDLE;
+          end else begin
+            offer_valid           <= 4'(1 << source_q);
+            offer_data_credits    <= with_data_q ? 9'd1 : 9'd0;
+            offer_words           <= with_data_q ? 11'd4 : 11'd3;
+          end
+        end
+
+        // first word four edges after the grant is seen, as a partition's
+        LAUNCH: begin
+          if (launch_wait_q != 2'd0) begin
+            launch_wait_q <= launch_wait_q - 2'd1;
+          end else begin
+            completion_valid <= 1'b1;
+            completion_sop   <= 1'b1;
+            completion_data  <= completion_word[0];
+            completion_port  <= source_q;
+            word_index_q     <= 3'd1;
+            state_q          <= STREAM;
+          end
+        end
+
+        STREAM: begin
+          completion_valid <= 1'b1;
+          completion_data  <= completion_word[word_index_q[1:0]];
+          word_index_q     <= word_index_q + 3'd1;
+          if (word_index_q == (with_data_q ? 3'd3 : 3'd2)) begin
+            completion_eop <= 1'b1;
+            state_q        <= IDLE;
+          end
+        end
+
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Hazards
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      grant_while_offering: assert (grant == '0 || state_q == OFFER);
+      stream_while_receiving: assert (!local_valid || state_q == RECEIVE);
+    end
+  end
+
+endmodule

@@ -1,0 +1,531 @@
+// Route unit of one port. The three queue heads of the partition are
+// registered, then routed against this unit's own copy of the bridge
+// windows, which the configuration space keeps current over the write bus.
+// One eligible head at a time is offered to its egress arbiter or to the
+// local sink, and a grant or a discard becomes a pop with the partition's
+// spacing rule kept.
+module psw_route_unit #(
+  parameter int PORT = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [2:0]       ig_head_valid,
+  input  logic [2:0]       ig_head_older,
+  input  logic [95:0]      ig_head_dw0,
+  input  logic [95:0]      ig_head_dw2,
+  input  logic [95:0]      ig_head_dw3,
+  output logic             ig_pop,
+  output logic [1:0]       ig_pop_type,
+  output logic             ig_pop_drop,
+  output logic             ig_pop_cfg0,
+  output logic [2:0]       ig_pop_dest,
+
+  input  logic             cfg_write_valid,
+  input  logic [1:0]       cfg_write_header,
+  input  logic [3:0]       cfg_write_register,
+  input  logic [31:0]      cfg_write_value,
+  input  logic             cfg_clear,
+
+  input  logic [3:0][26:0] credit_status,
+  input  logic             local_ready,
+
+  output logic [4:0]       offer_to,
+  output logic [1:0]       offer_type,
+  output logic [8:0]       offer_data_credits,
+  output logic [10:0]      offer_words,
+  input  logic [4:0]       grant
+);
+
+  // Destination codes on ig_pop_dest: 0 to 3 an egress port, 4 the UR
+  // completer, 5 the configuration space.
+  localparam logic [2:0] DEST_UNSUPPORTED = 3'd4;
+  localparam logic [2:0] DEST_CONFIG      = 3'd5;
+
+  // Configuration write bus input stage
+  logic        write_valid_q;
+  logic [1:0]  write_header_q;
+  logic [3:0]  write_register_q;
+  logic [31:0] write_value_q;
+  logic        clear_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid_q    <= 1'b0;
+      write_header_q   <= '0;
+      write_register_q <= '0;
+      write_value_q    <= '0;
+      clear_q          <= 1'b0;
+    end else begin
+      write_valid_q    <= cfg_write_valid;
+      write_header_q   <= cfg_write_header;
+      write_register_q <= cfg_write_register;
+      write_value_q    <= cfg_write_value;
+      clear_q          <= cfg_clear;
+    end
+  end
+
+  // Window copies
+  // source_enable is port 0's Memory Space Enable in unit 0 and port k's
+  // Bus Master Enable in unit k, the only command bit that routing reads.
+  logic                  source_enable;
+  logic [3:0][7:0]       secondary_bus;
+  logic [3:0][7:0]       subordinate_bus;
+  logic [3:1][11:0]      memory_base;
+  logic [3:1][11:0]      memory_limit;
+  logic [3:1][11:0]      prefetch_base;
+  logic [3:1][11:0]      prefetch_limit;
+  logic [3:1][31:0]      prefetch_base_upper;
+  logic [3:1][31:0]      prefetch_limit_upper;
+
+  localparam int ENABLE_BIT = (PORT == 0) ? 1 : 2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_enable        <= 1'b0;
+      secondary_bus        <= '0;
+      subordinate_bus      <= '0;
+      memory_base          <= '0;
+      memory_limit         <= '0;
+      prefetch_base        <= '0;
+      prefetch_limit       <= '0;
+      prefetch_base_upper  <= '0;
+      prefetch_limit_upper <= '0;
+    end else if (clear_q) begin
+      source_enable        <= 1'b0;
+      secondary_bus        <= '0;
+      subordinate_bus      <= '0;
+      memory_base          <= '0;
+      memory_limit         <= '0;
+      prefetch_base        <= '0;
+      prefetch_limit       <= '0;
+      prefetch_base_upper  <= '0;
+      prefetch_limit_upper <= '0;
+    end else if (write_valid_q) begin
+      case (write_register_q)
+        4'd1: begin
+          if (write_header_q == 2'(PORT)) begin
+            source_enable <= write_value_q[ENABLE_BIT];
+          end
+        end
+        4'd6: begin
+          secondary_bus[write_header_q]   <= write_value_q[15:8];
+          subordinate_bus[write_header_q] <= write_value_q[23:16];
+        end
+        4'd8: begin
+          if (write_header_q != 2'd0) begin
+            memory_base[write_header_q]  <= write_value_q[15:4];
+            memory_limit[write_header_q] <= write_value_q[31:20];
+          end
+        end
+        4'd9: begin
+          if (write_header_q != 2'd0) begin
+            prefetch_base[write_header_q]  <= write_value_q[15:4];
+            prefetch_limit[write_header_q] <= write_value_q[31:20];
+          end
+        end
+        4'd10: begin
+          if (write_header_q != 2'd0) begin
+            prefetch_base_upper[write_header_q] <= write_value_q;
+          end
+        end
+        4'd11: begin
+          if (write_header_q != 2'd0) begin
+            prefetch_limit_upper[write_header_q] <= write_value_q;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Head registers
+  logic [2:0]       head_valid_q;
+  logic [2:0]       head_older_q;
+  logic [2:0][31:0] head_dw0_q;
+  logic [2:0][31:0] head_dw2_q;
+  logic [2:0][31:0] head_dw3_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid_q <= '0;
+      head_older_q <= '0;
+      head_dw0_q   <= '0;
+      head_dw2_q   <= '0;
+      head_dw3_q   <= '0;
+    end else begin
+      head_valid_q <= ig_head_valid;
+      head_older_q <= ig_head_older;
+      head_dw0_q   <= ig_head_dw0;
+      head_dw2_q   <= ig_head_dw2;
+      head_dw3_q   <= ig_head_dw3;
+    end
+  end
+
+  // Routing of the three heads
+  logic [3:0]       port_up;
+  logic [2:0][2:0]  route_dest;
+  logic [2:0]       route_drop;
+  logic [2:0]       route_cfg0;
+  logic [2:0][8:0]  route_data_credits;
+  logic [2:0][10:0] route_words;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      port_up[port] = credit_status[port][26];
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      logic [2:0]  format;
+      logic [4:0]  kind;
+      logic [10:0] length_dw;
+      logic [31:0] address_high;
+      logic [11:0] address_block;
+      logic [7:0]  target_bus;
+      logic [3:1]  window_hit;
+      logic [3:0]  bus_hit;
+      logic        memory_kind;
+      logic        config0_kind;
+      logic        config1_kind;
+      logic        completion_kind;
+      logic        message_kind;
+      logic        memory_found;
+      logic [1:0]  memory_port;
+      logic        id_found;
+      logic [1:0]  id_port;
+      logic        found;
+      logic [1:0]  found_port;
+      logic        local_config;
+      logic        discard;
+
+      format        = head_dw0_q[t][31:29];
+      kind          = head_dw0_q[t][28:24];
+      length_dw     = (head_dw0_q[t][9:0] == 10'd0) ? 11'd1024 : {1'b0, head_dw0_q[t][9:0]};
+      address_high  = format[0] ? head_dw2_q[t] : 32'd0;
+      address_block = format[0] ? head_dw3_q[t][31:20] : head_dw2_q[t][31:20];
+      target_bus    = head_dw2_q[t][31:24];
+
+      // window and bus range hits
+      // The completion queue holds no address-routed TLP, so its head gets
+      // no window comparators.
+      for (int port = 1; port < 4; port++) begin
+        window_hit[port] = (t != 2) &&
+                           (((memory_base[port] <= address_block) && (address_block <= memory_limit[port])) ||
+                            (({prefetch_base_upper[port], prefetch_base[port]} <= {address_high, address_block}) &&
+                             ({address_high, address_block} <= {prefetch_limit_upper[port], prefetch_limit[port]})));
+      end
+      for (int port = 0; port < 4; port++) begin
+        bus_hit[port] = (secondary_bus[port] <= target_bus) && (target_bus <= subordinate_bus[port]);
+      end
+
+      // request kinds
+      memory_kind     = !format[2] && (kind[4:1] == 4'b0000);
+      config0_kind    = !format[2] && !format[0] && (kind == 5'b00100);
+      config1_kind    = !format[2] && !format[0] && (kind == 5'b00101);
+      completion_kind = !format[2] && (kind[4:1] == 4'b0101);
+      message_kind    = !format[2] && (kind[4:3] == 2'b10);
+
+      // address routing, lowest port first where windows overlap
+      memory_found = 1'b0;
+      memory_port  = 2'd0;
+      for (int port = 3; port >= 1; port--) begin
+        if (port != PORT && window_hit[port]) begin
+          memory_found = 1'b1;
+          memory_port  = 2'(port);
+        end
+      end
+      if (PORT != 0 && !memory_found && !window_hit[(PORT == 0) ? 1 : PORT]) begin
+        memory_found = 1'b1;
+        memory_port  = 2'd0;
+      end
+      if (!source_enable) begin
+        memory_found = 1'b0;
+      end
+
+      // ID routing by the target bus
+      id_found = 1'b0;
+      id_port  = 2'd0;
+      for (int port = 3; port >= 1; port--) begin
+        if (port != PORT && bus_hit[port]) begin
+          id_found = 1'b1;
+          id_port  = 2'(port);
+        end
+      end
+      if (PORT != 0 && !id_found && !bus_hit[0]) begin
+        id_found = 1'b1;
+        id_port  = 2'd0;
+      end
+
+      // destination by kind
+      found        = 1'b0;
+      found_port   = 2'd0;
+      local_config = 1'b0;
+      discard      = 1'b0;
+      route_cfg0[t] = 1'b0;
+      if (memory_kind || (message_kind && kind[2:0] == 3'b001)) begin
+        found      = memory_found;
+        found_port = memory_port;
+      end else if (completion_kind || (message_kind && kind[2:0] == 3'b010)) begin
+        found      = id_found;
+        found_port = id_port;
+      end else if (message_kind && kind[2:0] == 3'b000) begin
+        found      = (PORT != 0);
+        found_port = 2'd0;
+      end else if (message_kind) begin
+        discard = 1'b1;
+      end else if (PORT == 0 && config0_kind) begin
+        local_config = 1'b1;
+      end else if (PORT == 0 && config1_kind) begin
+        if (target_bus == secondary_bus[0]) begin
+          local_config = 1'b1;
+        end else if (bus_hit[0]) begin
+          found         = id_found;
+          found_port    = id_port;
+          route_cfg0[t] = (target_bus == secondary_bus[found_port]);
+        end
+      end
+
+      // unroutable: UR for non-posted requests, discard for the rest
+      if (found && !port_up[found_port]) begin
+        found = 1'b0;
+      end
+      if (found) begin
+        route_dest[t] = {1'b0, found_port};
+        route_drop[t] = 1'b0;
+      end else if (local_config) begin
+        route_dest[t] = DEST_CONFIG;
+        route_drop[t] = 1'b0;
+      end else if (t == 1 && !discard) begin
+        route_dest[t] = DEST_UNSUPPORTED;
+        route_drop[t] = 1'b0;
+      end else begin
+        route_dest[t] = DEST_UNSUPPORTED;
+        route_drop[t] = 1'b1;
+      end
+      if (!found) begin
+        route_cfg0[t] = 1'b0;
+      end
+
+      // words and data credits
+      route_words[t]        = (format[0] ? 11'd4 : 11'd3) + (format[1] ? length_dw : 11'd0) + {10'd0, head_dw0_q[t][15]};
+      route_data_credits[t] = format[1] ? 9'((length_dw + 11'd3) >> 2) : 9'd0;
+    end
+  end
+
+  // Route registers
+  logic [2:0]       routed_valid_q;
+  logic [2:0]       routed_older_q;
+  logic [2:0][2:0]  routed_dest_q;
+  logic [2:0]       routed_drop_q;
+  logic [2:0]       routed_cfg0_q;
+  logic [2:0][8:0]  routed_data_credits_q;
+  logic [2:0][10:0] routed_words_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      routed_valid_q        <= '0;
+      routed_older_q        <= '0;
+      routed_dest_q         <= '0;
+      routed_drop_q         <= '0;
+      routed_cfg0_q         <= '0;
+      routed_data_credits_q <= '0;
+      routed_words_q        <= '0;
+    end else begin
+      routed_valid_q        <= head_valid_q;
+      routed_older_q        <= head_older_q | 3'b001;
+      routed_dest_q         <= route_dest;
+      routed_drop_q         <= route_drop;
+      routed_cfg0_q         <= route_cfg0;
+      routed_data_credits_q <= route_data_credits;
+      routed_words_q        <= route_words;
+    end
+  end
+
+  // Fit against the credit status copies
+  logic [2:0] popped_q;
+  logic [2:0] eligible;
+  logic [2:0] fits;
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      logic [26:0] status;
+      status   = credit_status[routed_dest_q[t][1:0]];
+      eligible[t] = routed_valid_q[t] && routed_older_q[t] && !popped_q[t];
+      if (routed_drop_q[t]) begin
+        fits[t] = 1'b1;
+      end else if (routed_dest_q[t][2]) begin
+        fits[t] = local_ready;
+      end else begin
+        fits[t] = status[6 * t] &&
+                  ({4'd0, status[6 * t + 1 +: 5]} >= routed_data_credits_q[t]) &&
+                  ({4'd0, status[24:18]} >= routed_words_q[t]) &&
+                  status[25] &&
+                  status[26];
+      end
+    end
+  end
+
+  // Round-robin choice among types, heads that fit first
+  logic [1:0] type_turn_q;
+  logic       choice_valid;
+  logic [1:0] choice_type;
+
+  always_comb begin
+    logic [2:0] ready_fit;
+    ready_fit    = eligible & fits;
+    choice_valid = 1'b0;
+    choice_type  = 2'd0;
+    for (int step = 2; step >= 0; step--) begin
+      logic [1:0] t;
+      t = 2'((int'(type_turn_q) + step) % 3);
+      if (eligible[t] && !(|ready_fit && !fits[t])) begin
+        choice_valid = 1'b1;
+        choice_type  = 2'(t);
+      end
+    end
+  end
+
+  // Offer and pop
+  // An offer is never replaced in one step. It is withdrawn for at least a
+  // cycle, because a grant for it can still arrive in the cycle after.
+  logic        offer_valid_q;
+  logic [2:0]  offer_dest_q;
+  logic [1:0]  offer_type_q;
+  logic        offer_cfg0_q;
+  logic [8:0]  offer_data_credits_q;
+  logic [10:0] offer_words_q;
+  logic        offered_valid_q;
+  logic [2:0]  offered_dest_q;
+  logic [1:0]  offered_type_q;
+  logic        offered_cfg0_q;
+  logic [10:0] offered_words_q;
+  logic [10:0] pop_gap_q;
+  logic        granted;
+  logic        withdraw;
+
+  assign granted = |grant;
+
+  always_comb begin
+    logic [1:0] t;
+    t = offer_type_q;
+    withdraw = !routed_valid_q[t] ||
+               routed_drop_q[t] ||
+               (routed_dest_q[t] != offer_dest_q) ||
+               (!fits[t] && |(eligible & fits));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_valid_q        <= 1'b0;
+      offer_dest_q         <= '0;
+      offer_type_q         <= '0;
+      offer_cfg0_q         <= 1'b0;
+      offer_data_credits_q <= '0;
+      offer_words_q        <= '0;
+      ig_pop               <= 1'b0;
+      ig_pop_type          <= '0;
+      ig_pop_drop          <= 1'b0;
+      ig_pop_cfg0          <= 1'b0;
+      ig_pop_dest          <= '0;
+      pop_gap_q            <= '0;
+      popped_q             <= '0;
+      type_turn_q          <= '0;
+    end else begin
+      ig_pop      <= 1'b0;
+      ig_pop_drop <= 1'b0;
+      if (pop_gap_q != 11'd0) begin
+        pop_gap_q <= pop_gap_q - 11'd1;
+      end
+      for (int t = 0; t < 3; t++) begin
+        if (!routed_valid_q[t]) begin
+          popped_q[t] <= 1'b0;
+        end
+      end
+
+      if (granted) begin
+        ig_pop                    <= 1'b1;
+        ig_pop_type               <= offered_type_q;
+        ig_pop_cfg0               <= offered_cfg0_q;
+        ig_pop_dest               <= offered_dest_q;
+        pop_gap_q                 <= offered_words_q - 11'd1;
+        popped_q[offered_type_q]  <= 1'b1;
+        type_turn_q               <= (offered_type_q == 2'd2) ? 2'd0 : offered_type_q + 2'd1;
+        offer_valid_q             <= 1'b0;
+      end else if (offer_valid_q) begin
+        if (withdraw) begin
+          offer_valid_q <= 1'b0;
+        end
+      end else if (choice_valid && routed_drop_q[choice_type]) begin
+        if (pop_gap_q == 11'd0) begin
+          ig_pop                <= 1'b1;
+          ig_pop_type           <= choice_type;
+          ig_pop_drop           <= 1'b1;
+          ig_pop_cfg0           <= 1'b0;
+          ig_pop_dest           <= routed_dest_q[choice_type];
+          popped_q[choice_type] <= 1'b1;
+          type_turn_q           <= (choice_type == 2'd2) ? 2'd0 : choice_type + 2'd1;
+        end
+      end else if (choice_valid && pop_gap_q <= 11'd2) begin
+        offer_valid_q        <= 1'b1;
+        offer_dest_q         <= routed_dest_q[choice_type];
+        offer_type_q         <= choice_type;
+        offer_cfg0_q         <= routed_cfg0_q[choice_type];
+        offer_data_credits_q <= routed_data_credits_q[choice_type];
+        offer_words_q        <= routed_words_q[choice_type];
+      end
+    end
+  end
+
+  // Offer as seen by the arbiters one cycle ago, which a grant refers to
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offered_valid_q <= 1'b0;
+      offered_dest_q  <= '0;
+      offered_type_q  <= '0;
+      offered_cfg0_q  <= 1'b0;
+      offered_words_q <= '0;
+    end else begin
+      offered_valid_q <= offer_valid_q;
+      offered_dest_q  <= offer_dest_q;
+      offered_type_q  <= offer_type_q;
+      offered_cfg0_q  <= offer_cfg0_q;
+      offered_words_q <= offer_words_q;
+    end
+  end
+
+  always_comb begin
+    offer_to = 5'd0;
+    if (offer_valid_q) begin
+      offer_to = (offer_dest_q[2]) ? 5'b10000 : 5'(1 << offer_dest_q[1:0]);
+    end
+  end
+
+  assign offer_type         = offer_type_q;
+  assign offer_data_credits = offer_data_credits_q;
+  assign offer_words        = offer_words_q;
+
+  // Hazards
+  logic [10:0] since_pop_q;
+  logic [10:0] spacing_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_pop_q <= '1;
+      spacing_q   <= '0;
+    end else begin
+      grant_for_offer: assert (!granted || offered_valid_q);
+      single_grant: assert ((grant & (grant - 1'b1)) == '0);
+      pop_spacing: assert (!ig_pop || since_pop_q >= spacing_q);
+      if (ig_pop) begin
+        since_pop_q <= 11'd1;
+        spacing_q   <= ig_pop_drop ? 11'd1 : pop_gap_q + 11'd1;
+      end else if (since_pop_q != '1) begin
+        since_pop_q <= since_pop_q + 11'd1;
+      end
+    end
+  end
+
+endmodule
