@@ -1,0 +1,115 @@
+# Top-level settings, by stage of the flow
+
+# Libraries
+set pdk_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef      $pdk_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef      $pdk_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set rc_script     $platform_dir/setRC.tcl
+set thread_count  4
+set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Partition views
+set block_name    psw_port
+set views_dir     $::env(VIEWS_DIR)
+set block_lef     [file join $views_dir $block_name.lef]
+set corner_libs [dict create \
+  slow [list $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $pdk_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+             $pdk_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
+  fast [list $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $pdk_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+             $pdk_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib] \
+  typ  [list $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $pdk_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+             $pdk_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib]]
+set slow_libs [list $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  [file join $views_dir ${block_name}_slow.lib]]
+
+# Floorplan
+set site_name          CoreSite
+set core_margin        {3.36 3.78}
+# Partitions west to east by instance name, all facing their PHY
+set partition_pattern  {u_port[0-3]}
+set partition_orient   R0
+set pipe_strip         15.0
+set partition_channel  20.0
+# The band is never lower than planned, and grows where its cells need more room
+set band_height_min    225.0
+set band_utilization   60.0
+set cell_growth        1.18
+set keepout_size       {300.0 150.0}
+set signal_layers      Metal1-TopMetal1
+set blocked_layers     {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set power_net          VDD
+set ground_net         VSS
+
+# Tracks, x and y pitch, with Metal1 to Metal5 on the site and row grid
+set track_pitch        {0.48 0.42}
+set top_track_layers {
+  TopMetal1 {2.28 2.28} {1.46 1.46}
+  TopMetal2 {4.0 4.0} {2.0 2.0}
+}
+
+# West-edge pins, from the north end of the band
+set west_pins {
+  core_clk scan_clk core_rst_n scan_mode scan_en
+  p0_rst_n p0_link_up p0_link_training p0_dl_up p0_link_disable p0_retrain_req
+  p1_rst_n p1_link_up p1_link_training p1_dl_up p1_link_disable p1_retrain_req
+  p2_rst_n p2_link_up p2_link_training p2_dl_up p2_link_disable p2_retrain_req
+  p3_rst_n p3_link_up p3_link_training p3_dl_up p3_link_disable p3_retrain_req
+  scan_in scan_out
+}
+set west_pin_layer     Metal3
+set west_pin_size      {1.0 0.2}
+set west_pin_margin    20.0
+# PIPE pins on the south edge, @ being the port
+set pipe_ports         {pclk@ p@_rx_data p@_rx_datak p@_rx_valid p@_rx_status p@_tx_ready p@_tx_data p@_tx_datak}
+set south_pin_layer    Metal4
+set south_pin_size     {0.2 1.0}
+set pipe_buffer_cell   sg13g2_buf_4
+
+# Power grid
+set rail_width         0.44
+set tm1_width          2.2
+set tm1_pitch          75.6
+set tm1_offset         37.8
+set channel_strap_spacing 4.0
+set tm2_width          4.0
+set tm2_pitch          60.0
+set tm2_offset         20.0
+
+# Scan
+set scan_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable_port   scan_en
+set scan_mode_port     scan_mode
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_clock         core_clk
+set scan_chains        {0 1 2 3 4 5 6 7}
+set scan_chain_max     1000
+set scan_gate_cell     sg13g2_and2_1
+set scan_buffer_cell   sg13g2_buf_4
+set scan_buffer_fanout 8
+set repair_buffer_pattern {sg13g2_buf_*}
+set sync_first_stage   {*stage1*}
+
+# Slices of the north band by register name
+set slice_registers {
+  u_route@.* u_arbiter@.* {u_tlp_xbar.g_output\[@\].*} {u_tlp_xbar.g_source\[@\].*}
+  {u_credit_xbar.g_route\[@\].*}
+}
+# Configuration space, completer and the crossbar's local output, at the west end above
+# port 0. These take only registers that no slice took.
+set config_registers   {u_config_space.* u_completer.* u_tlp_xbar.* u_core_reset_sync.*}
+
+# Placement
+set place_density      0.65
+
+# Global route
+set route_adjustment   {Metal2 0.5 Metal3 0.3 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
