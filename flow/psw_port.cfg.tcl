@@ -1,0 +1,105 @@
+# Port partition settings, by stage of the flow
+
+# Libraries
+set pdk_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# The layout takes the platform's LEFs, which sign-off reads too
+set tech_lef      $platform_dir/lef/sg13g2_tech.lef
+set cell_lef      $platform_dir/lef/sg13g2_stdcell.lef
+set sram_lefs     [list \
+  $pdk_dir/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+  $pdk_dir/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
+set slow_libs     [list \
+  $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $pdk_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $pdk_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set rc_script     $platform_dir/setRC.tcl
+set thread_count  4
+set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Floorplan
+set site_name          CoreSite
+set target_utilization 52.0
+# Cell area after scan, clock tree and repair, over the synthesized area
+set cell_growth        1.18
+# Die margin in x and y, whole sites and rows
+set core_margin        {3.36 3.78}
+set south_band         220.0
+set north_band         150.0
+set east_column_min    480.0
+set power_net          VDD
+set ground_net         VSS
+
+# Tracks, x and y pitch: Metal1 to Metal5 on the site grid and the row grid
+set track_pitch        {0.48 0.42}
+set top_track_layer    TopMetal1
+set top_track_pitch    {2.28 2.28}
+set top_track_offset   {1.46 1.46}
+
+# Macros, from the south: master pattern, instance pattern, orientation
+set macro_roles {
+  replay  RM_IHPSG13_2P_512x32_* *replay* R0
+  header  RM_IHPSG13_2P_256x32_* *header* R0
+  payload RM_IHPSG13_2P_512x32_* *payload* MX
+}
+set macro_halo         20.0
+# Keeps the rail of the row below off the SRAM's Metal1 blockage
+set macro_pin_keepout  1.0
+set macro_channel      60.0
+
+# Pins by port name, west to east on each edge, bus bits from bit 0
+set pin_layer          Metal4
+set pin_size           {0.2 1.0}
+set pin_corner_gap     20.0
+set south_pins {
+  tx_data tx_datak tx_ready pclk rx_valid rx_status rx_datak rx_data
+}
+set north_pins {
+  scan_mode scan_en scan_clk scan_in scan_out core_rst_n port_rst_n
+  link_up link_training dl_up link_disable retrain_req cfg_link_disable cfg_retrain
+  ig_head_valid ig_head_older ig_head_dw0 ig_head_dw2 ig_head_dw3
+  ig_pop ig_pop_type ig_pop_drop ig_pop_cfg0 ig_pop_dest
+  ig_valid ig_sop ig_eop ig_data ig_dest
+  core_clk
+  fc_dl_up fc_link_training fc_ph_limit fc_pd_limit fc_nph_limit fc_npd_limit
+  fc_cplh_limit fc_cpld_limit fc_infinite
+  eg_space_limit eg_entry_limit eg_valid eg_sop eg_eop eg_data
+}
+
+# Power grid
+set signal_layers      Metal1-Metal5
+set rail_width         0.44
+set tm1_width          2.2
+set tm1_pitch          75.6
+set tm1_offset         13.6
+set sram_m5_width      2.0
+set sram_m5_pitch      30.0
+set sram_m5_offset     6.0
+
+# Scan
+set scan_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable_port   scan_en
+set scan_mode_port     scan_mode
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+# Clock, chain numbers
+set scan_domains {
+  pclk     {0 1 2 3}
+  core_clk {4 5 6 7}
+}
+set scan_chain_max     1000
+set scan_band          30.0
+set scan_gate_cell     sg13g2_and2_1
+set lockup_cell        sg13g2_dllrq_1
+set tie_high_cell      sg13g2_tiehi
+set scan_buffer_cell   sg13g2_buf_4
+set scan_buffer_fanout 8
+set sync_first_stage   {*stage1*}
+
+# Global placement
+set place_density      0.50
