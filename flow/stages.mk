@@ -1,16 +1,17 @@
-# Partition layout through placement, one script and one database a stage
+# Partition layout through placement, one script and one database a stage.
+# These rules serve the partition alone, whatever LEVEL says.
 
-LEVEL          ?= psw_port
+PARTITION      := psw_port
 PNR            ?= openroad
 OPENROAD       ?= openroad
-LAYOUT_DIR     ?= build/$(LEVEL)
+LAYOUT_DIR     ?= build/$(PARTITION)
 LAYOUT_NETLIST ?= $(LAYOUT_DIR)/synth.v
-LAYOUT_SDC     ?= constraints/$(LEVEL)_func.sdc
+LAYOUT_SDC     ?= constraints/$(PARTITION)_func.sdc
 LAYOUT_SDC_ALL ?= $(LAYOUT_SDC) $(wildcard constraints/*.tcl)
-LAYOUT_SCRIPTS := flow/$(LEVEL)
-LAYOUT_SHARED  := flow/$(LEVEL).cfg.tcl $(LAYOUT_SCRIPTS)/load.tcl $(LAYOUT_SCRIPTS)/checks.tcl
+LAYOUT_SCRIPTS := flow/$(PARTITION)
+LAYOUT_SHARED  := flow/$(PARTITION).cfg.tcl $(LAYOUT_SCRIPTS)/load.tcl $(LAYOUT_SCRIPTS)/checks.tcl
 LAYOUT_STAGES  := 2_floorplan 3_scan_swap 4_macros_pins 5_pdn 6_gpl 7_scan_stitch 8_place
-LAYOUT_ENV      = DESIGN=$(LEVEL) BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
+LAYOUT_ENV      = DESIGN=$(PARTITION) BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
 
 .PHONY: floorplan scan_swap macros_pins pdn gpl scan_stitch place check_floorplan check_floorplan_bad check_constraints_bad picture FORCE
 
@@ -38,7 +39,7 @@ $(eval $(call stage_key,,2_floorplan))
 $(foreach i,2 3 4 5 6 7,$(eval $(call stage_key,$(word $(shell expr $(i) - 1),$(LAYOUT_STAGES)),$(word $(i),$(LAYOUT_STAGES)))))
 
 $(LAYOUT_DIR)/%.odb:
-	@echo "layout $* ($(LEVEL))"
+	@echo "layout $* ($(PARTITION))"
 	@$(LAYOUT_ENV) $(PNR) -exit -no_init $(LAYOUT_SCRIPTS)/$*.tcl > $(LAYOUT_DIR)/logs/$*.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/logs/$*.log; echo "layout $* failed, see $(LAYOUT_DIR)/logs/$*.log"; exit 1; }
 	@grep -h "runtime:" $(LAYOUT_DIR)/logs/$*.log
@@ -63,12 +64,12 @@ check_floorplan_bad: $(LAYOUT_DIR)/placed.def
 	fi
 
 # The floorplan stage must stop on constraints that match nothing or leave endpoints untimed
-LAYOUT_BAD_SDCS := $(wildcard tests/cases/$(LEVEL)_sdc_*.sdc)
+LAYOUT_BAD_SDCS := $(wildcard tests/cases/$(PARTITION)_sdc_*.sdc)
 
 check_constraints_bad: $(LAYOUT_NETLIST)
 	@for sdc in $(LAYOUT_BAD_SDCS); do \
 	  case=$(LAYOUT_DIR)/bad_$$(basename $$sdc .sdc); mkdir -p $$case; \
-	  if DESIGN=$(LEVEL) BUILD_DIR=$$case NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$$sdc \
+	  if DESIGN=$(PARTITION) BUILD_DIR=$$case NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$$sdc \
 	      $(PNR) -exit -no_init $(LAYOUT_SCRIPTS)/2_floorplan.tcl > $$case/2_floorplan.log 2>&1; then \
 	    echo "$$sdc passed the floorplan stage"; exit 1; \
 	  elif grep -q "matches nothing\|not constrained" $$case/2_floorplan.log; then \
@@ -78,9 +79,9 @@ check_constraints_bad: $(LAYOUT_NETLIST)
 	  fi; \
 	done
 
-picture: runs/$(LEVEL)_place.png
+picture: runs/$(PARTITION)_place.png
 
-runs/$(LEVEL)_place.png: $(LAYOUT_DIR)/placed.def flow/picture.tcl
+runs/$(PARTITION)_place.png: $(LAYOUT_DIR)/placed.def flow/picture.tcl
 	$(LAYOUT_ENV) DEF_FILE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
 
 FORCE:

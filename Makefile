@@ -1,0 +1,98 @@
+# Redbud-PSW: RTL to hand-off views, one level at a time (LEVEL=psw_port or redbud_psw)
+
+LEVEL     ?= psw_port
+LEVELS    := psw_port redbud_psw
+BUILD     := build
+LEVEL_DIR := $(BUILD)/$(LEVEL)
+
+.DEFAULT_GOAL := all
+
+comma := ,
+space := $(subst ,, )
+
+include tools/tools.mk
+-include flow/stages.mk
+-include flow/top_stages.mk
+-include model/model.mk
+
+# Kit views, slow corner
+KIT_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS       := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SLOW_LIBS   := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+TECH_LEF    := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEFS   := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+               $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/lef/$(sram).lef)
+SIGNOFF_DIR := $(dir $(realpath $(shell command -v signoff)))..
+
+# Design
+RTL_DIR     ?= rtl
+RTL_FILES   := $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+BLACKBOXES_psw_port   :=
+BLACKBOXES_redbud_psw := psw_port
+# Liberty of the placed partition, for timing the top through it once the flow has written it
+BLOCK_LIBS_redbud_psw ?= $(wildcard $(BUILD)/psw_port/views/psw_port_slow.lib)
+SDC_FILE    := constraints/$(LEVEL)_func.sdc
+SDC_INPUTS  := $(SDC_FILE) $(wildcard constraints/*.tcl)
+
+export LEVEL LEVEL_DIR SLOW_LIBS TECH_LEF CELL_LEFS SIGNOFF_DIR RTL_FILES SDC_FILE SYNTH_THREADS
+export BLACKBOXES = $(BLACKBOXES_$(LEVEL))
+export BLOCK_LIBS = $(BLOCK_LIBS_$(LEVEL))
+
+# A stamp holds the words of a stage's command and the md5 sums of its inputs. It is
+# rewritten only when these change, so a stage runs again only when its inputs' content does.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; md5sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth synth-all timing equiv early clean FORCE
+
+all: synth-all
+
+# Synthesis
+synth: $(LEVEL_DIR)/synth.v $(LEVEL_DIR)/reports/synth_worst_paths.txt
+	@cat $(LEVEL_DIR)/reports/synth_counts.txt
+
+synth-all:
+	$(foreach level,$(LEVELS),$(MAKE) synth LEVEL=$(level) &&) true
+
+$(LEVEL_DIR)/synth.stamp: FORCE
+	$(call content_stamp,$(SYNTH_RUN) $(BLACKBOXES),$(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl tools/tools.mk)
+
+$(LEVEL_DIR)/synth.v: $(LEVEL_DIR)/synth.stamp
+	rm -f $@
+	mkdir -p $(LEVEL_DIR)/reports
+	$(SYNTH_RUN)
+
+# Slow-corner paths of the synthesized netlist
+timing: $(LEVEL_DIR)/reports/synth_worst_paths.txt
+
+$(LEVEL_DIR)/reports/synth_worst_paths.txt: $(LEVEL_DIR)/synth.v $(LEVEL_DIR)/synth.stamp tools/synth_timing.tcl
+	NETLIST=$(LEVEL_DIR)/synth.v $(NETLIST_TIMING)
+
+# Constraints and taps before routing, on the placed design where the flow has written one.
+# Nothing is rebuilt for it, since the layout's own targets do that.
+EARLY_INPUT ?= $(firstword $(wildcard $(LEVEL_DIR)/placed.def) $(LEVEL_DIR)/synth.v)
+
+early:
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT) --out $(BUILD)/signoff_early_$(LEVEL)
+
+# Equivalence of the partition's last flow netlist (scan stitched, globally placed) with the RTL
+EQUIV_NETLIST ?= $(BUILD)/psw_port/placed.v
+
+equiv: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/job.stamp: FORCE
+	$(call content_stamp,$(EQUIV) $(EQUIV_WALL_S),$(EQUIV_NETLIST) $(BUILD)/psw_port/synth.v $(RTL_FILES) $(EQUIV_INPUTS))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/job.stamp
+	rm -f $@
+	$(call equiv_check,$(EQUIV_NETLIST))
+	touch $@
+
+clean:
+	rm -rf $(LEVEL_DIR)
+
+FORCE:
