@@ -2,6 +2,7 @@
 // TLP from the local output of the crossbar, and answers it: configuration
 // requests through the configuration space with a CplD or Cpl on port 0,
 // everything else with an Unsupported Request completion on its own port.
+// Local offers are registered here and granted with the arbiters' latency.
 // The completion is offered to that port's egress arbiter and streamed with
 // the same latency from grant as a partition's stream.
 module psw_completer (
@@ -110,6 +111,27 @@ module psw_completer (
     return {secondary, 5'(header - 2'd1), 3'd0};
   endfunction
 
+  // Local offers, registered twice
+  // A route unit offers from its own slice, so the offer crosses the band
+  // into the first register. Granting only offers held in both registers
+  // gives local grants the arbiters' offer-to-grant latency of three cycles,
+  // which the route units' pop spacing counts on.
+  logic [3:0] local_offer_q;
+  logic [3:0] local_offer_held_q;
+  logic [3:0] local_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_offer_q      <= '0;
+      local_offer_held_q <= '0;
+    end else begin
+      local_offer_q      <= local_offer;
+      local_offer_held_q <= local_offer_q;
+    end
+  end
+
+  assign local_request = local_offer_q & local_offer_held_q;
+
   // Round-robin pick of a local offer
   logic       pick_found;
   logic [1:0] pick_port;
@@ -120,7 +142,7 @@ module psw_completer (
     for (int step = 3; step >= 0; step--) begin
       logic [1:0] port;
       port = turn_q + 2'(step);
-      if (local_offer[port]) begin
+      if (local_request[port]) begin
         pick_found = 1'b1;
         pick_port  = port;
       end

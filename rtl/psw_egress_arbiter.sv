@@ -1,9 +1,11 @@
 // Egress arbiter of one port. Slot i holds the offer of port i, and the
-// slot of this port's own number holds the local completer. In one cycle the
-// arbiter checks the port's link credits and replay space for every slot,
-// picks in round-robin order, commits the credits and registers the grant.
-// A credit type is reserved for the slot whose turn it is when that slot's
-// TLP does not fit, so large TLPs are not starved by small ones.
+// slot of this port's own number holds the local completer. Every offer is
+// registered here first, so it crosses the band in a cycle of its own. The
+// next cycle checks its fit against the port's link credits and replay space
+// into a register, and the third picks in round-robin order, commits the
+// credits and registers the grant. A credit type is reserved for the slot
+// whose turn it is when that slot's TLP does not fit, so large TLPs are not
+// starved by small ones.
 module psw_egress_arbiter (
   input  logic             clk,
   input  logic             rst_n,
@@ -27,6 +29,26 @@ module psw_egress_arbiter (
 
   output logic [26:0]      credit_status
 );
+
+  // Offer registers at the arbiter
+  logic [3:0]       offer_valid_q;
+  logic [3:0][1:0]  offer_type_q;
+  logic [3:0][8:0]  offer_data_credits_q;
+  logic [3:0][10:0] offer_words_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_valid_q        <= '0;
+      offer_type_q         <= '0;
+      offer_data_credits_q <= '0;
+      offer_words_q        <= '0;
+    end else begin
+      offer_valid_q        <= offer_valid;
+      offer_type_q         <= offer_type;
+      offer_data_credits_q <= offer_data_credits;
+      offer_words_q        <= offer_words;
+    end
+  end
 
   // Limits by credit type: 0 posted, 1 non-posted, 2 completion
   logic [2:0][7:0]  header_limit;
@@ -70,15 +92,10 @@ module psw_egress_arbiter (
     entry_ok        = (entry_after < 8'd128);
   end
 
-  // Fit of every slot, with the counts after a grant of that slot
-  // Each check is one three-operand subtraction from registers, and the
-  // committed counts are summed per slot ahead of the pick, so no carry
-  // chain follows the round-robin choice.
+  // Fit of every registered offer, with its counts after a grant
   logic [3:0]       fits;
   logic [3:0][11:0] data_sum;
   logic [3:0][10:0] words_sum;
-  logic [3:0][10:0] hold_next;
-  logic [2:0][7:0]  header_next;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -86,63 +103,152 @@ module psw_egress_arbiter (
       logic [11:0] data_after;
       logic [10:0] space_after;
       logic        data_ok;
-      t               = offer_type[slot];
-      data_after      = data_limit[t] - data_consumed_q[t] - {3'd0, offer_data_credits[slot]};
-      space_after     = eg_space_limit - granted_words_q - offer_words[slot];
+      t               = offer_type_q[slot];
+      data_after      = data_limit[t] - data_consumed_q[t] - {3'd0, offer_data_credits_q[slot]};
+      space_after     = eg_space_limit - granted_words_q - offer_words_q[slot];
       data_ok         = data_infinite[t] || (data_after <= 12'd2048);
       fits[slot]      = header_ok[t] && data_ok && (space_after < 11'd1024) && entry_ok;
-      data_sum[slot]  = data_consumed_q[t] + {3'd0, offer_data_credits[slot]};
-      words_sum[slot] = granted_words_q + offer_words[slot];
-      hold_next[slot] = offer_words[slot] - 11'd1;
-    end
-    for (int t = 0; t < 3; t++) begin
-      header_next[t] = header_consumed_q[t] + 8'd1;
+      data_sum[slot]  = data_consumed_q[t] + {3'd0, offer_data_credits_q[slot]};
+      words_sum[slot] = granted_words_q + offer_words_q[slot];
     end
   end
 
-  // Round-robin pick with reservations
-  logic [1:0]       turn_q;
-  logic [2:0]       reserved_q;
-  logic [2:0][1:0]  reserved_slot_q;
-  logic [10:0]      hold_q;
-  logic             may_grant;
-  logic [3:0]       blocked;
-  logic             head_found;
-  logic [1:0]       head_slot;
-  logic             head_fails;
-  logic             pick_found;
-  logic [1:0]       pick_slot;
+  // Fit registers
+  // The fit is taken from the counts one cycle before the pick. That is
+  // safe because the counts move only at this arbiter's own grants, and a
+  // grant blocks the next two picks at least (the shortest TLP has three
+  // words), so no grant falls between the check and the pick.
+  logic [3:0]       checked_q;
+  logic [3:0]       fits_q;
+  logic [3:0][11:0] data_sum_q;
+  logic [3:0][10:0] words_sum_q;
+  logic [3:0][10:0] hold_next_q;
+  logic [3:0][2:0]  type_onehot_q;
+  logic [3:0][3:0]  same_type_q;
+  logic [2:0][7:0]  header_next_q;
+  logic             dl_up_q;
 
-  assign may_grant = fc_dl_up && (hold_q == 11'd0);
-
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      logic [1:0] t;
-      t = offer_type[slot];
-      blocked[slot] = reserved_q[t] && (reserved_slot_q[t] != 2'(slot));
-    end
-
-    head_found = 1'b0;
-    head_slot  = 2'd0;
-    for (int step = 3; step >= 0; step--) begin
-      logic [1:0] slot;
-      slot = turn_q + 2'(step);
-      if (offer_valid[slot] && !blocked[slot]) begin
-        head_found = 1'b1;
-        head_slot  = slot;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checked_q     <= '0;
+      fits_q        <= '0;
+      data_sum_q    <= '0;
+      words_sum_q   <= '0;
+      hold_next_q   <= '0;
+      type_onehot_q <= '0;
+      same_type_q   <= '0;
+      header_next_q <= '0;
+      dl_up_q       <= 1'b0;
+    end else begin
+      checked_q   <= offer_valid_q;
+      fits_q      <= offer_valid_q & fits & {4{dl_up_q}};
+      data_sum_q  <= data_sum;
+      words_sum_q <= words_sum;
+      dl_up_q     <= fc_dl_up;
+      for (int slot = 0; slot < 4; slot++) begin
+        hold_next_q[slot]   <= offer_words_q[slot] - 11'd1;
+        type_onehot_q[slot] <= 3'(1 << offer_type_q[slot]);
+        for (int other = 0; other < 4; other++) begin
+          same_type_q[slot][other] <= (offer_type_q[other] == offer_type_q[slot]);
+        end
+      end
+      for (int t = 0; t < 3; t++) begin
+        header_next_q[t] <= header_consumed_q[t] + 8'd1;
       end
     end
-    head_fails = head_found && !fits[head_slot];
+  end
 
-    pick_found = 1'b0;
-    pick_slot  = 2'd0;
+  // An offer counts once its fit has been checked. Offers are withdrawn for
+  // at least a cycle between two, so a slot valid in both stages holds one
+  // offer.
+  logic [3:0] seen;
+
+  assign seen = offer_valid_q & checked_q;
+
+  // Round-robin pick with reservations
+  // The head of the turn and, for each slot that could be that head, the
+  // first fitting offer of another type are found side by side, so the
+  // pick is one choice after the head search instead of a second search.
+  // Types and reservations are one-hot here to keep the choice shallow.
+  logic [1:0]       turn_q;
+  logic [2:0][3:0]  reserved_for_q;
+  logic [2:0]       reserved;
+  logic [10:0]      hold_q;
+  logic             hold_done_q;
+  logic             may_grant;
+  logic [3:0]       blocked;
+  logic [3:0]       eligible;
+  logic [3:0]       ready;
+  logic [3:0]       head;
+  logic             head_fails;
+  logic [2:0]       head_type;
+  logic [3:0][3:0]  other_pick;
+  logic [3:0]       pick;
+  logic [2:0]       pick_type;
+  logic [1:0]       pick_slot;
+  logic [10:0]      pick_hold;
+  logic [10:0]      pick_words_sum;
+  logic [11:0]      pick_data_sum;
+
+  assign may_grant = fc_dl_up && hold_done_q;
+
+  function automatic logic [3:0] first_in_turn(input logic [3:0] request, input logic [1:0] turn);
+    logic [3:0] first;
+    first = 4'd0;
     for (int step = 3; step >= 0; step--) begin
       logic [1:0] slot;
-      slot = turn_q + 2'(step);
-      if (offer_valid[slot] && !blocked[slot] && fits[slot] &&
-          !(head_fails && offer_type[slot] == offer_type[head_slot])) begin
-        pick_found = 1'b1;
-        pick_slot  = slot;
+      slot = turn + 2'(step);
+      if (request[slot]) begin
+        first = 4'(1 << slot);
+      end
+    end
+    return first;
+  endfunction
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      reserved[t] = |reserved_for_q[t];
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      blocked[slot] = 1'b0;
+      for (int t = 0; t < 3; t++) begin
+        blocked[slot] = blocked[slot] || (type_onehot_q[slot][t] && reserved[t] && !reserved_for_q[t][slot]);
+      end
+    end
+    eligible = seen & ~blocked;
+    ready    = eligible & fits_q;
+
+    head       = first_in_turn(eligible, turn_q);
+    head_fails = |(head & ~fits_q);
+    head_type  = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      head_type = head_type | ({3{head[slot]}} & type_onehot_q[slot]);
+    end
+
+    for (int slot = 0; slot < 4; slot++) begin
+      other_pick[slot] = first_in_turn(ready & ~same_type_q[slot], turn_q);
+    end
+
+    pick = head;
+    if (head_fails) begin
+      pick = '0;
+      for (int slot = 0; slot < 4; slot++) begin
+        pick = pick | ({4{head[slot]}} & other_pick[slot]);
+      end
+    end
+
+    pick_type      = '0;
+    pick_slot      = 2'd0;
+    pick_hold      = '0;
+    pick_words_sum = '0;
+    pick_data_sum  = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      pick_type      = pick_type | ({3{pick[slot]}} & type_onehot_q[slot]);
+      pick_hold      = pick_hold | ({11{pick[slot]}} & hold_next_q[slot]);
+      pick_words_sum = pick_words_sum | ({11{pick[slot]}} & words_sum_q[slot]);
+      pick_data_sum  = pick_data_sum | ({12{pick[slot]}} & data_sum_q[slot]);
+      if (pick[slot]) begin
+        pick_slot = 2'(slot);
       end
     end
   end
@@ -152,17 +258,18 @@ module psw_egress_arbiter (
     if (!rst_n) begin
       grant             <= '0;
       turn_q            <= '0;
-      reserved_q        <= '0;
-      reserved_slot_q   <= '0;
+      reserved_for_q    <= '0;
       hold_q            <= '0;
+      hold_done_q       <= 1'b1;
       header_consumed_q <= '0;
       data_consumed_q   <= '0;
       granted_words_q   <= '0;
       granted_tlps_q    <= '0;
     end else if (!fc_dl_up) begin
       grant             <= '0;
-      reserved_q        <= '0;
+      reserved_for_q    <= '0;
       hold_q            <= '0;
+      hold_done_q       <= 1'b1;
       header_consumed_q <= '0;
       data_consumed_q   <= '0;
       granted_words_q   <= '0;
@@ -170,31 +277,40 @@ module psw_egress_arbiter (
     end else begin
       grant <= '0;
       if (hold_q != 11'd0) begin
-        hold_q <= hold_q - 11'd1;
+        hold_q      <= hold_q - 11'd1;
+        hold_done_q <= (hold_q == 11'd1);
       end
 
       // a reservation lapses once its slot stops offering that type
       for (int t = 0; t < 3; t++) begin
-        if (reserved_q[t] && !(offer_valid[reserved_slot_q[t]] && offer_type[reserved_slot_q[t]] == 2'(t))) begin
-          reserved_q[t] <= 1'b0;
+        for (int slot = 0; slot < 4; slot++) begin
+          if (reserved_for_q[t][slot] && !(offer_valid_q[slot] && offer_type_q[slot] == 2'(t))) begin
+            reserved_for_q[t][slot] <= 1'b0;
+          end
         end
       end
 
-      if (may_grant && head_fails && !reserved_q[offer_type[head_slot]]) begin
-        reserved_q[offer_type[head_slot]]      <= 1'b1;
-        reserved_slot_q[offer_type[head_slot]] <= head_slot;
+      for (int t = 0; t < 3; t++) begin
+        if (may_grant && head_fails && head_type[t] && !reserved[t]) begin
+          reserved_for_q[t] <= head;
+        end
       end
 
-      if (may_grant && pick_found) begin
-        grant[pick_slot]                             <= 1'b1;
-        turn_q                                       <= pick_slot + 2'd1;
-        hold_q                                       <= hold_next[pick_slot];
-        header_consumed_q[offer_type[pick_slot]]     <= header_next[offer_type[pick_slot]];
-        data_consumed_q[offer_type[pick_slot]]       <= data_sum[pick_slot];
-        granted_words_q                              <= words_sum[pick_slot];
-        granted_tlps_q                               <= granted_tlps_q + 8'd1;
-        if (reserved_q[offer_type[pick_slot]] && reserved_slot_q[offer_type[pick_slot]] == pick_slot) begin
-          reserved_q[offer_type[pick_slot]] <= 1'b0;
+      if (may_grant && pick != 4'd0) begin
+        grant           <= pick;
+        turn_q          <= pick_slot + 2'd1;
+        hold_q          <= pick_hold;
+        hold_done_q     <= 1'b0;
+        granted_words_q <= pick_words_sum;
+        granted_tlps_q  <= granted_tlps_q + 8'd1;
+        for (int t = 0; t < 3; t++) begin
+          if (pick_type[t]) begin
+            header_consumed_q[t] <= header_next_q[t];
+            data_consumed_q[t]   <= pick_data_sum;
+            if (|(reserved_for_q[t] & pick)) begin
+              reserved_for_q[t] <= '0;
+            end
+          end
         end
       end
     end
@@ -247,6 +363,7 @@ module psw_egress_arbiter (
     end else begin
       single_grant: assert ((grant & (grant - 1'b1)) == '0);
       credit_bound: assert (!fc_dl_up || within_limits);
+      short_hold: assert (!(may_grant && pick != 4'd0) || offer_words_q[pick_slot] >= 11'd3);
     end
   end
 

@@ -1,6 +1,7 @@
 // Route unit of one port. The three queue heads of the partition are
-// registered, then routed against this unit's own copy of the bridge
-// windows, which the configuration space keeps current over the write bus.
+// registered, then routed one per cycle by a shared engine against this
+// unit's own copy of the bridge windows, which the configuration space keeps
+// current over the write bus.
 // One eligible head at a time is offered to its egress arbiter or to the
 // local sink, and a grant or a discard becomes a pop with the partition's
 // spacing rule kept.
@@ -163,13 +164,44 @@ module psw_route_unit #(
     end
   end
 
-  // Routing of the three heads
-  logic [3:0]       port_up;
-  logic [2:0][2:0]  route_dest;
-  logic [2:0]       route_drop;
-  logic [2:0]       route_cfg0;
-  logic [2:0][8:0]  route_data_credits;
-  logic [2:0][10:0] route_words;
+  // Shared routing engine
+  // The heads change rarely, so one set of window and bus comparators
+  // serves all three. Each cycle it routes one head into that head's route
+  // registers: a head not yet routed first, otherwise the next in turn, so a
+  // change of the windows or of a port's state reaches every head within
+  // three cycles. The choice is registered from the head flags of the next
+  // cycle, to keep it off the routing path.
+  logic [2:0] routed_current_q;
+  logic [1:0] sweep_q;
+  logic [1:0] route_sel;
+  logic [2:0] current_next;
+  logic [2:0] unrouted_next;
+  logic [1:0] sweep_next;
+  logic [1:0] route_sel_next;
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      current_next[t] = head_valid_q[t] && (routed_current_q[t] || route_sel == 2'(t));
+    end
+    unrouted_next = ig_head_valid & ~current_next;
+    sweep_next    = (sweep_q == 2'd2) ? 2'd0 : sweep_q + 2'd1;
+    if (unrouted_next[0]) begin
+      route_sel_next = 2'd0;
+    end else if (unrouted_next[1]) begin
+      route_sel_next = 2'd1;
+    end else if (unrouted_next[2]) begin
+      route_sel_next = 2'd2;
+    end else begin
+      route_sel_next = sweep_next;
+    end
+  end
+
+  logic [3:0]  port_up;
+  logic [7:0]  route_format_kind;
+  logic        route_digest;
+  logic [9:0]  route_length;
+  logic [31:0] route_dw2;
+  logic [11:0] route_dw3_block;
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
@@ -177,147 +209,154 @@ module psw_route_unit #(
     end
   end
 
+  assign route_format_kind = head_dw0_q[route_sel][31:24];
+  assign route_digest      = head_dw0_q[route_sel][15];
+  assign route_length      = head_dw0_q[route_sel][9:0];
+  assign route_dw2         = head_dw2_q[route_sel];
+  assign route_dw3_block   = head_dw3_q[route_sel][31:20];
+
+  logic [2:0]  route_dest;
+  logic        route_drop;
+  logic        route_cfg0;
+  logic [8:0]  route_data_credits;
+  logic [10:0] route_words;
+
   always_comb begin
-    for (int t = 0; t < 3; t++) begin
-      logic [2:0]  format;
-      logic [4:0]  kind;
-      logic [10:0] length_dw;
-      logic [31:0] address_high;
-      logic [11:0] address_block;
-      logic [7:0]  target_bus;
-      logic [3:1]  window_hit;
-      logic [3:0]  bus_hit;
-      logic        memory_kind;
-      logic        config0_kind;
-      logic        config1_kind;
-      logic        completion_kind;
-      logic        message_kind;
-      logic        memory_found;
-      logic [1:0]  memory_port;
-      logic        id_found;
-      logic [1:0]  id_port;
-      logic        found;
-      logic [1:0]  found_port;
-      logic        local_config;
-      logic        discard;
+    logic [2:0]  format;
+    logic [4:0]  kind;
+    logic [10:0] length_dw;
+    logic [31:0] address_high;
+    logic [11:0] address_block;
+    logic [7:0]  target_bus;
+    logic [3:1]  window_hit;
+    logic [3:0]  bus_hit;
+    logic        memory_kind;
+    logic        config0_kind;
+    logic        config1_kind;
+    logic        completion_kind;
+    logic        message_kind;
+    logic        memory_found;
+    logic [1:0]  memory_port;
+    logic        id_found;
+    logic [1:0]  id_port;
+    logic        found;
+    logic [1:0]  found_port;
+    logic        local_config;
+    logic        discard;
 
-      format        = head_dw0_q[t][31:29];
-      kind          = head_dw0_q[t][28:24];
-      length_dw     = (head_dw0_q[t][9:0] == 10'd0) ? 11'd1024 : {1'b0, head_dw0_q[t][9:0]};
-      address_high  = format[0] ? head_dw2_q[t] : 32'd0;
-      address_block = format[0] ? head_dw3_q[t][31:20] : head_dw2_q[t][31:20];
-      target_bus    = head_dw2_q[t][31:24];
+    format        = route_format_kind[7:5];
+    kind          = route_format_kind[4:0];
+    length_dw     = (route_length == 10'd0) ? 11'd1024 : {1'b0, route_length};
+    address_high  = format[0] ? route_dw2 : 32'd0;
+    address_block = format[0] ? route_dw3_block : route_dw2[31:20];
+    target_bus    = route_dw2[31:24];
 
-      // window and bus range hits
-      // The completion queue holds no address-routed TLP, so its head gets
-      // no window comparators.
-      for (int port = 1; port < 4; port++) begin
-        window_hit[port] = (t != 2) &&
-                           (((memory_base[port] <= address_block) && (address_block <= memory_limit[port])) ||
-                            (({prefetch_base_upper[port], prefetch_base[port]} <= {address_high, address_block}) &&
-                             ({address_high, address_block} <= {prefetch_limit_upper[port], prefetch_limit[port]})));
-      end
-      for (int port = 0; port < 4; port++) begin
-        bus_hit[port] = (secondary_bus[port] <= target_bus) && (target_bus <= subordinate_bus[port]);
-      end
+    // window and bus range hits
+    // The completion queue holds no address-routed TLP.
+    for (int port = 1; port < 4; port++) begin
+      window_hit[port] = (route_sel != 2'd2) &&
+                         (((memory_base[port] <= address_block) && (address_block <= memory_limit[port])) ||
+                          (({prefetch_base_upper[port], prefetch_base[port]} <= {address_high, address_block}) &&
+                           ({address_high, address_block} <= {prefetch_limit_upper[port], prefetch_limit[port]})));
+    end
+    for (int port = 0; port < 4; port++) begin
+      bus_hit[port] = (secondary_bus[port] <= target_bus) && (target_bus <= subordinate_bus[port]);
+    end
 
-      // request kinds
-      memory_kind     = !format[2] && (kind[4:1] == 4'b0000);
-      config0_kind    = !format[2] && !format[0] && (kind == 5'b00100);
-      config1_kind    = !format[2] && !format[0] && (kind == 5'b00101);
-      completion_kind = !format[2] && (kind[4:1] == 4'b0101);
-      message_kind    = !format[2] && (kind[4:3] == 2'b10);
+    // request kinds
+    memory_kind     = !format[2] && (kind[4:1] == 4'b0000);
+    config0_kind    = !format[2] && !format[0] && (kind == 5'b00100);
+    config1_kind    = !format[2] && !format[0] && (kind == 5'b00101);
+    completion_kind = !format[2] && (kind[4:1] == 4'b0101);
+    message_kind    = !format[2] && (kind[4:3] == 2'b10);
 
-      // address routing, lowest port first where windows overlap
-      memory_found = 1'b0;
-      memory_port  = 2'd0;
-      for (int port = 3; port >= 1; port--) begin
-        if (port != PORT && window_hit[port]) begin
-          memory_found = 1'b1;
-          memory_port  = 2'(port);
-        end
-      end
-      if (PORT != 0 && !memory_found && !window_hit[(PORT == 0) ? 1 : PORT]) begin
+    // address routing, lowest port first where windows overlap
+    memory_found = 1'b0;
+    memory_port  = 2'd0;
+    for (int port = 3; port >= 1; port--) begin
+      if (port != PORT && window_hit[port]) begin
         memory_found = 1'b1;
-        memory_port  = 2'd0;
+        memory_port  = 2'(port);
       end
-      if (!source_enable) begin
-        memory_found = 1'b0;
-      end
+    end
+    if (PORT != 0 && !memory_found && !window_hit[(PORT == 0) ? 1 : PORT]) begin
+      memory_found = 1'b1;
+      memory_port  = 2'd0;
+    end
+    if (!source_enable) begin
+      memory_found = 1'b0;
+    end
 
-      // ID routing by the target bus
-      id_found = 1'b0;
-      id_port  = 2'd0;
-      for (int port = 3; port >= 1; port--) begin
-        if (port != PORT && bus_hit[port]) begin
-          id_found = 1'b1;
-          id_port  = 2'(port);
-        end
-      end
-      if (PORT != 0 && !id_found && !bus_hit[0]) begin
+    // ID routing by the target bus
+    id_found = 1'b0;
+    id_port  = 2'd0;
+    for (int port = 3; port >= 1; port--) begin
+      if (port != PORT && bus_hit[port]) begin
         id_found = 1'b1;
-        id_port  = 2'd0;
+        id_port  = 2'(port);
       end
+    end
+    if (PORT != 0 && !id_found && !bus_hit[0]) begin
+      id_found = 1'b1;
+      id_port  = 2'd0;
+    end
 
-      // destination by kind
-      found        = 1'b0;
-      found_port   = 2'd0;
-      local_config = 1'b0;
-      discard      = 1'b0;
-      route_cfg0[t] = 1'b0;
-      if (memory_kind || (message_kind && kind[2:0] == 3'b001)) begin
-        found      = memory_found;
-        found_port = memory_port;
-      end else if (completion_kind || (message_kind && kind[2:0] == 3'b010)) begin
+    // destination by kind
+    found        = 1'b0;
+    found_port   = 2'd0;
+    local_config = 1'b0;
+    discard      = 1'b0;
+    route_cfg0   = 1'b0;
+    if (memory_kind || (message_kind && kind[2:0] == 3'b001)) begin
+      found      = memory_found;
+      found_port = memory_port;
+    end else if (completion_kind || (message_kind && kind[2:0] == 3'b010)) begin
+      found      = id_found;
+      found_port = id_port;
+    end else if (message_kind && kind[2:0] == 3'b000) begin
+      found      = (PORT != 0);
+      found_port = 2'd0;
+    end else if (message_kind) begin
+      discard = 1'b1;
+    end else if (PORT == 0 && config0_kind) begin
+      local_config = 1'b1;
+    end else if (PORT == 0 && config1_kind) begin
+      if (target_bus == secondary_bus[0]) begin
+        local_config = 1'b1;
+      end else if (bus_hit[0]) begin
         found      = id_found;
         found_port = id_port;
-      end else if (message_kind && kind[2:0] == 3'b000) begin
-        found      = (PORT != 0);
-        found_port = 2'd0;
-      end else if (message_kind) begin
-        discard = 1'b1;
-      end else if (PORT == 0 && config0_kind) begin
-        local_config = 1'b1;
-      end else if (PORT == 0 && config1_kind) begin
-        if (target_bus == secondary_bus[0]) begin
-          local_config = 1'b1;
-        end else if (bus_hit[0]) begin
-          found         = id_found;
-          found_port    = id_port;
-          route_cfg0[t] = (target_bus == secondary_bus[found_port]);
-        end
+        route_cfg0 = (target_bus == secondary_bus[found_port]);
       end
-
-      // unroutable: UR for non-posted requests, discard for the rest
-      if (found && !port_up[found_port]) begin
-        found = 1'b0;
-      end
-      if (found) begin
-        route_dest[t] = {1'b0, found_port};
-        route_drop[t] = 1'b0;
-      end else if (local_config) begin
-        route_dest[t] = DEST_CONFIG;
-        route_drop[t] = 1'b0;
-      end else if (t == 1 && !discard) begin
-        route_dest[t] = DEST_UNSUPPORTED;
-        route_drop[t] = 1'b0;
-      end else begin
-        route_dest[t] = DEST_UNSUPPORTED;
-        route_drop[t] = 1'b1;
-      end
-      if (!found) begin
-        route_cfg0[t] = 1'b0;
-      end
-
-      // words and data credits
-      route_words[t]        = (format[0] ? 11'd4 : 11'd3) + (format[1] ? length_dw : 11'd0) + {10'd0, head_dw0_q[t][15]};
-      route_data_credits[t] = format[1] ? 9'((length_dw + 11'd3) >> 2) : 9'd0;
     end
+
+    // unroutable: UR for non-posted requests, discard for the rest
+    if (found && !port_up[found_port]) begin
+      found = 1'b0;
+    end
+    if (found) begin
+      route_dest = {1'b0, found_port};
+      route_drop = 1'b0;
+    end else if (local_config) begin
+      route_dest = DEST_CONFIG;
+      route_drop = 1'b0;
+    end else if (route_sel == 2'd1 && !discard) begin
+      route_dest = DEST_UNSUPPORTED;
+      route_drop = 1'b0;
+    end else begin
+      route_dest = DEST_UNSUPPORTED;
+      route_drop = 1'b1;
+    end
+    if (!found) begin
+      route_cfg0 = 1'b0;
+    end
+
+    // words and data credits
+    route_words        = (format[0] ? 11'd4 : 11'd3) + (format[1] ? length_dw : 11'd0) + {10'd0, route_digest};
+    route_data_credits = format[1] ? 9'((length_dw + 11'd3) >> 2) : 9'd0;
   end
 
-  // Route registers
-  logic [2:0]       routed_valid_q;
-  logic [2:0]       routed_older_q;
+  // Route registers, one set per head
   logic [2:0][2:0]  routed_dest_q;
   logic [2:0]       routed_drop_q;
   logic [2:0]       routed_cfg0_q;
@@ -326,34 +365,43 @@ module psw_route_unit #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      routed_valid_q        <= '0;
-      routed_older_q        <= '0;
+      routed_current_q      <= '0;
+      sweep_q               <= '0;
+      route_sel             <= '0;
       routed_dest_q         <= '0;
       routed_drop_q         <= '0;
       routed_cfg0_q         <= '0;
       routed_data_credits_q <= '0;
       routed_words_q        <= '0;
     end else begin
-      routed_valid_q        <= head_valid_q;
-      routed_older_q        <= head_older_q | 3'b001;
-      routed_dest_q         <= route_dest;
-      routed_drop_q         <= route_drop;
-      routed_cfg0_q         <= route_cfg0;
-      routed_data_credits_q <= route_data_credits;
-      routed_words_q        <= route_words;
+      sweep_q          <= sweep_next;
+      route_sel        <= route_sel_next;
+      routed_current_q <= current_next;
+      for (int t = 0; t < 3; t++) begin
+        if (head_valid_q[t] && route_sel == 2'(t)) begin
+          routed_dest_q[t]         <= route_dest;
+          routed_drop_q[t]         <= route_drop;
+          routed_cfg0_q[t]         <= route_cfg0;
+          routed_data_credits_q[t] <= route_data_credits;
+          routed_words_q[t]        <= route_words;
+        end
+      end
     end
   end
 
   // Fit against the credit status copies
+  logic [2:0] routed_valid;
   logic [2:0] popped_q;
   logic [2:0] eligible;
   logic [2:0] fits;
 
+  assign routed_valid = head_valid_q & routed_current_q;
+
   always_comb begin
     for (int t = 0; t < 3; t++) begin
       logic [26:0] status;
-      status   = credit_status[routed_dest_q[t][1:0]];
-      eligible[t] = routed_valid_q[t] && routed_older_q[t] && !popped_q[t];
+      status      = credit_status[routed_dest_q[t][1:0]];
+      eligible[t] = routed_valid[t] && (head_older_q[t] || t == 0) && !popped_q[t];
       if (routed_drop_q[t]) begin
         fits[t] = 1'b1;
       end else if (routed_dest_q[t][2]) begin
@@ -389,8 +437,13 @@ module psw_route_unit #(
   end
 
   // Offer and pop
-  // An offer is never replaced in one step. It is withdrawn for at least a
-  // cycle, because a grant for it can still arrive in the cycle after.
+  // The arbiter registers an offer, checks its fit and picks, so a grant
+  // seen in cycle g refers to the offer held two cycles before. After a
+  // withdrawal nothing new is offered or discarded for one more cycle, until
+  // a grant still in flight for the old offer has been seen. The offer
+  // fields stay put in that time, so a grant always pops the head that they
+  // name. The next offer goes out four cycles before the current stream's
+  // pop spacing ends, which is the offer-to-grant latency plus one.
   logic        offer_valid_q;
   logic [2:0]  offer_dest_q;
   logic [1:0]  offer_type_q;
@@ -398,10 +451,6 @@ module psw_route_unit #(
   logic [8:0]  offer_data_credits_q;
   logic [10:0] offer_words_q;
   logic        offered_valid_q;
-  logic [2:0]  offered_dest_q;
-  logic [1:0]  offered_type_q;
-  logic        offered_cfg0_q;
-  logic [10:0] offered_words_q;
   logic [10:0] pop_gap_q;
   logic        granted;
   logic        withdraw;
@@ -411,7 +460,7 @@ module psw_route_unit #(
   always_comb begin
     logic [1:0] t;
     t = offer_type_q;
-    withdraw = !routed_valid_q[t] ||
+    withdraw = !routed_valid[t] ||
                routed_drop_q[t] ||
                (routed_dest_q[t] != offer_dest_q) ||
                (!fits[t] && |(eligible & fits));
@@ -425,6 +474,7 @@ module psw_route_unit #(
       offer_cfg0_q         <= 1'b0;
       offer_data_credits_q <= '0;
       offer_words_q        <= '0;
+      offered_valid_q      <= 1'b0;
       ig_pop               <= 1'b0;
       ig_pop_type          <= '0;
       ig_pop_drop          <= 1'b0;
@@ -434,30 +484,33 @@ module psw_route_unit #(
       popped_q             <= '0;
       type_turn_q          <= '0;
     end else begin
-      ig_pop      <= 1'b0;
-      ig_pop_drop <= 1'b0;
+      ig_pop          <= 1'b0;
+      ig_pop_drop     <= 1'b0;
+      offered_valid_q <= offer_valid_q;
       if (pop_gap_q != 11'd0) begin
         pop_gap_q <= pop_gap_q - 11'd1;
       end
       for (int t = 0; t < 3; t++) begin
-        if (!routed_valid_q[t]) begin
+        if (!head_valid_q[t]) begin
           popped_q[t] <= 1'b0;
         end
       end
 
       if (granted) begin
-        ig_pop                    <= 1'b1;
-        ig_pop_type               <= offered_type_q;
-        ig_pop_cfg0               <= offered_cfg0_q;
-        ig_pop_dest               <= offered_dest_q;
-        pop_gap_q                 <= offered_words_q - 11'd1;
-        popped_q[offered_type_q]  <= 1'b1;
-        type_turn_q               <= (offered_type_q == 2'd2) ? 2'd0 : offered_type_q + 2'd1;
-        offer_valid_q             <= 1'b0;
+        ig_pop                 <= 1'b1;
+        ig_pop_type            <= offer_type_q;
+        ig_pop_cfg0            <= offer_cfg0_q;
+        ig_pop_dest            <= offer_dest_q;
+        pop_gap_q              <= offer_words_q - 11'd1;
+        popped_q[offer_type_q] <= 1'b1;
+        type_turn_q            <= (offer_type_q == 2'd2) ? 2'd0 : offer_type_q + 2'd1;
+        offer_valid_q          <= 1'b0;
       end else if (offer_valid_q) begin
         if (withdraw) begin
           offer_valid_q <= 1'b0;
         end
+      end else if (offered_valid_q) begin
+        // wait for a late grant of the withdrawn offer
       end else if (choice_valid && routed_drop_q[choice_type]) begin
         if (pop_gap_q == 11'd0) begin
           ig_pop                <= 1'b1;
@@ -468,7 +521,7 @@ module psw_route_unit #(
           popped_q[choice_type] <= 1'b1;
           type_turn_q           <= (choice_type == 2'd2) ? 2'd0 : choice_type + 2'd1;
         end
-      end else if (choice_valid && pop_gap_q <= 11'd2) begin
+      end else if (choice_valid && pop_gap_q <= 11'd4) begin
         offer_valid_q        <= 1'b1;
         offer_dest_q         <= routed_dest_q[choice_type];
         offer_type_q         <= choice_type;
@@ -476,23 +529,6 @@ module psw_route_unit #(
         offer_data_credits_q <= routed_data_credits_q[choice_type];
         offer_words_q        <= routed_words_q[choice_type];
       end
-    end
-  end
-
-  // Offer as seen by the arbiters one cycle ago, which a grant refers to
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      offered_valid_q <= 1'b0;
-      offered_dest_q  <= '0;
-      offered_type_q  <= '0;
-      offered_cfg0_q  <= 1'b0;
-      offered_words_q <= '0;
-    end else begin
-      offered_valid_q <= offer_valid_q;
-      offered_dest_q  <= offer_dest_q;
-      offered_type_q  <= offer_type_q;
-      offered_cfg0_q  <= offer_cfg0_q;
-      offered_words_q <= offer_words_q;
     end
   end
 
@@ -510,13 +546,16 @@ module psw_route_unit #(
   // Hazards
   logic [10:0] since_pop_q;
   logic [10:0] spacing_q;
+  logic        offered_earlier_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      since_pop_q <= '1;
-      spacing_q   <= '0;
+      since_pop_q       <= '1;
+      spacing_q         <= '0;
+      offered_earlier_q <= 1'b0;
     end else begin
-      grant_for_offer: assert (!granted || offered_valid_q);
+      offered_earlier_q <= offered_valid_q;
+      grant_for_offer: assert (!granted || offered_earlier_q);
       single_grant: assert ((grant & (grant - 1'b1)) == '0);
       pop_spacing: assert (!ig_pop || since_pop_q >= spacing_q);
       if (ig_pop) begin
