@@ -166,11 +166,13 @@ module psw_route_unit #(
 
   // Shared routing engine
   // The heads change rarely, so one set of window and bus comparators
-  // serves all three. Each cycle it routes one head into that head's route
-  // registers: a head not yet routed first, otherwise the next in turn, so a
-  // change of the windows or of a port's state reaches every head within
-  // three cycles. The choice is registered from the head flags of the next
-  // cycle, to keep it off the routing path.
+  // serves all three, in two stages: the comparisons of the selected head
+  // are registered, then decoded into that head's route registers. A head
+  // not yet routed is taken first, otherwise the next in turn, so a change
+  // of the windows or of a port's state reaches every head within a few
+  // cycles. A head keeps its fields from the cycle it is presented until its
+  // valid falls for at least two cycles, so a result whose head was valid in
+  // both stages belongs to that head.
   logic [2:0] routed_current_q;
   logic [1:0] sweep_q;
   logic [1:0] route_sel;
@@ -178,13 +180,21 @@ module psw_route_unit #(
   logic [2:0] unrouted_next;
   logic [1:0] sweep_next;
   logic [1:0] route_sel_next;
+  logic       decode_valid_q;
+  logic [1:0] decode_sel_q;
+  logic       decode_write;
+
+  assign decode_write = decode_valid_q && head_valid_q[decode_sel_q];
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      current_next[t] = head_valid_q[t] && (routed_current_q[t] || route_sel == 2'(t));
+      current_next[t] = head_valid_q[t] && (routed_current_q[t] || (decode_write && decode_sel_q == 2'(t)));
     end
     unrouted_next = ig_head_valid & ~current_next;
-    sweep_next    = (sweep_q == 2'd2) ? 2'd0 : sweep_q + 2'd1;
+    if (head_valid_q[route_sel]) begin
+      unrouted_next[route_sel] = 1'b0;
+    end
+    sweep_next = (sweep_q == 2'd2) ? 2'd0 : sweep_q + 2'd1;
     if (unrouted_next[0]) begin
       route_sel_next = 2'd0;
     end else if (unrouted_next[1]) begin
@@ -215,21 +225,84 @@ module psw_route_unit #(
   assign route_dw2         = head_dw2_q[route_sel];
   assign route_dw3_block   = head_dw3_q[route_sel][31:20];
 
-  logic [2:0]  route_dest;
-  logic        route_drop;
-  logic        route_cfg0;
-  logic [8:0]  route_data_credits;
-  logic [10:0] route_words;
+  // compare stage
+  logic [3:1]  window_hit;
+  logic [3:0]  bus_hit;
+  logic [3:0]  bus_secondary;
+  logic [10:0] compare_words;
+  logic [8:0]  compare_data_credits;
 
   always_comb begin
-    logic [2:0]  format;
-    logic [4:0]  kind;
     logic [10:0] length_dw;
     logic [31:0] address_high;
     logic [11:0] address_block;
     logic [7:0]  target_bus;
-    logic [3:1]  window_hit;
-    logic [3:0]  bus_hit;
+
+    length_dw     = (route_length == 10'd0) ? 11'd1024 : {1'b0, route_length};
+    address_high  = route_format_kind[5] ? route_dw2 : 32'd0;
+    address_block = route_format_kind[5] ? route_dw3_block : route_dw2[31:20];
+    target_bus    = route_dw2[31:24];
+
+    // The completion queue holds no address-routed TLP.
+    for (int port = 1; port < 4; port++) begin
+      window_hit[port] = (route_sel != 2'd2) &&
+                         (((memory_base[port] <= address_block) && (address_block <= memory_limit[port])) ||
+                          (({prefetch_base_upper[port], prefetch_base[port]} <= {address_high, address_block}) &&
+                           ({address_high, address_block} <= {prefetch_limit_upper[port], prefetch_limit[port]})));
+    end
+    for (int port = 0; port < 4; port++) begin
+      bus_hit[port]       = (secondary_bus[port] <= target_bus) && (target_bus <= subordinate_bus[port]);
+      bus_secondary[port] = (target_bus == secondary_bus[port]);
+    end
+
+    compare_words        = (route_format_kind[5] ? 11'd4 : 11'd3) + (route_format_kind[6] ? length_dw : 11'd0) + {10'd0, route_digest};
+    compare_data_credits = route_format_kind[6] ? 9'((length_dw + 11'd3) >> 2) : 9'd0;
+  end
+
+  logic        decode_prefix_q;
+  logic        decode_four_dw_q;
+  logic [4:0]  decode_kind_q;
+  logic [3:1]  decode_window_hit_q;
+  logic [3:0]  decode_bus_hit_q;
+  logic [3:0]  decode_bus_secondary_q;
+  logic [10:0] decode_words_q;
+  logic [8:0]  decode_data_credits_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode_valid_q         <= 1'b0;
+      decode_sel_q           <= '0;
+      decode_prefix_q        <= 1'b0;
+      decode_four_dw_q       <= 1'b0;
+      decode_kind_q          <= '0;
+      decode_window_hit_q    <= '0;
+      decode_bus_hit_q       <= '0;
+      decode_bus_secondary_q <= '0;
+      decode_words_q         <= '0;
+      decode_data_credits_q  <= '0;
+    end else begin
+      decode_valid_q         <= head_valid_q[route_sel];
+      decode_sel_q           <= route_sel;
+      decode_prefix_q        <= route_format_kind[7];
+      decode_four_dw_q       <= route_format_kind[5];
+      decode_kind_q          <= route_format_kind[4:0];
+      decode_window_hit_q    <= window_hit;
+      decode_bus_hit_q       <= bus_hit;
+      decode_bus_secondary_q <= bus_secondary;
+      decode_words_q         <= compare_words;
+      decode_data_credits_q  <= compare_data_credits;
+    end
+  end
+
+  // decode stage
+  logic [2:0]  route_dest;
+  logic        route_drop;
+  logic        route_cfg0;
+
+  always_comb begin
+    logic        prefix;
+    logic        four_dw;
+    logic [4:0]  kind;
     logic        memory_kind;
     logic        config0_kind;
     logic        config1_kind;
@@ -244,42 +317,27 @@ module psw_route_unit #(
     logic        local_config;
     logic        discard;
 
-    format        = route_format_kind[7:5];
-    kind          = route_format_kind[4:0];
-    length_dw     = (route_length == 10'd0) ? 11'd1024 : {1'b0, route_length};
-    address_high  = format[0] ? route_dw2 : 32'd0;
-    address_block = format[0] ? route_dw3_block : route_dw2[31:20];
-    target_bus    = route_dw2[31:24];
-
-    // window and bus range hits
-    // The completion queue holds no address-routed TLP.
-    for (int port = 1; port < 4; port++) begin
-      window_hit[port] = (route_sel != 2'd2) &&
-                         (((memory_base[port] <= address_block) && (address_block <= memory_limit[port])) ||
-                          (({prefetch_base_upper[port], prefetch_base[port]} <= {address_high, address_block}) &&
-                           ({address_high, address_block} <= {prefetch_limit_upper[port], prefetch_limit[port]})));
-    end
-    for (int port = 0; port < 4; port++) begin
-      bus_hit[port] = (secondary_bus[port] <= target_bus) && (target_bus <= subordinate_bus[port]);
-    end
+    prefix  = decode_prefix_q;
+    four_dw = decode_four_dw_q;
+    kind    = decode_kind_q;
 
     // request kinds
-    memory_kind     = !format[2] && (kind[4:1] == 4'b0000);
-    config0_kind    = !format[2] && !format[0] && (kind == 5'b00100);
-    config1_kind    = !format[2] && !format[0] && (kind == 5'b00101);
-    completion_kind = !format[2] && (kind[4:1] == 4'b0101);
-    message_kind    = !format[2] && (kind[4:3] == 2'b10);
+    memory_kind     = !prefix && (kind[4:1] == 4'b0000);
+    config0_kind    = !prefix && !four_dw && (kind == 5'b00100);
+    config1_kind    = !prefix && !four_dw && (kind == 5'b00101);
+    completion_kind = !prefix && (kind[4:1] == 4'b0101);
+    message_kind    = !prefix && (kind[4:3] == 2'b10);
 
     // address routing, lowest port first where windows overlap
     memory_found = 1'b0;
     memory_port  = 2'd0;
     for (int port = 3; port >= 1; port--) begin
-      if (port != PORT && window_hit[port]) begin
+      if (port != PORT && decode_window_hit_q[port]) begin
         memory_found = 1'b1;
         memory_port  = 2'(port);
       end
     end
-    if (PORT != 0 && !memory_found && !window_hit[(PORT == 0) ? 1 : PORT]) begin
+    if (PORT != 0 && !memory_found && !decode_window_hit_q[(PORT == 0) ? 1 : PORT]) begin
       memory_found = 1'b1;
       memory_port  = 2'd0;
     end
@@ -291,12 +349,12 @@ module psw_route_unit #(
     id_found = 1'b0;
     id_port  = 2'd0;
     for (int port = 3; port >= 1; port--) begin
-      if (port != PORT && bus_hit[port]) begin
+      if (port != PORT && decode_bus_hit_q[port]) begin
         id_found = 1'b1;
         id_port  = 2'(port);
       end
     end
-    if (PORT != 0 && !id_found && !bus_hit[0]) begin
+    if (PORT != 0 && !id_found && !decode_bus_hit_q[0]) begin
       id_found = 1'b1;
       id_port  = 2'd0;
     end
@@ -321,12 +379,12 @@ module psw_route_unit #(
     end else if (PORT == 0 && config0_kind) begin
       local_config = 1'b1;
     end else if (PORT == 0 && config1_kind) begin
-      if (target_bus == secondary_bus[0]) begin
+      if (decode_bus_secondary_q[0]) begin
         local_config = 1'b1;
-      end else if (bus_hit[0]) begin
+      end else if (decode_bus_hit_q[0]) begin
         found      = id_found;
         found_port = id_port;
-        route_cfg0 = (target_bus == secondary_bus[found_port]);
+        route_cfg0 = decode_bus_secondary_q[found_port];
       end
     end
 
@@ -340,7 +398,7 @@ module psw_route_unit #(
     end else if (local_config) begin
       route_dest = DEST_CONFIG;
       route_drop = 1'b0;
-    end else if (route_sel == 2'd1 && !discard) begin
+    end else if (decode_sel_q == 2'd1 && !discard) begin
       route_dest = DEST_UNSUPPORTED;
       route_drop = 1'b0;
     end else begin
@@ -350,10 +408,6 @@ module psw_route_unit #(
     if (!found) begin
       route_cfg0 = 1'b0;
     end
-
-    // words and data credits
-    route_words        = (format[0] ? 11'd4 : 11'd3) + (format[1] ? length_dw : 11'd0) + {10'd0, route_digest};
-    route_data_credits = format[1] ? 9'((length_dw + 11'd3) >> 2) : 9'd0;
   end
 
   // Route registers, one set per head
@@ -378,12 +432,12 @@ module psw_route_unit #(
       route_sel        <= route_sel_next;
       routed_current_q <= current_next;
       for (int t = 0; t < 3; t++) begin
-        if (head_valid_q[t] && route_sel == 2'(t)) begin
+        if (decode_write && decode_sel_q == 2'(t)) begin
           routed_dest_q[t]         <= route_dest;
           routed_drop_q[t]         <= route_drop;
           routed_cfg0_q[t]         <= route_cfg0;
-          routed_data_credits_q[t] <= route_data_credits;
-          routed_words_q[t]        <= route_words;
+          routed_data_credits_q[t] <= decode_data_credits_q;
+          routed_words_q[t]        <= decode_words_q;
         end
       end
     end
