@@ -166,13 +166,13 @@ module psw_route_unit #(
 
   // Shared routing engine
   // The heads change rarely, so one set of window and bus comparators
-  // serves all three, in two stages: the comparisons of the selected head
-  // are registered, then decoded into that head's route registers. A head
-  // not yet routed is taken first, otherwise the next in turn, so a change
-  // of the windows or of a port's state reaches every head within a few
-  // cycles. A head keeps its fields from the cycle it is presented until its
-  // valid falls for at least two cycles, so a result whose head was valid in
-  // both stages belongs to that head.
+  // serves all three, in three stages: the selected head's fields are
+  // registered, its comparisons are registered, and these are decoded into
+  // that head's route registers. A head not yet routed is taken first,
+  // otherwise the next in turn, so a change of the windows or of a port's
+  // state reaches every head within a few cycles. A head keeps its fields
+  // from the cycle it is presented until its valid falls for at least two
+  // cycles, so a result whose head was valid in every stage belongs to it.
   logic [2:0] routed_current_q;
   logic [1:0] sweep_q;
   logic [1:0] route_sel;
@@ -180,6 +180,8 @@ module psw_route_unit #(
   logic [2:0] unrouted_next;
   logic [1:0] sweep_next;
   logic [1:0] route_sel_next;
+  logic       select_valid_q;
+  logic [1:0] select_sel_q;
   logic       decode_valid_q;
   logic [1:0] decode_sel_q;
   logic       decode_write;
@@ -193,6 +195,9 @@ module psw_route_unit #(
     unrouted_next = ig_head_valid & ~current_next;
     if (head_valid_q[route_sel]) begin
       unrouted_next[route_sel] = 1'b0;
+    end
+    if (select_valid_q) begin
+      unrouted_next[select_sel_q] = 1'b0;
     end
     sweep_next = (sweep_q == 2'd2) ? 2'd0 : sweep_q + 2'd1;
     if (unrouted_next[0]) begin
@@ -219,11 +224,26 @@ module psw_route_unit #(
     end
   end
 
-  assign route_format_kind = head_dw0_q[route_sel][31:24];
-  assign route_digest      = head_dw0_q[route_sel][15];
-  assign route_length      = head_dw0_q[route_sel][9:0];
-  assign route_dw2         = head_dw2_q[route_sel];
-  assign route_dw3_block   = head_dw3_q[route_sel][31:20];
+  // select stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid_q    <= 1'b0;
+      select_sel_q      <= '0;
+      route_format_kind <= '0;
+      route_digest      <= 1'b0;
+      route_length      <= '0;
+      route_dw2         <= '0;
+      route_dw3_block   <= '0;
+    end else begin
+      select_valid_q    <= head_valid_q[route_sel];
+      select_sel_q      <= route_sel;
+      route_format_kind <= head_dw0_q[route_sel][31:24];
+      route_digest      <= head_dw0_q[route_sel][15];
+      route_length      <= head_dw0_q[route_sel][9:0];
+      route_dw2         <= head_dw2_q[route_sel];
+      route_dw3_block   <= head_dw3_q[route_sel][31:20];
+    end
+  end
 
   // compare stage
   logic [3:1]  window_hit;
@@ -245,7 +265,7 @@ module psw_route_unit #(
 
     // The completion queue holds no address-routed TLP.
     for (int port = 1; port < 4; port++) begin
-      window_hit[port] = (route_sel != 2'd2) &&
+      window_hit[port] = (select_sel_q != 2'd2) &&
                          (((memory_base[port] <= address_block) && (address_block <= memory_limit[port])) ||
                           (({prefetch_base_upper[port], prefetch_base[port]} <= {address_high, address_block}) &&
                            ({address_high, address_block} <= {prefetch_limit_upper[port], prefetch_limit[port]})));
@@ -281,8 +301,8 @@ module psw_route_unit #(
       decode_words_q         <= '0;
       decode_data_credits_q  <= '0;
     end else begin
-      decode_valid_q         <= head_valid_q[route_sel];
-      decode_sel_q           <= route_sel;
+      decode_valid_q         <= select_valid_q && head_valid_q[select_sel_q];
+      decode_sel_q           <= select_sel_q;
       decode_prefix_q        <= route_format_kind[7];
       decode_four_dw_q       <= route_format_kind[5];
       decode_kind_q          <= route_format_kind[4:0];
