@@ -215,8 +215,9 @@ module psw_route_unit #(
   logic [7:0]  route_format_kind;
   logic        route_digest;
   logic [9:0]  route_length;
-  logic [31:0] route_dw2;
-  logic [11:0] route_dw3_block;
+  logic [31:0] route_address_high;
+  logic [11:0] route_address_block;
+  logic [7:0]  route_target_bus;
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
@@ -232,21 +233,32 @@ module psw_route_unit #(
       route_format_kind <= '0;
       route_digest      <= 1'b0;
       route_length      <= '0;
-      route_dw2         <= '0;
-      route_dw3_block   <= '0;
+      route_address_high  <= '0;
+      route_address_block <= '0;
+      route_target_bus    <= '0;
     end else begin
       select_valid_q    <= head_valid_q[route_sel];
       select_sel_q      <= route_sel;
       route_format_kind <= head_dw0_q[route_sel][31:24];
       route_digest      <= head_dw0_q[route_sel][15];
       route_length      <= head_dw0_q[route_sel][9:0];
-      route_dw2         <= head_dw2_q[route_sel];
-      route_dw3_block   <= head_dw3_q[route_sel][31:20];
+      route_address_high  <= head_dw0_q[route_sel][29] ? head_dw2_q[route_sel] : 32'd0;
+      route_address_block <= head_dw0_q[route_sel][29] ? head_dw3_q[route_sel][31:20] : head_dw2_q[route_sel][31:20];
+      route_target_bus    <= head_dw2_q[route_sel][31:24];
     end
   end
 
   // compare stage
-  logic [3:1]  window_hit;
+  // A prefetchable window bound is 44 bits. Its upper 32 and lower 12 bits
+  // are compared here and joined in the decode stage, which keeps a long
+  // comparator chain out of one cycle.
+  logic [3:1]  memory_hit;
+  logic [3:1]  base_upper_less;
+  logic [3:1]  base_upper_equal;
+  logic [3:1]  base_lower_fits;
+  logic [3:1]  limit_upper_less;
+  logic [3:1]  limit_upper_equal;
+  logic [3:1]  limit_lower_fits;
   logic [3:0]  bus_hit;
   logic [3:0]  bus_secondary;
   logic [10:0] compare_words;
@@ -254,25 +266,21 @@ module psw_route_unit #(
 
   always_comb begin
     logic [10:0] length_dw;
-    logic [31:0] address_high;
-    logic [11:0] address_block;
-    logic [7:0]  target_bus;
 
-    length_dw     = (route_length == 10'd0) ? 11'd1024 : {1'b0, route_length};
-    address_high  = route_format_kind[5] ? route_dw2 : 32'd0;
-    address_block = route_format_kind[5] ? route_dw3_block : route_dw2[31:20];
-    target_bus    = route_dw2[31:24];
+    length_dw = (route_length == 10'd0) ? 11'd1024 : {1'b0, route_length};
 
-    // The completion queue holds no address-routed TLP.
     for (int port = 1; port < 4; port++) begin
-      window_hit[port] = (select_sel_q != 2'd2) &&
-                         (((memory_base[port] <= address_block) && (address_block <= memory_limit[port])) ||
-                          (({prefetch_base_upper[port], prefetch_base[port]} <= {address_high, address_block}) &&
-                           ({address_high, address_block} <= {prefetch_limit_upper[port], prefetch_limit[port]})));
+      memory_hit[port]        = (memory_base[port] <= route_address_block) && (route_address_block <= memory_limit[port]);
+      base_upper_less[port]   = prefetch_base_upper[port] < route_address_high;
+      base_upper_equal[port]  = prefetch_base_upper[port] == route_address_high;
+      base_lower_fits[port]   = prefetch_base[port] <= route_address_block;
+      limit_upper_less[port]  = route_address_high < prefetch_limit_upper[port];
+      limit_upper_equal[port] = route_address_high == prefetch_limit_upper[port];
+      limit_lower_fits[port]  = route_address_block <= prefetch_limit[port];
     end
     for (int port = 0; port < 4; port++) begin
-      bus_hit[port]       = (secondary_bus[port] <= target_bus) && (target_bus <= subordinate_bus[port]);
-      bus_secondary[port] = (target_bus == secondary_bus[port]);
+      bus_hit[port]       = (secondary_bus[port] <= route_target_bus) && (route_target_bus <= subordinate_bus[port]);
+      bus_secondary[port] = (route_target_bus == secondary_bus[port]);
     end
 
     compare_words        = (route_format_kind[5] ? 11'd4 : 11'd3) + (route_format_kind[6] ? length_dw : 11'd0) + {10'd0, route_digest};
@@ -282,7 +290,14 @@ module psw_route_unit #(
   logic        decode_prefix_q;
   logic        decode_four_dw_q;
   logic [4:0]  decode_kind_q;
-  logic [3:1]  decode_window_hit_q;
+  logic [3:1]  decode_memory_hit_q;
+  logic [3:1]  decode_base_upper_less_q;
+  logic [3:1]  decode_base_upper_equal_q;
+  logic [3:1]  decode_base_lower_fits_q;
+  logic [3:1]  decode_limit_upper_less_q;
+  logic [3:1]  decode_limit_upper_equal_q;
+  logic [3:1]  decode_limit_lower_fits_q;
+  logic [3:1]  decode_window_hit;
   logic [3:0]  decode_bus_hit_q;
   logic [3:0]  decode_bus_secondary_q;
   logic [10:0] decode_words_q;
@@ -295,7 +310,13 @@ module psw_route_unit #(
       decode_prefix_q        <= 1'b0;
       decode_four_dw_q       <= 1'b0;
       decode_kind_q          <= '0;
-      decode_window_hit_q    <= '0;
+      decode_memory_hit_q        <= '0;
+      decode_base_upper_less_q   <= '0;
+      decode_base_upper_equal_q  <= '0;
+      decode_base_lower_fits_q   <= '0;
+      decode_limit_upper_less_q  <= '0;
+      decode_limit_upper_equal_q <= '0;
+      decode_limit_lower_fits_q  <= '0;
       decode_bus_hit_q       <= '0;
       decode_bus_secondary_q <= '0;
       decode_words_q         <= '0;
@@ -306,7 +327,13 @@ module psw_route_unit #(
       decode_prefix_q        <= route_format_kind[7];
       decode_four_dw_q       <= route_format_kind[5];
       decode_kind_q          <= route_format_kind[4:0];
-      decode_window_hit_q    <= window_hit;
+      decode_memory_hit_q        <= memory_hit;
+      decode_base_upper_less_q   <= base_upper_less;
+      decode_base_upper_equal_q  <= base_upper_equal;
+      decode_base_lower_fits_q   <= base_lower_fits;
+      decode_limit_upper_less_q  <= limit_upper_less;
+      decode_limit_upper_equal_q <= limit_upper_equal;
+      decode_limit_lower_fits_q  <= limit_lower_fits;
       decode_bus_hit_q       <= bus_hit;
       decode_bus_secondary_q <= bus_secondary;
       decode_words_q         <= compare_words;
@@ -315,6 +342,16 @@ module psw_route_unit #(
   end
 
   // decode stage
+  // The completion queue holds no address-routed TLP.
+  always_comb begin
+    for (int port = 1; port < 4; port++) begin
+      decode_window_hit[port] = (decode_sel_q != 2'd2) &&
+                                (decode_memory_hit_q[port] ||
+                                 ((decode_base_upper_less_q[port] || (decode_base_upper_equal_q[port] && decode_base_lower_fits_q[port])) &&
+                                  (decode_limit_upper_less_q[port] || (decode_limit_upper_equal_q[port] && decode_limit_lower_fits_q[port]))));
+    end
+  end
+
   logic [2:0]  route_dest;
   logic        route_drop;
   logic        route_cfg0;
@@ -352,12 +389,12 @@ module psw_route_unit #(
     memory_found = 1'b0;
     memory_port  = 2'd0;
     for (int port = 3; port >= 1; port--) begin
-      if (port != PORT && decode_window_hit_q[port]) begin
+      if (port != PORT && decode_window_hit[port]) begin
         memory_found = 1'b1;
         memory_port  = 2'(port);
       end
     end
-    if (PORT != 0 && !memory_found && !decode_window_hit_q[(PORT == 0) ? 1 : PORT]) begin
+    if (PORT != 0 && !memory_found && !decode_window_hit[(PORT == 0) ? 1 : PORT]) begin
       memory_found = 1'b1;
       memory_port  = 2'd0;
     end
