@@ -96,3 +96,24 @@ clean:
 	rm -rf $(LEVEL_DIR)
 
 FORCE:
+
+# Continuous integration: the partition through placement with its checks, equivalence,
+# early sign-off of both levels, and the bench at both levels
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci ci-layout ci-signoff
+
+ci: ci-layout ci-signoff
+
+ci-layout:
+	$(MAKE) LEVEL=psw_port synth
+	$(MAKE) LEVEL=psw_port place -o $(BUILD)/psw_port/synth.v
+	$(MAKE) LEVEL=psw_port equiv
+	$(MAKE) check_floorplan check_floorplan_bad check_constraints_bad -o $(BUILD)/psw_port/synth.v
+	$(MAKE) LEVEL=redbud_psw synth
+
+ci-signoff:
+	signoff run signoff/psw_port.toml --early $(BUILD)/psw_port/placed.def --out $(CI_DIR)/early_psw_port
+	signoff run signoff/redbud_psw.toml --early $(BUILD)/redbud_psw/synth.v --out $(CI_DIR)/early_redbud_psw
+	signoff run signoff/psw_port.toml --only lock,design,bench --out $(CI_DIR)/bench_psw_port
+	signoff run signoff/redbud_psw.toml --only lock,design,bench --out $(CI_DIR)/bench_redbud_psw

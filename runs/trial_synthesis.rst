@@ -32,5 +32,5 @@ REPLAY_ENTRIES  logic_cells  distance to 16,000
 16 and 24 are equally near. We keep 24, the planned value, which leaves
 more room for short TLPs in flight. The tracking table stores only the end
 of each TLP (the start is the previous end, and the sequence number
-follows from the position), so each entry costs about 46 cells and the
+follows from the position), so each entry costs about 48 cells and the
 parameter moves the size by under 800 cells over its range.
