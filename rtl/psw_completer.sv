@@ -79,7 +79,7 @@ module psw_completer (
   logic [2:0]  status_q;
   logic [15:0] completer_id_q;
   logic [31:0] read_data_q;
-  logic [1:0]  launch_wait_q;
+  logic [2:0]  launch_wait_q;
   logic [3:0]  port_up_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -290,7 +290,7 @@ module psw_completer (
         OFFER: begin
           if (|grant) begin
             offer_valid   <= '0;
-            launch_wait_q <= 2'd3;
+            launch_wait_q <= 3'd4;
             state_q       <= LAUNCH;
           end else if (!port_up_q[source_q]) begin
             offer_valid <= '0;
@@ -302,10 +302,12 @@ module psw_completer (
           end
         end
 
-        // first word four edges after the grant is seen, as a partition's
+        // A partition samples the route unit's pop one edge after the grant
+        // is seen and launches its first word four edges later, so the
+        // completer launches five edges after the grant.
         LAUNCH: begin
-          if (launch_wait_q != 2'd0) begin
-            launch_wait_q <= launch_wait_q - 2'd1;
+          if (launch_wait_q != 3'd0) begin
+            launch_wait_q <= launch_wait_q - 3'd1;
           end else begin
             completion_valid <= 1'b1;
             completion_sop   <= 1'b1;
