@@ -103,11 +103,14 @@
    "+test=workload",
    "+test=enum",
    "+test=order",
-   "+test=errors",
+   "+test=errors_rx",
+   "+test=errors_tx",
    "+test=fc",
+   "+test=fc_refresh",
    "+test=reset_core",
    "+test=reset_port",
-   "+test=link_down"
+   "+test=empty_slot",
+   "+test=link_control"
   ]
  },
  "spec": "doc/interface.rst",

@@ -147,10 +147,11 @@ PIPE receive
 ~~~~~~~~~~~~
 
 A word with ``rx_valid`` low is ignored, and the packet in progress
-continues with the next valid word. ``rx_status`` of 3'b100 (decode
+continues with the next valid word. A K symbol other than END or EDB
+inside a packet ends it as received in error. ``rx_status`` of 3'b100 (decode
 error), 3'b111 (disparity error), 3'b101 (elastic buffer overflow) or
-3'b110 (underflow) on a valid word marks the packet in progress as
-received in error. A TLP so marked is treated like one with a bad LCRC,
+3'b110 (underflow) on a valid word marks the packet ending and the
+packet starting in that word as received in error. A TLP so marked is treated like one with a bad LCRC,
 and a DLLP so marked is discarded. Other status codes are ignored.
 
 PIPE transmit
@@ -254,6 +255,10 @@ ig_dest[2:0]            out  the ig_pop_dest of the TLP being streamed
 
 Rules:
 
+* On a reset of the port or a loss of its link, ``fc_dl_up`` falls first.
+  The core side then drains for at least 16 cycles and until nothing moves
+  on ``ig_`` or ``eg_``, so a pop that was already on its way is still
+  streamed, and only then empties the queues.
 * A head is presented only for a TLP whose LCRC and sequence number were
   good. ``ig_head_older[t]`` for t = 1 or 2 is high when every posted TLP
   that arrived on the link before head t has been popped.
@@ -271,7 +276,8 @@ Rules:
   other with no gap.
 * A dropped pop frees the TLP's space as if it had been streamed.
 * Payload space is freed as each block of four payload words is read, and
-  the rest at the end of the TLP. Header space is freed at the pop.
+  the rest at the end of the TLP. Header space is freed at the pop, or for
+  a TLP with a digest once the digest has been read.
 * Once a pop is sampled, the stream completes whatever happens to
   ``port_rst_n``, ``link_up`` or the link.
 * While the port is down (``fc_dl_up`` low) or in reset, no head is
@@ -474,6 +480,9 @@ request or completion is discarded with its credits freed. A device,
 function or register that does not exist also gives UR for a configuration
 request.
 
+Where the windows or bus ranges of two ports overlap, the lower port
+number wins.
+
 Configuration writes to any header take effect in every route unit before
 their completion leaves port 0. A TLP that the host sends after receiving
 the completion is routed with the new value.
@@ -532,7 +541,8 @@ offset  register            type   content
 50h     Link Status         RO     speed 2 in [19:16], width 1 in [25:20], bit 27 Link Training, bit 29 DL_Link_Active
 ======  ==================  =====  ==============================================
 
-A memory window holds address A when base <= A[31:20] <= limit. The
+A memory window holds address A when A[63:32] is zero and base <=
+A[31:20] <= limit, since the memory window of a type-1 header is 32-bit. The
 prefetchable window compares ``{upper, A[31:20]}`` against
 ``{upper base, base}`` and ``{upper limit, limit}``, with A[63:32] zero for
 a 32-bit address. A window whose base is above its limit is empty. Port k's

@@ -270,7 +270,7 @@ module psw_route_unit #(
     length_dw = (route_length == 10'd0) ? 11'd1024 : {1'b0, route_length};
 
     for (int port = 1; port < 4; port++) begin
-      memory_hit[port]        = (memory_base[port] <= route_address_block) && (route_address_block <= memory_limit[port]);
+      memory_hit[port]        = (route_address_high == 32'd0) && (memory_base[port] <= route_address_block) && (route_address_block <= memory_limit[port]);
       base_upper_less[port]   = prefetch_base_upper[port] < route_address_high;
       base_upper_equal[port]  = prefetch_base_upper[port] == route_address_high;
       base_lower_fits[port]   = prefetch_base[port] <= route_address_block;
