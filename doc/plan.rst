@@ -67,10 +67,16 @@ replay buffer. The transmit side of Y reads the replay buffer on
 ``pclkY``, numbers the TLP, appends the LCRC and sends it. The TLP stays
 in the replay buffer until the link partner acknowledges it.
 
-The stream leaves the source exactly four cycles after the pop. The
-arbiters and the route units count the words of every TLP they grant, so
-the next grant for a source or a destination comes just when the current
-stream ends. Streams follow each other with no gap and never overlap. A
+An offer crosses the band in a register of its own, into the
+destination arbiter's slice. There the arbiter checks it against the
+credits and replay space a cycle ahead, and in the next cycle picks by
+round robin, commits the credits and grants, so the grant comes three
+cycles after the offer. Only the grant and the crossbar select span the
+band in the grant cycle. The route unit pops the head one cycle after the
+grant, the partition samples the pop a cycle later and launches the first
+word of the stream four cycles after that. The arbiters and the route
+units count the words of every TLP they grant, so the next grant for a
+source or a destination comes just when the current stream ends. Streams follow each other with no gap and never overlap. A
 256-byte posted write takes 67 words in the core and 69 words on the
 link, so the core keeps up with a fully loaded link.
 
@@ -140,6 +146,9 @@ entry captured into the limit register read by arbiter X     core_clk  1
 credit crossbar register to the other route units             core_clk  1
 ============================================================  ========  ======
 
+Arbiter X reads the limit register into its fit stage at cycle 8 and
+grants on it at cycle 9, inside the budget of 10.
+
 Two UpdateFC DLLPs of one type can arrive two pclk cycles apart. A single
 held register would be rewritten while the core side captures it, so each
 type has a ring of four entries, and each entry stays still for at least
@@ -163,15 +172,19 @@ RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97   96,267
 total                                               397,567
 =================================  =============  =========
 
-With about 360,000 um2 of cells after the tree and repair, 52% gives a core
-of (397,567 + 360,000) / 0.52 = 1,456,900 um2, a square of about 1,207 um.
-The first floorplan uses 1,200 um. The outline is fixed at RTL freeze from
-the measured cell area.
+The plan first assumed about 360,000 um2 of cells after the tree and
+repair, which at 52% gives (397,567 + 360,000) / 0.52 = 1,456,900 um2, a
+square of about 1,207 um. The first synthesis measured 308,600 um2, the
+scan swap adds 54,300 um2, and we allow 18% for the tree and repair, so
+the cells come to about 428,000 um2 and the core to
+(397,567 + 428,000) / 0.52 = 1,587,600 um2, a square of 1,260 um. The
+outline is fixed at RTL freeze from the measured cell area.
 
-The die follows: four partitions of 1,207 um and three 20 um channels make
-4,888 um, so the die is about 4,900 um wide. Its height is the 15 um strip
+The die follows: four partitions of 1,267 um (the 1,260 um core and its
+margin) and three 20 um channels make 5,128 um, so the die is about
+5,140 um wide. Its height is the 15 um strip
 for the PIPE port buffers, the partition and a north band of about 225 um,
-about 1,460 um with margins.
+about 1,520 um with margins (the first placed top is 1,557 um tall).
 
 North band wiring
 ~~~~~~~~~~~~~~~~~
