@@ -39,7 +39,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 40.0,
    "target_ns": 40.0
   }
  ],
@@ -88,10 +88,10 @@
    "rtl/psw_tx_framer.sv",
    "rtl/psw_tx_path.sv",
    "rtl/redbud_psw.sv",
-   "tb/psw_tb_partner_pkg.sv",
    "tb/psw_tb_tlp.sv",
    "tb/psw_ref_model.sv",
    "tb/psw_scoreboard.sv",
+   "tb/psw_tb_partner_pkg.sv",
    "tb/psw_tb_partner.sv",
    "tb/redbud_psw_tb.sv"
   ],
@@ -111,7 +111,8 @@
    "+test=reset_port",
    "+test=empty_slot",
    "+test=link_control"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "tb/psw_ref_model.sv",

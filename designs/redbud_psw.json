@@ -61,7 +61,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 40.0,
    "target_ns": 40.0
   }
  ],
@@ -95,10 +95,10 @@
  "bench": {
   "top": "redbud_psw_tb",
   "files": [
-   "tb/psw_tb_partner_pkg.sv",
    "tb/psw_tb_tlp.sv",
    "tb/psw_ref_model.sv",
    "tb/psw_scoreboard.sv",
+   "tb/psw_tb_partner_pkg.sv",
    "tb/psw_tb_partner.sv",
    "tb/redbud_psw_tb.sv"
   ],
@@ -117,7 +117,8 @@
    "+test=reset_port",
    "+test=empty_slot",
    "+test=link_control"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "tb/psw_ref_model.sv",

@@ -18,19 +18,19 @@ R1      Two UpdateFC of one type arrive two pclk cycles apart. A single  serious
 R2      A port reset clears the pclk half of every crossing while the   serious   The port reset stops the core half, which is reset only after  bench ``reset_port``
         core half samples it. A Gray count can be captured mid-clear,            its current stream ends, and the pclk half leaves DL_Inactive
         and a stale write goes out with a good LCRC.                             only after the core side confirms it has emptied the queues.
-R3      The data link layer had no control path to the MAC. A reset     serious   Sideband outputs ``pN_link_disable`` and ``pN_retrain_req``    bench ``reset_port``, ``errors``
+R3      The data link layer had no control path to the MAC. A reset     serious   Sideband outputs ``pN_link_disable`` and ``pN_retrain_req``    bench ``reset_port``, ``errors_tx``
         with the link up leaves the partner in DL_Active and us in               and input ``pN_link_training``. A reset of the data link
         DL_Init for good, and REPLAY_NUM rollover can't retrain.                 layer takes the link down.
-R4      Every IHP scan flop has an asynchronous reset, and the reset    serious   The reset synchronizer passes its raw pin in scan mode. No     scan shift simulation (issue of the
-        synchronizers' last stages are on the chains, so shifting a 0            chain ends on a synchronizer's first stage.                    first full pass; not run yet)
+R4      Every IHP scan flop has an asynchronous reset, and the reset    serious   The reset synchronizer passes its raw pin in scan mode. No     scan shift simulation after
+        synchronizers' last stages are on the chains, so shifting a 0            chain ends on a synchronizer's first stage.                    stitching (not run yet)
         resets a domain mid-load.
-R5      UpdateFC was sent only as space frees. One lost UpdateFC leaves  serious   UpdateFC for every type at least every 30 us.                  bench ``fc`` (lost UpdateFC)
+R5      UpdateFC was sent only as space frees. One lost UpdateFC leaves  serious   UpdateFC for every type at least every 30 us.                  bench ``fc_refresh``
         the partner at zero credits with an empty queue that never
         frees again.
 R6      Requests that the switch consumes had no path to the            serious   A fifth, local crossbar output to the configuration space      bench ``enum``
         configuration space or completers. Enumeration hangs on the              and the UR completer.
         first CfgWr.
-R7      A request routed to a port whose link never came up is never    serious   DL_Up crosses into core_clk on ``fc_dl_up``. Port-down         bench ``link_down``
+R7      A request routed to a port whose link never came up is never    serious   DL_Up crosses into core_clk on ``fc_dl_up``. Port-down         bench ``empty_slot``
         completed, and port 0's non-posted queue blocks.                         handling applies whenever it is low.
 R8      Two arbiters could grant one source in one cycle, and one       serious   Each port offers one head at a time and nothing while it       bench ``order``
         SRAM stream went to two outputs.                                         streams, except its next head near the end.
@@ -41,20 +41,20 @@ R10     44 completion data credits cover only 2.8 of the 3.8            serious 
 R11     The window broadcast and the band's other wiring need 920 to    serious   Each route unit keeps its own window copy, written over a      top global route (first full pass);
         1,060 wires across a slice boundary against about 720 tracks.            configuration write bus. A write's completion leaves only      bench ``enum`` (route right after a
                                                                                  after every copy is updated.                                   window write)
-R12     A completion routed to a port that is down blocks its queue     serious   Completions to a port that is down, or to none, are popped     bench ``link_down``
+R12     A completion routed to a port that is down blocks its queue     serious   Completions to a port that is down, or to none, are popped     bench ``empty_slot``
         head for good, and later completions to other ports wait                 without streaming and their credits freed.
         behind it.
-R13     Secondary Bus Reset in port 0's header drove                    serious   Port 0's Secondary Bus Reset disables ports 1 to 3 only. A     bench ``link_down``
+R13     Secondary Bus Reset in port 0's header drove                    serious   Port 0's Secondary Bus Reset disables ports 1 to 3 only. A     bench ``link_control``
         ``p0_link_disable``, so the host lost the switch. A hot reset            loss of port 0's link resets the headers and disables ports
         from the host reset nothing below the switch.                            1 to 3.
-R14     A link that drops without a pin reset came back with old        serious   Every loss of DL_Up empties the port's queues and replay       bench ``reset_port``, ``link_down``
+R14     A link that drops without a pin reset came back with old        serious   Every loss of DL_Up empties the port's queues and replay       bench ``reset_port``, ``link_control``
         queues and credit counts, so the partner could overflow the              buffer and clears its limits, and the top clears its counts.
         queue and the arbiter never granted again.                               DL_Init waits for the core side's confirmation.
 R15     A port reset cleared the core half in mid-transfer. The top's   serious   The reset's assertion is synchronized into core_clk, offers    bench ``reset_port``
         flops saw an asynchronous change, the destination got half a             stop, the current stream finishes, and only then is the core
         TLP, and its credits were lost for good.                                 half reset.
-R16     A short port reset released ``link_disable`` before the MAC     serious   ``pN_link_disable`` is held after a port reset until           bench ``reset_port``
-        took the link down, so the partner stayed in DL_Active and               ``pN_link_up`` has been seen low.
+R16     A short port reset released ``link_disable`` before the MAC     serious   ``pN_link_disable`` is held after a port reset until           bench ``reset_port`` (short reset
+        took the link down, so the partner stayed in DL_Active and               ``pN_link_up`` has been seen low.                             with a slow MAC)
         we stayed in DL_Init.
 R17     Small TLPs could take every returned credit, so a 256-byte      moderate  The arbiter reserves a credit type for the head whose          bench ``order`` (fairness case)
         write from another port never fitted.                                    round-robin turn it is until it fits.
