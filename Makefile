@@ -103,7 +103,7 @@ CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-layout ci-signoff
 
-ci: ci-layout ci-signoff
+ci: ci-layout ci-signoff credit_return
 
 ci-layout:
 	$(MAKE) LEVEL=psw_port synth
@@ -117,3 +117,24 @@ ci-signoff:
 	signoff run signoff/redbud_psw.toml --early $(BUILD)/redbud_psw/synth.v --out $(CI_DIR)/early_redbud_psw
 	signoff run signoff/psw_port.toml --only lock,design,bench --out $(CI_DIR)/bench_psw_port
 	signoff run signoff/redbud_psw.toml --only lock,design,bench --out $(CI_DIR)/bench_redbud_psw
+
+# Credit return, measured inside the design by its own bench: the last symbol of an UpdateFC
+# at the PIPE pins to the partition's limit register and to the route units' copies
+SRAM_MODELS := $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(sram).v) \
+               $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CREDIT_DIR  := $(BUILD)/credit_return
+CREDIT_TB   := tb/psw_tb_partner_pkg.sv tb/psw_tb_partner.sv tb/credit_return_tb.sv
+
+.PHONY: credit_return
+
+credit_return:
+	mkdir -p $(CREDIT_DIR)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module credit_return_tb -Mdir $(CREDIT_DIR)/obj $(RTL_FILES) $(CREDIT_TB) $(SRAM_MODELS) > $(CREDIT_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(CREDIT_DIR)/build.log; exit 1; }
+	$(CREDIT_DIR)/obj/Vcredit_return_tb > $(CREDIT_DIR)/run.log 2>&1 || true
+	@grep -h "FIGURE\|ERROR" $(CREDIT_DIR)/run.log
+	@! grep -q "^BENCH FAIL" $(CREDIT_DIR)/run.log && grep -q "^BENCH PASS" $(CREDIT_DIR)/run.log
+	@# The same measurement held to a budget it can't meet must fail
+	$(CREDIT_DIR)/obj/Vcredit_return_tb +budget_cycles=6 > $(CREDIT_DIR)/run_bad.log 2>&1 || true
+	@grep -q "^BENCH FAIL" $(CREDIT_DIR)/run_bad.log && echo "credit return check fails on a 6-cycle budget, as it must"
