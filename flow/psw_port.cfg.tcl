@@ -13,8 +13,18 @@ set slow_libs     [list \
   $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $pdk_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $pdk_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set typ_libs      [list \
+  $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $pdk_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $pdk_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib]
+# The SRAMs are characterized at -55 C for the fast corner, the cells at -40 C.
+set fast_libs     [list \
+  $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $pdk_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $pdk_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set rc_script     $platform_dir/setRC.tcl
-set thread_count  4
+set rcx_rules     $platform_dir/IHP_rcx_patterns.rules
+set thread_count  8
 set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Floorplan
@@ -72,6 +82,11 @@ set rail_width         0.44
 set tm1_width          2.2
 set tm1_pitch          75.6
 set tm1_offset         13.6
+# Core Metal5 straps lie midway between two rails, so the rails' stacked vias
+# to TopMetal1 pass beside them. On a rail they cut those vias off (PDN-0179).
+set m5_width           1.6
+set m5_pitch           75.6
+set m5_offset          1.89
 set sram_m5_width      2.0
 set sram_m5_pitch      30.0
 set sram_m5_offset     6.0
@@ -103,3 +118,38 @@ set sync_first_stage   {*stage1*}
 
 # Global placement
 set place_density      0.50
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
+# A 100 um buffer distance made the pclk tree 22 levels and 2.8 ns deep. Strong
+# buffers at the builder's own spacing give 6 to 8 levels and about 1.35 ns.
+set cts_buffers        {sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer    sg13g2_buf_16
+set cts_cluster_size   8
+set cts_max_skew       0.3
+
+# Timing repair, at the slow and fast corners
+set port_buffer        sg13g2_buf_4
+set scan_clock_port    scan_clk
+set scan_clock_buffer  sg13g2_buf_16
+set shift_sdc          constraints/$::env(DESIGN)_shift.sdc
+# Hold is repaired to 0.1 ns to leave room at the SRAM address and data pins,
+# whose own hold is long (up to 1.03 ns at slow).
+set setup_margin       0.05
+set hold_margin        0.1
+set hold_buffer_limit  20
+
+# Global route
+# Metal1 holds the rails and the cells' pins, so signals route from Metal2.
+# Crowding Metal2 slows detailed routing most, hence its larger cut. With 0.65
+# and 0.5 on Metal2 and Metal3 some 140 gcell edges overflowed, with these a few,
+# each with free tracks left.
+set route_layers       Metal2-Metal5
+set layer_adjustments  {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+
+# Antennas
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     10
+
+# Fill: filler cells alone, since the kit's decap cells break rule M1.b
+set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,4 +1,4 @@
-# Partition layout through placement, one script and one database a stage.
+# Partition layout from the netlist to GDS, one script and one database a stage.
 # These rules serve the partition alone, whatever LEVEL says.
 
 PARTITION      := psw_port
@@ -7,13 +7,15 @@ OPENROAD       ?= openroad
 LAYOUT_DIR     ?= build/$(PARTITION)
 LAYOUT_NETLIST ?= $(LAYOUT_DIR)/synth.v
 LAYOUT_SDC     ?= constraints/$(PARTITION)_func.sdc
-LAYOUT_SDC_ALL ?= $(LAYOUT_SDC) $(wildcard constraints/*.tcl)
+LAYOUT_SDC_ALL ?= $(LAYOUT_SDC) constraints/$(PARTITION)_shift.sdc $(wildcard constraints/*.tcl)
 LAYOUT_SCRIPTS := flow/$(PARTITION)
 LAYOUT_SHARED  := flow/$(PARTITION).cfg.tcl $(LAYOUT_SCRIPTS)/load.tcl $(LAYOUT_SCRIPTS)/checks.tcl
-LAYOUT_STAGES  := 2_floorplan 3_scan_swap 4_macros_pins 5_pdn 6_gpl 7_scan_stitch 8_place
+LAYOUT_STAGES  := 2_floorplan 3_scan_swap 4_macros_pins 5_pdn 6_gpl 7_scan_stitch 8_place \
+                  9_cts 10_repair 11_shift_hold 12_groute 13_antenna 14_droute 15_fill 16_final
 LAYOUT_ENV      = DESIGN=$(PARTITION) BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
 
-.PHONY: floorplan scan_swap macros_pins pdn gpl scan_stitch place check_floorplan check_floorplan_bad check_constraints_bad picture FORCE
+.PHONY: floorplan scan_swap macros_pins pdn gpl scan_stitch place cts repair shift_hold groute antenna droute fill final gds views \
+  layout measure measure_bad check_floorplan check_floorplan_bad check_constraints_bad picture route_picture FORCE
 
 floorplan:   $(LAYOUT_DIR)/2_floorplan.odb
 scan_swap:   $(LAYOUT_DIR)/3_scan_swap.odb
@@ -22,6 +24,17 @@ pdn:         $(LAYOUT_DIR)/5_pdn.odb
 gpl:         $(LAYOUT_DIR)/6_gpl.odb
 scan_stitch: $(LAYOUT_DIR)/7_scan_stitch.odb
 place:       $(LAYOUT_DIR)/8_place.odb
+cts:         $(LAYOUT_DIR)/9_cts.odb
+repair:      $(LAYOUT_DIR)/10_repair.odb
+shift_hold:  $(LAYOUT_DIR)/11_shift_hold.odb
+groute:      $(LAYOUT_DIR)/12_groute.odb
+antenna:     $(LAYOUT_DIR)/13_antenna.odb
+droute:      $(LAYOUT_DIR)/14_droute.odb
+fill:        $(LAYOUT_DIR)/15_fill.odb
+final:       $(LAYOUT_DIR)/16_final.odb
+gds:         $(LAYOUT_DIR)/final.gds
+views:       $(LAYOUT_DIR)/views/$(PARTITION).lef $(foreach corner,slow typ fast,$(LAYOUT_DIR)/views/$(PARTITION)_$(corner).lib)
+layout:      gds views
 
 # Content stamps
 # A stage's key file changes only when its script, the shared settings or the
@@ -36,7 +49,7 @@ $(LAYOUT_DIR)/$(2).odb: $(LAYOUT_DIR)/$(2).key $(if $(1),$(LAYOUT_DIR)/$(1).odb)
 endef
 
 $(eval $(call stage_key,,2_floorplan))
-$(foreach i,2 3 4 5 6 7,$(eval $(call stage_key,$(word $(shell expr $(i) - 1),$(LAYOUT_STAGES)),$(word $(i),$(LAYOUT_STAGES)))))
+$(foreach i,2 3 4 5 6 7 8 9 10 11 12 13 14 15,$(eval $(call stage_key,$(word $(shell expr $(i) - 1),$(LAYOUT_STAGES)),$(word $(i),$(LAYOUT_STAGES)))))
 
 $(LAYOUT_DIR)/%.odb:
 	@echo "layout $* ($(PARTITION))"
@@ -45,6 +58,57 @@ $(LAYOUT_DIR)/%.odb:
 	@grep -h "runtime:" $(LAYOUT_DIR)/logs/$*.log
 
 $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/8_place.odb ;
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/16_final.odb ;
+$(LAYOUT_DIR)/views/$(PARTITION).lef: $(LAYOUT_DIR)/views/$(PARTITION)_slow.lib ;
+
+# GDS: the routed DEF streamed with the kit's cell and SRAM layouts
+PYTHON_EXE ?= python3
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+           $(foreach sram,256x32 512x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_$(sram)_c2_bm_bist.gds)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/psw_port/gds.py
+	@echo "layout gds ($(PARTITION))"
+	@$(PYTHON_EXE) flow/psw_port/gds.py --def $< --lefs "$(TECH_LEF) $(CELL_LEFS)" \
+	  --gds "$(KIT_GDS)" --top $(PARTITION) --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; echo "layout gds failed"; exit 1; }
+	@tail -n 3 $(LAYOUT_DIR)/logs/gds.log
+
+# Timing views, one corner a session: with several loaded, the fast view would
+# take the slow corner's clock to output.
+$(LAYOUT_DIR)/views/$(PARTITION)_%.lib: $(LAYOUT_DIR)/16_final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_SCRIPTS)/views.tcl
+	@mkdir -p $(LAYOUT_DIR)/views/logs
+	@echo "layout view $* ($(PARTITION))"
+	@$(LAYOUT_ENV) CORNER=$* $(PNR) -exit -no_init $(LAYOUT_SCRIPTS)/views.tcl > $(LAYOUT_DIR)/views/logs/$*.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/views/logs/$*.log; echo "view $* failed"; exit 1; }
+
+# Targets that sign-off doesn't measure, on the routed partition
+MEASURES     := hold_buffers clock_tree utilization
+MEASURE_ENV   = $(LAYOUT_ENV) DEF_FILE=$(LAYOUT_DIR)/final.def SPEF_FILE=$(LAYOUT_DIR)/final.spef
+
+measure: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
+	@for name in $(MEASURES); do \
+	  $(MEASURE_ENV) $(OPENROAD) -exit -no_init flow/measure_$$name.tcl > $(LAYOUT_DIR)/logs/measure_$$name.log 2>&1; \
+	  status=$$?; grep -h "^\(ok\|FAIL\|note\)" $(LAYOUT_DIR)/logs/measure_$$name.log; \
+	  if [ $$status -ne 0 ]; then echo "measure_$$name failed, see $(LAYOUT_DIR)/logs/measure_$$name.log"; failed=1; fi; \
+	done; exit $${failed:-0}
+
+# Each measure must fail on its bad case under tests/cases, and on a missing layout
+measure_bad: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef
+	@for name in $(MEASURES); do \
+	  bad=$(LAYOUT_DIR)/measure_$${name}_bad.def; \
+	  $(MEASURE_ENV) BAD_DEF=$$bad $(OPENROAD) -exit -no_init tests/cases/measure_$${name}_bad.tcl \
+	    > $(LAYOUT_DIR)/logs/measure_$${name}_case.log 2>&1 || { echo "bad case of measure_$$name not written"; exit 1; }; \
+	  for input in $$bad $(LAYOUT_DIR)/missing.def; do \
+	    log=$(LAYOUT_DIR)/logs/measure_$${name}_bad.log; \
+	    if $(MEASURE_ENV) DEF_FILE=$$input $(OPENROAD) -exit -no_init flow/measure_$$name.tcl > $$log 2>&1; then \
+	      echo "measure_$$name passed $$input"; exit 1; \
+	    elif grep -q "^FAIL" $$log; then \
+	      echo "measure_$$name failed on $$(basename $$input), as it must: $$(grep -h '^FAIL' $$log | head -n 1)"; \
+	    else \
+	      tail -n 20 $$log; echo "measure_$$name did not run on $$input"; exit 1; \
+	    fi; \
+	  done; \
+	done
 
 # Floorplan and scan targets on the placed design
 check_floorplan: $(LAYOUT_DIR)/placed.def
@@ -80,8 +144,12 @@ check_constraints_bad: $(LAYOUT_NETLIST)
 	done
 
 picture: runs/$(PARTITION)_place.png
+route_picture: runs/$(PARTITION)_route.png
 
 runs/$(PARTITION)_place.png: $(LAYOUT_DIR)/placed.def flow/picture.tcl
+	$(LAYOUT_ENV) DEF_FILE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
+
+runs/$(PARTITION)_route.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	$(LAYOUT_ENV) DEF_FILE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
 
 FORCE:

@@ -8,8 +8,18 @@ set build_dir $::env(BUILD_DIR)
 set sdc_file  $::env(SDC_FILE)
 set_thread_count $thread_count
 
-foreach lib $slow_libs {
-  read_liberty $lib
+# Stages that time several corners name them before sourcing this file
+if {[info exists ::stage_corners]} {
+  define_corners {*}$::stage_corners
+  foreach corner $::stage_corners {
+    foreach lib [set ${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
 }
 
 proc open_stage {name} {

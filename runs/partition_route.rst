@@ -1,0 +1,97 @@
+Partition route, first run
+==========================
+
+The placed partition was taken on through the clock tree, timing repair at
+the slow and fast corners, hold repair in scan shift, global route, antenna
+repair, detailed route, fill, GDS and the abstract and timing views. The
+whole flow from the netlist to GDS runs in under a minute on 8 threads, and
+the sign-off run took 16 minutes, most of it in DRC. Its verdict is
+SIGNOFF OPEN, with the misses below on the pending list.
+
+Timing, DRC, LVS, IR drop and power are sign-off's figures on the extracted
+layout. The clock and hold-buffer figures come from the project's own
+measuring scripts on the same layout.
+
+===============================  =====================  ==================================
+figure                           placement (before)     routed
+===============================  =====================  ==================================
+setup WNS, slow, func            +0.531 (ideal clocks)  +0.629
+hold WNS, func, slow/typ/fast    not run                +0.224 / +0.151 / +0.061
+hold WNS, shift, slow/typ/fast   not run                -1.108 / -1.127 / -1.138
+pclk insertion / skew, slow      ideal                  1.34 / 0.10 ns
+core_clk insertion / skew, slow  ideal                  0.82 / 0.04 ns
+hold buffers                     none                   488 cells, 6,448 um2, 1.58 %
+utilization                      49.1 %                 50.7 %
+global route overflow            6 (trial)              3 gcell edges, free tracks left
+router DRC / KLayout DRC         not run                0 / clean
+antenna / LVS                    not run                0 / clean
+static IR drop                   not run                0.08 % (limit 1.5 %)
+power, workload                  not run                37.2 mW
+===============================  =====================  ==================================
+
+Insertion and skew are measured at the registers by ``flow/measure_clock_tree.tcl``.
+The SRAM clock pins arrive 0.0 to 0.2 ns ahead of the registers' mean.
+Sign-off's own clock_skew_ns of 0.75 ns is the spread of scan_clk in shift,
+which spans both trees (registers from 0.77 ns, mean 1.23 ns at slow).
+
+What was fixed
+--------------
+
+Metal5 core straps now stand in the grid. pdngen had failed with PDN-0179
+because a Metal5 strap lying over a rail cut off that rail's stacked vias to
+TopMetal1. With 1.6 um straps centred between two rails the vias pass
+beside them, and the grid is Metal1 rails, Metal5 and TopMetal1.
+
+The first clock tree used a 100 um buffer distance and came out 22 levels
+deep, with pclk at 2.55 to 2.76 ns from the builder and 2.89 ns by the
+timer at slow, over the 2.7 ns limit. With buf_8 and buf_16 at the
+builder's own spacing the trees are 6 to 8 levels deep, so pclk reaches its
+registers at about 1.34 ns. That is below the 2.2 to 2.5 ns the plan aimed
+at, and the receive inputs need less delay. Hold repair after the tree
+found 115 ends short of its 0.1 ns margin and added 145 cells.
+
+The first quick sign-off listed 441 ports with no buffer. buffer_ports now
+buffers every port, and ports that case analysis holds still in function
+(scan_mode, scan_en, scan_out) get one by hand. It also found 51 paths
+between the core_clk and pclk halves that missed hold in shift by up to
+0.42 ns, since scan_clk reaches the two halves over different trees. A
+stage of its own now repairs hold in shift. The scan_clk port buffer had
+been sized down in function, where scan_clk is no clock, and its 1.2 mm
+run to the pclk mux took 1.0 ns in shift with a 0.73 ns slew. A buf_16
+held by dont_touch takes about 0.5 ns off.
+
+What failed
+-----------
+
+Every output misses hold in shift. From the sign-off report at slow::
+
+    ig_data[2]   data arrival 1.254   data required 2.362   slack -1.108
+    launch   core_clk tree, 0.746 at the register, 0.508 to the pin
+    capture  scan_clk pin, port buffer, pclk mux and tree, 1.312 at the reference register
+
+The shift constraints hold every output 1.0 ns past the mean scan_clk
+arrival, which lies on the pclk tree, while the core_clk outputs launch
+from their own tree 0.57 ns ahead of it. Before the scan_clk buffer was
+mended the miss was -1.615 ns. Three tries did not close it within the
+hold-buffer budget. A delay cell ahead of the core_clk root brought the
+two trees from 1.24 to 0.48 ns apart in shift, and a hold repair that took
+in the outputs then met shift hold with 2,850 hold cells of 44,150 um2,
+9.9 % of the cell area against the 8 % limit. A repair with the function
+and shift modes loaded together left -1.2 ns at fast and broke function
+hold at pclk. On the final flow the same repair added 2,845 cells, 10.6 %.
+The delay cell was taken out again, the outputs are left out of the shift
+repair, and the miss stands in signoff/pending until the shift output
+budget is derived again.
+
+Also failing, and not caused by the layout: gatesim of test=link_control
+from random starts, on the synthesized netlist as on the final one, and
+mutants (21 of 30 caught).
+
+Not checked
+-----------
+
+The typical corner is timed but not repaired. The flow extracts with the
+nominal rules, where sign-off takes 1.12 and 0.88 times the capacitance.
+The views are written from that nominal extraction. The abstract carries
+no antenna figures, so the top must protect the partition's inputs itself.
+Density was not checked by the DRC deck.
