@@ -98,7 +98,8 @@ clean:
 FORCE:
 
 # Continuous integration: the partition through placement with its checks, equivalence,
-# early sign-off of both levels, and the bench at both levels
+# early sign-off of both levels, the bench at both levels and the credit-return bench.
+# Mutants take about 40 minutes, twice CI's 20-minute aim, so they run by 'make mutants'.
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-layout ci-signoff
@@ -138,3 +139,9 @@ credit_return:
 	@# The same measurement held to a budget it can't meet must fail
 	$(CREDIT_DIR)/obj/Vcredit_return_tb +budget_cycles=6 > $(CREDIT_DIR)/run_bad.log 2>&1 || true
 	@grep -q "^BENCH FAIL" $(CREDIT_DIR)/run_bad.log && echo "credit return check fails on a 6-cycle budget, as it must"
+
+# Mutants over the whole RTL, drawn at the top, whose bench tests every partition
+.PHONY: mutants
+
+mutants:
+	signoff run signoff/redbud_psw.toml --only lock,design,bench,mutants --out $(BUILD)/mutants

@@ -20,5 +20,9 @@ set tester [at_mean_arrival scan_clk]
 set shift_inputs [all_inputs -no_clocks]
 set_input_delay {*}$tester -min 2.0 $shift_inputs
 set_input_delay {*}$tester -max 16.0 $shift_inputs
-set_output_delay {*}$tester -min -1.0 [all_outputs]
+# The top's tester holds its own pins 1.0 ns past scan_clk there. The partition's clock pins
+# get scan_clk through the top's distribution, at least 0.5 ns after the top pin, and the
+# mean arrival at the partition's registers is about 1.2 ns behind its pins. So an output
+# that changes no earlier than 0.7 ns before that mean arrival still meets the tester.
+set_output_delay {*}$tester -min 0.7 [all_outputs]
 set_output_delay {*}$tester -max 16.0 [all_outputs]

@@ -384,6 +384,14 @@ links of ports 1 to 3, never port 0's own.
 Scan
 ----
 
+In shift the tester holds the top's pins 1.0 ns past scan_clk. The
+partition's clock pins get scan_clk through the top's own distribution, at
+least 0.5 ns after the top pin, and the mean arrival at the partition's
+registers is about 1.2 ns behind its pins. The partition's outputs may
+therefore change from 0.7 ns before that mean arrival, which is its
+shift-mode output budget. The top's flat timing in shift is what confirms
+the 0.5 ns.
+
 Every flop is a scan flop. Chains hold at most 1,000 flops and stay in
 one clock domain. The top has chains 0 to 7 on core_clk, and each
 partition has four on pclk and four on core_clk. In shift mode scan_clk

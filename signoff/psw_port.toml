@@ -49,12 +49,14 @@ output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
-# Every port in scan shift, against scan_clk
+# Every port in scan shift, against scan_clk. Outputs may change 0.7 ns before the mean
+# arrival, since the top's clock distribution delays the partition's clock pins by at least
+# 0.5 ns and the top's own budget holds its pins 1.0 ns past scan_clk
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [2.0, 16.0]
-output_ns = [-1.0, 16.0]
+output_ns = [0.7, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
