@@ -3,10 +3,10 @@ Runs
 
 Each row is a run that decided something. Figures are at the slow corner
 (1.08 V, 125 C) in ``func`` mode with 5% OCV and 240 ps of setup
-uncertainty, with ideal clocks, since no clock tree is built yet. WNS and
-TNS at placement use the placer's wire estimate, and at global route the
-global router's wires. Hold, DRC and IR drop have not been run on any
-layout yet.
+uncertainty. Placed runs have ideal clocks: WNS and TNS at placement use
+the placer's wire estimate, and at global route the global router's
+wires. Routed runs are sign-off's figures on the extracted layout, with
+hold the worst over the three corners.
 
 =========================  ==========  =======  ==============  ========  =========  ========  ===========  =====  ==================
 run                        level       commit   stage reached   WNS (ns)  TNS (ns)   hold      overflow     DRC    cell area (um2)
@@ -17,11 +17,14 @@ top_place_2                redbud_psw  963ec32  global route    -0.845    -15.5 
 top_place_3                redbud_psw  207055e  global route    -0.828    -5.17      not run   60           -      not recorded
 top_place_4                redbud_psw  4c3e2bb  global route    -0.521    -3.34      not run   63           -      not recorded
 top_place_5                redbud_psw  051de89  global route    +0.050    0          not run   50           -      713,718
+partition_route_1          psw_port    f02bc60  GDS, sign-off   +0.629    0          +0.061    3 edges      0      50.7% util
 =========================  ==========  =======  ==============  ========  =========  ========  ===========  =====  ==================
 
 In top_place_5 the placement estimate gave -0.567 ns (arbiter pick into
 the consumed counts), and the global route +0.050 ns.
 
 Records: ``trial_synthesis.rst`` (cell counts and the choice of
-``REPLAY_ENTRIES``), ``partition_place.rst``, ``top_place.rst``.
-Pictures: ``psw_port_place.png``, ``redbud_psw_place.png``.
+``REPLAY_ENTRIES``), ``partition_place.rst``, ``top_place.rst``,
+``partition_route.rst``.
+Pictures: ``psw_port_place.png``, ``psw_port_route.png``,
+``redbud_psw_place.png``.

@@ -9,8 +9,10 @@ credit crossbars and the four type-1 configuration headers.
 
 ![Placed top level](runs/redbud_psw_place.png)
 
-The design is not signed off. Both levels are placed at 125 MHz; clock
-trees, routing, GDS and the full sign-off run are the next work.
+The design is not signed off. The partition has reached GDS and a full
+sign-off run (SIGNOFF OPEN: 25 checks pass, the rest are listed in
+`signoff/pending`); the top is placed and globally routed at 125 MHz, and
+its clock tree, routing and sign-off are the next work.
 
 ## Targets and results
 
@@ -19,26 +21,35 @@ is in [runs/README.rst](runs/README.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, partition, placed, slow | WNS no worse than -0.40 ns | +0.531 ns (ideal clocks) | partition_place_1, 0c4f710 |
+| setup, partition, slow, func | slack >= 0 | +0.629 ns, routed and extracted | partition_route_1, f02bc60 |
+| hold, partition, fast / typical / slow, func | slack >= 0 | +0.061 / +0.151 / +0.224 ns | partition_route_1, f02bc60 |
+| hold, partition, shift | slack >= 0 | passes at every corner after the shift output budget was derived | sign-off --only sdc,slack, f9eee38 |
+| pclk insertion / skew, partition | 2.7 ns / 0.6 ns | 1.34 / 0.10 ns | partition_route_1, f02bc60 |
+| core_clk insertion / skew, partition | share of 5.1 ns / 0.6 ns | 0.82 / 0.04 ns | partition_route_1, f02bc60 |
+| hold buffers, partition | 8% of cell area | 1.58% (6,448 um2) | partition_route_1, f02bc60 |
+| partition utilization | 52% | 50.7% | partition_route_1, f02bc60 |
+| static IR drop, partition | 1.5% | 0.08% | partition_route_1, f02bc60 |
+| DRC, LVS, antenna, partition | clean | clean | partition_route_1, f02bc60 |
 | setup, top, placed, slow | WNS no worse than -0.40 ns | +0.050 ns at global route, -0.567 ns at the placement estimate | top_place_5, 051de89 |
+| global-route overflow at the top | none | 50 tracks | top_place_5, 051de89 |
 | partition size | nearest 16,000 cells | 16,184 logic cells, REPLAY_ENTRIES 24 | trial synthesis, 17b1889 |
 | top size | 1.5 x 30,000 cells | 31,059 logic cells | trial synthesis, 051de89 |
-| partition utilization | 52% | 49.1% placed, 51.9% expected after tree and repair | partition_place_1, 0c4f710 |
-| global-route overflow at the top | none | 50 tracks | top_place_5, 051de89 |
-| line rate | 97% or more | see bench runs below | not yet from a passing bench |
-| credit return | 10 core_clk cycles | not measured yet | |
-| hold, insertion delay, skew, hold-buffer area, IR drop, DRC, LVS | see the requirements | not run yet | |
+| line rate | 97% or more | 100% on every port, both directions | bench workload, abe8755 |
+| credit return | 10 core_clk cycles | 6 to the limit register, 7 to the route units' copies | make credit_return, f66677e |
+| mutants | 26 of 30, 14 of 20 in control | 18 of 30, 14 of 20 | make mutants, eabd04a |
+| top: insertion, skew, hold, hold buffers, channels, IR drop, DRC, LVS | see the requirements | not run yet | |
 
 ## State
 
 Closed: the specification (doc/), the protocol models, the RTL of both
-levels, constraints by mode, the flow through placement at both levels,
+levels, the testbench (eleven runs pass), constraints by mode, the flow
+through placement at both levels, the partition's flow to GDS and views,
 early sign-off (`sdc`, `constrained`, `exceptions`) at both levels, and the
 equivalence of the partition's placed netlist with its RTL.
 
-Open: the testbench's failing runs (listed in `tb/pending`), mutants and
-coverage, clock trees, routing, GDS, and every sign-off check after
-placement. `signoff/pending` lists the open sign-off items.
+Open: mutants and coverage at both levels, the top's clock tree, routing
+and GDS, and every sign-off check of the top after placement.
+`signoff/pending` lists the open sign-off items with their figures.
 
 ## Use
 
@@ -53,10 +64,13 @@ The test command, which CI runs, is
 
 It synthesizes both levels, takes the partition through placement with its
 floorplan and scan checks, proves the placed partition equal to its RTL,
-runs the early sign-off of both levels and the bench at both levels.
+runs the early sign-off of both levels, the bench at both levels and the
+credit-return bench. `make mutants` runs the mutants, which take about 40
+minutes and so stay outside CI.
 
 Other targets: `make synth LEVEL=psw_port` (or `redbud_psw`), `make place`
-(the partition), `make top_global_route` (the top, after `make top_views`),
+and `make layout` (the partition to placement, and to GDS and its views),
+`make measure` (the partition's own measurements), `make top_global_route`,
 `make equiv`, `make check_floorplan`, and `make model` (the Murphi models,
 outside CI).
 
