@@ -36,7 +36,7 @@ is in [runs/README.rst](runs/README.rst).
 | top size | 1.5 x 30,000 cells | 31,059 logic cells | trial synthesis, 051de89 |
 | line rate | 97% or more | 100% on every port, both directions | bench workload, abe8755 |
 | credit return | 10 core_clk cycles | 6 to the limit register, 7 to the route units' copies | make credit_return, f66677e |
-| mutants | 26 of 30, 14 of 20 in control | 18 of 30, 14 of 20 | make mutants, eabd04a |
+| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 15 of 20 | make mutants, 409d8bf |
 | top: insertion, skew, hold, hold buffers, channels, IR drop, DRC, LVS | see the requirements | not run yet | |
 
 ## State
