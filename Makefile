@@ -98,7 +98,8 @@ clean:
 FORCE:
 
 # Continuous integration: the partition through placement with its checks, equivalence,
-# early sign-off of both levels, the bench at both levels and the credit-return bench.
+# early sign-off of both levels, the bench at both levels with coverage at the top, and the
+# credit-return bench.
 # Mutants take about 40 minutes, twice CI's 20-minute aim, so they run by 'make mutants'.
 CI_DIR := $(BUILD)/ci
 
@@ -117,7 +118,7 @@ ci-signoff:
 	signoff run signoff/psw_port.toml --early $(BUILD)/psw_port/placed.def --out $(CI_DIR)/early_psw_port
 	signoff run signoff/redbud_psw.toml --early $(BUILD)/redbud_psw/synth.v --out $(CI_DIR)/early_redbud_psw
 	signoff run signoff/psw_port.toml --only lock,design,bench --out $(CI_DIR)/bench_psw_port
-	signoff run signoff/redbud_psw.toml --only lock,design,bench --out $(CI_DIR)/bench_redbud_psw
+	signoff run signoff/redbud_psw.toml --only lock,design,bench,coverage --out $(CI_DIR)/bench_redbud_psw
 
 # Credit return, measured inside the design by its own bench: the last symbol of an UpdateFC
 # at the PIPE pins to the partition's limit register and to the route units' copies

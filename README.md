@@ -36,6 +36,7 @@ is in [runs/README.rst](runs/README.rst).
 | top size | 1.5 x 30,000 cells | 31,059 logic cells | trial synthesis, 051de89 |
 | line rate | 97% or more | 100% on every port, both directions | bench workload, abe8755 |
 | credit return | 10 core_clk cycles | 6 to the limit register, 7 to the route units' copies | make credit_return, f66677e |
+| line and branch coverage | 90% | 99.2% of lines, 97.4% of branches, no exclusion | sign-off coverage, 0f1b6cc |
 | mutants | 26 of 30, 14 of 20 in control | 24 of 30, 15 of 20 | make mutants, 409d8bf |
 | top: insertion, skew, hold, hold buffers, channels, IR drop, DRC, LVS | see the requirements | not run yet | |
 
@@ -47,7 +48,7 @@ through placement at both levels, the partition's flow to GDS and views,
 early sign-off (`sdc`, `constrained`, `exceptions`) at both levels, and the
 equivalence of the partition's placed netlist with its RTL.
 
-Open: mutants and coverage at both levels, the top's clock tree, routing
+Open: mutants at both levels, the top's clock tree, routing
 and GDS, and every sign-off check of the top after placement.
 `signoff/pending` lists the open sign-off items with their figures.
 
@@ -64,8 +65,8 @@ The test command, which CI runs, is
 
 It synthesizes both levels, takes the partition through placement with its
 floorplan and scan checks, proves the placed partition equal to its RTL,
-runs the early sign-off of both levels, the bench at both levels and the
-credit-return bench. `make mutants` runs the mutants, which take about 40
+runs the early sign-off of both levels, the bench at both levels with
+coverage at the top, and the credit-return bench. `make mutants` runs the mutants, which take about 40
 minutes and so stay outside CI.
 
 Other targets: `make synth LEVEL=psw_port` (or `redbud_psw`), `make place`
