@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/stages.mk
 -include flow/top_stages.mk
 -include model/model.mk
+-include tests/scan/scan.mk
 
 # Kit views, slow corner
 KIT_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
