@@ -21,8 +21,8 @@ R2      A port reset clears the pclk half of every crossing while the   serious 
 R3      The data link layer had no control path to the MAC. A reset     serious   Sideband outputs ``pN_link_disable`` and ``pN_retrain_req``    bench ``reset_port``, ``errors_tx``
         with the link up leaves the partner in DL_Active and us in               and input ``pN_link_training``. A reset of the data link
         DL_Init for good, and REPLAY_NUM rollover can't retrain.                 layer takes the link down.
-R4      Every IHP scan flop has an asynchronous reset, and the reset    serious   The reset synchronizer passes its raw pin in scan mode. No     scan shift simulation after
-        synchronizers' last stages are on the chains, so shifting a 0            chain ends on a synchronizer's first stage.                    stitching (not run yet)
+R4      Every IHP scan flop has an asynchronous reset, and the reset    serious   The reset synchronizer passes its raw pin in scan mode. No     ``make scan_sim``: every chain
+        synchronizers' last stages are on the chains, so shifting a 0            chain ends on a synchronizer's first stage.                    of both levels' final netlists
         resets a domain mid-load.
 R5      UpdateFC was sent only as space frees. One lost UpdateFC leaves  serious   UpdateFC for every type at least every 30 us.                  bench ``fc_refresh``
         the partner at zero credits with an empty queue that never
