@@ -31,7 +31,7 @@ odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer 2000000 [expr {[$die yMax] - 1000}] 2000200 [$die yMax]
 
 # A PIPE port wired past its buffer
-set buffer [$block findInst {pipe_buffer_p0_rx_data[5]}]
+set buffer [$block findInst pipe_buffer_p0_rx_data_5]
 set partition_net [[$buffer findITerm X] getNet]
 set port_net [[$buffer findITerm A] getNet]
 foreach iterm [$partition_net getITerms] {

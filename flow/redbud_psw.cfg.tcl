@@ -3,9 +3,11 @@
 # Libraries
 set pdk_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef      $pdk_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef      $pdk_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The platform's LEFs, as in the partition and at sign-off
+set tech_lef      $platform_dir/lef/sg13g2_tech.lef
+set cell_lef      $platform_dir/lef/sg13g2_stdcell.lef
 set rc_script     $platform_dir/setRC.tcl
+set rcx_rules     $platform_dir/IHP_rcx_patterns.rules
 set thread_count  4
 set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -25,6 +27,10 @@ set corner_libs [dict create \
              $pdk_dir/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib]]
 set slow_libs [list $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   [file join $views_dir ${block_name}_slow.lib]]
+set stdcell_libs [dict create \
+  slow $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  fast $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  typ  $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 
 # Floorplan
 set site_name          CoreSite
@@ -110,6 +116,58 @@ set config_registers   {u_config_space.* u_completer.* u_tlp_xbar.* u_core_reset
 
 # Placement
 set place_density      0.65
+set pin_rows_height    15.12
+set pin_rows_density   15
+
+# Clock tree
+# A trunk along the middle of the band takes the clock from the west pin to taps
+# that each serve one stretch of the band, and the builder makes a tree under each
+# tap. Left to itself it clocked the band's registers up to 3.1 ns apart. It reads
+# each partition's insertion from its view and clocks its core_clk pin early by
+# that much. The kit's fanout limit of 8 holds on clock nets too.
+set trunk_taps         8
+set trunk_buffer       sg13g2_buf_16
+set trunk_span         650.0
+set cts_buffers        {sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size   8
+set cts_max_skew       0.3
+set latency_limit      5.1
+set pclk_latency_limit 2.7
+set skew_limit         0.6
+
+# Timing repair, at the slow and fast corners
+# Sign-off's maximum RC is 1.12 times the extraction's, which took one buffer
+# past its 300 fF limit, so slew and load are repaired 20 % inside the limits.
+set repair_margin      20
+set port_buffer        sg13g2_buf_4
+set shift_sdc          constraints/redbud_psw_shift.sdc
+set setup_margin       0.05
+# On the global routes the long wires between slices read about 0.55 ns faster
+# than once extracted, and sign-off's maximum RC is 1.12 times the extraction's,
+# so repair there keeps 1 ns in hand.
+set route_setup_margin 1.0
+set hold_margin        0.05
+set hold_buffer_limit  20
 
 # Global route
-set route_adjustment   {Metal2 0.5 Metal3 0.3 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
+# The platform's wire values read the long Metal3 and Metal5 nets between slices
+# lighter than extraction, which left drivers just past their 300 fF limit at
+# sign-off, so the stages on global routes take them a quarter heavier.
+set route_cap_scale    {Metal3 1.25 Metal5 1.25}
+# Metal1 holds the rails and the cells' pins, so the router takes signals from Metal2.
+set route_layers       Metal2-TopMetal1
+# The band's horizontal layers, Metal3 and Metal5, carry every wire between the
+# slices. At a cut of 0.3 they overflowed by 76 gcells at the east end of slice 0,
+# at 0.15 by 3, and at 0.1 by 1 or none.
+set route_adjustment   {Metal2 0.5 Metal3 0.1 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
+# After repair one gcell above u_port1, at x 2304 um, stays a track over its
+# capacity of 26, which no cut changes. The router finds free tracks there
+# (GRT-9010), so the detailed router gets it.
+set overflow_allowed   1
+
+# Antennas
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     10
+
+# Fill: filler cells alone, since the kit's decap cells break rule M1.b
+set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

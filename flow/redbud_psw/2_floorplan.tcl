@@ -205,23 +205,24 @@ foreach row [$block getRows] {
 foreach port $south_ports {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
-  set buffer [odb::dbInst_create $block $buffer_master "pipe_buffer_$port"]
-  set buffered [odb::dbNet_create $block "pipe_buffered_$port"]
+  # Bus brackets stay out of the new names, which parasitics files escape otherwise.
+  set plain [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block $buffer_master "pipe_buffer_$plain"]
+  set buffered [odb::dbNet_create $block "pipe_buffered_$plain"]
   set pin_box [$bterm getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$buffer_master getWidth]) / 2}]
   $buffer setLocation [expr {$x - $x % [$site getWidth]}] $strip_y
   $buffer setPlacementStatus PLACED
+  # The port keeps its net, so the net and the port share a name in every netlist.
+  set partition_pin [lindex [$net getITerms] 0]
+  $partition_pin disconnect
+  $partition_pin connect $buffered
   if {[$bterm getIoType] eq "INPUT"} {
-    set partition_pin [lindex [$net getITerms] 0]
-    $partition_pin disconnect
-    $partition_pin connect $buffered
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered
   } else {
-    $bterm disconnect
-    $bterm connect $buffered
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffered
+    [$buffer findITerm A] connect $buffered
+    [$buffer findITerm X] connect $net
   }
   $buffer setDoNotTouch 1
 }

@@ -79,6 +79,13 @@ foreach slice {config slice0 slice1 slice2 slice3} {
     [dict get $area $slice] $region_area [expr {100.0 * [dict get $area $slice] / $region_area}]]
 }
 
+# Partition pin rows
+# Every wire from a partition turns along the band in its lowest rows, where
+# the global route overflowed under full rows of cells, so these rows are kept sparse.
+set pin_rows_top [expr {$band_bottom + [dbu $pin_rows_height]}]
+create_blockage -region [list [um [$core xMin]] [um $band_bottom] [um [$core xMax]] [um $pin_rows_top]] \
+  -max_density $pin_rows_density
+
 # Logic by position
 # Only the registers go by name. The other cells are placed once with every
 # register held inside its slice, and each then joins the slice that it landed

@@ -101,9 +101,15 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
     incr index
   }
 
+  # The RTL's constant on the port may have named a net that other loads keep, so
+  # that net gives up the port's name.
   set out_port [$block findBTerm "$scan_out_port\[$chain\]"]
-  if {[$out_port getNet] ne "NULL"} {
+  set old_net [$out_port getNet]
+  if {$old_net ne "NULL"} {
     $out_port disconnect
+    if {[$old_net getName] eq [$out_port getName]} {
+      $old_net rename "${scan_out_port}_${chain}_constant"
+    }
   }
   set out_net [odb::dbNet_create $block "scan_out_gated_$chain"]
   $out_port connect $out_net

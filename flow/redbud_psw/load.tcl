@@ -4,17 +4,33 @@ source [file join [file dirname $flow_dir] redbud_psw.cfg.tcl]
 source [file join [file dirname $flow_dir] psw_port checks.tcl]
 
 set stage_start [clock seconds]
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
 set build_dir $::env(BUILD_DIR)
 set sdc_file  $::env(SDC_FILE)
 set_thread_count $thread_count
 
-foreach lib $slow_libs {
-  read_liberty $lib
+# Stages that time several corners name them before sourcing this file
+if {[info exists ::stage_corners]} {
+  define_corners {*}$::stage_corners
+  foreach corner $::stage_corners {
+    read_liberty -corner $corner [dict get $stdcell_libs $corner]
+    read_liberty -corner $corner [file join $views_dir ${block_name}_$corner.lib]
+  }
+} else {
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
 }
 
+# Behind the tree every clock is propagated, since the constraints leave that to the flow.
 proc open_stage {name} {
   read_db [file join $::build_dir $name.odb]
   read_sdc_strict $::sdc_file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::rc_script
   set_dont_use $::dont_use
 }
@@ -92,6 +108,7 @@ proc assign_slices {} {
   set block [ord::get_db_block]
   set label [dict create]
   set open {}
+  set strip_top [[[lindex [find_partitions] 0] getBBox] yMin]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -100,6 +117,10 @@ proc assign_slices {} {
     } elseif {[$inst getGroup] ne "NULL"} {
       dict set label $inst [[$inst getGroup] getName]
     } elseif {[$inst isDoNotTouch] && [string match pipe_buffer_* [$inst getName]]} {
+      continue
+    } elseif {$::clock_tree_built && [$inst isPlaced] && [[$inst getBBox] yMax] <= $strip_top} {
+      # Behind the tree, cells that repair or antenna protection put in the PIPE
+      # strip stay there. Before it, the placer's first pass may drop band logic there.
       continue
     } elseif {[$master isSequential]} {
       dict set label $inst [slice_of_register [$inst getName]]
@@ -152,4 +173,87 @@ proc assign_slices {} {
     dict incr counts $slice
   }
   puts "cells joining slices: $counts, [llength $open] without a neighbour"
+}
+
+# Heavier wires for estimates on the global routes, from the platform's own values
+proc scale_route_rc {} {
+  set script [open $::rc_script]
+  set text [read $script]
+  close $script
+  foreach {layer_name scale} $::route_cap_scale {
+    if {![regexp "set_layer_rc -layer $layer_name -resistance (\\S+) -capacitance (\\S+)" $text -> resistance capacitance]} {
+      error "no wire values of $layer_name in $::rc_script"
+    }
+    set_layer_rc -layer $layer_name -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+}
+
+# Wires across each slice boundary of the band
+# A net crosses a boundary where one of its guides on a horizontal layer spans it.
+proc report_boundaries {path} {
+  set block [ord::get_db_block]
+  set boundaries {}
+  foreach slice {config slice0 slice1 slice2} {
+    set east 0
+    foreach box [[[$block findGroup $slice] getRegion] getBoundaries] {
+      set east [expr {max($east, [$box xMax])}]
+    }
+    lappend boundaries $slice $east
+  }
+  set band_bottom [[lindex [[[$block findGroup slice0] getRegion] getBoundaries] 0] yMin]
+  set crossings [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach {slice x} $boundaries {
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[[$guide getLayer] getDirection] eq "HORIZONTAL" && [$box xMin] < $x && [$box xMax] > $x
+            && [$box yMin] >= $band_bottom} {
+          dict lappend crossings $slice [[$guide getLayer] getName]
+          break
+        }
+      }
+    }
+  }
+  set summary [open $path w]
+  foreach {slice x} $boundaries {
+    set layers [dict create]
+    set wires [expr {[dict exists $crossings $slice] ? [llength [dict get $crossings $slice]] : 0}]
+    if {$wires > 0} {
+      foreach layer [dict get $crossings $slice] {
+        dict incr layers $layer
+      }
+    }
+    set line [format "boundary east of %-7s x %7.1f um  %4d nets  %s" $slice [um $x] $wires $layers]
+    puts $line
+    puts $summary $line
+  }
+  close $summary
+}
+
+# Overflowed gcells in a congestion report
+# The router writes the report only where it finds congestion, so an older one
+# is removed first. It also lists gcells that are just full, so only those whose
+# usage is above their capacity count.
+proc routed_overflow {path args} {
+  file delete -force $path
+  global_route -allow_congestion {*}$args -congestion_report_file $path
+  return [overflow_count $path]
+}
+
+proc overflow_count {path} {
+  set count 0
+  if {![file exists $path]} {
+    return 0
+  }
+  set report [open $path]
+  while {[gets $report line] >= 0} {
+    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {
+      incr count
+    }
+  }
+  close $report
+  return $count
 }

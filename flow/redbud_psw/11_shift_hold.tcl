@@ -1,0 +1,38 @@
+set stage_corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+set sdc_file $shift_sdc
+open_stage 10_repair
+
+# Hold in scan shift
+# scan_clk reaches every top register over core_clk's tree, and the partitions'
+# chains pass the top on their way between the ports and the partitions' pins.
+estimate_parasitics -placement
+foreach corner $stage_corners {
+  puts "corner $corner, shift, before repair"
+  report_checks -path_delay min -corner $corner -format slack_only -digits 3
+}
+report_checks -path_delay min -group_path_count 10 -format end -digits 3
+
+# The PIPE transmit outputs and the sideband carry nothing in shift, but the
+# tester's edge counts from the core_clk tree, about 2.8 ns after the pclk trees
+# that launch them. Padding them would cost about 1,300 delay cells and break
+# their functional budget, so only the scan outputs are repaired here.
+set idle_outputs [get_ports {p*_tx_data[*] p*_tx_datak[*] p*_dl_up p*_link_disable p*_retrain_req}]
+set_false_path -hold -to $idle_outputs
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+
+assign_slices
+connect_supplies
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+foreach corner $stage_corners {
+  puts "corner $corner, shift"
+  report_checks -path_delay min_max -corner $corner -format slack_only -digits 3
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+save_stage 11_shift_hold

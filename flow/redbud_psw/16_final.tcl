@@ -1,0 +1,55 @@
+set stage_corners {slow typ fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+open_stage 15_fill
+
+# Whole row grid
+# Rows stop at the partitions so that their rails keep off the partitions' Metal1.
+# OpenROAD's legality check indexes rows by height and stops on the gap
+# (vector range error), so empty rows fill it once nothing is placed or routed any more.
+set block [ord::get_db_block]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set core [$block getCoreArea]
+set taken [dict create]
+foreach row [$block getRows] {
+  dict set taken [[$row getBBox] yMin] 1
+}
+set added 0
+for {set y [$core yMin]} {$y + $row_height <= [$core yMax]} {incr y $row_height} {
+  if {![dict exists $taken $y]} {
+    set orient [expr {(($y - [$core yMin]) / $row_height) % 2 ? "MX" : "R0"}]
+    odb::dbRow_create $block "EMPTY_ROW_$added" $site [$core xMin] $y $orient HORIZONTAL \
+      [expr {[$core dx] / [$site getWidth]}] [$site getWidth]
+    incr added
+  }
+}
+puts "empty rows: $added"
+
+# Hand-off files
+# They are written ahead of extraction, which drops the router's patches.
+write_def [file join $build_dir final.def]
+write_verilog [file join $build_dir final.v]
+save_stage 16_final
+
+# Timing on extracted wires, every corner
+extract_parasitics -ext_model_file $rcx_rules
+write_spef [file join $build_dir final.spef]
+read_spef [file join $build_dir final.spef]
+
+set reports [file join $build_dir reports]
+foreach corner $stage_corners {
+  puts "corner $corner"
+  report_checks -path_delay min_max -corner $corner -format slack_only -digits 3
+  report_clock_latency -include_internal_latency -corner $corner -digits 3
+  report_checks -path_delay max -corner $corner -group_path_count 10 -digits 3 \
+    > [file join $reports 16_final_setup_$corner.rpt]
+  report_checks -path_delay min -corner $corner -group_path_count 10 -digits 3 \
+    > [file join $reports 16_final_hold_$corner.rpt]
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

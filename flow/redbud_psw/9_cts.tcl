@@ -1,0 +1,135 @@
+set stage_corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+open_stage 8_global_route
+
+set block [ord::get_db_block]
+
+# A buffer at every port that has none
+# The PIPE ports already drive or take the strip buffers. The clock ports get
+# theirs here, so that the tree starts behind them.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+    -buffer_name "port_$name" -net_name "port_${name}_net"
+}
+assign_slices
+connect_supplies
+detailed_placement
+
+# Trunk
+# An H-tree along the middle of the band, from the clock mux at the west end to
+# the taps, each branch with the same buffers at the same spacing.
+set db [ord::get_db]
+set trunk_master [$db findMaster $trunk_buffer]
+set root_net [[[lindex [find_partitions] 0] findITerm core_clk] getNet]
+set core [$block getCoreArea]
+set band [[[$block findGroup slice0] getRegion] getBoundaries]
+set trunk_y [expr {([[lindex $band 0] yMin] + [$core yMax]) / 2}]
+set tap_pitch [expr {double([$core dx]) / $trunk_taps}]
+set trunk_cells {}
+
+proc trunk_cell {name x input_net} {
+  set inst [odb::dbInst_create $::block $::trunk_master $name]
+  $inst setLocation [expr {round($x) - [$::trunk_master getWidth] / 2}] $::trunk_y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block "${name}_net"]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output
+  lappend ::trunk_cells $inst
+  return $output
+}
+
+# Repeaters at most trunk_span apart, the last at the end of the segment
+proc trunk_segment {name from to input_net} {
+  set count [expr {max(1, int(ceil(abs($to - $from) / [dbu $::trunk_span])))}]
+  set net $input_net
+  for {set step 1} {$step <= $count} {incr step} {
+    set net [trunk_cell "${name}_$step" [expr {$from + ($to - $from) * $step / double($count)}] $net]
+  }
+  return $net
+}
+
+proc trunk_branch {name x half_width input_net} {
+  if {$half_width < 0.75 * $::tap_pitch} {
+    return [list $x $input_net]
+  }
+  set taps {}
+  foreach side {0 1} {
+    set target [expr {$x + ($side ? 1 : -1) * $half_width / 2}]
+    set net [trunk_segment "${name}_$side" $x $target $input_net]
+    lappend taps {*}[trunk_branch "${name}_$side" $target [expr {$half_width / 2}] $net]
+  }
+  return $taps
+}
+
+set root_driver [lindex [lmap iterm [$root_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+set sinks [lmap iterm [$root_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+set root_x [lindex [$root_driver getAvgXY] 1]
+set centre [expr {[$core xMin] + [$core dx] / 2.0}]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+# A root buffer right at the mux, whose own drive is weak
+set root_net [trunk_cell clock_trunk_root $root_x $root_net]
+set centre_net [trunk_segment clock_trunk_spine $root_x $centre $root_net]
+set taps [trunk_branch clock_trunk $centre [expr {[$core dx] / 2.0}] $centre_net]
+
+# Each sink goes to the tap of its stretch of the band
+set tap_nets {}
+foreach {x net} $taps {
+  lappend tap_nets $net
+}
+foreach iterm $sinks {
+  set x [lindex [$iterm getAvgXY] 1]
+  set index [expr {min($trunk_taps - 1, max(0, int(($x - [$core xMin]) / $tap_pitch)))}]
+  $iterm connect [lindex $tap_nets $index]
+}
+foreach inst $trunk_cells {
+  $inst setDoNotTouch 1
+}
+# The band's regions take only their own cells, so the trunk joins them before the tree is legalized.
+assign_slices
+puts "trunk: [llength $trunk_cells] buffers, [llength $tap_nets] taps, [llength $sinks] sinks"
+
+# Trees under the taps
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+repair_clock_nets
+
+assign_slices
+connect_supplies
+detailed_placement
+check_placement
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc_strict $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Insertion through the hierarchy
+# A partition's own insertion is the clock tree path of its view at that corner.
+foreach corner $stage_corners {
+  puts "corner $corner"
+  report_clock_latency -include_internal_latency -corner $corner -digits 3
+  report_clock_skew -include_internal_latency -corner $corner -digits 3
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+save_stage 9_cts

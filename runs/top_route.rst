@@ -1,0 +1,123 @@
+Top clock tree, routing and GDS
+===============================
+
+The top was taken from its global route through the clock tree, repair at
+the slow and fast corners, hold in scan shift, global and detailed routing,
+partition antenna protection, fill and GDS, on the routed partition's views
+(``build/psw_port/views``, written from its final database) and merged with
+the partition's own GDS. The top netlist was synthesized again first, since
+the route unit and completer had changed after the last top synthesis.
+
+Clock tree
+----------
+
+The stock tree builder, given the whole of core_clk, clocked the band's
+registers up to 3.1 ns apart (CTS-0928), and one long net had 1.9 ns edges
+(CTS-0915). Its leaf buffers landed in the PIPE strip, the only rows
+outside the band's exclusive regions, and legalizing pulled them up to
+1.3 mm. We now build an H-tree by hand along the middle of the band: a root
+buffer at the clock mux, a spine to the centre and three levels of branches
+to eight taps, each branch with the same buffers at the same spacing
+(21 ``sg13g2_buf_16``). The builder then grows a tree under each tap, with
+clusters of 8. It reads each partition's insertion from its view and hangs
+the partition's core_clk pin about 0.7 ns ahead of the tap's registers, as
+the views ask.
+
+Routing
+-------
+
+With the band's horizontal layers cut by 0.3, the global route overflowed
+76 gcells at the east end of slice 0. At 0.15 it left 3 and at 0.1 one. A
+sparse strip (15 % density) over the lowest rows of the band did not move
+the last gcell, above ``u_port1`` at x = 2304 um, whose capacity of 26 no
+cut changes. The router reports free tracks there (GRT-9010), so the flow
+lets one gcell one track over through, and detailed routing closed with no
+violation. Note that the router writes its congestion report only when it
+finds congestion, so the flow now removes the old one first; two of our
+early readings came from a stale report.
+
+The first diodes at the partitions' PIPE inputs were placed on the
+partition's edge and taken into the band by their slice, 1.3 mm away; they
+now go into the strip. Antenna repair added 6 diodes and 121 jumpers after
+the 2,684 placed at the partitions' pins. Signals route from Metal2 up, while
+the floorplan keeps Metal1 to TopMetal1 as the top's layers.
+
+Timing
+------
+
+The first routed database met timing on the global routes (+0.24 ns) and
+missed by 0.30 ns once extracted, on long wires between slices driven by
+single-strength buffers::
+
+  u_tlp_xbar.completer_valid_q  ->  u_tlp_xbar.g_output[3].data_q[19]
+     0.925  load_slew1199/X (sg13g2_buf_1)
+     1.206  load_slew2232/X (sg13g2_buf_1)
+     1.404  load_slew2233/X (sg13g2_buf_1)      slack -0.302
+
+A sign-off run on a database repaired with 0.6 ns in hand still missed by
+0.11 ns at its maximum RC, and one buffer drove 312.6 fF against its
+300 fF limit. Repair on the global routes now keeps 1 ns in hand, repairs
+slew and load 20 % inside their limits, and reads the Metal3 and Metal5
+wires a quarter heavier than the platform's values. With a 20 % margin
+alone two drivers still ended at 301 and 302 fF, and 30 % left one at
+322.6 fF and cost 0.19 ns; the heavier wires cleared both. A flow slew
+limit of 0.6 ns was tried too: repair added 5,900 buffers, the band's rows
+ran out and legalizing moved cells 4.4 mm, so it was dropped. A second
+repair_design after the partition diodes added 552 buffers and left 10,719
+gcells overflowed, and was dropped as well.
+
+In scan shift every PIPE transmit output misses its 1 ns hold by about
+2.8 ns, because the tester's edge counts from the core_clk tree and these
+outputs launch from the pclk trees. A trial repair padded them with 1,349
+cells, about 2.8 ns each, against 1.8 ns of functional setup slack on the
+same outputs, so they are left out of the shift repair and stand on the
+pending list.
+
+Results
+-------
+
+Slow corner, func mode, extracted with the flow's nominal rules unless
+noted.
+
+============================  ===========================  =====================================
+figure                        before (global route)         after (routed)
+============================  ===========================  =====================================
+stage reached                 global route                  GDS, merged with the partitions
+setup WNS / TNS               +0.050 / 0 ns (ideal clocks)  +0.641 / 0 ns, +0.478 at sign-off
+hold WNS slow / typ / fast    not run                       +0.320 / +0.169 / +0.082 ns
+flat setup slow / typ / fast  not run                       +0.622 / +2.595 / +3.072 ns
+flat hold slow / typ / fast   not run                       +0.177 / +0.137 / +0.074 ns
+core_clk insertion, flat      not built                     2.83 ns slow (limit 5.1)
+core_clk skew, flat           not built                     0.34 ns slow, 0.21 typ, 0.15 fast
+pclk insertion / skew, flat   not built                     1.47 / 0.10 ns slow (limit 2.7 / 0.6)
+hold buffers                  none                          80 cells, 706 um2, 0.09 % (limit 8 %)
+channels                      20.16 um                      20.16 um (limit 30)
+overflow                      50 gcells                     1 after repair, 0 after the diodes
+router violations             not routed                    0, antenna 0
+die                           5,136 x 1,557 um              5,136 x 1,557 um
+standard-cell area            713,718 um2                   768,270 um2 with 2,690 diodes
+============================  ===========================  =====================================
+
+Each stage takes 1 to 25 s with 4 threads, and the whole flow from the
+floorplan to GDS about 4 minutes (106 s in the stages, the rest in loading
+and the GDS merge).
+
+Not run or not checked
+----------------------
+
+The whole sign-off run was stopped in drc, after 27 minutes in the kit's
+extra rules with the main deck still to come, so drc, levels and record
+were not judged; every other check passed or stands on the pending list
+(shift output hold, partition scan outputs in shift, gate-level runs, the
+partition's GDS in lvs, mutants). The stricter antenna deck of the kit was
+not run on the top GDS. Sign-off's IR drop (0.14 % on VDD, 0.11 % on VSS)
+feeds the grid over all its TopMetal2 straps, so it is optimistic. Flat
+timing uses one nominal parasitics file per level at every corner.
+
+A make of the top GDS, whose rule then named the partition's GDS as a
+prerequisite, ran the partition's flow again after a change to its shift
+constraints. So the partition's database and GDS in the build are newer
+than the views the top was timed with and than the partition's own
+sign-off run, which is why lvs can't take the partition as clean. The top's
+GDS rule now only reads that file. The partition's views and whole run must
+be made again, and the top run on them.
