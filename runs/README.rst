@@ -18,6 +18,7 @@ top_place_3                redbud_psw  207055e  global route    -0.828    -5.17 
 top_place_4                redbud_psw  4c3e2bb  global route    -0.521    -3.34      not run   63           -      not recorded
 top_place_5                redbud_psw  051de89  global route    +0.050    0          not run   50           -      713,718
 partition_route_1          psw_port    f02bc60  GDS, sign-off   +0.629    0          +0.061    3 edges      0      50.7% util
+top_route_1                redbud_psw  0b0f456  GDS, sign-off   +0.478    0          +0.082    1 gcell      0      768,270
 =========================  ==========  =======  ==============  ========  =========  ========  ===========  =====  ==================
 
 In top_place_5 the placement estimate gave -0.567 ns (arbiter pick into
@@ -25,6 +26,11 @@ the consumed counts), and the global route +0.050 ns.
 
 Records: ``trial_synthesis.rst`` (cell counts and the choice of
 ``REPLAY_ENTRIES``), ``partition_place.rst``, ``top_place.rst``,
-``partition_route.rst``.
+``partition_route.rst``, ``top_route.rst``, ``scan_shift.rst``.
 Pictures: ``psw_port_place.png``, ``psw_port_route.png``,
-``redbud_psw_place.png``.
+``redbud_psw_place.png``, ``redbud_psw_route.png``.
+
+In top_route_1 the DRC column is the router's count; the kit's DRC deck was
+stopped unfinished after 27 minutes. Its overflow is one gcell one track
+over after repair, with free tracks reported there, and none after the
+diodes.
