@@ -95,3 +95,25 @@ nominal rules, where sign-off takes 1.12 and 0.88 times the capacitance.
 The views are written from that nominal extraction. The abstract carries
 no antenna figures, so the top must protect the partition's inputs itself.
 Density was not checked by the DRC deck.
+
+Second whole run
+----------------
+
+After the shift output budget was derived from the top's clock
+distribution (plan, section Scan), the bench's link_control run was made
+to count retrain requests only after reset, and the views were written
+again from the final database, the whole run on commit 0b0f456 gave 26
+checks passed and SIGNOFF FAIL only on a pending row with nothing left
+under it (gatesim now passes all 23 items), which was then removed. What
+remains open is mutants (21 of 30 at the partition, not rerun with the
+better tests) and record.
+
+=====================  =====================
+figure                 second run
+=====================  =====================
+setup WNS, slow        +0.629 ns
+hold WNS, fast         +0.061 ns
+hold, shift            met at every corner
+power, workload        36.0 mW
+cell area              409,140 um2
+=====================  =====================
