@@ -75,10 +75,12 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/psw_port/gds.py
 
 # Timing views, one corner a session: with several loaded, the fast view would
 # take the slow corner's clock to output.
-$(LAYOUT_DIR)/views/$(PARTITION)_%.lib: $(LAYOUT_DIR)/16_final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_SCRIPTS)/views.tcl
+# The views hold function and shift at once, since the top reads one view a corner in both modes.
+VIEWS_SDC := constraints/$(PARTITION)_views.sdc
+$(LAYOUT_DIR)/views/$(PARTITION)_%.lib: $(LAYOUT_DIR)/16_final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_SCRIPTS)/views.tcl $(VIEWS_SDC)
 	@mkdir -p $(LAYOUT_DIR)/views/logs
 	@echo "layout view $* ($(PARTITION))"
-	@$(LAYOUT_ENV) CORNER=$* $(PNR) -exit -no_init $(LAYOUT_SCRIPTS)/views.tcl > $(LAYOUT_DIR)/views/logs/$*.log 2>&1 \
+	@$(LAYOUT_ENV) SDC_FILE=$(VIEWS_SDC) CORNER=$* $(PNR) -exit -no_init $(LAYOUT_SCRIPTS)/views.tcl > $(LAYOUT_DIR)/views/logs/$*.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/views/logs/$*.log; echo "view $* failed"; exit 1; }
 
 # Targets that sign-off doesn't measure, on the routed partition
