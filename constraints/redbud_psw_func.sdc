@@ -11,8 +11,19 @@ create_clock -name core_clk -period 8.0 [get_ports core_clk]
 foreach port {0 1 2 3} {
   create_clock -name pclk$port -period 8.0 [get_ports pclk$port]
 }
+# scan_clk is idle in function, but each partition's view carries the arcs of its pclk
+# mux from both clock pins, so scan_clk is defined here too, at the functional period.
+create_clock -name scan_clk -period 8.0 [get_ports scan_clk]
 
 source [file join [file dirname [info script]] psw_margins.tcl]
+
+# scan_clk and the PHY clocks meet only at the partitions' pclk muxes, which pass one
+# of them, so the paths that the views give between them are bounded like crossings.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks pclk*]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk*] -to [get_clocks scan_clk]
+# No hold check between clocks that never run together
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks pclk*]
+set_false_path -hold -from [get_clocks pclk*] -to [get_clocks scan_clk]
 
 # pclk0 to pclk3: PIPE of each port, at the chip's pins
 foreach port {0 1 2 3} {

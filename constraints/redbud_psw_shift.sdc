@@ -7,12 +7,22 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # Clocks
-# The partitions are timed here by views written in function, which clock their port
-# flops from the pclk pin, while in shift each partition's own mux takes scan_clk there.
-# So scan_clk also leaves the four pclk ports, which feed nothing else in this mode.
-create_clock -name scan_clk -period 40.0 [get_ports {scan_clk pclk0 pclk1 pclk2 pclk3}]
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+# Each partition's pclk mux takes scan_clk in shift, but its view carries the arcs from
+# both clock pins, so the PHY clocks are defined too, at their own period.
+foreach port {0 1 2 3} {
+  create_clock -name pclk$port -period 8.0 [get_ports pclk$port]
+}
 
 source [file join [file dirname [info script]] psw_margins.tcl]
+
+# The PHY clocks meet scan_clk only at the partitions' pclk muxes, which pass scan_clk in
+# this mode, so the paths that the views give between them are bounded like crossings.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks pclk*] -to [get_clocks scan_clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks pclk*]
+# No hold check between clocks that never run together
+set_false_path -hold -from [get_clocks pclk*] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks pclk*]
 source /opt/signoff/sdc.tcl
 
 # Ports

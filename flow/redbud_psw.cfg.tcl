@@ -131,6 +131,13 @@ set trunk_span         650.0
 set cts_buffers        {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size   8
 set cts_max_skew       0.3
+# In shift each partition's pclk tree hangs on its scan_clk pin. scan_clk reaches the
+# four pins over a trunk of its own, as long as the core_clk trunk less its last
+# level, behind a chain of delay cells. With one cell the PIPE outputs changed up to
+# 0.26 ns inside the tester's hold window at fast, and three keep them out of it.
+set scan_trunk_taps    4
+set scan_delay_cell    sg13g2_dlygate4sd3_1
+set scan_delay_cells   3
 set latency_limit      5.1
 set pclk_latency_limit 2.7
 set skew_limit         0.6

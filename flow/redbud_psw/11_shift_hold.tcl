@@ -14,12 +14,8 @@ foreach corner $stage_corners {
 }
 report_checks -path_delay min -group_path_count 10 -format end -digits 3
 
-# The PIPE transmit outputs and the sideband carry nothing in shift, but the
-# tester's edge counts from the core_clk tree, about 2.8 ns after the pclk trees
-# that launch them. Padding them would cost about 1,300 delay cells and break
-# their functional budget, so only the scan outputs are repaired here.
-set idle_outputs [get_ports {p*_tx_data[*] p*_tx_datak[*] p*_dl_up p*_link_disable p*_retrain_req}]
-set_false_path -hold -to $idle_outputs
+# The partitions' PIPE outputs launch from their pclk trees, which hang on the scan
+# trunk in this mode, so they are repaired here with every other output.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 
 assign_slices

@@ -4,6 +4,26 @@ open_stage 8_global_route
 
 set block [ord::get_db_block]
 
+# Partitions' scan_clk pins
+# Taken off the port's net, with the buffers that placement hung there, and joined
+# again to the scan trunk below.
+set scan_pins [lmap inst [find_partitions] {$inst findITerm scan_clk}]
+foreach iterm $scan_pins {
+  set net [$iterm getNet]
+  $iterm disconnect
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # A buffer at every port that has none
 # The PIPE ports already drive or take the strip buffers. The clock ports get
 # theirs here, so that the tree starts behind them.
@@ -98,6 +118,42 @@ foreach iterm $sinks {
   set index [expr {min($trunk_taps - 1, max(0, int(($x - [$core xMin]) / $tap_pitch)))}]
   $iterm connect [lindex $tap_nets $index]
 }
+# Scan trunk
+# From the scan_clk port's buffer through the delay chain at the west end, then to
+# the centre and on to a tap above each partition's stretch, with one more segment
+# from each tap to the partition's scan_clk pin.
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+set scan_root_net [[lindex [lmap iterm [$scan_port_net getITerms] {expr {[string match port_* [[$iterm getInst] getName]] ? $iterm : [continue]}}] 0] getInst]
+set scan_root_net [[$scan_root_net findITerm X] getNet]
+set first_scan_cell [llength $trunk_cells]
+set delay_master [$db findMaster $scan_delay_cell]
+set scan_net $scan_root_net
+set chain_x [expr {[$core xMin] + [dbu 20.0]}]
+for {set step 1} {$step <= $scan_delay_cells} {incr step} {
+  set inst [odb::dbInst_create $block $delay_master scan_delay_$step]
+  $inst setLocation [expr {$chain_x + ($step - 1) * [dbu 10.0]}] $trunk_y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "scan_delay_${step}_net"]
+  [$inst findITerm A] connect $scan_net
+  [$inst findITerm X] connect $output
+  lappend trunk_cells $inst
+  set scan_net $output
+}
+set scan_net [trunk_segment scan_trunk_spine $chain_x $centre $scan_net]
+set core_tap_pitch $tap_pitch
+set tap_pitch [expr {double([$core dx]) / $scan_trunk_taps}]
+set scan_taps [trunk_branch scan_trunk $centre [expr {[$core dx] / 2.0}] $scan_net]
+set tap_pitch $core_tap_pitch
+foreach iterm $scan_pins {x net} $scan_taps {
+  set pin_x [lindex [$iterm getAvgXY] 1]
+  if {abs($pin_x - $x) > [dbu [expr {double([um [$core dx]]) / $scan_trunk_taps}]]} {
+    error "scan_clk pin at [um $pin_x] um is not in the stretch of its tap at [um $x] um"
+  }
+  set net [trunk_segment "scan_trunk_pin_[lsearch $scan_pins $iterm]" $x $pin_x $net]
+  $iterm connect $net
+}
+puts "scan trunk: [expr {[llength $trunk_cells] - $first_scan_cell}] cells, $scan_delay_cells of them delay cells"
+
 foreach inst $trunk_cells {
   $inst setDoNotTouch 1
 }
