@@ -154,6 +154,16 @@ set setup_margin       0.05
 # so repair there keeps 1 ns in hand.
 set route_setup_margin 1.0
 set hold_margin        0.05
+# The ECO on the routed database repairs on nominal extraction, and sign-off's maximum
+# RC is 1.12 times that, which cost the arbiter's consumed-count path about 0.03 ns.
+set eco_setup_margin   0.15
+# Useful skew in the ECO: a delay cell of about 0.2 ns at slow, for registers whose own
+# paths keep at least 0.5 ns
+set skew_cell          sg13g2_dlygate4sd1_1
+set skew_room          0.5
+# Shift hold on the routed database, with room for sign-off's minimum RC
+set shift_eco_hold_margin 0.03
+set shift_pad_cell     sg13g2_dlygate4sd3_1
 set hold_buffer_limit  20
 
 # Global route

@@ -14,7 +14,7 @@ TOP_SDC_ALL    ?= $(TOP_SDC) constraints/$(TOP)_shift.sdc $(wildcard constraints
 TOP_SCRIPTS    := flow/$(TOP)
 TOP_SHARED     := flow/$(TOP).cfg.tcl $(TOP_SCRIPTS)/load.tcl flow/psw_port/checks.tcl
 TOP_STAGES     := 2_floorplan 3_scan_flops 4_power_grid 5_global_place 6_scan_chains 7_detail_place 8_global_route \
-                  9_cts 10_repair 11_shift_hold 12_groute 13_antenna 14_droute 15_fill 16_final
+                  9_cts 10_repair 11_shift_hold 12_groute 13_antenna 14_droute 15_eco 16_shift_eco 17_fill 18_final
 
 # Partition views
 # The top reads the routed partition's views, which the partition's own flow
@@ -35,7 +35,7 @@ TOP_ENV         = DESIGN=$(TOP) BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_
 
 .PHONY: top_placed_views top_floorplan top_scan_flops top_power_grid top_global_place top_scan_chains \
         top_place top_global_route top_cts top_repair top_shift_hold top_groute top_antenna top_droute \
-        top_fill top_final top_gds top_layout top_picture top_route_picture
+        top_eco top_shift_eco top_fill top_final top_gds top_layout top_picture top_route_picture
 
 top_placed_views: $(PLACED_VIEWS)/psw_port.lef $(foreach corner,$(VIEW_CORNERS),$(PLACED_VIEWS)/psw_port_$(corner).lib)
 top_floorplan:    $(TOP_DIR)/2_floorplan.odb
@@ -51,8 +51,10 @@ top_shift_hold:   $(TOP_DIR)/11_shift_hold.odb
 top_groute:       $(TOP_DIR)/12_groute.odb
 top_antenna:      $(TOP_DIR)/13_antenna.odb
 top_droute:       $(TOP_DIR)/14_droute.odb
-top_fill:         $(TOP_DIR)/15_fill.odb
-top_final:        $(TOP_DIR)/16_final.odb
+top_eco:          $(TOP_DIR)/15_eco.odb
+top_shift_eco:    $(TOP_DIR)/16_shift_eco.odb
+top_fill:         $(TOP_DIR)/17_fill.odb
+top_final:        $(TOP_DIR)/18_final.odb
 top_gds:          $(TOP_DIR)/final.gds
 top_layout:       top_gds
 
@@ -84,10 +86,10 @@ $(TOP_DIR)/$(2).odb: $(TOP_DIR)/$(2).key $(if $(1),$(TOP_DIR)/$(1).odb)
 endef
 
 $(eval $(call top_stage_key,,2_floorplan))
-$(foreach i,2 3 4 5 6 7 8 9 10 11 12 13 14 15,$(eval $(call top_stage_key,$(word $(shell expr $(i) - 1),$(TOP_STAGES)),$(word $(i),$(TOP_STAGES)))))
+$(foreach i,2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17,$(eval $(call top_stage_key,$(word $(shell expr $(i) - 1),$(TOP_STAGES)),$(word $(i),$(TOP_STAGES)))))
 
 $(TOP_DIR)/placed.def $(TOP_DIR)/placed.v: $(TOP_DIR)/7_detail_place.odb ;
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/16_final.odb ;
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/18_final.odb ;
 
 # GDS: the routed DEF with the kit's cells and the partitions' own GDS
 TOP_KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \

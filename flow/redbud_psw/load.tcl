@@ -257,3 +257,83 @@ proc overflow_count {path} {
   close $report
   return $count
 }
+
+# ECO on the routed database
+# Timing reads the extracted wires at each corner of the stage.
+proc eco_extract {name} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  set spef [file join $::build_dir $name.spef]
+  write_spef $spef
+  foreach corner $::stage_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Each cell's master and place before the edits
+proc eco_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+# Only new and resized cells are legalized, so that the rest keep their wires. The
+# wires of every net at a changed or new cell are then routed again.
+proc eco_route {before name} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getName]
+    if {[dict exists $before $cell] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $cell] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  assign_slices
+  connect_supplies
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set changed 0
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set cell [$inst getName]
+    if {[dict exists $before $cell]
+        && [dict get $before $cell] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {net_name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $changed cells changed or added, [dict size $touched] nets routed again"
+  global_route -end_incremental
+  set reports [file join $::build_dir reports]
+  detailed_route -output_drc [file join $reports ${name}_drc.rpt] -verbose 1
+  set violations [check_antennas -report_file [file join $reports ${name}_antenna.rpt]]
+  puts "antenna violations after the ECO: $violations"
+}
+
+proc eco_start {} {
+  set_routing_layers -signal $::route_layers
+  scale_route_rc
+  foreach {layer adjustment} $::route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+}

@@ -1,0 +1,54 @@
+set stage_corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+set sdc_file $shift_sdc
+open_stage 15_eco
+
+# Hold in scan shift on the extracted wires
+# The long wires from the partitions' chains to the west pins are faster once
+# routed than placement read them, so shift hold is repaired again here.
+eco_extract 16_shift_eco_before
+foreach corner $stage_corners {
+  puts "corner $corner, shift, before the ECO"
+  report_checks -path_delay min -corner $corner -format slack_only -digits 3
+}
+report_checks -path_delay min -group_path_count 10 -format end -digits 3
+set before [eco_snapshot]
+
+eco_start
+
+# Outputs that miss get a delay cell ahead of their port buffer. The hold repair,
+# given these long nets, padded several hundred scan data paths in their place.
+set block [ord::get_db_block]
+set padded 0
+for {set round 0} {$round < 3} {incr round} {
+  set late_ports {}
+  foreach path [find_timing_paths -path_delay min -slack_max $shift_eco_hold_margin -group_path_count 100 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port] && [get_property $endpoint direction] eq "output"} {
+      lappend late_ports [get_full_name $endpoint]
+    }
+  }
+  if {[llength $late_ports] == 0} {
+    break
+  }
+  foreach port $late_ports {
+    set driver ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set input_net [[$driver findITerm A] getNet]
+    insert_buffer -net [$input_net getName] -buffer_cell $shift_pad_cell \
+      -buffer_name eco_shift_pad_$padded -net_name eco_shift_pad_${padded}_net
+    incr padded
+  }
+}
+puts "eco: $padded delay cells ahead of output port buffers"
+# The hold repair inserts buffers even where nothing misses, so it runs only on a miss.
+if {[sta::format_time [sta::worst_slack_cmd min] 4] < $shift_eco_hold_margin} {
+  repair_timing -hold -hold_margin $shift_eco_hold_margin -max_buffer_percent $hold_buffer_limit
+}
+eco_route $before 16_shift_eco
+save_stage 16_shift_eco
