@@ -175,16 +175,28 @@ total                                               397,567
 The plan first assumed about 360,000 um2 of cells after the tree and
 repair, which at 52% gives (397,567 + 360,000) / 0.52 = 1,456,900 um2, a
 square of about 1,207 um. The first synthesis measured 308,600 um2, the
-scan swap adds 54,300 um2, and we allow 18% for the tree and repair, so
-the cells come to about 428,000 um2 and the core to
-(397,567 + 428,000) / 0.52 = 1,587,600 um2, a square of 1,260 um. The
-outline is fixed at RTL freeze from the measured cell area.
+scan swap adds 54,300 um2, and we allowed 18% for the tree and repair, so
+the first floorplan had a core of (397,567 + 428,000) / 0.52 =
+1,587,600 um2, a square of 1,260 um. The routed partition on that core
+came out at 50.7%.
 
-The die follows: four partitions of 1,267 um (the 1,260 um core and its
-margin) and three 20 um channels make 5,128 um, so the die is about
-5,140 um wide. Its height is the 15 um strip
-for the PIPE port buffers, the partition and a north band of about 225 um,
-about 1,520 um with margins (the first placed top is 1,557 um tall).
+At RTL freeze the outline was derived again from the routed partition of
+run partition_route_1. Its cells, with the tree, repair, hold buffers and
+antenna diodes, take 409,140 um2, which is 1.128 times the 362,884 um2 of
+synthesized cells and scan growth. At 52% the core is then
+(397,567 + 409,140) / 0.52 = 1,551,400 um2, a square of 1,245.6 um. The
+site and row grid round it to 1,246.08 by 1,247.40 um, and the partition
+with its margins is 1,252.80 by 1,254.96 um (1,572,214 um2). Rebuilt on
+that outline, the partition measures 51.7% (run partition_route_2).
+
+The die follows. Four partitions and three channels of 20.16 um (the
+planned 20 um on the site grid, under the 30 um limit) make a core
+5,071.68 um wide. Its height is the 15 um strip for the PIPE port
+buffers, the partition and the north band. The band is sized for the
+top's cells at 60%, which at freeze needs 269.2 um and rounds to
+272.16 um, taller than the planned 225 um because the top has about
+twice the planned cells. With margins the die is 5,078.40 by 1,546.02 um
+(7,851,237 um2).
 
 North band wiring
 ~~~~~~~~~~~~~~~~~
@@ -384,20 +396,42 @@ links of ports 1 to 3, never port 0's own.
 Scan
 ----
 
-In shift the tester holds the top's pins 1.0 ns past scan_clk. The
-partition's clock pins get scan_clk through the top's own distribution, at
-least 0.5 ns after the top pin, and the mean arrival at the partition's
-registers is about 1.2 ns behind its pins. The partition's outputs may
-therefore change from 0.7 ns before that mean arrival, which is its
-shift-mode output budget. The top's flat timing in shift is what confirms
-the 0.5 ns.
+In shift the tester holds the top's pins 1.0 ns past the mean scan_clk
+arrival at the top's registers, which lie at the end of the core_clk
+trunk. Each partition's pclk mux takes scan_clk from its scan_clk pin,
+and its core_clk pin gets scan_clk over that trunk. The partition is
+signed off in shift with scan_clk at both pins at once, and its outputs
+may change from 0.7 ns before the mean arrival at its own registers.
+
+The top therefore brings scan_clk to the four scan_clk pins over a trunk
+of its own. It is built like the core_clk trunk one level short, with one
+more segment from each tap to the pin, behind one delay cell
+(sg13g2_dlygate4sd3_1, about 0.6 ns at slow) that stands in for the
+core_clk mux, root and last level. The pclk trees then run close to the
+top's registers in shift, and the PIPE outputs miss the tester's 1.0 ns
+by at most 0.26 ns at fast before hold repair, which a few delay cells
+mend. With scan_clk taken straight to the partitions, those trees ran
+about 1.5 ns ahead and the PIPE outputs missed by 2.04 ns (run
+top_route_1).
+
+The partition's timing views hold both modes, since the top reads one
+view a corner in function and in shift. They are written with scan_mode
+and scan_en free and with clocks on pclk, scan_clk and core_clk, so the
+pclk tree carries the arcs of both its clock pins and scan_out its arcs
+from the chains. The reset synchronizers' scan bypass, which the tester
+holds still while it shifts, is left out of the views. With it, each
+reset pin reached its whole domain, and the top read a 7.2 ns setup
+requirement at the partition's core_rst_n. Each of the top's modes
+defines all five clocks, and the paths that the views give between
+scan_clk and the PHY clocks, which meet only at the partitions' pclk
+muxes, are bounded like crossings.
 
 Every flop is a scan flop. Chains hold at most 1,000 flops and stay in
 one clock domain. The top has chains 0 to 7 on core_clk, and each
 partition has four on pclk and four on core_clk. In shift mode scan_clk
 reaches top flops over core_clk's tree and port flops over each pclk
-tree, more than 2 ns apart, so a chain that had to cross domains would
-get a lockup latch. Chains are stitched by location after the first
+tree, apart by up to the skew between the two trunks, so a chain that
+had to cross domains would get a lockup latch. Chains are stitched by location after the first
 global placement. The flow leaves ``scan_en`` free so that shift paths
 get hold repair, and ``scan_en`` gets a buffer tree.
 

@@ -30,8 +30,10 @@ set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Floorplan
 set site_name          CoreSite
 set target_utilization 52.0
-# Cell area after scan, clock tree and repair, over the synthesized area
-set cell_growth        1.18
+# Cell area after scan, clock tree and repair, over the synthesized area. The outline at
+# RTL freeze takes it from the routed partition: 409,140 um2 of cells, antenna diodes and
+# hold buffers included, over 308,626 um2 synthesized and 54,258 um2 of scan growth.
+set cell_growth        1.128
 # Die margin in x and y, whole sites and rows
 set core_margin        {3.36 3.78}
 set south_band         220.0
