@@ -142,6 +142,20 @@ credit_return:
 	$(CREDIT_DIR)/obj/Vcredit_return_tb +budget_cycles=6 > $(CREDIT_DIR)/run_bad.log 2>&1 || true
 	@grep -q "^BENCH FAIL" $(CREDIT_DIR)/run_bad.log && echo "credit return check fails on a 6-cycle budget, as it must"
 
+# Sign-off of both levels from the netlists: the partition to GDS with its views, its own
+# measures and its whole sign-off run, then the top on those views, its measures, flat
+# timing, the scan simulations and the top's whole sign-off run, which takes the
+# partition's report as its macro's.
+.PHONY: signoff
+
+signoff:
+	$(MAKE) LEVEL=psw_port synth
+	$(MAKE) LEVEL=redbud_psw synth
+	$(MAKE) layout measure
+	signoff run signoff/psw_port.toml --out $(BUILD)/signoff_psw_port
+	$(MAKE) top_gds top_measure flat_timing scan_sim reset_x_sim
+	signoff run signoff/redbud_psw.toml --out $(BUILD)/signoff_redbud_psw
+
 # Mutants over the whole RTL, drawn at the top, whose bench tests every partition
 .PHONY: mutants
 
