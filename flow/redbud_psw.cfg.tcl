@@ -157,12 +157,16 @@ set hold_margin        0.05
 # The ECO on the routed database repairs on nominal extraction, and sign-off's maximum
 # RC is 1.12 times that, which cost the arbiter's consumed-count path about 0.03 ns.
 set eco_setup_margin   0.15
+# The library's slew limit, which the ECO keeps repair_margin inside
+set eco_slew_limit     2.507
 # Useful skew in the ECO: a delay cell of about 0.2 ns at slow, for registers whose own
 # paths keep at least 0.5 ns
 set skew_cell          sg13g2_dlygate4sd1_1
 set skew_room          0.5
-# Shift hold on the routed database, with room for sign-off's minimum RC
+# Shift hold on the routed database. Sign-off's minimum RC read the long scan_out
+# nets 0.06 ns faster than the flow's extraction, so late outputs keep 0.1 ns.
 set shift_eco_hold_margin 0.03
+set shift_port_margin  0.1
 set shift_pad_cell     sg13g2_dlygate4sd3_1
 set hold_buffer_limit  20
 

@@ -16,7 +16,34 @@ set before [eco_snapshot]
 set block [ord::get_db_block]
 
 # Repair
+# Slew first. A few single-drive gates in the crossbar read up to 2.66 ns on the
+# extracted wires, past the library's 2.51 ns, where the global routes had them
+# inside the margin. Each such driver is upsized, since a repair that buffers
+# takes the routed wires off every net that it touches.
 eco_start
+set slew_limit [expr {(1.0 - $repair_margin / 100.0) * $eco_slew_limit}]
+set upsized 0
+foreach pin [get_pins -hierarchical -filter "direction == output"] {
+  if {[get_property $pin slew_max] <= $slew_limit} {
+    continue
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(\d+)$} $master -> base drive]} {
+    continue
+  }
+  foreach stronger {2 4 8} {
+    if {$stronger > $drive && [[ord::get_db] findMaster ${base}_$stronger] ne "NULL"} {
+      replace_cell [$inst getName] ${base}_$stronger
+      incr upsized
+      break
+    }
+  }
+}
+puts "eco: $upsized drivers upsized for slew"
 repair_timing -setup -setup_margin $eco_setup_margin
 
 # Useful skew

@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 set padded 0
 for {set round 0} {$round < 3} {incr round} {
   set late_ports {}
-  foreach path [find_timing_paths -path_delay min -slack_max $shift_eco_hold_margin -group_path_count 100 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $shift_port_margin -group_path_count 100 -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
     if {[get_property $endpoint is_port] && [get_property $endpoint direction] eq "output"} {
       lappend late_ports [get_full_name $endpoint]
@@ -47,7 +47,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $padded delay cells ahead of output port buffers"
 # The hold repair inserts buffers even where nothing misses, so it runs only on a miss.
-if {[sta::format_time [sta::worst_slack_cmd min] 4] < $shift_eco_hold_margin} {
+if {[sta::format_time [sta::worst_slack_cmd min] 4] < 0} {
   repair_timing -hold -hold_margin $shift_eco_hold_margin -max_buffer_percent $hold_buffer_limit
 }
 eco_route $before 16_shift_eco
