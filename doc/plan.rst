@@ -196,7 +196,7 @@ buffers, the partition and the north band. The band is sized for the
 top's cells at 60%, which at freeze needs 269.2 um and rounds to
 272.16 um, taller than the planned 225 um because the top has about
 twice the planned cells. With margins the die is 5,078.40 by 1,546.02 um
-(7,851,237 um2).
+(7,851,308 um2).
 
 North band wiring
 ~~~~~~~~~~~~~~~~~

@@ -19,6 +19,8 @@ top_place_4                redbud_psw  4c3e2bb  global route    -0.521    -3.34 
 top_place_5                redbud_psw  051de89  global route    +0.050    0          not run   50           -      713,718
 partition_route_1          psw_port    f02bc60  GDS, sign-off   +0.629    0          +0.061    3 edges      0      50.7% util
 top_route_1                redbud_psw  0b0f456  GDS, sign-off   +0.478    0          +0.082    1 gcell      0      768,270
+partition_route_2          psw_port    96552e0  GDS, sign-off   +0.655    0          +0.028    2 edges      0      406,500, util 51.7%
+top_route_2                redbud_psw  6d45a41  GDS, sign-off   +0.098    0          +0.050    0            0      770,311
 =========================  ==========  =======  ==============  ========  =========  ========  ===========  =====  ==================
 
 In top_place_5 the placement estimate gave -0.567 ns (arbiter pick into
@@ -34,3 +36,8 @@ In top_route_1 the DRC column is the router's count; the kit's DRC deck was
 stopped unfinished after 27 minutes. Its overflow is one gcell one track
 over after repair, with free tracks reported there, and none after the
 diodes.
+
+In top_route_2 the DRC column is the kit's main deck, which found nothing;
+its extra rules were left out, as at a release of over 10,000 cells. The
+partition's DRC includes them. The overflow column of the partition counts
+gcell edges over the adjusted capacity that still have free tracks.

@@ -117,3 +117,43 @@ hold, shift            met at every corner
 power, workload        36.0 mW
 cell area              409,140 um2
 =====================  =====================
+
+Run at the outline of RTL freeze
+--------------------------------
+
+Run partition_route_2 (commit 96552e0) rebuilt the partition on the outline
+derived at RTL freeze (plan, section Partition outline): a core of 1,246.08
+by 1,247.40 um in place of 1,260.48 by 1,262.52 um. The whole flow from the
+netlist to GDS, the views and the measures took 49 s on 8 threads, and the
+whole sign-off run 15.6 minutes. Its verdict is SIGNOFF OPEN with 27 checks
+passed: mutants (23 of 30, 77 %) and record stay open. The timing views are
+now written with function and shift in one view a corner (plan, section
+Scan).
+
+===============================  ======================  ======================
+figure                           partition_route_1       partition_route_2
+===============================  ======================  ======================
+core                             1,260.48 x 1,262.52 um  1,246.08 x 1,247.40 um
+utilization                      50.7 %                  51.7 %
+cell area                        409,140 um2             406,500 um2
+setup WNS, slow, func            +0.629 ns               +0.655 ns
+hold WNS, fast, func             +0.061 ns               +0.028 ns
+hold WNS, shift                  met                     +0.028 ns at fast
+pclk insertion / skew, slow      1.34 / 0.10 ns          1.28 / 0.06 ns
+core_clk insertion / skew, slow  0.82 / 0.04 ns          0.86 / 0.05 ns
+hold buffers                     1.58 %                  1.41 % (5,743 um2)
+static IR drop                   0.08 %                  0.10 %
+power, workload                  36.0 mW                 35.8 mW
+DRC, LVS, antenna                clean                   clean
+===============================  ======================  ======================
+
+Worst setup path at slow, from the sign-off report: the payload SRAM's read
+into the core_clk capture registers, as planned (plan, section SRAM paths)::
+
+    Startpoint: u_payload_sram.u_macro
+    Endpoint: u_ingress_read.payload_capture[6]$_DFF_PP0_
+                                        0.6547   slack (MET)
+
+The hold figure at fast is the sign-off's worst over both modes; the flow
+repairs hold with a 0.05 ns margin on its own nominal extraction, and the
+minimum RC of sign-off takes about 0.02 ns of it.

@@ -121,3 +121,62 @@ than the views the top was timed with and than the partition's own
 sign-off run, which is why lvs can't take the partition as clean. The top's
 GDS rule now only reads that file. The partition's views and whole run must
 be made again, and the top run on them.
+
+Second run, at the outline of RTL freeze
+----------------------------------------
+
+Run top_route_2 (commits 7c35d96 to 6d45a41) rebuilt the top on the rebuilt
+partition's views (run partition_route_2), with three changes: scan_clk
+reaches the partitions over a trunk of its own behind three delay cells, the
+partitions' views hold function and shift at once, and two ECO stages on the
+routed database mend the last setup, slew and shift hold misses. The die
+follows the partition's outline at freeze: 5,078.40 by 1,546.02 um with
+20.16 um channels. The whole sign-off run, with the kit's main DRC deck and
+without its extra rules, took 14 minutes and passed 27 checks. Open are
+mutants (24 of 30), levels (the partition's own run is open on its mutants)
+and record.
+
+Shift hold at the PIPE outputs was the first run's main miss. With scan_clk
+taken straight to the partitions, their pclk trees ran about 1.5 ns ahead of
+the top's registers. With one delay cell in the new trunk the outputs missed by
+0.26 ns at fast, and padding them cost their functional setup (a pad of three
+0.65 ns delay cells took p0_tx_data to -0.20 ns). Three delay cells keep them
+out of the tester's window with no pad.
+
+The global routes read the arbiter's consumed-count path 0.1 ns better than
+extraction, and the clock tree put its capture register 0.35 ns ahead of its
+launch register, so it missed by 0.199 ns after routing. Sizing gained little;
+two delay cells on the clock leaves of twelve capture registers, whose own
+paths keep 1.6 ns, closed it::
+
+    before the ECO  u_arbiter0.data_consumed_q[28]/D   -0.199 ns
+    after           worst path of the level            +0.098 ns at sign-off
+                    u_port3 -> u_credit_xbar.g_route[0].g_egress[3].g_copy.status_q[11]
+
+============================  ===========================  ===========================
+figure                        top_route_1                  top_route_2
+============================  ===========================  ===========================
+die                           5,136 x 1,557 um             5,078.40 x 1,546.02 um
+setup WNS, slow, func         +0.478 ns at sign-off        +0.098 ns at sign-off
+hold WNS, fast, func          +0.082 ns                    +0.054 ns
+hold WNS, shift               -2.04 ns (PIPE outputs)      +0.050 ns at fast
+flat setup slow / typ / fast  +0.622 / +2.595 / +3.072     +0.142 / +2.268 / +2.957 ns
+flat hold slow / typ / fast   +0.177 / +0.137 / +0.074     +0.062 / +0.046 / +0.031 ns
+core_clk insertion / skew     2.83 / 0.34 ns flat, slow    2.86 / 0.35 ns flat, slow
+pclk insertion / skew         1.47 / 0.10 ns flat, slow    1.41 / 0.06 ns flat, slow
+hold buffers                  0.09 %                       0.27 % (2,096 um2)
+channels                      20.16 um                     20.16 um
+overflow after routing        1 gcell                      0
+router / kit DRC              0 / not finished             0 / clean (main deck)
+LVS                           10 of 11                     10 of 10
+static IR drop                0.14 %                       0.28 %
+power, workload               200.7 mW                     199.8 mW
+standard-cell area            768,270 um2                  770,311 um2
+============================  ===========================  ===========================
+
+The scan shift simulation through all 40 chains (21,808 flops) and the
+four-state reset run pass on the rebuilt netlists of both levels.
+
+Not run or not checked: the kit's extra DRC rules and density at the top, the
+stricter antenna deck, and a top with real bump positions for IR drop. Flat
+timing uses one nominal parasitics file a level at every corner.
