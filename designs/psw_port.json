@@ -110,7 +110,8 @@
    "+test=reset_core",
    "+test=reset_port",
    "+test=empty_slot",
-   "+test=link_control"
+   "+test=link_control",
+   "+test=scan"
   ],
   "timescale": "1ns/1ps"
  },
