@@ -478,7 +478,7 @@ unroutable. An unroutable non-posted request is answered with an
 Unsupported Request completion on its own port, and an unroutable posted
 request or completion is discarded with its credits freed. A device,
 function or register that does not exist also gives UR for a configuration
-request.
+request, and so does a configuration request with a 4-DW header.
 
 Where the windows or bus ranges of two ports overlap, the lower port
 number wins.
@@ -492,7 +492,10 @@ Ordering and arbitration
 
 A posted head is always eligible. A non-posted or completion head is
 eligible while it is older than the posted head of its port. Each port
-offers one eligible head at a time to the arbiter of its destination. Each
+offers one eligible head at a time to the arbiter of its destination.
+Among its eligible heads it prefers one whose destination shows, in the
+credit crossbar, the credits that the head needs, so a head that waits for
+credits does not hold back an eligible one that has them. Each
 egress arbiter takes the three other ports and its own local completer in
 round-robin order, and grants when the destination has the credits and
 replay space. When the head whose turn it is lacks credits or space, the

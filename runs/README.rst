@@ -28,7 +28,11 @@ the consumed counts), and the global route +0.050 ns.
 
 Records: ``trial_synthesis.rst`` (cell counts and the choice of
 ``REPLAY_ENTRIES``), ``partition_place.rst``, ``top_place.rst``,
-``partition_route.rst``, ``top_route.rst``, ``scan_shift.rst``.
+``partition_route.rst``, ``top_route.rst``, ``scan_shift.rst``. The whole
+sign-off runs of partition_route_2 and top_route_2 on commit 07aed88, both
+SIGNOFF PASS, are excerpted in ``signoff_psw_port.txt`` and
+``signoff_redbud_psw.txt``; ``signoff.csv`` holds their main figures, as
+the sign-off command wrote them with ``--record``.
 Pictures: ``psw_port_place.png``, ``psw_port_route.png``,
 ``redbud_psw_place.png``, ``redbud_psw_route.png``.
 
