@@ -57,8 +57,8 @@ corners and extraction (maximum RC at slow, minimum at fast).
 | scan chains | 1,000 flops, one domain | at most 857; shift simulation passes on all 40 chains of both levels | make scan_sim, 6d45a41 |
 | partition size | nearest 16,000 cells | 16,181 logic cells, REPLAY_ENTRIES 24 | partition_route_2, 96552e0 |
 | top size | 1.5 x 30,000 cells | 31,212 logic cells | top_route_2, 6d45a41 |
-| line rate | 97% or more | 100% on every port, both directions | bench workload, 6d45a41 |
-| credit return | 10 core_clk cycles | 6 to the limit register, 7 to the route units' copies | make credit_return, f66677e |
+| line rate | 97% or more | 100% on every port, both directions, on the RTL and on the final netlists of both levels (gate-level workload runs of sign-off) | sign-off of top_route_2 and partition_route_2, 07aed88 |
+| credit return | 10 core_clk cycles | 6 to the limit register, 7 to the route units' copies, on the RTL only (the bench reads registers by their RTL names) | make credit_return, c7352dd |
 | line and branch coverage | 90% | 99.3% of lines, 98.2% of branches at the top, no exclusion | sign-off of top_route_2, 07aed88 |
 | mutants, top | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | sign-off of top_route_2, 07aed88 |
 | mutants, partition | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | sign-off of partition_route_2, 07aed88 |
