@@ -29,8 +29,10 @@ module psw_ack_sched (
   logic       nak_pending_next;
   logic       ack_still_pending;
 
+  // A TLP accepted in the cycle an Ack or Nak leaves is already covered by it,
+  // since the DLLP takes ack_seq in that same cycle.
   assign ack_still_pending = ack_pending && !acknak_sent;
-  assign ack_pending_next = ack_still_pending || ack_event;
+  assign ack_pending_next = ack_still_pending || (ack_event && !acknak_sent);
   assign nak_pending_next = (nak_pending && !(acknak_sent && acknak_req_nak)) || (nak_event && !nak_scheduled);
 
   always_comb begin
