@@ -187,7 +187,9 @@ synthesized cells and scan growth. At 52% the core is then
 (397,567 + 409,140) / 0.52 = 1,551,400 um2, a square of 1,245.6 um. The
 site and row grid round it to 1,246.08 by 1,247.40 um, and the partition
 with its margins is 1,252.80 by 1,254.96 um (1,572,214 um2). Rebuilt on
-that outline, the partition measures 51.7% (run partition_route_2).
+that outline, the partition measures 51.7% (run partition_route_2). The
+flow keeps that core as a setting from then on, so that a later change of
+the RTL doesn't move the outline.
 
 The die follows. Four partitions and three channels of 20.16 um (the
 planned 20 um on the site grid, under the 30 um limit) make a core

@@ -34,6 +34,8 @@ set target_utilization 52.0
 # RTL freeze takes it from the routed partition: 409,140 um2 of cells, antenna diodes and
 # hold buffers included, over 308,626 um2 synthesized and 54,258 um2 of scan growth.
 set cell_growth        1.128
+# The core that this derivation gave at RTL freeze, kept for every later build
+set frozen_core        {1246.08 1247.40}
 # Die margin in x and y, whole sites and rows
 set core_margin        {3.36 3.78}
 set south_band         220.0

@@ -56,6 +56,11 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {ceil($side / $site_width) * $site_width}]
 set core_height [expr {ceil($side / $row_height) * $row_height}]
+# From RTL freeze on, the outline stays where the freeze put it.
+if {[info exists frozen_core]} {
+  puts [format "core from the area        %7.2f x %7.2f um" $core_width $core_height]
+  lassign $frozen_core core_width core_height
+}
 set utilization [expr {100.0 * ($macro_area + $final_area) / ($core_width * $core_height)}]
 
 puts [format "synthesized cell area     %10.0f um2" $cell_area]
