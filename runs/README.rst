@@ -21,6 +21,8 @@ partition_route_1          psw_port    f02bc60  GDS, sign-off   +0.629    0     
 top_route_1                redbud_psw  0b0f456  GDS, sign-off   +0.478    0          +0.082    1 gcell      0      768,270
 partition_route_2          psw_port    96552e0  GDS, sign-off   +0.655    0          +0.028    2 edges      0      406,500, util 51.7%
 top_route_2                redbud_psw  6d45a41  GDS, sign-off   +0.098    0          +0.050    0            0      770,311
+partition_route_3          psw_port    dd3c1bb  GDS, sign-off   +0.411    0          +0.066    9 edges      0      409,207, util 51.9%
+top_route_3                redbud_psw  dd3c1bb  GDS, sign-off   +0.165    0          +0.052    0            0      781,199
 =========================  ==========  =======  ==============  ========  =========  ========  ===========  =====  ==================
 
 In top_place_5 the placement estimate gave -0.567 ns (arbiter pick into
@@ -29,10 +31,12 @@ the consumed counts), and the global route +0.050 ns.
 Records: ``trial_synthesis.rst`` (cell counts and the choice of
 ``REPLAY_ENTRIES``), ``partition_place.rst``, ``top_place.rst``,
 ``partition_route.rst``, ``top_route.rst``, ``scan_shift.rst``. The whole
-sign-off runs of partition_route_2 and top_route_2 on commit 07aed88, both
+sign-off runs of partition_route_3 and top_route_3 on commit dd3c1bb, both
 SIGNOFF PASS, are excerpted in ``signoff_psw_port.txt`` and
 ``signoff_redbud_psw.txt``; ``signoff.csv`` holds their main figures, as
-the sign-off command wrote them with ``--record``.
+the sign-off command wrote them with ``--record``. The runs of
+partition_route_2 and top_route_2 on commit 07aed88 had passed too, before
+the Ack scheduler fix.
 Pictures: ``psw_port_place.png``, ``psw_port_route.png``,
 ``redbud_psw_place.png``, ``redbud_psw_route.png``.
 
@@ -41,7 +45,7 @@ stopped unfinished after 27 minutes. Its overflow is one gcell one track
 over after repair, with free tracks reported there, and none after the
 diodes.
 
-In top_route_2 the DRC column is the kit's main deck, which found nothing;
+In top_route_2 and top_route_3 the DRC column is the kit's main deck, which found nothing;
 its extra rules were left out, as at a release of over 10,000 cells. The
 partition's DRC includes them. The overflow column of the partition counts
 gcell edges over the adjusted capacity that still have free tracks.

@@ -157,3 +157,37 @@ into the core_clk capture registers, as planned (plan, section SRAM paths)::
 The hold figure at fast is the sign-off's worst over both modes; the flow
 repairs hold with a 0.05 ns margin on its own nominal extraction, and the
 minimum RC of sign-off takes about 0.02 ns of it.
+
+Run after the Ack scheduler fix
+-------------------------------
+
+Run partition_route_3 (commit dd3c1bb) rebuilt the partition after the one
+change to the RTL since freeze (commit d74e09d, which the bench's new Ack
+delay check called for), on the core fixed at freeze. The whole sign-off run
+ended SIGNOFF PASS with 28 checks passed, mutants 27 of 30 (16 of 20 in
+control), and recorded its figures in ``signoff.csv``.
+
+===============================  ======================  ======================
+figure                           partition_route_2       partition_route_3
+===============================  ======================  ======================
+setup WNS, slow, func            +0.655 ns               +0.411 ns
+hold WNS, fast / typ / slow      +0.028 ns at fast       +0.066 / +0.146 / +0.209 ns
+hold WNS, shift                  +0.028 ns at fast       +0.066 ns at fast
+pclk insertion / skew, slow      1.28 / 0.06 ns          1.27 / 0.06 ns
+core_clk insertion / skew, slow  0.86 / 0.05 ns          0.82 / 0.06 ns
+hold buffers                     1.41 %                  1.63 % (6,652 um2)
+utilization                      51.7 %                  51.9 %
+static IR drop                   0.10 %                  0.10 %
+power, workload                  35.8 mW                 35.9 mW
+sign-off verdict                 OPEN (mutants, record)  PASS
+===============================  ======================  ======================
+
+Worst setup path at slow, from the sign-off report: the header SRAM's read
+into its core_clk capture register::
+
+    Startpoint: u_header_sram.u_macro
+    Endpoint: u_ingress_read.header_capture[0]$_DFF_PP0_
+                                        0.4113   slack (MET)
+
+The global route left 9 gcell edges over the adjusted capacity, each with
+free tracks, and detailed routing closed with no violation.

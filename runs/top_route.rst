@@ -180,3 +180,39 @@ four-state reset run pass on the rebuilt netlists of both levels.
 Not run or not checked: the kit's extra DRC rules and density at the top, the
 stricter antenna deck, and a top with real bump positions for IR drop. Flat
 timing uses one nominal parasitics file a level at every corner.
+
+Third run, after the Ack scheduler fix
+--------------------------------------
+
+Run top_route_3 (commit dd3c1bb) took the top through the flow again on the
+views of partition_route_3. The top's own netlist did not change. The whole
+sign-off run ended SIGNOFF PASS with 30 checks passed, mutants 30 of 30
+(17 of 20 in control) and levels passed on the partition's own run, and
+recorded its figures in ``signoff.csv``.
+
+The ECO put 27 delay cells on clock leaves for the arbiter's consumed-count
+registers. They raise the flat core_clk skew at slow from 0.35 to 0.57 ns,
+under the 0.6 ns limit but near it.
+
+============================  ===========================  ===========================
+figure                        top_route_2                  top_route_3
+============================  ===========================  ===========================
+setup WNS, slow, func         +0.098 ns at sign-off        +0.165 ns at sign-off
+hold WNS fast / typ / slow    +0.054 / +0.127 / +0.255     +0.052 / +0.122 / +0.240 ns
+hold WNS, shift               +0.050 ns at fast            +0.052 ns at fast
+flat setup slow / typ / fast  +0.142 / +2.268 / +2.957     +0.130 / +2.403 / +2.964 ns
+flat hold slow / typ / fast   +0.062 / +0.046 / +0.031     +0.182 / +0.108 / +0.047 ns
+core_clk insertion / skew     2.86 / 0.35 ns flat, slow    3.06 / 0.57 ns flat, slow
+pclk insertion / skew         1.41 / 0.06 ns flat, slow    1.40 / 0.06 ns flat, slow
+hold buffers                  0.27 % (2,096 um2)           0.22 % (1,696 um2)
+static IR drop                0.28 %                       0.19 %
+power, workload               199.8 mW                     200.3 mW
+standard-cell area            770,311 um2                  781,199 um2
+sign-off verdict              PASS on 07aed88              PASS
+============================  ===========================  ===========================
+
+Worst setup path at slow, from the sign-off report::
+
+    Startpoint: u_arbiter0.reserved_for_q[9]$_DFFE_PP0P_
+    Endpoint: u_arbiter0.data_consumed_q[26]$_DFFE_PP0P_
+                                        0.1646   slack (MET)

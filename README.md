@@ -10,7 +10,7 @@ credit crossbars and the four type-1 configuration headers.
 ![Placed top level](runs/redbud_psw_place.png)
 
 Both levels are signed off: the whole sign-off runs of `psw_port` and
-`redbud_psw` ended SIGNOFF PASS (28 and 30 checks passed) on commit 07aed88,
+`redbud_psw` ended SIGNOFF PASS (28 and 30 checks passed) on commit dd3c1bb,
 on the outline fixed at RTL freeze. Short excerpts of both runs are in
 [runs/signoff_psw_port.txt](runs/signoff_psw_port.txt) and
 [runs/signoff_redbud_psw.txt](runs/signoff_redbud_psw.txt), and their main
@@ -19,9 +19,10 @@ figures in `runs/signoff.csv`, which the sign-off command writes with
 
 ## RTL freeze
 
-The RTL is frozen at commit 91414cb (the last change to `rtl/`). From then
-on it changes only for a reason from a report, a review or a failing test,
-named in the commit. The outline that follows from the frozen RTL is a
+The RTL was frozen at commit 91414cb. From then on it changes only for a
+reason from a report, a review or a failing test, named in the commit. It
+has changed once since: d74e09d (Ack scheduler), for the bench's Ack delay
+check, which failed in 7 of 12 runs on the frozen RTL. The outline that follows from the frozen RTL is a
 partition of 1,252.80 x 1,254.96 um (1,572,214 um2) and a die of
 5,078.40 x 1,546.02 um (7,851,308 um2); the plan derives both (section
 Partition outline).
@@ -34,34 +35,34 @@ corners and extraction (maximum RC at slow, minimum at fast).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, partition, slow, func | slack >= 0 | +0.655 ns | partition_route_2, 96552e0 |
-| hold, partition, fast / typical / slow, func | slack >= 0 | +0.028 / +0.062 / +0.120 ns | partition_route_2, 96552e0 |
-| hold, partition, shift | slack >= 0 | +0.028 ns at fast | partition_route_2, 96552e0 |
-| pclk insertion / skew, partition | 2.7 ns / 0.6 ns | 1.28 / 0.06 ns at slow | partition_route_2, 96552e0 |
-| core_clk insertion / skew, partition | share of 5.1 ns / 0.6 ns | 0.86 / 0.05 ns at slow | partition_route_2, 96552e0 |
-| hold buffers, partition | 8% of cell area | 1.41% (5,743 um2) | partition_route_2, 96552e0 |
-| partition utilization | 52% | 51.7% | partition_route_2, 96552e0 |
-| static IR drop, partition | 1.5% | 0.10% | partition_route_2, 96552e0 |
-| DRC, LVS, antenna, partition | clean | clean (main and extra rules) | partition_route_2, 96552e0 |
+| setup, partition, slow, func | slack >= 0 | +0.411 ns | partition_route_3, dd3c1bb |
+| hold, partition, fast / typical / slow, func | slack >= 0 | +0.066 / +0.146 / +0.209 ns | partition_route_3, dd3c1bb |
+| hold, partition, shift | slack >= 0 | +0.066 ns at fast | partition_route_3, dd3c1bb |
+| pclk insertion / skew, partition | 2.7 ns / 0.6 ns | 1.27 / 0.06 ns at slow | partition_route_3, dd3c1bb |
+| core_clk insertion / skew, partition | share of 5.1 ns / 0.6 ns | 0.82 / 0.06 ns at slow | partition_route_3, dd3c1bb |
+| hold buffers, partition | 8% of cell area | 1.63% (6,652 um2) | partition_route_3, dd3c1bb |
+| partition utilization | 52% | 51.9% | partition_route_3, dd3c1bb |
+| static IR drop, partition | 1.5% | 0.10% | partition_route_3, dd3c1bb |
+| DRC, LVS, antenna, partition | clean | clean (main and extra rules) | partition_route_3, dd3c1bb |
 | setup, top, placed, slow | WNS no worse than -0.40 ns | +0.050 ns at global route, -0.567 ns at the placement estimate | top_place_5, 051de89 |
-| setup, top, routed, slow | slack >= 0 | +0.098 ns | top_route_2, 6d45a41 |
-| hold, top, fast / typical / slow, func | slack >= 0 | +0.054 / +0.127 / +0.255 ns | top_route_2, 6d45a41 |
-| hold, top, shift | slack >= 0 | +0.050 ns at fast | top_route_2, 6d45a41 |
-| flat timing across the hierarchy, setup / hold | slack >= 0 at slow, typical, fast | setup +0.142 / +2.268 / +2.957, hold +0.062 / +0.046 / +0.031 ns (nominal parasitics) | top_route_2, 6d45a41 |
-| core_clk insertion / skew, flat | 5.1 ns / 0.6 ns | 2.86 / 0.35 ns at slow | top_route_2, 6d45a41 |
-| pclk insertion / skew, flat | 2.7 ns / 0.6 ns | 1.41 / 0.06 ns at slow | top_route_2, 6d45a41 |
-| hold buffers, top | 8% of cell area | 0.27% (2,096 um2) | top_route_2, 6d45a41 |
-| channels between partitions | 30 um | 20.16 um | top_route_2, 6d45a41 |
-| static IR drop, top | 1.0% | 0.28% (fed over every TopMetal2 strap, so optimistic) | top_route_2, 6d45a41 |
-| DRC and LVS of the top | clean | clean (the kit's main deck; extra rules left out) | top_route_2, 6d45a41 |
-| scan chains | 1,000 flops, one domain | at most 857; shift simulation passes on all 40 chains of both levels | make scan_sim, 6d45a41 |
-| partition size | nearest 16,000 cells | 16,181 logic cells, REPLAY_ENTRIES 24 | partition_route_2, 96552e0 |
-| top size | 1.5 x 30,000 cells | 31,212 logic cells | top_route_2, 6d45a41 |
-| line rate | 97% or more | 100% on every port, both directions, on the RTL and on the final netlists of both levels (gate-level workload runs of sign-off) | sign-off of top_route_2 and partition_route_2, 07aed88 |
+| setup, top, routed, slow | slack >= 0 | +0.165 ns | top_route_3, dd3c1bb |
+| hold, top, fast / typical / slow, func | slack >= 0 | +0.052 / +0.122 / +0.240 ns | top_route_3, dd3c1bb |
+| hold, top, shift | slack >= 0 | +0.052 ns at fast | top_route_3, dd3c1bb |
+| flat timing across the hierarchy, setup / hold | slack >= 0 at slow, typical, fast | setup +0.130 / +2.403 / +2.964, hold +0.182 / +0.108 / +0.047 ns (nominal parasitics) | top_route_3, dd3c1bb |
+| core_clk insertion / skew, flat | 5.1 ns / 0.6 ns | 3.06 / 0.57 ns at slow (0.35 ns before the ECO's useful skew) | top_route_3, dd3c1bb |
+| pclk insertion / skew, flat | 2.7 ns / 0.6 ns | 1.40 / 0.06 ns at slow | top_route_3, dd3c1bb |
+| hold buffers, top | 8% of cell area | 0.22% (1,696 um2) | top_route_3, dd3c1bb |
+| channels between partitions | 30 um | 20.16 um | top_route_3, dd3c1bb |
+| static IR drop, top | 1.0% | 0.19% (fed over every TopMetal2 strap, so optimistic) | top_route_3, dd3c1bb |
+| DRC and LVS of the top | clean | clean (the kit's main deck; extra rules left out) | top_route_3, dd3c1bb |
+| scan chains | 1,000 flops, one domain | at most 857; shift simulation passes on all 40 chains of both levels | make scan_sim, dd3c1bb |
+| partition size | nearest 16,000 cells | 16,265 logic cells, REPLAY_ENTRIES 24 | partition_route_3, dd3c1bb |
+| top size | 1.5 x 30,000 cells | 31,212 logic cells | top_route_3, dd3c1bb |
+| line rate | 97% or more | 100% on every port, both directions, on the RTL and on the final netlists of both levels (gate-level workload runs of sign-off) | sign-off of top_route_3 and partition_route_3, dd3c1bb |
 | credit return | 10 core_clk cycles | 6 to the limit register, 7 to the route units' copies, on the RTL only (the bench reads registers by their RTL names) | make credit_return, c7352dd |
-| line and branch coverage | 90% | 99.3% of lines, 98.2% of branches at the top, no exclusion | sign-off of top_route_2, 07aed88 |
-| mutants, top | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | sign-off of top_route_2, 07aed88 |
-| mutants, partition | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | sign-off of partition_route_2, 07aed88 |
+| line and branch coverage | 90% | 99.3% of lines, 98.2% of branches at the top, no exclusion | sign-off of top_route_3, dd3c1bb |
+| mutants, top | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | sign-off of top_route_3, dd3c1bb |
+| mutants, partition | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off of partition_route_3, dd3c1bb |
 
 ## State
 
@@ -73,20 +74,11 @@ top and the project's own measuring scripts, early sign-off at both levels,
 equivalence of the partition's placed netlist with its RTL, the scan shift
 simulation, the outline at freeze, and the whole sign-off of both levels.
 
-The figures of the layouts come from commit 6d45a41, the last change to the
-flow; the sign-off runs that passed ran on commit 07aed88, which changed
-only the bench.
+Every figure of the layouts and of sign-off in the table comes from
+commit dd3c1bb unless the table names another.
 
 ## Known weaknesses
 
-- A probe check in the link partner, that each Ack reaches the pins at
-  least 16 pclk cycles after the END of the first TLP that it newly
-  covers, failed on the design in the workload run: one Ack on each port
-  came 12 cycles after the END (port 0, TLP 34, at 15.9 us). The interface
-  has an Ack requested 16 cycles after the first TLP it acknowledges. An
-  early Ack breaks no link rule, but whether a TLP accepted as an Ack
-  leaves restarts the timer wrongly is not settled, and the check was not
-  kept in the bench. The RTL or the interface's wording needs a decision.
 - A configuration request with a 4-DW header gets UR, as the interface now
   states. The PCI Express Base Specification would treat it as malformed.
 - Surviving mutants, with which both levels still meet the bars:
@@ -99,6 +91,8 @@ only the bench.
   timing), and in control 96, 97 (extra duplicate replays, which the link
   allows), 101 (UpdateFC spacing, a performance effect) and 111 (the limit
   captured a cycle later, within the credit-return budget).
+- The top's ECO delays the clocks of 27 arbiter registers for setup, which
+  raises the flat core_clk skew at slow to 0.57 ns against the 0.6 ns limit.
 - The top's DRC ran the kit's main deck only; its extra rules and density
   were not run there. The stricter antenna deck was not run. IR drop is fed
   over every TopMetal2 strap, not from real bumps.
