@@ -119,7 +119,10 @@ minutes and so stay outside CI.
 
 `make signoff` rebuilds both levels from their netlists to GDS, runs the
 partition's whole sign-off run, then the top's measures, flat timing, the scan
-simulations and the top's whole sign-off run (about 40 minutes).
+simulations and the top's whole sign-off run. On a clean clone of commit
+370d7d5 it took 32 minutes and both runs ended SIGNOFF PASS, their figures
+within the recorded ones (the lock check needs the locked limits beside the
+checkout and was not applicable there).
 
 Other targets: `make synth LEVEL=psw_port` (or `redbud_psw`), `make place`
 and `make layout` (the partition to placement, and to GDS and its views),
