@@ -5,7 +5,9 @@
 // into a register, and the third picks in round-robin order, commits the
 // credits and registers the grant. A credit type is reserved for the slot
 // whose turn it is when that slot's TLP does not fit, so large TLPs are not
-// starved by small ones.
+// starved by small ones. The counts take a grant one cycle after it, and
+// every reader sees them through the pending commit, so the grant cycle only
+// selects.
 module psw_egress_arbiter (
   input  logic             clk,
   input  logic             rst_n,
@@ -67,6 +69,33 @@ module psw_egress_arbiter (
   logic [10:0]      granted_words_q;
   logic [7:0]       granted_tlps_q;
 
+  // Commit of the last grant, written into the counts at the next edge
+  logic             commit_q;
+  logic [2:0]       commit_type_q;
+  logic [11:0]      commit_data_sum_q;
+  logic [10:0]      commit_words_sum_q;
+  logic [2:0][7:0]  header_next_q;
+
+  // Counts with the pending commit
+  logic [2:0][7:0]  header_consumed;
+  logic [2:0][11:0] data_consumed;
+  logic [10:0]      granted_words;
+  logic [7:0]       granted_tlps;
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      if (commit_q && commit_type_q[t]) begin
+        header_consumed[t] = header_next_q[t];
+        data_consumed[t]   = commit_data_sum_q;
+      end else begin
+        header_consumed[t] = header_consumed_q[t];
+        data_consumed[t]   = data_consumed_q[t];
+      end
+    end
+    granted_words = commit_q ? commit_words_sum_q : granted_words_q;
+    granted_tlps  = commit_q ? granted_tlps_q + 8'd1 : granted_tlps_q;
+  end
+
   // Credits and space left
   logic [2:0][7:0]  header_available;
   logic [2:0][11:0] data_available;
@@ -79,15 +108,15 @@ module psw_egress_arbiter (
   always_comb begin
     for (int t = 0; t < 3; t++) begin
       logic [7:0] header_after;
-      header_available[t] = header_limit[t] - header_consumed_q[t];
+      header_available[t] = header_limit[t] - header_consumed[t];
       header_after        = header_available[t] - 8'd1;
       header_ok[t]        = header_infinite[t] || (header_after <= 8'd128);
     end
     for (int t = 0; t < 3; t++) begin
-      data_available[t] = data_limit[t] - data_consumed_q[t];
+      data_available[t] = data_limit[t] - data_consumed[t];
     end
-    space_available = eg_space_limit - granted_words_q;
-    entry_available = eg_entry_limit - granted_tlps_q;
+    space_available = eg_space_limit - granted_words;
+    entry_available = eg_entry_limit - granted_tlps;
     entry_after     = entry_available - 8'd1;
     entry_ok        = (entry_after < 8'd128);
   end
@@ -104,12 +133,12 @@ module psw_egress_arbiter (
       logic [10:0] space_after;
       logic        data_ok;
       t               = offer_type_q[slot];
-      data_after      = data_limit[t] - data_consumed_q[t] - {3'd0, offer_data_credits_q[slot]};
-      space_after     = eg_space_limit - granted_words_q - offer_words_q[slot];
+      data_after      = data_limit[t] - data_consumed[t] - {3'd0, offer_data_credits_q[slot]};
+      space_after     = eg_space_limit - granted_words - offer_words_q[slot];
       data_ok         = data_infinite[t] || (data_after <= 12'd2048);
       fits[slot]      = header_ok[t] && data_ok && (space_after < 11'd1024) && entry_ok;
-      data_sum[slot]  = data_consumed_q[t] + {3'd0, offer_data_credits_q[slot]};
-      words_sum[slot] = granted_words_q + offer_words_q[slot];
+      data_sum[slot]  = data_consumed[t] + {3'd0, offer_data_credits_q[slot]};
+      words_sum[slot] = granted_words + offer_words_q[slot];
     end
   end
 
@@ -125,7 +154,6 @@ module psw_egress_arbiter (
   logic [3:0][10:0] hold_next_q;
   logic [3:0][2:0]  type_onehot_q;
   logic [3:0][3:0]  same_type_q;
-  logic [2:0][7:0]  header_next_q;
   logic             dl_up_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -137,7 +165,6 @@ module psw_egress_arbiter (
       hold_next_q   <= '0;
       type_onehot_q <= '0;
       same_type_q   <= '0;
-      header_next_q <= '0;
       dl_up_q       <= 1'b0;
     end else begin
       checked_q   <= offer_valid_q;
@@ -151,9 +178,6 @@ module psw_egress_arbiter (
         for (int other = 0; other < 4; other++) begin
           same_type_q[slot][other] <= (offer_type_q[other] == offer_type_q[slot]);
         end
-      end
-      for (int t = 0; t < 3; t++) begin
-        header_next_q[t] <= header_consumed_q[t] + 8'd1;
       end
     end
   end
@@ -265,6 +289,7 @@ module psw_egress_arbiter (
       data_consumed_q   <= '0;
       granted_words_q   <= '0;
       granted_tlps_q    <= '0;
+      commit_q          <= 1'b0;
     end else if (!fc_dl_up) begin
       grant             <= '0;
       reserved_for_q    <= '0;
@@ -274,8 +299,17 @@ module psw_egress_arbiter (
       data_consumed_q   <= '0;
       granted_words_q   <= '0;
       granted_tlps_q    <= '0;
+      commit_q          <= 1'b0;
     end else begin
-      grant <= '0;
+      grant    <= '0;
+      commit_q <= may_grant && pick != 4'd0;
+      if (commit_q) begin
+        header_consumed_q <= header_consumed;
+        data_consumed_q   <= data_consumed;
+        granted_words_q   <= granted_words;
+        granted_tlps_q    <= granted_tlps;
+      end
+
       if (hold_q != 11'd0) begin
         hold_q      <= hold_q - 11'd1;
         hold_done_q <= (hold_q == 11'd1);
@@ -297,50 +331,79 @@ module psw_egress_arbiter (
       end
 
       if (may_grant && pick != 4'd0) begin
-        grant           <= pick;
-        turn_q          <= pick_slot + 2'd1;
-        hold_q          <= pick_hold;
-        hold_done_q     <= 1'b0;
-        granted_words_q <= pick_words_sum;
-        granted_tlps_q  <= granted_tlps_q + 8'd1;
+        grant       <= pick;
+        turn_q      <= pick_slot + 2'd1;
+        hold_q      <= pick_hold;
+        hold_done_q <= 1'b0;
         for (int t = 0; t < 3; t++) begin
-          if (pick_type[t]) begin
-            header_consumed_q[t] <= header_next_q[t];
-            data_consumed_q[t]   <= pick_data_sum;
-            if (|(reserved_for_q[t] & pick)) begin
-              reserved_for_q[t] <= '0;
-            end
+          if (pick_type[t] && |(reserved_for_q[t] & pick)) begin
+            reserved_for_q[t] <= '0;
           end
         end
       end
     end
   end
 
+  // Commit data, taken every cycle and used only with commit_q
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_type_q      <= '0;
+      commit_data_sum_q  <= '0;
+      commit_words_sum_q <= '0;
+      header_next_q      <= '0;
+    end else begin
+      commit_type_q      <= pick_type;
+      commit_data_sum_q  <= pick_data_sum;
+      commit_words_sum_q <= pick_words_sum;
+      for (int t = 0; t < 3; t++) begin
+        header_next_q[t] <= header_consumed[t] + 8'd1;
+      end
+    end
+  end
+
   // Credit status for the other ports' head selectors
   // Data credits and replay words are clamped to what one TLP of at most
-  // 256 bytes can need, which keeps the status to 27 wires.
+  // 256 bytes can need, which keeps the status to 27 wires. The status with a
+  // pending commit is formed beside the registered one and picked last,
+  // because the limits arrive late from the partitions.
+  function automatic logic [4:0] data_status(input logic infinite, input logic [11:0] available);
+    if (infinite) begin
+      return 5'd31;
+    end else if (available > 12'd2048) begin
+      return 5'd0;
+    end else if (available >= 12'd31) begin
+      return 5'd31;
+    end
+    return available[4:0];
+  endfunction
+
+  function automatic logic [6:0] space_status(input logic [10:0] available);
+    if (available[10]) begin
+      return 7'd0;
+    end else if (available[9:7] != 3'd0) begin
+      return 7'd127;
+    end
+    return available[6:0];
+  endfunction
+
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      logic [4:0] data_clamped;
-      if (data_infinite[t]) begin
-        data_clamped = 5'd31;
-      end else if (data_available[t] > 12'd2048) begin
-        data_clamped = 5'd0;
-      end else if (data_available[t] >= 12'd31) begin
-        data_clamped = 5'd31;
-      end else begin
-        data_clamped = data_available[t][4:0];
-      end
-      credit_status[6 * t +: 6] = {data_clamped, header_ok[t]};
+      logic [7:0] header_after_registered;
+      logic [7:0] header_after_committed;
+      logic [5:0] registered;
+      logic [5:0] committed;
+      header_after_registered = header_limit[t] - header_consumed_q[t] - 8'd1;
+      header_after_committed  = header_limit[t] - header_next_q[t] - 8'd1;
+      registered = {data_status(data_infinite[t], data_limit[t] - data_consumed_q[t]),
+                    header_infinite[t] || (header_after_registered <= 8'd128)};
+      committed  = {data_status(data_infinite[t], data_limit[t] - commit_data_sum_q),
+                    header_infinite[t] || (header_after_committed <= 8'd128)};
+      credit_status[6 * t +: 6] = (commit_q && commit_type_q[t]) ? committed : registered;
     end
-    if (space_available[10]) begin
-      credit_status[24:18] = 7'd0;
-    end else if (space_available[9:7] != 3'd0) begin
-      credit_status[24:18] = 7'd127;
-    end else begin
-      credit_status[24:18] = space_available[6:0];
-    end
-    credit_status[25] = entry_ok;
+    credit_status[24:18] = commit_q ? space_status(eg_space_limit - commit_words_sum_q)
+                                    : space_status(eg_space_limit - granted_words_q);
+    credit_status[25] = commit_q ? ((eg_entry_limit - granted_tlps_q - 8'd2) < 8'd128)
+                                 : ((eg_entry_limit - granted_tlps_q - 8'd1) < 8'd128);
     credit_status[26] = fc_dl_up;
   end
 
