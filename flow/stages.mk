@@ -9,7 +9,7 @@ LAYOUT_NETLIST ?= $(LAYOUT_DIR)/synth.v
 LAYOUT_SDC     ?= constraints/$(PARTITION)_func.sdc
 LAYOUT_SDC_ALL ?= $(LAYOUT_SDC) constraints/$(PARTITION)_shift.sdc $(wildcard constraints/*.tcl)
 LAYOUT_SCRIPTS := flow/$(PARTITION)
-LAYOUT_SHARED  := flow/$(PARTITION).cfg.tcl $(LAYOUT_SCRIPTS)/load.tcl $(LAYOUT_SCRIPTS)/checks.tcl
+LAYOUT_SHARED  := flow/$(PARTITION).cfg.tcl $(LAYOUT_SCRIPTS)/load.tcl $(LAYOUT_SCRIPTS)/checks.tcl flow/extraction.tcl
 LAYOUT_STAGES  := 2_floorplan 3_scan_swap 4_macros_pins 5_pdn 6_gpl 7_scan_stitch 8_place \
                   9_cts 10_repair 11_shift_hold 12_groute 13_antenna 14_droute 15_fill 16_final
 LAYOUT_ENV      = DESIGN=$(PARTITION) BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
@@ -58,7 +58,7 @@ $(LAYOUT_DIR)/%.odb:
 	@grep -h "runtime:" $(LAYOUT_DIR)/logs/$*.log
 
 $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/8_place.odb ;
-$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/16_final.odb ;
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(foreach corner,slow typ fast,$(LAYOUT_DIR)/final_$(corner).spef): $(LAYOUT_DIR)/16_final.odb ;
 $(LAYOUT_DIR)/views/$(PARTITION).lef: $(LAYOUT_DIR)/views/$(PARTITION)_slow.lib ;
 
 # GDS: the routed DEF streamed with the kit's cell and SRAM layouts
@@ -77,7 +77,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/psw_port/gds.py
 # take the slow corner's clock to output.
 # The views hold function and shift at once, since the top reads one view a corner in both modes.
 VIEWS_SDC := constraints/$(PARTITION)_views.sdc
-$(LAYOUT_DIR)/views/$(PARTITION)_%.lib: $(LAYOUT_DIR)/16_final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_SCRIPTS)/views.tcl $(VIEWS_SDC)
+$(LAYOUT_DIR)/views/$(PARTITION)_%.lib: $(LAYOUT_DIR)/16_final.odb $(LAYOUT_DIR)/final_%.spef $(LAYOUT_SCRIPTS)/views.tcl $(VIEWS_SDC)
 	@mkdir -p $(LAYOUT_DIR)/views/logs
 	@echo "layout view $* ($(PARTITION))"
 	@$(LAYOUT_ENV) SDC_FILE=$(VIEWS_SDC) CORNER=$* $(PNR) -exit -no_init $(LAYOUT_SCRIPTS)/views.tcl > $(LAYOUT_DIR)/views/logs/$*.log 2>&1 \

@@ -10,10 +10,7 @@ write_verilog [file join $build_dir final.v]
 save_stage 16_final
 
 # Timing on extracted wires, every corner
-set_extraction_rules_file $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [file join $build_dir final.spef]
-read_spef [file join $build_dir final.spef]
+extract_corners final
 
 set reports [file join $build_dir reports]
 foreach corner $stage_corners {

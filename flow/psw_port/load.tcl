@@ -2,6 +2,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join [file dirname $flow_dir] $::env(DESIGN).cfg.tcl]
 source [file join $flow_dir checks.tcl]
+source [file join [file dirname $flow_dir] extraction.tcl]
 
 set stage_start [clock seconds]
 set build_dir $::env(BUILD_DIR)

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 set ::sdc_for_views 1
 source [file join [file dirname [info script]] load.tcl]
 open_stage 16_final
-read_spef [file join $build_dir final.spef]
+read_spef [file join $build_dir final_$::env(CORNER).spef]
 
 set corner $::env(CORNER)
 report_checks -path_delay min_max -format slack_only -digits 3

@@ -33,9 +33,7 @@ write_verilog [file join $build_dir final.v]
 save_stage 18_final
 
 # Timing on extracted wires, every corner
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [file join $build_dir final.spef]
-read_spef [file join $build_dir final.spef]
+extract_corners final
 
 set reports [file join $build_dir reports]
 foreach corner $stage_corners {

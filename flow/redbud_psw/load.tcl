@@ -2,6 +2,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join [file dirname $flow_dir] redbud_psw.cfg.tcl]
 source [file join [file dirname $flow_dir] psw_port checks.tcl]
+source [file join [file dirname $flow_dir] extraction.tcl]
 
 set stage_start [clock seconds]
 if {![info exists ::clock_tree_built]} {
@@ -261,12 +262,7 @@ proc overflow_count {path} {
 # ECO on the routed database
 # Timing reads the extracted wires at each corner of the stage.
 proc eco_extract {name} {
-  extract_parasitics -ext_model_file $::rcx_rules
-  set spef [file join $::build_dir $name.spef]
-  write_spef $spef
-  foreach corner $::stage_corners {
-    read_spef -corner $corner $spef
-  }
+  extract_corners $name
 }
 
 # Each cell's master and place before the edits
