@@ -44,6 +44,8 @@ set partition_channel  20.0
 set band_height_min    225.0
 set band_utilization   60.0
 set cell_growth        1.18
+# The band that this derivation gave at RTL freeze, kept for every later build
+set frozen_band_height 272.16
 set keepout_size       {300.0 150.0}
 set signal_layers      Metal1-TopMetal1
 set blocked_layers     {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
@@ -81,7 +83,9 @@ set tm1_width          2.2
 set tm1_pitch          75.6
 set tm1_offset         37.8
 set channel_strap_spacing 4.0
-set tm2_width          4.0
+# TopMetal2 carries the supply from the core ring at the west and east edges across the
+# whole core, so its straps are wide. At 4 um the band dropped 1.7% (run record ir_drop).
+set tm2_width          12.0
 set tm2_pitch          60.0
 set tm2_offset         20.0
 
@@ -155,14 +159,10 @@ set setup_margin       0.05
 set route_setup_margin 1.0
 set hold_margin        0.05
 # The ECO on the routed database repairs on nominal extraction, and sign-off's maximum
-# RC is 1.12 times that, which cost the arbiter's consumed-count path about 0.03 ns.
+# RC is 1.12 times that, which cost the slowest core_clk path about 0.03 ns.
 set eco_setup_margin   0.15
 # The library's slew limit, which the ECO keeps repair_margin inside
 set eco_slew_limit     2.507
-# Useful skew in the ECO: a delay cell of about 0.2 ns at slow, for registers whose own
-# paths keep at least 0.5 ns
-set skew_cell          sg13g2_dlygate4sd1_1
-set skew_room          0.5
 # Shift hold on the routed database. Sign-off's minimum RC read the long scan_out
 # nets 0.06 ns faster than the flow's extraction, so late outputs keep 0.1 ns.
 set shift_eco_hold_margin 0.03
@@ -181,10 +181,11 @@ set route_layers       Metal2-TopMetal1
 # slices. At a cut of 0.3 they overflowed by 76 gcells at the east end of slice 0,
 # at 0.15 by 3, and at 0.1 by 1 or none.
 set route_adjustment   {Metal2 0.5 Metal3 0.1 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
-# After repair one gcell above u_port1, at x 2304 um, stays a track over its
-# capacity of 26, which no cut changes. The router finds free tracks there
-# (GRT-9010), so the detailed router gets it.
-set overflow_allowed   1
+# After repair one or two gcells at the band's south edge above u_port1, between
+# x 2260 and 2304 um, stay a track over their adjusted capacity of 26, where the
+# crossbar's sources 1 and 2 turn into the band. No cut changes that. The router
+# finds free tracks there (GRT-9010), so the detailed router gets them.
+set overflow_allowed   2
 
 # Antennas
 set antenna_cell       sg13g2_antennanp

@@ -46,28 +46,6 @@ foreach pin [get_pins -hierarchical -filter "direction == output"] {
 puts "eco: $upsized drivers upsized for slew"
 repair_timing -setup -setup_margin $eco_setup_margin
 
-# Useful skew
-# A register that still misses after sizing, where the paths that it launches have
-# time to spare, gets its clock one delay cell later, on a leaf net of its own, and
-# a second one if it still misses.
-set skewed 0
-for {set round 0} {$round < 2} {incr round} {
-  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 100 -endpoint_path_count 1] {
-    set register [get_cells -of_objects [get_property $path endpoint]]
-    set outputs [get_pins -of_objects $register -filter "direction == output"]
-    if {[llength $outputs] != 1 || [get_property $outputs slack_max] < $skew_room} {
-      continue
-    }
-    set clock_iterm [[$block findInst [get_full_name $register]] findITerm CLK]
-    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
-      continue
-    }
-    insert_buffer -net [[$clock_iterm getNet] getName] -load_pins [list [get_full_name $register]/CLK] \
-      -buffer_cell $skew_cell -buffer_name eco_skew_$skewed -net_name eco_skew_${skewed}_net
-    incr skewed
-  }
-}
-puts "eco: $skewed delay cells on registers' clocks"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 
 eco_route $before 15_eco

@@ -50,6 +50,11 @@ set partition_y [expr {$margin_y + $strip_rows * $row_height}]
 set core_width [expr {4 * $partition_width + 3 * $channel}]
 set band_needed [expr {($final_area * 100.0 / $band_utilization + $keepout_width * $keepout_height) / $core_width}]
 set band_height [expr {ceil(max($band_height_min, $band_needed) / $row_height) * $row_height}]
+# From RTL freeze on, the outline stays where the freeze put it.
+if {[info exists frozen_band_height]} {
+  puts [format "band from the area        %10.2f um" $band_height]
+  set band_height $frozen_band_height
+}
 set core_top [expr {$partition_y + $partition_height + $band_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_top + $margin_y}]
