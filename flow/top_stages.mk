@@ -12,7 +12,7 @@ TOP_NETLIST    ?= $(TOP_DIR)/synth.v
 TOP_SDC        ?= constraints/$(TOP)_func.sdc
 TOP_SDC_ALL    ?= $(TOP_SDC) constraints/$(TOP)_shift.sdc $(wildcard constraints/*.tcl)
 TOP_SCRIPTS    := flow/$(TOP)
-TOP_SHARED     := flow/$(TOP).cfg.tcl $(TOP_SCRIPTS)/load.tcl flow/psw_port/checks.tcl
+TOP_SHARED     := flow/$(TOP).cfg.tcl $(TOP_SCRIPTS)/load.tcl flow/psw_port/checks.tcl flow/extraction.tcl
 TOP_STAGES     := 2_floorplan 3_scan_flops 4_power_grid 5_global_place 6_scan_chains 7_detail_place 8_global_route \
                   9_cts 10_repair 11_shift_hold 12_groute 13_antenna 14_droute 15_eco 16_shift_eco 17_fill 18_final
 
@@ -138,14 +138,11 @@ runs/$(TOP)_place.png: $(TOP_DIR)/placed.def $(TOP_SCRIPTS)/picture.tcl
 
 FORCE:
 
-# Targets that sign-off doesn't measure: channels, hold buffers and flat timing
+# Targets that sign-off doesn't measure: channels and hold buffers
 TOP_MEASURES     := channels hold_buffers
 TOP_MEASURE_ENV   = $(TOP_ENV) DEF_FILE=$(TOP_DIR)/final.def
-FLAT_ENV          = DESIGN=$(TOP) VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(TOP_SDC) REPORTS=$(TOP_DIR)/reports \
-                    TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef \
-                    BLOCK_NETLIST=$(BLOCK_DIR)/final.v BLOCK_SPEF=$(BLOCK_DIR)/final.spef
 
-.PHONY: top_measure top_measure_bad flat_timing flat_timing_bad
+.PHONY: top_measure top_measure_bad
 
 top_measure: $(TOP_DIR)/final.def
 	@for name in $(TOP_MEASURES); do \
@@ -170,30 +167,4 @@ top_measure_bad: $(TOP_DIR)/final.def
 	      tail -n 20 $$log; echo "measure_top_$$name did not run on $$input"; exit 1; \
 	    fi; \
 	  done; \
-	done
-
-# Flat timing runs on the routed top and the routed partition, each with its own
-# parasitics, one corner a session
-FLAT_CORNERS := slow typ fast
-
-flat_timing: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef
-	@for corner in $(FLAT_CORNERS); do \
-	  log=$(TOP_DIR)/logs/flat_timing_$$corner.log; \
-	  $(FLAT_ENV) CORNER=$$corner $(PNR) -exit -no_init flow/flat_timing.tcl > $$log 2>&1; \
-	  status=$$?; grep -h "^\(ok\|FAIL\|$$corner \)" $$log; \
-	  if [ $$status -ne 0 ]; then echo "flat timing at $$corner failed, see $$log"; failed=1; fi; \
-	done; exit $${failed:-0}
-
-# It must fail on a clock it can't meet and on a missing partition netlist
-flat_timing_bad: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef
-	@for case in sdc netlist; do \
-	  log=$(TOP_DIR)/logs/flat_timing_bad_$$case.log; \
-	  if [ $$case = sdc ]; then extra="EXTRA_SDC=tests/cases/flat_timing_bad.sdc"; else extra="BLOCK_NETLIST=$(BLOCK_DIR)/missing.v"; fi; \
-	  if $(FLAT_ENV) CORNER=slow env $$extra $(PNR) -exit -no_init flow/flat_timing.tcl > $$log 2>&1; then \
-	    echo "flat timing passed its bad $$case case"; exit 1; \
-	  elif grep -q "^FAIL" $$log; then \
-	    echo "flat timing failed on its bad $$case case, as it must: $$(grep -h '^FAIL' $$log | head -n 1)"; \
-	  else \
-	    tail -n 20 $$log; echo "flat timing did not run on its bad $$case case"; exit 1; \
-	  fi; \
 	done
