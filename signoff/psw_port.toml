@@ -118,181 +118,182 @@ reason = "a slot's stamp is written with its TLP and used only after the synchro
 # Supply enters where the top's TopMetal2 straps, 60 um apart with VDD and VSS
 # 30 um apart, cross the partition's TopMetal1 straps.
 [power]
+# Written by flow/power_sources.py, TopMetal2 straps of the top over u_port0
 sources.VDD = [
-  ["TopMetal1", 54.76, 20.0], ["TopMetal1", 130.36, 20.0], ["TopMetal1", 205.96, 20.0], ["TopMetal1", 281.56, 20.0],
-  ["TopMetal1", 357.16, 20.0], ["TopMetal1", 432.76, 20.0], ["TopMetal1", 508.36, 20.0], ["TopMetal1", 583.96, 20.0],
-  ["TopMetal1", 659.56, 20.0], ["TopMetal1", 735.16, 20.0], ["TopMetal1", 810.76, 20.0], ["TopMetal1", 886.36, 20.0],
-  ["TopMetal1", 961.96, 20.0], ["TopMetal1", 1037.56, 20.0], ["TopMetal1", 1113.16, 20.0], ["TopMetal1", 1188.76, 20.0],
-  ["TopMetal1", 54.76, 80.0], ["TopMetal1", 130.36, 80.0], ["TopMetal1", 205.96, 80.0], ["TopMetal1", 281.56, 80.0],
-  ["TopMetal1", 357.16, 80.0], ["TopMetal1", 432.76, 80.0], ["TopMetal1", 508.36, 80.0], ["TopMetal1", 583.96, 80.0],
-  ["TopMetal1", 659.56, 80.0], ["TopMetal1", 735.16, 80.0], ["TopMetal1", 810.76, 80.0], ["TopMetal1", 886.36, 80.0],
-  ["TopMetal1", 961.96, 80.0], ["TopMetal1", 1037.56, 80.0], ["TopMetal1", 1113.16, 80.0], ["TopMetal1", 1188.76, 80.0],
-  ["TopMetal1", 54.76, 140.0], ["TopMetal1", 130.36, 140.0], ["TopMetal1", 205.96, 140.0], ["TopMetal1", 281.56, 140.0],
-  ["TopMetal1", 357.16, 140.0], ["TopMetal1", 432.76, 140.0], ["TopMetal1", 508.36, 140.0], ["TopMetal1", 583.96, 140.0],
-  ["TopMetal1", 659.56, 140.0], ["TopMetal1", 735.16, 140.0], ["TopMetal1", 810.76, 140.0], ["TopMetal1", 886.36, 140.0],
-  ["TopMetal1", 961.96, 140.0], ["TopMetal1", 1037.56, 140.0], ["TopMetal1", 1113.16, 140.0], ["TopMetal1", 1188.76, 140.0],
-  ["TopMetal1", 54.76, 200.0], ["TopMetal1", 130.36, 200.0], ["TopMetal1", 205.96, 200.0], ["TopMetal1", 281.56, 200.0],
-  ["TopMetal1", 357.16, 200.0], ["TopMetal1", 432.76, 200.0], ["TopMetal1", 508.36, 200.0], ["TopMetal1", 583.96, 200.0],
-  ["TopMetal1", 659.56, 200.0], ["TopMetal1", 735.16, 200.0], ["TopMetal1", 810.76, 200.0], ["TopMetal1", 886.36, 200.0],
-  ["TopMetal1", 961.96, 200.0], ["TopMetal1", 1037.56, 200.0], ["TopMetal1", 1113.16, 200.0], ["TopMetal1", 1188.76, 200.0],
-  ["TopMetal1", 54.76, 260.0], ["TopMetal1", 130.36, 260.0], ["TopMetal1", 205.96, 260.0], ["TopMetal1", 281.56, 260.0],
-  ["TopMetal1", 357.16, 260.0], ["TopMetal1", 432.76, 260.0], ["TopMetal1", 508.36, 260.0], ["TopMetal1", 583.96, 260.0],
-  ["TopMetal1", 659.56, 260.0], ["TopMetal1", 735.16, 260.0], ["TopMetal1", 810.76, 260.0], ["TopMetal1", 886.36, 260.0],
-  ["TopMetal1", 961.96, 260.0], ["TopMetal1", 1037.56, 260.0], ["TopMetal1", 1113.16, 260.0], ["TopMetal1", 1188.76, 260.0],
-  ["TopMetal1", 54.76, 320.0], ["TopMetal1", 130.36, 320.0], ["TopMetal1", 205.96, 320.0], ["TopMetal1", 281.56, 320.0],
-  ["TopMetal1", 357.16, 320.0], ["TopMetal1", 432.76, 320.0], ["TopMetal1", 508.36, 320.0], ["TopMetal1", 583.96, 320.0],
-  ["TopMetal1", 659.56, 320.0], ["TopMetal1", 735.16, 320.0], ["TopMetal1", 810.76, 320.0], ["TopMetal1", 886.36, 320.0],
-  ["TopMetal1", 961.96, 320.0], ["TopMetal1", 1037.56, 320.0], ["TopMetal1", 1113.16, 320.0], ["TopMetal1", 1188.76, 320.0],
-  ["TopMetal1", 54.76, 380.0], ["TopMetal1", 130.36, 380.0], ["TopMetal1", 205.96, 380.0], ["TopMetal1", 281.56, 380.0],
-  ["TopMetal1", 357.16, 380.0], ["TopMetal1", 432.76, 380.0], ["TopMetal1", 508.36, 380.0], ["TopMetal1", 583.96, 380.0],
-  ["TopMetal1", 659.56, 380.0], ["TopMetal1", 735.16, 380.0], ["TopMetal1", 810.76, 380.0], ["TopMetal1", 886.36, 380.0],
-  ["TopMetal1", 961.96, 380.0], ["TopMetal1", 1037.56, 380.0], ["TopMetal1", 1113.16, 380.0], ["TopMetal1", 1188.76, 380.0],
-  ["TopMetal1", 54.76, 440.0], ["TopMetal1", 130.36, 440.0], ["TopMetal1", 205.96, 440.0], ["TopMetal1", 281.56, 440.0],
-  ["TopMetal1", 357.16, 440.0], ["TopMetal1", 432.76, 440.0], ["TopMetal1", 508.36, 440.0], ["TopMetal1", 583.96, 440.0],
-  ["TopMetal1", 659.56, 440.0], ["TopMetal1", 735.16, 440.0], ["TopMetal1", 810.76, 440.0], ["TopMetal1", 886.36, 440.0],
-  ["TopMetal1", 961.96, 440.0], ["TopMetal1", 1037.56, 440.0], ["TopMetal1", 1113.16, 440.0], ["TopMetal1", 1188.76, 440.0],
-  ["TopMetal1", 54.76, 500.0], ["TopMetal1", 130.36, 500.0], ["TopMetal1", 205.96, 500.0], ["TopMetal1", 281.56, 500.0],
-  ["TopMetal1", 357.16, 500.0], ["TopMetal1", 432.76, 500.0], ["TopMetal1", 508.36, 500.0], ["TopMetal1", 583.96, 500.0],
-  ["TopMetal1", 659.56, 500.0], ["TopMetal1", 735.16, 500.0], ["TopMetal1", 810.76, 500.0], ["TopMetal1", 886.36, 500.0],
-  ["TopMetal1", 961.96, 500.0], ["TopMetal1", 1037.56, 500.0], ["TopMetal1", 1113.16, 500.0], ["TopMetal1", 1188.76, 500.0],
-  ["TopMetal1", 54.76, 560.0], ["TopMetal1", 130.36, 560.0], ["TopMetal1", 205.96, 560.0], ["TopMetal1", 281.56, 560.0],
-  ["TopMetal1", 357.16, 560.0], ["TopMetal1", 432.76, 560.0], ["TopMetal1", 508.36, 560.0], ["TopMetal1", 583.96, 560.0],
-  ["TopMetal1", 659.56, 560.0], ["TopMetal1", 735.16, 560.0], ["TopMetal1", 810.76, 560.0], ["TopMetal1", 886.36, 560.0],
-  ["TopMetal1", 961.96, 560.0], ["TopMetal1", 1037.56, 560.0], ["TopMetal1", 1113.16, 560.0], ["TopMetal1", 1188.76, 560.0],
-  ["TopMetal1", 54.76, 620.0], ["TopMetal1", 130.36, 620.0], ["TopMetal1", 205.96, 620.0], ["TopMetal1", 281.56, 620.0],
-  ["TopMetal1", 357.16, 620.0], ["TopMetal1", 432.76, 620.0], ["TopMetal1", 508.36, 620.0], ["TopMetal1", 583.96, 620.0],
-  ["TopMetal1", 659.56, 620.0], ["TopMetal1", 735.16, 620.0], ["TopMetal1", 810.76, 620.0], ["TopMetal1", 886.36, 620.0],
-  ["TopMetal1", 961.96, 620.0], ["TopMetal1", 1037.56, 620.0], ["TopMetal1", 1113.16, 620.0], ["TopMetal1", 1188.76, 620.0],
-  ["TopMetal1", 54.76, 680.0], ["TopMetal1", 130.36, 680.0], ["TopMetal1", 205.96, 680.0], ["TopMetal1", 281.56, 680.0],
-  ["TopMetal1", 357.16, 680.0], ["TopMetal1", 432.76, 680.0], ["TopMetal1", 508.36, 680.0], ["TopMetal1", 583.96, 680.0],
-  ["TopMetal1", 659.56, 680.0], ["TopMetal1", 735.16, 680.0], ["TopMetal1", 810.76, 680.0], ["TopMetal1", 886.36, 680.0],
-  ["TopMetal1", 961.96, 680.0], ["TopMetal1", 1037.56, 680.0], ["TopMetal1", 1113.16, 680.0], ["TopMetal1", 1188.76, 680.0],
-  ["TopMetal1", 54.76, 740.0], ["TopMetal1", 130.36, 740.0], ["TopMetal1", 205.96, 740.0], ["TopMetal1", 281.56, 740.0],
-  ["TopMetal1", 357.16, 740.0], ["TopMetal1", 432.76, 740.0], ["TopMetal1", 508.36, 740.0], ["TopMetal1", 583.96, 740.0],
-  ["TopMetal1", 659.56, 740.0], ["TopMetal1", 735.16, 740.0], ["TopMetal1", 810.76, 740.0], ["TopMetal1", 886.36, 740.0],
-  ["TopMetal1", 961.96, 740.0], ["TopMetal1", 1037.56, 740.0], ["TopMetal1", 1113.16, 740.0], ["TopMetal1", 1188.76, 740.0],
-  ["TopMetal1", 54.76, 800.0], ["TopMetal1", 130.36, 800.0], ["TopMetal1", 205.96, 800.0], ["TopMetal1", 281.56, 800.0],
-  ["TopMetal1", 357.16, 800.0], ["TopMetal1", 432.76, 800.0], ["TopMetal1", 508.36, 800.0], ["TopMetal1", 583.96, 800.0],
-  ["TopMetal1", 659.56, 800.0], ["TopMetal1", 735.16, 800.0], ["TopMetal1", 810.76, 800.0], ["TopMetal1", 886.36, 800.0],
-  ["TopMetal1", 961.96, 800.0], ["TopMetal1", 1037.56, 800.0], ["TopMetal1", 1113.16, 800.0], ["TopMetal1", 1188.76, 800.0],
-  ["TopMetal1", 54.76, 860.0], ["TopMetal1", 130.36, 860.0], ["TopMetal1", 205.96, 860.0], ["TopMetal1", 281.56, 860.0],
-  ["TopMetal1", 357.16, 860.0], ["TopMetal1", 432.76, 860.0], ["TopMetal1", 508.36, 860.0], ["TopMetal1", 583.96, 860.0],
-  ["TopMetal1", 659.56, 860.0], ["TopMetal1", 735.16, 860.0], ["TopMetal1", 810.76, 860.0], ["TopMetal1", 886.36, 860.0],
-  ["TopMetal1", 961.96, 860.0], ["TopMetal1", 1037.56, 860.0], ["TopMetal1", 1113.16, 860.0], ["TopMetal1", 1188.76, 860.0],
-  ["TopMetal1", 54.76, 920.0], ["TopMetal1", 130.36, 920.0], ["TopMetal1", 205.96, 920.0], ["TopMetal1", 281.56, 920.0],
-  ["TopMetal1", 357.16, 920.0], ["TopMetal1", 432.76, 920.0], ["TopMetal1", 508.36, 920.0], ["TopMetal1", 583.96, 920.0],
-  ["TopMetal1", 659.56, 920.0], ["TopMetal1", 735.16, 920.0], ["TopMetal1", 810.76, 920.0], ["TopMetal1", 886.36, 920.0],
-  ["TopMetal1", 961.96, 920.0], ["TopMetal1", 1037.56, 920.0], ["TopMetal1", 1113.16, 920.0], ["TopMetal1", 1188.76, 920.0],
-  ["TopMetal1", 54.76, 980.0], ["TopMetal1", 130.36, 980.0], ["TopMetal1", 205.96, 980.0], ["TopMetal1", 281.56, 980.0],
-  ["TopMetal1", 357.16, 980.0], ["TopMetal1", 432.76, 980.0], ["TopMetal1", 508.36, 980.0], ["TopMetal1", 583.96, 980.0],
-  ["TopMetal1", 659.56, 980.0], ["TopMetal1", 735.16, 980.0], ["TopMetal1", 810.76, 980.0], ["TopMetal1", 886.36, 980.0],
-  ["TopMetal1", 961.96, 980.0], ["TopMetal1", 1037.56, 980.0], ["TopMetal1", 1113.16, 980.0], ["TopMetal1", 1188.76, 980.0],
-  ["TopMetal1", 54.76, 1040.0], ["TopMetal1", 130.36, 1040.0], ["TopMetal1", 205.96, 1040.0], ["TopMetal1", 281.56, 1040.0],
-  ["TopMetal1", 357.16, 1040.0], ["TopMetal1", 432.76, 1040.0], ["TopMetal1", 508.36, 1040.0], ["TopMetal1", 583.96, 1040.0],
-  ["TopMetal1", 659.56, 1040.0], ["TopMetal1", 735.16, 1040.0], ["TopMetal1", 810.76, 1040.0], ["TopMetal1", 886.36, 1040.0],
-  ["TopMetal1", 961.96, 1040.0], ["TopMetal1", 1037.56, 1040.0], ["TopMetal1", 1113.16, 1040.0], ["TopMetal1", 1188.76, 1040.0],
-  ["TopMetal1", 54.76, 1100.0], ["TopMetal1", 130.36, 1100.0], ["TopMetal1", 205.96, 1100.0], ["TopMetal1", 281.56, 1100.0],
-  ["TopMetal1", 357.16, 1100.0], ["TopMetal1", 432.76, 1100.0], ["TopMetal1", 508.36, 1100.0], ["TopMetal1", 583.96, 1100.0],
-  ["TopMetal1", 659.56, 1100.0], ["TopMetal1", 735.16, 1100.0], ["TopMetal1", 810.76, 1100.0], ["TopMetal1", 886.36, 1100.0],
-  ["TopMetal1", 961.96, 1100.0], ["TopMetal1", 1037.56, 1100.0], ["TopMetal1", 1113.16, 1100.0], ["TopMetal1", 1188.76, 1100.0],
-  ["TopMetal1", 54.76, 1160.0], ["TopMetal1", 130.36, 1160.0], ["TopMetal1", 205.96, 1160.0], ["TopMetal1", 281.56, 1160.0],
-  ["TopMetal1", 357.16, 1160.0], ["TopMetal1", 432.76, 1160.0], ["TopMetal1", 508.36, 1160.0], ["TopMetal1", 583.96, 1160.0],
-  ["TopMetal1", 659.56, 1160.0], ["TopMetal1", 735.16, 1160.0], ["TopMetal1", 810.76, 1160.0], ["TopMetal1", 886.36, 1160.0],
-  ["TopMetal1", 961.96, 1160.0], ["TopMetal1", 1037.56, 1160.0], ["TopMetal1", 1113.16, 1160.0], ["TopMetal1", 1188.76, 1160.0],
-  ["TopMetal1", 54.76, 1220.0], ["TopMetal1", 130.36, 1220.0], ["TopMetal1", 205.96, 1220.0], ["TopMetal1", 281.56, 1220.0],
-  ["TopMetal1", 357.16, 1220.0], ["TopMetal1", 432.76, 1220.0], ["TopMetal1", 508.36, 1220.0], ["TopMetal1", 583.96, 1220.0],
-  ["TopMetal1", 659.56, 1220.0], ["TopMetal1", 735.16, 1220.0], ["TopMetal1", 810.76, 1220.0], ["TopMetal1", 886.36, 1220.0],
-  ["TopMetal1", 961.96, 1220.0], ["TopMetal1", 1037.56, 1220.0], ["TopMetal1", 1113.16, 1220.0], ["TopMetal1", 1188.76, 1220.0],
+  ["TopMetal1", 54.76, 38.66], ["TopMetal1", 130.36, 38.66], ["TopMetal1", 205.96, 38.66], ["TopMetal1", 281.56, 38.66],
+  ["TopMetal1", 357.16, 38.66], ["TopMetal1", 432.76, 38.66], ["TopMetal1", 508.36, 38.66], ["TopMetal1", 583.96, 38.66],
+  ["TopMetal1", 659.56, 38.66], ["TopMetal1", 735.16, 38.66], ["TopMetal1", 810.76, 38.66], ["TopMetal1", 886.36, 38.66],
+  ["TopMetal1", 961.96, 38.66], ["TopMetal1", 1037.56, 38.66], ["TopMetal1", 1113.16, 38.66], ["TopMetal1", 1188.76, 38.66],
+  ["TopMetal1", 54.76, 98.66], ["TopMetal1", 130.36, 98.66], ["TopMetal1", 205.96, 98.66], ["TopMetal1", 281.56, 98.66],
+  ["TopMetal1", 357.16, 98.66], ["TopMetal1", 432.76, 98.66], ["TopMetal1", 508.36, 98.66], ["TopMetal1", 583.96, 98.66],
+  ["TopMetal1", 659.56, 98.66], ["TopMetal1", 735.16, 98.66], ["TopMetal1", 810.76, 98.66], ["TopMetal1", 886.36, 98.66],
+  ["TopMetal1", 961.96, 98.66], ["TopMetal1", 1037.56, 98.66], ["TopMetal1", 1113.16, 98.66], ["TopMetal1", 1188.76, 98.66],
+  ["TopMetal1", 54.76, 158.66], ["TopMetal1", 130.36, 158.66], ["TopMetal1", 205.96, 158.66], ["TopMetal1", 281.56, 158.66],
+  ["TopMetal1", 357.16, 158.66], ["TopMetal1", 432.76, 158.66], ["TopMetal1", 508.36, 158.66], ["TopMetal1", 583.96, 158.66],
+  ["TopMetal1", 659.56, 158.66], ["TopMetal1", 735.16, 158.66], ["TopMetal1", 810.76, 158.66], ["TopMetal1", 886.36, 158.66],
+  ["TopMetal1", 961.96, 158.66], ["TopMetal1", 1037.56, 158.66], ["TopMetal1", 1113.16, 158.66], ["TopMetal1", 1188.76, 158.66],
+  ["TopMetal1", 54.76, 218.66], ["TopMetal1", 130.36, 218.66], ["TopMetal1", 205.96, 218.66], ["TopMetal1", 281.56, 218.66],
+  ["TopMetal1", 357.16, 218.66], ["TopMetal1", 432.76, 218.66], ["TopMetal1", 508.36, 218.66], ["TopMetal1", 583.96, 218.66],
+  ["TopMetal1", 659.56, 218.66], ["TopMetal1", 735.16, 218.66], ["TopMetal1", 810.76, 218.66], ["TopMetal1", 886.36, 218.66],
+  ["TopMetal1", 961.96, 218.66], ["TopMetal1", 1037.56, 218.66], ["TopMetal1", 1113.16, 218.66], ["TopMetal1", 1188.76, 218.66],
+  ["TopMetal1", 54.76, 278.66], ["TopMetal1", 130.36, 278.66], ["TopMetal1", 205.96, 278.66], ["TopMetal1", 281.56, 278.66],
+  ["TopMetal1", 357.16, 278.66], ["TopMetal1", 432.76, 278.66], ["TopMetal1", 508.36, 278.66], ["TopMetal1", 583.96, 278.66],
+  ["TopMetal1", 659.56, 278.66], ["TopMetal1", 735.16, 278.66], ["TopMetal1", 810.76, 278.66], ["TopMetal1", 886.36, 278.66],
+  ["TopMetal1", 961.96, 278.66], ["TopMetal1", 1037.56, 278.66], ["TopMetal1", 1113.16, 278.66], ["TopMetal1", 1188.76, 278.66],
+  ["TopMetal1", 54.76, 338.66], ["TopMetal1", 130.36, 338.66], ["TopMetal1", 205.96, 338.66], ["TopMetal1", 281.56, 338.66],
+  ["TopMetal1", 357.16, 338.66], ["TopMetal1", 432.76, 338.66], ["TopMetal1", 508.36, 338.66], ["TopMetal1", 583.96, 338.66],
+  ["TopMetal1", 659.56, 338.66], ["TopMetal1", 735.16, 338.66], ["TopMetal1", 810.76, 338.66], ["TopMetal1", 886.36, 338.66],
+  ["TopMetal1", 961.96, 338.66], ["TopMetal1", 1037.56, 338.66], ["TopMetal1", 1113.16, 338.66], ["TopMetal1", 1188.76, 338.66],
+  ["TopMetal1", 54.76, 398.66], ["TopMetal1", 130.36, 398.66], ["TopMetal1", 205.96, 398.66], ["TopMetal1", 281.56, 398.66],
+  ["TopMetal1", 357.16, 398.66], ["TopMetal1", 432.76, 398.66], ["TopMetal1", 508.36, 398.66], ["TopMetal1", 583.96, 398.66],
+  ["TopMetal1", 659.56, 398.66], ["TopMetal1", 735.16, 398.66], ["TopMetal1", 810.76, 398.66], ["TopMetal1", 886.36, 398.66],
+  ["TopMetal1", 961.96, 398.66], ["TopMetal1", 1037.56, 398.66], ["TopMetal1", 1113.16, 398.66], ["TopMetal1", 1188.76, 398.66],
+  ["TopMetal1", 54.76, 458.66], ["TopMetal1", 130.36, 458.66], ["TopMetal1", 205.96, 458.66], ["TopMetal1", 281.56, 458.66],
+  ["TopMetal1", 357.16, 458.66], ["TopMetal1", 432.76, 458.66], ["TopMetal1", 508.36, 458.66], ["TopMetal1", 583.96, 458.66],
+  ["TopMetal1", 659.56, 458.66], ["TopMetal1", 735.16, 458.66], ["TopMetal1", 810.76, 458.66], ["TopMetal1", 886.36, 458.66],
+  ["TopMetal1", 961.96, 458.66], ["TopMetal1", 1037.56, 458.66], ["TopMetal1", 1113.16, 458.66], ["TopMetal1", 1188.76, 458.66],
+  ["TopMetal1", 54.76, 518.66], ["TopMetal1", 130.36, 518.66], ["TopMetal1", 205.96, 518.66], ["TopMetal1", 281.56, 518.66],
+  ["TopMetal1", 357.16, 518.66], ["TopMetal1", 432.76, 518.66], ["TopMetal1", 508.36, 518.66], ["TopMetal1", 583.96, 518.66],
+  ["TopMetal1", 659.56, 518.66], ["TopMetal1", 735.16, 518.66], ["TopMetal1", 810.76, 518.66], ["TopMetal1", 886.36, 518.66],
+  ["TopMetal1", 961.96, 518.66], ["TopMetal1", 1037.56, 518.66], ["TopMetal1", 1113.16, 518.66], ["TopMetal1", 1188.76, 518.66],
+  ["TopMetal1", 54.76, 578.66], ["TopMetal1", 130.36, 578.66], ["TopMetal1", 205.96, 578.66], ["TopMetal1", 281.56, 578.66],
+  ["TopMetal1", 357.16, 578.66], ["TopMetal1", 432.76, 578.66], ["TopMetal1", 508.36, 578.66], ["TopMetal1", 583.96, 578.66],
+  ["TopMetal1", 659.56, 578.66], ["TopMetal1", 735.16, 578.66], ["TopMetal1", 810.76, 578.66], ["TopMetal1", 886.36, 578.66],
+  ["TopMetal1", 961.96, 578.66], ["TopMetal1", 1037.56, 578.66], ["TopMetal1", 1113.16, 578.66], ["TopMetal1", 1188.76, 578.66],
+  ["TopMetal1", 54.76, 638.66], ["TopMetal1", 130.36, 638.66], ["TopMetal1", 205.96, 638.66], ["TopMetal1", 281.56, 638.66],
+  ["TopMetal1", 357.16, 638.66], ["TopMetal1", 432.76, 638.66], ["TopMetal1", 508.36, 638.66], ["TopMetal1", 583.96, 638.66],
+  ["TopMetal1", 659.56, 638.66], ["TopMetal1", 735.16, 638.66], ["TopMetal1", 810.76, 638.66], ["TopMetal1", 886.36, 638.66],
+  ["TopMetal1", 961.96, 638.66], ["TopMetal1", 1037.56, 638.66], ["TopMetal1", 1113.16, 638.66], ["TopMetal1", 1188.76, 638.66],
+  ["TopMetal1", 54.76, 698.66], ["TopMetal1", 130.36, 698.66], ["TopMetal1", 205.96, 698.66], ["TopMetal1", 281.56, 698.66],
+  ["TopMetal1", 357.16, 698.66], ["TopMetal1", 432.76, 698.66], ["TopMetal1", 508.36, 698.66], ["TopMetal1", 583.96, 698.66],
+  ["TopMetal1", 659.56, 698.66], ["TopMetal1", 735.16, 698.66], ["TopMetal1", 810.76, 698.66], ["TopMetal1", 886.36, 698.66],
+  ["TopMetal1", 961.96, 698.66], ["TopMetal1", 1037.56, 698.66], ["TopMetal1", 1113.16, 698.66], ["TopMetal1", 1188.76, 698.66],
+  ["TopMetal1", 54.76, 758.66], ["TopMetal1", 130.36, 758.66], ["TopMetal1", 205.96, 758.66], ["TopMetal1", 281.56, 758.66],
+  ["TopMetal1", 357.16, 758.66], ["TopMetal1", 432.76, 758.66], ["TopMetal1", 508.36, 758.66], ["TopMetal1", 583.96, 758.66],
+  ["TopMetal1", 659.56, 758.66], ["TopMetal1", 735.16, 758.66], ["TopMetal1", 810.76, 758.66], ["TopMetal1", 886.36, 758.66],
+  ["TopMetal1", 961.96, 758.66], ["TopMetal1", 1037.56, 758.66], ["TopMetal1", 1113.16, 758.66], ["TopMetal1", 1188.76, 758.66],
+  ["TopMetal1", 54.76, 818.66], ["TopMetal1", 130.36, 818.66], ["TopMetal1", 205.96, 818.66], ["TopMetal1", 281.56, 818.66],
+  ["TopMetal1", 357.16, 818.66], ["TopMetal1", 432.76, 818.66], ["TopMetal1", 508.36, 818.66], ["TopMetal1", 583.96, 818.66],
+  ["TopMetal1", 659.56, 818.66], ["TopMetal1", 735.16, 818.66], ["TopMetal1", 810.76, 818.66], ["TopMetal1", 886.36, 818.66],
+  ["TopMetal1", 961.96, 818.66], ["TopMetal1", 1037.56, 818.66], ["TopMetal1", 1113.16, 818.66], ["TopMetal1", 1188.76, 818.66],
+  ["TopMetal1", 54.76, 878.66], ["TopMetal1", 130.36, 878.66], ["TopMetal1", 205.96, 878.66], ["TopMetal1", 281.56, 878.66],
+  ["TopMetal1", 357.16, 878.66], ["TopMetal1", 432.76, 878.66], ["TopMetal1", 508.36, 878.66], ["TopMetal1", 583.96, 878.66],
+  ["TopMetal1", 659.56, 878.66], ["TopMetal1", 735.16, 878.66], ["TopMetal1", 810.76, 878.66], ["TopMetal1", 886.36, 878.66],
+  ["TopMetal1", 961.96, 878.66], ["TopMetal1", 1037.56, 878.66], ["TopMetal1", 1113.16, 878.66], ["TopMetal1", 1188.76, 878.66],
+  ["TopMetal1", 54.76, 938.66], ["TopMetal1", 130.36, 938.66], ["TopMetal1", 205.96, 938.66], ["TopMetal1", 281.56, 938.66],
+  ["TopMetal1", 357.16, 938.66], ["TopMetal1", 432.76, 938.66], ["TopMetal1", 508.36, 938.66], ["TopMetal1", 583.96, 938.66],
+  ["TopMetal1", 659.56, 938.66], ["TopMetal1", 735.16, 938.66], ["TopMetal1", 810.76, 938.66], ["TopMetal1", 886.36, 938.66],
+  ["TopMetal1", 961.96, 938.66], ["TopMetal1", 1037.56, 938.66], ["TopMetal1", 1113.16, 938.66], ["TopMetal1", 1188.76, 938.66],
+  ["TopMetal1", 54.76, 998.66], ["TopMetal1", 130.36, 998.66], ["TopMetal1", 205.96, 998.66], ["TopMetal1", 281.56, 998.66],
+  ["TopMetal1", 357.16, 998.66], ["TopMetal1", 432.76, 998.66], ["TopMetal1", 508.36, 998.66], ["TopMetal1", 583.96, 998.66],
+  ["TopMetal1", 659.56, 998.66], ["TopMetal1", 735.16, 998.66], ["TopMetal1", 810.76, 998.66], ["TopMetal1", 886.36, 998.66],
+  ["TopMetal1", 961.96, 998.66], ["TopMetal1", 1037.56, 998.66], ["TopMetal1", 1113.16, 998.66], ["TopMetal1", 1188.76, 998.66],
+  ["TopMetal1", 54.76, 1058.66], ["TopMetal1", 130.36, 1058.66], ["TopMetal1", 205.96, 1058.66], ["TopMetal1", 281.56, 1058.66],
+  ["TopMetal1", 357.16, 1058.66], ["TopMetal1", 432.76, 1058.66], ["TopMetal1", 508.36, 1058.66], ["TopMetal1", 583.96, 1058.66],
+  ["TopMetal1", 659.56, 1058.66], ["TopMetal1", 735.16, 1058.66], ["TopMetal1", 810.76, 1058.66], ["TopMetal1", 886.36, 1058.66],
+  ["TopMetal1", 961.96, 1058.66], ["TopMetal1", 1037.56, 1058.66], ["TopMetal1", 1113.16, 1058.66], ["TopMetal1", 1188.76, 1058.66],
+  ["TopMetal1", 54.76, 1118.66], ["TopMetal1", 130.36, 1118.66], ["TopMetal1", 205.96, 1118.66], ["TopMetal1", 281.56, 1118.66],
+  ["TopMetal1", 357.16, 1118.66], ["TopMetal1", 432.76, 1118.66], ["TopMetal1", 508.36, 1118.66], ["TopMetal1", 583.96, 1118.66],
+  ["TopMetal1", 659.56, 1118.66], ["TopMetal1", 735.16, 1118.66], ["TopMetal1", 810.76, 1118.66], ["TopMetal1", 886.36, 1118.66],
+  ["TopMetal1", 961.96, 1118.66], ["TopMetal1", 1037.56, 1118.66], ["TopMetal1", 1113.16, 1118.66], ["TopMetal1", 1188.76, 1118.66],
+  ["TopMetal1", 54.76, 1178.66], ["TopMetal1", 130.36, 1178.66], ["TopMetal1", 205.96, 1178.66], ["TopMetal1", 281.56, 1178.66],
+  ["TopMetal1", 357.16, 1178.66], ["TopMetal1", 432.76, 1178.66], ["TopMetal1", 508.36, 1178.66], ["TopMetal1", 583.96, 1178.66],
+  ["TopMetal1", 659.56, 1178.66], ["TopMetal1", 735.16, 1178.66], ["TopMetal1", 810.76, 1178.66], ["TopMetal1", 886.36, 1178.66],
+  ["TopMetal1", 961.96, 1178.66], ["TopMetal1", 1037.56, 1178.66], ["TopMetal1", 1113.16, 1178.66], ["TopMetal1", 1188.76, 1178.66],
+  ["TopMetal1", 54.76, 1238.66], ["TopMetal1", 130.36, 1238.66], ["TopMetal1", 205.96, 1238.66], ["TopMetal1", 281.56, 1238.66],
+  ["TopMetal1", 357.16, 1238.66], ["TopMetal1", 432.76, 1238.66], ["TopMetal1", 508.36, 1238.66], ["TopMetal1", 583.96, 1238.66],
+  ["TopMetal1", 659.56, 1238.66], ["TopMetal1", 735.16, 1238.66], ["TopMetal1", 810.76, 1238.66], ["TopMetal1", 886.36, 1238.66],
+  ["TopMetal1", 961.96, 1238.66], ["TopMetal1", 1037.56, 1238.66], ["TopMetal1", 1113.16, 1238.66], ["TopMetal1", 1188.76, 1238.66],
 ]
 sources.VSS = [
-  ["TopMetal1", 16.96, 50.0], ["TopMetal1", 92.56, 50.0], ["TopMetal1", 168.16, 50.0], ["TopMetal1", 243.76, 50.0],
-  ["TopMetal1", 319.36, 50.0], ["TopMetal1", 394.96, 50.0], ["TopMetal1", 470.56, 50.0], ["TopMetal1", 546.16, 50.0],
-  ["TopMetal1", 621.76, 50.0], ["TopMetal1", 697.36, 50.0], ["TopMetal1", 772.96, 50.0], ["TopMetal1", 848.56, 50.0],
-  ["TopMetal1", 924.16, 50.0], ["TopMetal1", 999.76, 50.0], ["TopMetal1", 1075.36, 50.0], ["TopMetal1", 1150.96, 50.0],
-  ["TopMetal1", 1226.56, 50.0], ["TopMetal1", 16.96, 110.0], ["TopMetal1", 92.56, 110.0], ["TopMetal1", 168.16, 110.0],
-  ["TopMetal1", 243.76, 110.0], ["TopMetal1", 319.36, 110.0], ["TopMetal1", 394.96, 110.0], ["TopMetal1", 470.56, 110.0],
-  ["TopMetal1", 546.16, 110.0], ["TopMetal1", 621.76, 110.0], ["TopMetal1", 697.36, 110.0], ["TopMetal1", 772.96, 110.0],
-  ["TopMetal1", 848.56, 110.0], ["TopMetal1", 924.16, 110.0], ["TopMetal1", 999.76, 110.0], ["TopMetal1", 1075.36, 110.0],
-  ["TopMetal1", 1150.96, 110.0], ["TopMetal1", 1226.56, 110.0], ["TopMetal1", 16.96, 170.0], ["TopMetal1", 92.56, 170.0],
-  ["TopMetal1", 168.16, 170.0], ["TopMetal1", 243.76, 170.0], ["TopMetal1", 319.36, 170.0], ["TopMetal1", 394.96, 170.0],
-  ["TopMetal1", 470.56, 170.0], ["TopMetal1", 546.16, 170.0], ["TopMetal1", 621.76, 170.0], ["TopMetal1", 697.36, 170.0],
-  ["TopMetal1", 772.96, 170.0], ["TopMetal1", 848.56, 170.0], ["TopMetal1", 924.16, 170.0], ["TopMetal1", 999.76, 170.0],
-  ["TopMetal1", 1075.36, 170.0], ["TopMetal1", 1150.96, 170.0], ["TopMetal1", 1226.56, 170.0], ["TopMetal1", 16.96, 230.0],
-  ["TopMetal1", 92.56, 230.0], ["TopMetal1", 168.16, 230.0], ["TopMetal1", 243.76, 230.0], ["TopMetal1", 319.36, 230.0],
-  ["TopMetal1", 394.96, 230.0], ["TopMetal1", 470.56, 230.0], ["TopMetal1", 546.16, 230.0], ["TopMetal1", 621.76, 230.0],
-  ["TopMetal1", 697.36, 230.0], ["TopMetal1", 772.96, 230.0], ["TopMetal1", 848.56, 230.0], ["TopMetal1", 924.16, 230.0],
-  ["TopMetal1", 999.76, 230.0], ["TopMetal1", 1075.36, 230.0], ["TopMetal1", 1150.96, 230.0], ["TopMetal1", 1226.56, 230.0],
-  ["TopMetal1", 16.96, 290.0], ["TopMetal1", 92.56, 290.0], ["TopMetal1", 168.16, 290.0], ["TopMetal1", 243.76, 290.0],
-  ["TopMetal1", 319.36, 290.0], ["TopMetal1", 394.96, 290.0], ["TopMetal1", 470.56, 290.0], ["TopMetal1", 546.16, 290.0],
-  ["TopMetal1", 621.76, 290.0], ["TopMetal1", 697.36, 290.0], ["TopMetal1", 772.96, 290.0], ["TopMetal1", 848.56, 290.0],
-  ["TopMetal1", 924.16, 290.0], ["TopMetal1", 999.76, 290.0], ["TopMetal1", 1075.36, 290.0], ["TopMetal1", 1150.96, 290.0],
-  ["TopMetal1", 1226.56, 290.0], ["TopMetal1", 16.96, 350.0], ["TopMetal1", 92.56, 350.0], ["TopMetal1", 168.16, 350.0],
-  ["TopMetal1", 243.76, 350.0], ["TopMetal1", 319.36, 350.0], ["TopMetal1", 394.96, 350.0], ["TopMetal1", 470.56, 350.0],
-  ["TopMetal1", 546.16, 350.0], ["TopMetal1", 621.76, 350.0], ["TopMetal1", 697.36, 350.0], ["TopMetal1", 772.96, 350.0],
-  ["TopMetal1", 848.56, 350.0], ["TopMetal1", 924.16, 350.0], ["TopMetal1", 999.76, 350.0], ["TopMetal1", 1075.36, 350.0],
-  ["TopMetal1", 1150.96, 350.0], ["TopMetal1", 1226.56, 350.0], ["TopMetal1", 16.96, 410.0], ["TopMetal1", 92.56, 410.0],
-  ["TopMetal1", 168.16, 410.0], ["TopMetal1", 243.76, 410.0], ["TopMetal1", 319.36, 410.0], ["TopMetal1", 394.96, 410.0],
-  ["TopMetal1", 470.56, 410.0], ["TopMetal1", 546.16, 410.0], ["TopMetal1", 621.76, 410.0], ["TopMetal1", 697.36, 410.0],
-  ["TopMetal1", 772.96, 410.0], ["TopMetal1", 848.56, 410.0], ["TopMetal1", 924.16, 410.0], ["TopMetal1", 999.76, 410.0],
-  ["TopMetal1", 1075.36, 410.0], ["TopMetal1", 1150.96, 410.0], ["TopMetal1", 1226.56, 410.0], ["TopMetal1", 16.96, 470.0],
-  ["TopMetal1", 92.56, 470.0], ["TopMetal1", 168.16, 470.0], ["TopMetal1", 243.76, 470.0], ["TopMetal1", 319.36, 470.0],
-  ["TopMetal1", 394.96, 470.0], ["TopMetal1", 470.56, 470.0], ["TopMetal1", 546.16, 470.0], ["TopMetal1", 621.76, 470.0],
-  ["TopMetal1", 697.36, 470.0], ["TopMetal1", 772.96, 470.0], ["TopMetal1", 848.56, 470.0], ["TopMetal1", 924.16, 470.0],
-  ["TopMetal1", 999.76, 470.0], ["TopMetal1", 1075.36, 470.0], ["TopMetal1", 1150.96, 470.0], ["TopMetal1", 1226.56, 470.0],
-  ["TopMetal1", 16.96, 530.0], ["TopMetal1", 92.56, 530.0], ["TopMetal1", 168.16, 530.0], ["TopMetal1", 243.76, 530.0],
-  ["TopMetal1", 319.36, 530.0], ["TopMetal1", 394.96, 530.0], ["TopMetal1", 470.56, 530.0], ["TopMetal1", 546.16, 530.0],
-  ["TopMetal1", 621.76, 530.0], ["TopMetal1", 697.36, 530.0], ["TopMetal1", 772.96, 530.0], ["TopMetal1", 848.56, 530.0],
-  ["TopMetal1", 924.16, 530.0], ["TopMetal1", 999.76, 530.0], ["TopMetal1", 1075.36, 530.0], ["TopMetal1", 1150.96, 530.0],
-  ["TopMetal1", 1226.56, 530.0], ["TopMetal1", 16.96, 590.0], ["TopMetal1", 92.56, 590.0], ["TopMetal1", 168.16, 590.0],
-  ["TopMetal1", 243.76, 590.0], ["TopMetal1", 319.36, 590.0], ["TopMetal1", 394.96, 590.0], ["TopMetal1", 470.56, 590.0],
-  ["TopMetal1", 546.16, 590.0], ["TopMetal1", 621.76, 590.0], ["TopMetal1", 697.36, 590.0], ["TopMetal1", 772.96, 590.0],
-  ["TopMetal1", 848.56, 590.0], ["TopMetal1", 924.16, 590.0], ["TopMetal1", 999.76, 590.0], ["TopMetal1", 1075.36, 590.0],
-  ["TopMetal1", 1150.96, 590.0], ["TopMetal1", 1226.56, 590.0], ["TopMetal1", 16.96, 650.0], ["TopMetal1", 92.56, 650.0],
-  ["TopMetal1", 168.16, 650.0], ["TopMetal1", 243.76, 650.0], ["TopMetal1", 319.36, 650.0], ["TopMetal1", 394.96, 650.0],
-  ["TopMetal1", 470.56, 650.0], ["TopMetal1", 546.16, 650.0], ["TopMetal1", 621.76, 650.0], ["TopMetal1", 697.36, 650.0],
-  ["TopMetal1", 772.96, 650.0], ["TopMetal1", 848.56, 650.0], ["TopMetal1", 924.16, 650.0], ["TopMetal1", 999.76, 650.0],
-  ["TopMetal1", 1075.36, 650.0], ["TopMetal1", 1150.96, 650.0], ["TopMetal1", 1226.56, 650.0], ["TopMetal1", 16.96, 710.0],
-  ["TopMetal1", 92.56, 710.0], ["TopMetal1", 168.16, 710.0], ["TopMetal1", 243.76, 710.0], ["TopMetal1", 319.36, 710.0],
-  ["TopMetal1", 394.96, 710.0], ["TopMetal1", 470.56, 710.0], ["TopMetal1", 546.16, 710.0], ["TopMetal1", 621.76, 710.0],
-  ["TopMetal1", 697.36, 710.0], ["TopMetal1", 772.96, 710.0], ["TopMetal1", 848.56, 710.0], ["TopMetal1", 924.16, 710.0],
-  ["TopMetal1", 999.76, 710.0], ["TopMetal1", 1075.36, 710.0], ["TopMetal1", 1150.96, 710.0], ["TopMetal1", 1226.56, 710.0],
-  ["TopMetal1", 16.96, 770.0], ["TopMetal1", 92.56, 770.0], ["TopMetal1", 168.16, 770.0], ["TopMetal1", 243.76, 770.0],
-  ["TopMetal1", 319.36, 770.0], ["TopMetal1", 394.96, 770.0], ["TopMetal1", 470.56, 770.0], ["TopMetal1", 546.16, 770.0],
-  ["TopMetal1", 621.76, 770.0], ["TopMetal1", 697.36, 770.0], ["TopMetal1", 772.96, 770.0], ["TopMetal1", 848.56, 770.0],
-  ["TopMetal1", 924.16, 770.0], ["TopMetal1", 999.76, 770.0], ["TopMetal1", 1075.36, 770.0], ["TopMetal1", 1150.96, 770.0],
-  ["TopMetal1", 1226.56, 770.0], ["TopMetal1", 16.96, 830.0], ["TopMetal1", 92.56, 830.0], ["TopMetal1", 168.16, 830.0],
-  ["TopMetal1", 243.76, 830.0], ["TopMetal1", 319.36, 830.0], ["TopMetal1", 394.96, 830.0], ["TopMetal1", 470.56, 830.0],
-  ["TopMetal1", 546.16, 830.0], ["TopMetal1", 621.76, 830.0], ["TopMetal1", 697.36, 830.0], ["TopMetal1", 772.96, 830.0],
-  ["TopMetal1", 848.56, 830.0], ["TopMetal1", 924.16, 830.0], ["TopMetal1", 999.76, 830.0], ["TopMetal1", 1075.36, 830.0],
-  ["TopMetal1", 1150.96, 830.0], ["TopMetal1", 1226.56, 830.0], ["TopMetal1", 16.96, 890.0], ["TopMetal1", 92.56, 890.0],
-  ["TopMetal1", 168.16, 890.0], ["TopMetal1", 243.76, 890.0], ["TopMetal1", 319.36, 890.0], ["TopMetal1", 394.96, 890.0],
-  ["TopMetal1", 470.56, 890.0], ["TopMetal1", 546.16, 890.0], ["TopMetal1", 621.76, 890.0], ["TopMetal1", 697.36, 890.0],
-  ["TopMetal1", 772.96, 890.0], ["TopMetal1", 848.56, 890.0], ["TopMetal1", 924.16, 890.0], ["TopMetal1", 999.76, 890.0],
-  ["TopMetal1", 1075.36, 890.0], ["TopMetal1", 1150.96, 890.0], ["TopMetal1", 1226.56, 890.0], ["TopMetal1", 16.96, 950.0],
-  ["TopMetal1", 92.56, 950.0], ["TopMetal1", 168.16, 950.0], ["TopMetal1", 243.76, 950.0], ["TopMetal1", 319.36, 950.0],
-  ["TopMetal1", 394.96, 950.0], ["TopMetal1", 470.56, 950.0], ["TopMetal1", 546.16, 950.0], ["TopMetal1", 621.76, 950.0],
-  ["TopMetal1", 697.36, 950.0], ["TopMetal1", 772.96, 950.0], ["TopMetal1", 848.56, 950.0], ["TopMetal1", 924.16, 950.0],
-  ["TopMetal1", 999.76, 950.0], ["TopMetal1", 1075.36, 950.0], ["TopMetal1", 1150.96, 950.0], ["TopMetal1", 1226.56, 950.0],
-  ["TopMetal1", 16.96, 1010.0], ["TopMetal1", 92.56, 1010.0], ["TopMetal1", 168.16, 1010.0], ["TopMetal1", 243.76, 1010.0],
-  ["TopMetal1", 319.36, 1010.0], ["TopMetal1", 394.96, 1010.0], ["TopMetal1", 470.56, 1010.0], ["TopMetal1", 546.16, 1010.0],
-  ["TopMetal1", 621.76, 1010.0], ["TopMetal1", 697.36, 1010.0], ["TopMetal1", 772.96, 1010.0], ["TopMetal1", 848.56, 1010.0],
-  ["TopMetal1", 924.16, 1010.0], ["TopMetal1", 999.76, 1010.0], ["TopMetal1", 1075.36, 1010.0], ["TopMetal1", 1150.96, 1010.0],
-  ["TopMetal1", 1226.56, 1010.0], ["TopMetal1", 16.96, 1070.0], ["TopMetal1", 92.56, 1070.0], ["TopMetal1", 168.16, 1070.0],
-  ["TopMetal1", 243.76, 1070.0], ["TopMetal1", 319.36, 1070.0], ["TopMetal1", 394.96, 1070.0], ["TopMetal1", 470.56, 1070.0],
-  ["TopMetal1", 546.16, 1070.0], ["TopMetal1", 621.76, 1070.0], ["TopMetal1", 697.36, 1070.0], ["TopMetal1", 772.96, 1070.0],
-  ["TopMetal1", 848.56, 1070.0], ["TopMetal1", 924.16, 1070.0], ["TopMetal1", 999.76, 1070.0], ["TopMetal1", 1075.36, 1070.0],
-  ["TopMetal1", 1150.96, 1070.0], ["TopMetal1", 1226.56, 1070.0], ["TopMetal1", 16.96, 1130.0], ["TopMetal1", 92.56, 1130.0],
-  ["TopMetal1", 168.16, 1130.0], ["TopMetal1", 243.76, 1130.0], ["TopMetal1", 319.36, 1130.0], ["TopMetal1", 394.96, 1130.0],
-  ["TopMetal1", 470.56, 1130.0], ["TopMetal1", 546.16, 1130.0], ["TopMetal1", 621.76, 1130.0], ["TopMetal1", 697.36, 1130.0],
-  ["TopMetal1", 772.96, 1130.0], ["TopMetal1", 848.56, 1130.0], ["TopMetal1", 924.16, 1130.0], ["TopMetal1", 999.76, 1130.0],
-  ["TopMetal1", 1075.36, 1130.0], ["TopMetal1", 1150.96, 1130.0], ["TopMetal1", 1226.56, 1130.0], ["TopMetal1", 16.96, 1190.0],
-  ["TopMetal1", 92.56, 1190.0], ["TopMetal1", 168.16, 1190.0], ["TopMetal1", 243.76, 1190.0], ["TopMetal1", 319.36, 1190.0],
-  ["TopMetal1", 394.96, 1190.0], ["TopMetal1", 470.56, 1190.0], ["TopMetal1", 546.16, 1190.0], ["TopMetal1", 621.76, 1190.0],
-  ["TopMetal1", 697.36, 1190.0], ["TopMetal1", 772.96, 1190.0], ["TopMetal1", 848.56, 1190.0], ["TopMetal1", 924.16, 1190.0],
-  ["TopMetal1", 999.76, 1190.0], ["TopMetal1", 1075.36, 1190.0], ["TopMetal1", 1150.96, 1190.0], ["TopMetal1", 1226.56, 1190.0],
-  ["TopMetal1", 16.96, 1250.0], ["TopMetal1", 92.56, 1250.0], ["TopMetal1", 168.16, 1250.0], ["TopMetal1", 243.76, 1250.0],
-  ["TopMetal1", 319.36, 1250.0], ["TopMetal1", 394.96, 1250.0], ["TopMetal1", 470.56, 1250.0], ["TopMetal1", 546.16, 1250.0],
-  ["TopMetal1", 621.76, 1250.0], ["TopMetal1", 697.36, 1250.0], ["TopMetal1", 772.96, 1250.0], ["TopMetal1", 848.56, 1250.0],
-  ["TopMetal1", 924.16, 1250.0], ["TopMetal1", 999.76, 1250.0], ["TopMetal1", 1075.36, 1250.0], ["TopMetal1", 1150.96, 1250.0],
-  ["TopMetal1", 1226.56, 1250.0],
+  ["TopMetal1", 16.96, 8.66], ["TopMetal1", 92.56, 8.66], ["TopMetal1", 168.16, 8.66], ["TopMetal1", 243.76, 8.66],
+  ["TopMetal1", 319.36, 8.66], ["TopMetal1", 394.96, 8.66], ["TopMetal1", 470.56, 8.66], ["TopMetal1", 546.16, 8.66],
+  ["TopMetal1", 621.76, 8.66], ["TopMetal1", 697.36, 8.66], ["TopMetal1", 772.96, 8.66], ["TopMetal1", 848.56, 8.66],
+  ["TopMetal1", 924.16, 8.66], ["TopMetal1", 999.76, 8.66], ["TopMetal1", 1075.36, 8.66], ["TopMetal1", 1150.96, 8.66],
+  ["TopMetal1", 1226.56, 8.66], ["TopMetal1", 16.96, 68.66], ["TopMetal1", 92.56, 68.66], ["TopMetal1", 168.16, 68.66],
+  ["TopMetal1", 243.76, 68.66], ["TopMetal1", 319.36, 68.66], ["TopMetal1", 394.96, 68.66], ["TopMetal1", 470.56, 68.66],
+  ["TopMetal1", 546.16, 68.66], ["TopMetal1", 621.76, 68.66], ["TopMetal1", 697.36, 68.66], ["TopMetal1", 772.96, 68.66],
+  ["TopMetal1", 848.56, 68.66], ["TopMetal1", 924.16, 68.66], ["TopMetal1", 999.76, 68.66], ["TopMetal1", 1075.36, 68.66],
+  ["TopMetal1", 1150.96, 68.66], ["TopMetal1", 1226.56, 68.66], ["TopMetal1", 16.96, 128.66], ["TopMetal1", 92.56, 128.66],
+  ["TopMetal1", 168.16, 128.66], ["TopMetal1", 243.76, 128.66], ["TopMetal1", 319.36, 128.66], ["TopMetal1", 394.96, 128.66],
+  ["TopMetal1", 470.56, 128.66], ["TopMetal1", 546.16, 128.66], ["TopMetal1", 621.76, 128.66], ["TopMetal1", 697.36, 128.66],
+  ["TopMetal1", 772.96, 128.66], ["TopMetal1", 848.56, 128.66], ["TopMetal1", 924.16, 128.66], ["TopMetal1", 999.76, 128.66],
+  ["TopMetal1", 1075.36, 128.66], ["TopMetal1", 1150.96, 128.66], ["TopMetal1", 1226.56, 128.66], ["TopMetal1", 16.96, 188.66],
+  ["TopMetal1", 92.56, 188.66], ["TopMetal1", 168.16, 188.66], ["TopMetal1", 243.76, 188.66], ["TopMetal1", 319.36, 188.66],
+  ["TopMetal1", 394.96, 188.66], ["TopMetal1", 470.56, 188.66], ["TopMetal1", 546.16, 188.66], ["TopMetal1", 621.76, 188.66],
+  ["TopMetal1", 697.36, 188.66], ["TopMetal1", 772.96, 188.66], ["TopMetal1", 848.56, 188.66], ["TopMetal1", 924.16, 188.66],
+  ["TopMetal1", 999.76, 188.66], ["TopMetal1", 1075.36, 188.66], ["TopMetal1", 1150.96, 188.66], ["TopMetal1", 1226.56, 188.66],
+  ["TopMetal1", 16.96, 248.66], ["TopMetal1", 92.56, 248.66], ["TopMetal1", 168.16, 248.66], ["TopMetal1", 243.76, 248.66],
+  ["TopMetal1", 319.36, 248.66], ["TopMetal1", 394.96, 248.66], ["TopMetal1", 470.56, 248.66], ["TopMetal1", 546.16, 248.66],
+  ["TopMetal1", 621.76, 248.66], ["TopMetal1", 697.36, 248.66], ["TopMetal1", 772.96, 248.66], ["TopMetal1", 848.56, 248.66],
+  ["TopMetal1", 924.16, 248.66], ["TopMetal1", 999.76, 248.66], ["TopMetal1", 1075.36, 248.66], ["TopMetal1", 1150.96, 248.66],
+  ["TopMetal1", 1226.56, 248.66], ["TopMetal1", 16.96, 308.66], ["TopMetal1", 92.56, 308.66], ["TopMetal1", 168.16, 308.66],
+  ["TopMetal1", 243.76, 308.66], ["TopMetal1", 319.36, 308.66], ["TopMetal1", 394.96, 308.66], ["TopMetal1", 470.56, 308.66],
+  ["TopMetal1", 546.16, 308.66], ["TopMetal1", 621.76, 308.66], ["TopMetal1", 697.36, 308.66], ["TopMetal1", 772.96, 308.66],
+  ["TopMetal1", 848.56, 308.66], ["TopMetal1", 924.16, 308.66], ["TopMetal1", 999.76, 308.66], ["TopMetal1", 1075.36, 308.66],
+  ["TopMetal1", 1150.96, 308.66], ["TopMetal1", 1226.56, 308.66], ["TopMetal1", 16.96, 368.66], ["TopMetal1", 92.56, 368.66],
+  ["TopMetal1", 168.16, 368.66], ["TopMetal1", 243.76, 368.66], ["TopMetal1", 319.36, 368.66], ["TopMetal1", 394.96, 368.66],
+  ["TopMetal1", 470.56, 368.66], ["TopMetal1", 546.16, 368.66], ["TopMetal1", 621.76, 368.66], ["TopMetal1", 697.36, 368.66],
+  ["TopMetal1", 772.96, 368.66], ["TopMetal1", 848.56, 368.66], ["TopMetal1", 924.16, 368.66], ["TopMetal1", 999.76, 368.66],
+  ["TopMetal1", 1075.36, 368.66], ["TopMetal1", 1150.96, 368.66], ["TopMetal1", 1226.56, 368.66], ["TopMetal1", 16.96, 428.66],
+  ["TopMetal1", 92.56, 428.66], ["TopMetal1", 168.16, 428.66], ["TopMetal1", 243.76, 428.66], ["TopMetal1", 319.36, 428.66],
+  ["TopMetal1", 394.96, 428.66], ["TopMetal1", 470.56, 428.66], ["TopMetal1", 546.16, 428.66], ["TopMetal1", 621.76, 428.66],
+  ["TopMetal1", 697.36, 428.66], ["TopMetal1", 772.96, 428.66], ["TopMetal1", 848.56, 428.66], ["TopMetal1", 924.16, 428.66],
+  ["TopMetal1", 999.76, 428.66], ["TopMetal1", 1075.36, 428.66], ["TopMetal1", 1150.96, 428.66], ["TopMetal1", 1226.56, 428.66],
+  ["TopMetal1", 16.96, 488.66], ["TopMetal1", 92.56, 488.66], ["TopMetal1", 168.16, 488.66], ["TopMetal1", 243.76, 488.66],
+  ["TopMetal1", 319.36, 488.66], ["TopMetal1", 394.96, 488.66], ["TopMetal1", 470.56, 488.66], ["TopMetal1", 546.16, 488.66],
+  ["TopMetal1", 621.76, 488.66], ["TopMetal1", 697.36, 488.66], ["TopMetal1", 772.96, 488.66], ["TopMetal1", 848.56, 488.66],
+  ["TopMetal1", 924.16, 488.66], ["TopMetal1", 999.76, 488.66], ["TopMetal1", 1075.36, 488.66], ["TopMetal1", 1150.96, 488.66],
+  ["TopMetal1", 1226.56, 488.66], ["TopMetal1", 16.96, 548.66], ["TopMetal1", 92.56, 548.66], ["TopMetal1", 168.16, 548.66],
+  ["TopMetal1", 243.76, 548.66], ["TopMetal1", 319.36, 548.66], ["TopMetal1", 394.96, 548.66], ["TopMetal1", 470.56, 548.66],
+  ["TopMetal1", 546.16, 548.66], ["TopMetal1", 621.76, 548.66], ["TopMetal1", 697.36, 548.66], ["TopMetal1", 772.96, 548.66],
+  ["TopMetal1", 848.56, 548.66], ["TopMetal1", 924.16, 548.66], ["TopMetal1", 999.76, 548.66], ["TopMetal1", 1075.36, 548.66],
+  ["TopMetal1", 1150.96, 548.66], ["TopMetal1", 1226.56, 548.66], ["TopMetal1", 16.96, 608.66], ["TopMetal1", 92.56, 608.66],
+  ["TopMetal1", 168.16, 608.66], ["TopMetal1", 243.76, 608.66], ["TopMetal1", 319.36, 608.66], ["TopMetal1", 394.96, 608.66],
+  ["TopMetal1", 470.56, 608.66], ["TopMetal1", 546.16, 608.66], ["TopMetal1", 621.76, 608.66], ["TopMetal1", 697.36, 608.66],
+  ["TopMetal1", 772.96, 608.66], ["TopMetal1", 848.56, 608.66], ["TopMetal1", 924.16, 608.66], ["TopMetal1", 999.76, 608.66],
+  ["TopMetal1", 1075.36, 608.66], ["TopMetal1", 1150.96, 608.66], ["TopMetal1", 1226.56, 608.66], ["TopMetal1", 16.96, 668.66],
+  ["TopMetal1", 92.56, 668.66], ["TopMetal1", 168.16, 668.66], ["TopMetal1", 243.76, 668.66], ["TopMetal1", 319.36, 668.66],
+  ["TopMetal1", 394.96, 668.66], ["TopMetal1", 470.56, 668.66], ["TopMetal1", 546.16, 668.66], ["TopMetal1", 621.76, 668.66],
+  ["TopMetal1", 697.36, 668.66], ["TopMetal1", 772.96, 668.66], ["TopMetal1", 848.56, 668.66], ["TopMetal1", 924.16, 668.66],
+  ["TopMetal1", 999.76, 668.66], ["TopMetal1", 1075.36, 668.66], ["TopMetal1", 1150.96, 668.66], ["TopMetal1", 1226.56, 668.66],
+  ["TopMetal1", 16.96, 728.66], ["TopMetal1", 92.56, 728.66], ["TopMetal1", 168.16, 728.66], ["TopMetal1", 243.76, 728.66],
+  ["TopMetal1", 319.36, 728.66], ["TopMetal1", 394.96, 728.66], ["TopMetal1", 470.56, 728.66], ["TopMetal1", 546.16, 728.66],
+  ["TopMetal1", 621.76, 728.66], ["TopMetal1", 697.36, 728.66], ["TopMetal1", 772.96, 728.66], ["TopMetal1", 848.56, 728.66],
+  ["TopMetal1", 924.16, 728.66], ["TopMetal1", 999.76, 728.66], ["TopMetal1", 1075.36, 728.66], ["TopMetal1", 1150.96, 728.66],
+  ["TopMetal1", 1226.56, 728.66], ["TopMetal1", 16.96, 788.66], ["TopMetal1", 92.56, 788.66], ["TopMetal1", 168.16, 788.66],
+  ["TopMetal1", 243.76, 788.66], ["TopMetal1", 319.36, 788.66], ["TopMetal1", 394.96, 788.66], ["TopMetal1", 470.56, 788.66],
+  ["TopMetal1", 546.16, 788.66], ["TopMetal1", 621.76, 788.66], ["TopMetal1", 697.36, 788.66], ["TopMetal1", 772.96, 788.66],
+  ["TopMetal1", 848.56, 788.66], ["TopMetal1", 924.16, 788.66], ["TopMetal1", 999.76, 788.66], ["TopMetal1", 1075.36, 788.66],
+  ["TopMetal1", 1150.96, 788.66], ["TopMetal1", 1226.56, 788.66], ["TopMetal1", 16.96, 848.66], ["TopMetal1", 92.56, 848.66],
+  ["TopMetal1", 168.16, 848.66], ["TopMetal1", 243.76, 848.66], ["TopMetal1", 319.36, 848.66], ["TopMetal1", 394.96, 848.66],
+  ["TopMetal1", 470.56, 848.66], ["TopMetal1", 546.16, 848.66], ["TopMetal1", 621.76, 848.66], ["TopMetal1", 697.36, 848.66],
+  ["TopMetal1", 772.96, 848.66], ["TopMetal1", 848.56, 848.66], ["TopMetal1", 924.16, 848.66], ["TopMetal1", 999.76, 848.66],
+  ["TopMetal1", 1075.36, 848.66], ["TopMetal1", 1150.96, 848.66], ["TopMetal1", 1226.56, 848.66], ["TopMetal1", 16.96, 908.66],
+  ["TopMetal1", 92.56, 908.66], ["TopMetal1", 168.16, 908.66], ["TopMetal1", 243.76, 908.66], ["TopMetal1", 319.36, 908.66],
+  ["TopMetal1", 394.96, 908.66], ["TopMetal1", 470.56, 908.66], ["TopMetal1", 546.16, 908.66], ["TopMetal1", 621.76, 908.66],
+  ["TopMetal1", 697.36, 908.66], ["TopMetal1", 772.96, 908.66], ["TopMetal1", 848.56, 908.66], ["TopMetal1", 924.16, 908.66],
+  ["TopMetal1", 999.76, 908.66], ["TopMetal1", 1075.36, 908.66], ["TopMetal1", 1150.96, 908.66], ["TopMetal1", 1226.56, 908.66],
+  ["TopMetal1", 16.96, 968.66], ["TopMetal1", 92.56, 968.66], ["TopMetal1", 168.16, 968.66], ["TopMetal1", 243.76, 968.66],
+  ["TopMetal1", 319.36, 968.66], ["TopMetal1", 394.96, 968.66], ["TopMetal1", 470.56, 968.66], ["TopMetal1", 546.16, 968.66],
+  ["TopMetal1", 621.76, 968.66], ["TopMetal1", 697.36, 968.66], ["TopMetal1", 772.96, 968.66], ["TopMetal1", 848.56, 968.66],
+  ["TopMetal1", 924.16, 968.66], ["TopMetal1", 999.76, 968.66], ["TopMetal1", 1075.36, 968.66], ["TopMetal1", 1150.96, 968.66],
+  ["TopMetal1", 1226.56, 968.66], ["TopMetal1", 16.96, 1028.66], ["TopMetal1", 92.56, 1028.66], ["TopMetal1", 168.16, 1028.66],
+  ["TopMetal1", 243.76, 1028.66], ["TopMetal1", 319.36, 1028.66], ["TopMetal1", 394.96, 1028.66], ["TopMetal1", 470.56, 1028.66],
+  ["TopMetal1", 546.16, 1028.66], ["TopMetal1", 621.76, 1028.66], ["TopMetal1", 697.36, 1028.66], ["TopMetal1", 772.96, 1028.66],
+  ["TopMetal1", 848.56, 1028.66], ["TopMetal1", 924.16, 1028.66], ["TopMetal1", 999.76, 1028.66], ["TopMetal1", 1075.36, 1028.66],
+  ["TopMetal1", 1150.96, 1028.66], ["TopMetal1", 1226.56, 1028.66], ["TopMetal1", 16.96, 1088.66], ["TopMetal1", 92.56, 1088.66],
+  ["TopMetal1", 168.16, 1088.66], ["TopMetal1", 243.76, 1088.66], ["TopMetal1", 319.36, 1088.66], ["TopMetal1", 394.96, 1088.66],
+  ["TopMetal1", 470.56, 1088.66], ["TopMetal1", 546.16, 1088.66], ["TopMetal1", 621.76, 1088.66], ["TopMetal1", 697.36, 1088.66],
+  ["TopMetal1", 772.96, 1088.66], ["TopMetal1", 848.56, 1088.66], ["TopMetal1", 924.16, 1088.66], ["TopMetal1", 999.76, 1088.66],
+  ["TopMetal1", 1075.36, 1088.66], ["TopMetal1", 1150.96, 1088.66], ["TopMetal1", 1226.56, 1088.66], ["TopMetal1", 16.96, 1148.66],
+  ["TopMetal1", 92.56, 1148.66], ["TopMetal1", 168.16, 1148.66], ["TopMetal1", 243.76, 1148.66], ["TopMetal1", 319.36, 1148.66],
+  ["TopMetal1", 394.96, 1148.66], ["TopMetal1", 470.56, 1148.66], ["TopMetal1", 546.16, 1148.66], ["TopMetal1", 621.76, 1148.66],
+  ["TopMetal1", 697.36, 1148.66], ["TopMetal1", 772.96, 1148.66], ["TopMetal1", 848.56, 1148.66], ["TopMetal1", 924.16, 1148.66],
+  ["TopMetal1", 999.76, 1148.66], ["TopMetal1", 1075.36, 1148.66], ["TopMetal1", 1150.96, 1148.66], ["TopMetal1", 1226.56, 1148.66],
+  ["TopMetal1", 16.96, 1208.66], ["TopMetal1", 92.56, 1208.66], ["TopMetal1", 168.16, 1208.66], ["TopMetal1", 243.76, 1208.66],
+  ["TopMetal1", 319.36, 1208.66], ["TopMetal1", 394.96, 1208.66], ["TopMetal1", 470.56, 1208.66], ["TopMetal1", 546.16, 1208.66],
+  ["TopMetal1", 621.76, 1208.66], ["TopMetal1", 697.36, 1208.66], ["TopMetal1", 772.96, 1208.66], ["TopMetal1", 848.56, 1208.66],
+  ["TopMetal1", 924.16, 1208.66], ["TopMetal1", 999.76, 1208.66], ["TopMetal1", 1075.36, 1208.66], ["TopMetal1", 1150.96, 1208.66],
+  ["TopMetal1", 1226.56, 1208.66],
 ]

@@ -69,3 +69,39 @@ scheme = "static"
 from = ["scan_in"]
 to = ["u_port*.scan_in"]
 reason = "a partition's chain input reaches only scan data pins, which scan_en at 0 leaves unselected in function"
+
+# Supply reaches the block from a core ring that the pad ring feeds, so it enters only
+# where the TopMetal2 straps, which run east to west, end on the west and east edges.
+# The ring is open at the northeast keep-out, so the straps that stop there are fed from
+# the west alone. The lines below are written by flow/power_sources.py from the final DEF.
+[power]
+sources.VDD = [
+  ["TopMetal2", 3.36, 6.00], ["TopMetal2", 3.36, 53.78], ["TopMetal2", 3.36, 113.78], ["TopMetal2", 3.36, 173.78],
+  ["TopMetal2", 3.36, 233.78], ["TopMetal2", 3.36, 293.78], ["TopMetal2", 3.36, 353.78], ["TopMetal2", 3.36, 413.78],
+  ["TopMetal2", 3.36, 473.78], ["TopMetal2", 3.36, 533.78], ["TopMetal2", 3.36, 593.78], ["TopMetal2", 3.36, 653.78],
+  ["TopMetal2", 3.36, 713.78], ["TopMetal2", 3.36, 773.78], ["TopMetal2", 3.36, 833.78], ["TopMetal2", 3.36, 893.78],
+  ["TopMetal2", 3.36, 953.78], ["TopMetal2", 3.36, 1013.78], ["TopMetal2", 3.36, 1073.78], ["TopMetal2", 3.36, 1133.78],
+  ["TopMetal2", 3.36, 1193.78], ["TopMetal2", 3.36, 1253.78], ["TopMetal2", 3.36, 1313.78], ["TopMetal2", 3.36, 1373.78],
+  ["TopMetal2", 3.36, 1433.78], ["TopMetal2", 3.36, 1493.78], ["TopMetal2", 5075.04, 6.00], ["TopMetal2", 5075.04, 53.78],
+  ["TopMetal2", 5075.04, 113.78], ["TopMetal2", 5075.04, 173.78], ["TopMetal2", 5075.04, 233.78], ["TopMetal2", 5075.04, 293.78],
+  ["TopMetal2", 5075.04, 353.78], ["TopMetal2", 5075.04, 413.78], ["TopMetal2", 5075.04, 473.78], ["TopMetal2", 5075.04, 533.78],
+  ["TopMetal2", 5075.04, 593.78], ["TopMetal2", 5075.04, 653.78], ["TopMetal2", 5075.04, 713.78], ["TopMetal2", 5075.04, 773.78],
+  ["TopMetal2", 5075.04, 833.78], ["TopMetal2", 5075.04, 893.78], ["TopMetal2", 5075.04, 953.78], ["TopMetal2", 5075.04, 1013.78],
+  ["TopMetal2", 5075.04, 1073.78], ["TopMetal2", 5075.04, 1133.78], ["TopMetal2", 5075.04, 1193.78], ["TopMetal2", 5075.04, 1253.78],
+  ["TopMetal2", 5075.04, 1313.78], ["TopMetal2", 5075.04, 1373.78],
+]
+sources.VSS = [
+  ["TopMetal2", 3.36, 10.00], ["TopMetal2", 3.36, 23.78], ["TopMetal2", 3.36, 83.78], ["TopMetal2", 3.36, 143.78],
+  ["TopMetal2", 3.36, 203.78], ["TopMetal2", 3.36, 263.78], ["TopMetal2", 3.36, 323.78], ["TopMetal2", 3.36, 383.78],
+  ["TopMetal2", 3.36, 443.78], ["TopMetal2", 3.36, 503.78], ["TopMetal2", 3.36, 563.78], ["TopMetal2", 3.36, 623.78],
+  ["TopMetal2", 3.36, 683.78], ["TopMetal2", 3.36, 743.78], ["TopMetal2", 3.36, 803.78], ["TopMetal2", 3.36, 863.78],
+  ["TopMetal2", 3.36, 923.78], ["TopMetal2", 3.36, 983.78], ["TopMetal2", 3.36, 1043.78], ["TopMetal2", 3.36, 1103.78],
+  ["TopMetal2", 3.36, 1163.78], ["TopMetal2", 3.36, 1223.78], ["TopMetal2", 3.36, 1283.78], ["TopMetal2", 3.36, 1343.78],
+  ["TopMetal2", 3.36, 1403.78], ["TopMetal2", 3.36, 1463.78], ["TopMetal2", 3.36, 1523.78], ["TopMetal2", 5075.04, 10.00],
+  ["TopMetal2", 5075.04, 23.78], ["TopMetal2", 5075.04, 83.78], ["TopMetal2", 5075.04, 143.78], ["TopMetal2", 5075.04, 203.78],
+  ["TopMetal2", 5075.04, 263.78], ["TopMetal2", 5075.04, 323.78], ["TopMetal2", 5075.04, 383.78], ["TopMetal2", 5075.04, 443.78],
+  ["TopMetal2", 5075.04, 503.78], ["TopMetal2", 5075.04, 563.78], ["TopMetal2", 5075.04, 623.78], ["TopMetal2", 5075.04, 683.78],
+  ["TopMetal2", 5075.04, 743.78], ["TopMetal2", 5075.04, 803.78], ["TopMetal2", 5075.04, 863.78], ["TopMetal2", 5075.04, 923.78],
+  ["TopMetal2", 5075.04, 983.78], ["TopMetal2", 5075.04, 1043.78], ["TopMetal2", 5075.04, 1103.78], ["TopMetal2", 5075.04, 1163.78],
+  ["TopMetal2", 5075.04, 1223.78], ["TopMetal2", 5075.04, 1283.78], ["TopMetal2", 5075.04, 1343.78],
+]
