@@ -69,3 +69,16 @@ if {[llength [get_fanout -from $scan_inputs -endpoints_only -flat]]} {
   set_max_delay 8.0 -ignore_clock_latency -from $scan_inputs
   set_false_path -hold -from $scan_inputs
 }
+
+# Views
+# A timing model can't hold a bound that ignores clock latency, so the views get no arc for
+# these pins. The bounds above hold everywhere else.
+if {[info exists ::sdc_for_views] && $::sdc_for_views} {
+  # Resets, link_up and link_training, bounded above without clock latency
+  set_false_path -from $async_inputs
+  # scan_in in function, bounded above without clock latency
+  set_false_path -from $scan_inputs
+  # Sideband outputs, sampled by the MACs without a clock. The model writer drops false
+  # paths given with -to, so the buffers that drive these ports are disabled instead.
+  set_disable_timing [get_pins -of_objects [get_nets -of_objects $sideband_outputs] -filter "direction == output"]
+}
