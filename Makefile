@@ -106,7 +106,7 @@ CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-layout ci-signoff
 
-ci: ci-layout ci-signoff credit_return
+ci: ci-layout ci-signoff credit_return arbiter_check
 
 ci-layout:
 	$(MAKE) LEVEL=psw_port synth
@@ -143,21 +143,43 @@ credit_return:
 	@grep -q "^BENCH FAIL" $(CREDIT_DIR)/run_bad.log && echo "credit return check fails on a 6-cycle budget, as it must"
 
 # Sign-off of both levels from the netlists: the partition to GDS with its views, its own
-# measures and its whole sign-off run, then the top on those views, its measures, flat
-# timing, the scan simulations and the top's whole sign-off run, which takes the
-# partition's report as its macro's.
+# measures and its whole sign-off run, then the top on those views, its measures, the scan
+# simulations and the top's whole sign-off run, which takes the partition's report as its
+# macro's. Flat timing reads each level's sign-off extraction, so it comes last, with the
+# hold-buffer split and the stricter antenna deck on both GDS files.
+# Both runs hold the release bars, under which nothing may be open.
+SIGNOFF_FLAGS ?= --release
+
 .PHONY: signoff
 
 signoff:
 	$(MAKE) LEVEL=psw_port synth
 	$(MAKE) LEVEL=redbud_psw synth
 	$(MAKE) layout measure
-	signoff run signoff/psw_port.toml --out $(BUILD)/signoff_psw_port
-	$(MAKE) top_gds top_measure flat_timing scan_sim reset_x_sim
-	signoff run signoff/redbud_psw.toml --out $(BUILD)/signoff_redbud_psw
+	signoff run signoff/psw_port.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_psw_port
+	$(MAKE) top_gds top_measure scan_sim reset_x_sim
+	signoff run signoff/redbud_psw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_redbud_psw
+	$(MAKE) flat_timing hold_causes antenna_strict
 
 # Mutants over the whole RTL, drawn at the top, whose bench tests every partition
 .PHONY: mutants
 
 mutants:
 	signoff run signoff/redbud_psw.toml --only lock,design,bench,mutants --out $(BUILD)/mutants
+
+# The kit's extra DRC rules on the top's GDS, which its own sign-off runs leave out at
+# this size. The configuration is the top's with the extra rules switched on.
+DRC_EXTRA_DIR := $(BUILD)/drc_extra
+.PHONY: drc_extra
+
+drc_extra:
+	mkdir -p $(DRC_EXTRA_DIR)
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e '1a patience = 8' signoff/redbud_psw.toml > $(DRC_EXTRA_DIR)/redbud_psw.toml
+	grep -q '^extra_rules = true' $(DRC_EXTRA_DIR)/redbud_psw.toml
+	signoff run $(DRC_EXTRA_DIR)/redbud_psw.toml --only drc --out $(BUILD)/signoff_drc_extra
+
+-include flow/flat_timing.mk
+-include flow/handoff.mk
+-include flow/antenna_strict.mk
+-include flow/hold_report.mk
+-include tests/arbiter/arbiter.mk

@@ -72,7 +72,18 @@ destination arbiter's slice. There the arbiter checks it against the
 credits and replay space a cycle ahead, and in the next cycle picks by
 round robin, commits the credits and grants, so the grant comes three
 cycles after the offer. Only the grant and the crossbar select span the
-band in the grant cycle. The route unit pops the head one cycle after the
+band in the grant cycle.
+
+The commit itself is a register. The grant cycle only picks and loads the
+picked offer's new counts (formed a cycle earlier, with the fit) into a
+commit register, and the counts take it at the next edge. Until then every
+reader sees the counts with the pending commit applied: the next fit check,
+and the credit status for the other ports, which forms both versions side
+by side and picks one last because the limits arrive late from the
+partitions. So the arbiter's outputs are the same in every cycle as with
+the counts written in the grant cycle, and the grant's path ends at the
+commit register. Written in the grant cycle, the count update was the
+slowest path of the top and was met only by delaying 27 register clocks. The route unit pops the head one cycle after the
 grant, the partition samples the pop a cycle later and launches the first
 word of the stream four cycles after that. The arbiters and the route
 units count the words of every TLP they grant, so the next grant for a
@@ -324,6 +335,17 @@ expect 13,000 to 22,000 um2.
 The static drop limit of 2.5% per rail is shared between the levels,
 since their drops add: 1.5% in the partition and 1.0% at the top.
 
+Hold repair aims each stage a little above zero slack, on top of the
+50 ps of hold uncertainty that the constraints hold. The margin covers
+what the stage can't see: the placement estimate before routing, and the
+difference between the flow's extraction and sign-off's minimum RC after
+it. The partition repairs to 0.10 ns, because its SRAM pins have long hold
+requirements on short wires that the estimate reads light. The top
+repairs to 0.05 ns, which is enough for register-to-register paths in one
+domain, and its shift ECO pads late scan outputs to 0.10 ns. The hold
+report (section Repair margins) gives each stage's margin and what it
+left at sign-off.
+
 Floorplan
 ---------
 
@@ -362,6 +384,20 @@ TopMetal1. The SRAMs' supply pins run on Metal4 and are crossed by Metal5
 stripes. The partition's supply pins are its TopMetal1 stripes. The top
 routes on Metal1 to TopMetal1, puts its grid on TopMetal2 and joins the
 partitions' TopMetal1 stripes by a macro grid.
+
+The chip's supply reaches the block from a core ring that the pad ring
+feeds, as is usual for a die of 5.1 by 1.5 mm. The top's TopMetal2 straps
+run east to west at a 60 um pitch, so the ring meets them only where they
+end on the west and east edges. The ring can't enter the northeast
+keep-out, which holds the monitor's analog routing, so the straps in its
+rows are fed from the west alone. The ring's north and south sides run
+along the straps, and the south side faces the PHYs, so we count no supply
+from them. Lateral current then flows on TopMetal2 for up to 2.5 mm, and
+the straps are 12 um wide to keep the top within its 1.0% share. With
+4 um straps the north band dropped 1.7%, since it holds 57 mW of the top's
+own cells under only a few straps. Sign-off feeds the top at those strap
+ends, and each partition where the top's straps cross its TopMetal1
+straps.
 
 Resets
 ------
