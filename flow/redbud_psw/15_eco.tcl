@@ -16,18 +16,29 @@ set before [eco_snapshot]
 set block [ord::get_db_block]
 
 # Repair
-# Slew first. A few single-drive gates in the crossbar read up to 2.66 ns on the
-# extracted wires, past the library's 2.51 ns, where the global routes had them
-# inside the margin. Each such driver is upsized, since a repair that buffers
-# takes the routed wires off every net that it touches.
+# Slew and load first. A few single-drive gates read past the library's slew or
+# capacitance limit on the extracted wires (2.66 ns against 2.51, 307 fF against 300)
+# where the global routes had them inside the margin. Each such driver is upsized,
+# since a repair that buffers takes the routed wires off every net that it touches.
 eco_start
 set slew_limit [expr {(1.0 - $repair_margin / 100.0) * $eco_slew_limit}]
-set upsized 0
+set drivers {}
 foreach pin [get_pins -hierarchical -filter "direction == output"] {
-  if {[get_property $pin slew_max] <= $slew_limit} {
-    continue
+  if {[get_property $pin slew_max] > $slew_limit} {
+    lappend drivers [get_full_name [get_cells -of_objects $pin]]
   }
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+}
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+foreach line [split [sta::redirect_string_end] "\n"] {
+  if {[regexp {^(\S+)/\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> driver]} {
+    lappend drivers $driver
+  }
+}
+
+set upsized 0
+foreach driver [lsort -unique $drivers] {
+  set inst [[ord::get_db_block] findInst $driver]
   if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
     continue
   }
@@ -43,7 +54,7 @@ foreach pin [get_pins -hierarchical -filter "direction == output"] {
     }
   }
 }
-puts "eco: $upsized drivers upsized for slew"
+puts "eco: $upsized drivers upsized for slew or load"
 repair_timing -setup -setup_margin $eco_setup_margin
 
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
