@@ -67,3 +67,28 @@ the PIPE transmit path (0.4 to 0.6 ns of slack at slow), PIPE receive hold
 to 22,000 um2 against 28,800, the replay buffer against the Ack round
 trip, the one-cycle arbiter across the band, the IR-drop split and the
 ordering rules.
+
+Review of the later changes
+---------------------------
+
+The arbiter's commit register, the supply entry at the strap ends and the
+hold margins by stage were reviewed the same way, from the requirements
+and the plan alone.
+
+======  ==============================================================  ========  ==============================================================  ====================================
+id      failing case                                                    severity  fix                                                             covered by
+======  ==============================================================  ========  ==============================================================  ====================================
+R18     DL_Up falls while a commit is pending. If the counts took the   serious   The clear of the counts also drops the pending commit and     ``make arbiter_check`` (links drop
+        commit after the clear, the port would come back with part of            wins over it, and no grant is made while DL_Up is low (the     with commits pending, outputs equal
+        its credits used for good.                                               RTL did so already; the plan now says it).                     to the frozen arbiter's); bench
+                                                                                                                                                ``link_control``
+R19     The plan's one-cycle check, grant and steer rests on the        moderate  The plan states that the outputs equal those with the counts  ``make arbiter_check``: 4 x 10^6
+        commit register giving the same outputs as counts written in             written in the grant cycle, and why.                           random cycles and a bounded proof
+        the grant cycle, which it didn't argue.                                                                                                 over 8 cycles
+R20     The rows that end at the keep-out are fed from the west only,   moderate  The plan gives the 4.8 mm and the measured drop.              sign-off ``ir`` with the strap-end
+        4.8 mm from the feed, which the plan's 2.5 mm left out.                                                                                 feed points (0.75%)
+R21     A stream granted just before a link loss may still be on its    moderate  None in this work: the commit register leaves the grant      not analysed further (open)
+        way into the port while it empties its replay buffer.                    timing as it was. Listed under the README's open items.
+R22     The plan didn't say at which corners hold is repaired, nor      minor     The plan names slow and fast for repair, typical for flat     flat timing at slow, typical, fast
+        that the margin comes on top of the 5% derate.                           timing, and the derate in the flow's constraints.
+======  ==============================================================  ========  ==============================================================  ====================================

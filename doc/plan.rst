@@ -83,7 +83,13 @@ by side and picks one last because the limits arrive late from the
 partitions. So the arbiter's outputs are the same in every cycle as with
 the counts written in the grant cycle, and the grant's path ends at the
 commit register. Written in the grant cycle, the count update was the
-slowest path of the top and was met only by delaying 27 register clocks. The route unit pops the head one cycle after the
+slowest path of the top and was met only by delaying 27 register clocks.
+A link that goes down clears the counts at the next edge and drops a
+pending commit with them, and no grant is made while DL_Up is low, so a
+grant just before the drop leaves nothing behind. When a head of the
+turn doesn't fit, its credit type is reserved for it, and other slots'
+offers of that type wait until it is granted or withdrawn, so a large TLP
+is not passed over for ever by small ones of the same type. The route unit pops the head one cycle after the
 grant, the partition samples the pop a cycle later and launches the first
 word of the stream four cycles after that. The arbiters and the route
 units count the words of every TLP they grant, so the next grant for a
@@ -336,7 +342,9 @@ The static drop limit of 2.5% per rail is shared between the levels,
 since their drops add: 1.5% in the partition and 1.0% at the top.
 
 Hold repair aims each stage a little above zero slack, on top of the
-50 ps of hold uncertainty that the constraints hold. The margin covers
+50 ps of hold uncertainty and the 5% derate that the flow's constraints
+hold as sign-off's do. Every repair runs at the slow and fast corners;
+the typical corner is left to flat timing, which checks it. The margin covers
 what the stage can't see: the placement estimate before routing, and the
 difference between the flow's extraction and sign-off's minimum RC after
 it. The partition repairs to 0.10 ns, because its SRAM pins have long hold
@@ -393,9 +401,12 @@ keep-out, which holds the monitor's analog routing, so the straps in its
 rows are fed from the west alone. The ring's north and south sides run
 along the straps, and the south side faces the PHYs, so we count no supply
 from them. Lateral current then flows on TopMetal2 for up to 2.5 mm, and
+for up to 4.8 mm in the two or three rows that end at the keep-out, and
 the straps are 12 um wide to keep the top within its 1.0% share. With
 4 um straps the north band dropped 1.7%, since it holds 57 mW of the top's
-own cells under only a few straps. Sign-off feeds the top at those strap
+own cells under only a few straps. With 12 um straps the worst drop is
+0.75%, half-way along the band at its clock trunk, in sign-off's drop
+map with these feed points, the rows fed from the west alone included. Sign-off feeds the top at those strap
 ends, and each partition where the top's straps cross its TopMetal1
 straps.
 

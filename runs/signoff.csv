@@ -14,16 +14,16 @@ psw_port,synth_cells,16913
 psw_port,timed_endpoints,23652
 psw_port,wire_length_um,1.42067e+06
 redbud_psw,bench_line_rate_pct,100
-redbud_psw,cell_area_um2,781199
+redbud_psw,cell_area_um2,789012
 redbud_psw,core_area_um2,7.80258e+06
 redbud_psw,die_area_um2,7.85131e+06
-redbud_psw,excepted_endpoints,1558
+redbud_psw,excepted_endpoints,1568
 redbud_psw,exceptions,20
-redbud_psw,hold_slack_ns,0.052205
+redbud_psw,hold_slack_ns,0.091034
 redbud_psw,max_delays_ns,48
 redbud_psw,period_ns,8
-redbud_psw,power_mw,200.255
-redbud_psw,setup_slack_ns,0.164613
-redbud_psw,synth_cells,32960
-redbud_psw,timed_endpoints,42251
-redbud_psw,wire_length_um,3.67452e+06
+redbud_psw,power_mw,201.154
+redbud_psw,setup_slack_ns,0.612046
+redbud_psw,synth_cells,33500
+redbud_psw,timed_endpoints,42904
+redbud_psw,wire_length_um,3.72126e+06
