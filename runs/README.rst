@@ -23,6 +23,8 @@ partition_route_2          psw_port    96552e0  GDS, sign-off   +0.655    0     
 top_route_2                redbud_psw  6d45a41  GDS, sign-off   +0.098    0          +0.050    0            0      770,311
 partition_route_3          psw_port    dd3c1bb  GDS, sign-off   +0.411    0          +0.066    9 edges      0      409,207, util 51.9%
 top_route_3                redbud_psw  dd3c1bb  GDS, sign-off   +0.165    0          +0.052    0            0      781,199
+partition_route_4          psw_port    ba4c81f  GDS, sign-off   +0.411    0          +0.066    9 edges      0      409,207, util 51.9%
+top_route_4                redbud_psw  ba4c81f  GDS, sign-off   +0.612    0          +0.091    2 gcells     0      789,012
 =========================  ==========  =======  ==============  ========  =========  ========  ===========  =====  ==================
 
 In top_place_5 the placement estimate gave -0.567 ns (arbiter pick into
@@ -30,11 +32,14 @@ the consumed counts), and the global route +0.050 ns.
 
 Records: ``trial_synthesis.rst`` (cell counts and the choice of
 ``REPLAY_ENTRIES``), ``partition_place.rst``, ``top_place.rst``,
-``partition_route.rst``, ``top_route.rst``, ``scan_shift.rst``. The whole
-sign-off runs of partition_route_3 and top_route_3 on commit dd3c1bb, both
-SIGNOFF PASS, are excerpted in ``signoff_psw_port.txt`` and
-``signoff_redbud_psw.txt``; ``signoff.csv`` holds their main figures, as
-the sign-off command wrote them with ``--record``. The runs of
+``partition_route.rst``, ``top_route.rst``, ``scan_shift.rst``,
+``flat_timing.rst``, ``ir_drop.rst``, ``antenna_strict.rst``,
+``handoff.rst`` and ``mutants_partition.rst``. The whole sign-off runs of partition_route_4 and
+top_route_4 on commit ba4c81f, both SIGNOFF PASS, are excerpted in
+``signoff_psw_port.txt`` and ``signoff_redbud_psw.txt``; ``signoff.csv``
+holds their main figures, as the sign-off command wrote them with
+``--record``. partition_route_4 is partition_route_3's layout (the same
+DEF) with its views written again from each corner's own extraction. The runs of
 partition_route_2 and top_route_2 on commit 07aed88 had passed too, before
 the Ack scheduler fix.
 Pictures: ``psw_port_place.png``, ``psw_port_route.png``,
@@ -49,3 +54,7 @@ In top_route_2 and top_route_3 the DRC column is the kit's main deck, which foun
 its extra rules were left out, as at a release of over 10,000 cells. The
 partition's DRC includes them. The overflow column of the partition counts
 gcell edges over the adjusted capacity that still have free tracks.
+
+In top_route_4 the overflow column counts gcells one track over their
+adjusted capacity after repair, with free tracks reported there; the
+detailed router left no violation.

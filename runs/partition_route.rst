@@ -191,3 +191,25 @@ into its core_clk capture register::
 
 The global route left 9 gcell edges over the adjusted capacity, each with
 free tracks, and detailed routing closed with no violation.
+
+Fourth run: views from each corner's own extraction
+---------------------------------------------------
+
+Run partition_route_4 (commit ba4c81f) is the layout of partition_route_3,
+rebuilt to the same DEF. Its extraction now gives each cut the kit's
+resistance and writes one SPEF a corner with sign-off's capacitance scale,
+and each timing view reads its own corner's. The views written before read
+the platform's wire values, with a tenth of the cuts' resistance, so the
+top's model of a partition read PIPE receive hold and transmit setup 20 to
+100 ps better than flat timing on sign-off's extraction (``handoff.rst``).
+The partition's own sign-off figures did not move: setup +0.411 ns, hold
++0.066 ns at fast, hold buffers 1.63 %, and its whole run passed with 30
+checks. Its IR-drop feed points now lie exactly on the crossings with the
+top's straps, 18.66 um north of where they were, which moved the drop by
+less than 0.02 %.
+
+Mutants: 26 of 30 (27 before) and 16 of 20 in control, as before.
+Survivors 15 (``ig_pop_type_q`` never reset) and 91 (the payload end
+mark's condition inverted) are new, and 111 is now caught. The partition's
+RTL and bench did not change; the top's arbiter did, and the partition is
+tested where it stands, in the top's bench.

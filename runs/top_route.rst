@@ -216,3 +216,59 @@ Worst setup path at slow, from the sign-off report::
     Startpoint: u_arbiter0.reserved_for_q[9]$_DFFE_PP0P_
     Endpoint: u_arbiter0.data_consumed_q[26]$_DFFE_PP0P_
                                         0.1646   slack (MET)
+
+Fourth run: the arbiter's commit register, sign-off extraction in the flow
+--------------------------------------------------------------------------
+
+Run top_route_4 (commit ba4c81f) removed the useful skew of top_route_3.
+The arbiter's consumed counts were written in the grant cycle, behind the
+whole pick (25 levels of logic from ``reserved_for_q``), and met setup only
+with 27 delay cells on their clock leaves. The grant cycle now loads the
+picked offer's counts into a commit register, and the counts take it at
+the next edge, while every reader sees the counts with the pending commit
+applied. A first build put that selection in front of the credit status,
+which crosses the band to the other ports' copies, and missed by -0.377 ns
+there (``u_arbiter0.commit_type_q[0]`` to
+``u_credit_xbar.g_route[3].g_egress[0].g_copy.status_q[2]``). The status
+with the commit is now formed beside the registered one and picked last.
+``make arbiter_check`` holds the arbiter's outputs to the frozen arbiter's
+in every cycle (4 x 10^6 random cycles and a bounded proof over 8 cycles,
+and it catches a status without the pending commit).
+
+The flow's extraction gave the cuts the platform's wire values, a tenth of
+the kit's resistance, so the partition's views and the top's own final
+timing read the wires lighter than sign-off. Both now extract like
+sign-off, and each partition view reads its own corner's extraction. With
+the heavier vias one buffer of the top read 307 fF against its 300 fF at
+sign-off, so the ECO upsizes drivers past the capacitance limit as it does
+for slew.
+
+The commit registers took the band's derivation one row taller, which
+would have grown the die to 5,078.40 x 1,549.80 um. The band now keeps its
+height at RTL freeze, 272.16 um, so the die stays 5,078.40 x 1,546.02 um.
+TopMetal2 straps went from 4 to 12 um for IR drop fed at the strap ends
+(``ir_drop.rst``).
+
+============================  ===========================  ===========================
+figure                        top_route_3                  top_route_4
+============================  ===========================  ===========================
+setup WNS, slow, func         +0.165 ns at sign-off        +0.612 ns at sign-off
+hold WNS fast / typ / slow    +0.052 / +0.122 / +0.240     +0.091 / +0.179 / +0.300 ns
+hold WNS, shift, fast         +0.052 ns                    +0.091 ns
+flat setup slow/typ/fast      +0.130 / +2.403 / +2.964     +0.380 / +2.410 / +3.001 ns (each corner's extraction)
+flat hold slow/typ/fast       +0.182 / +0.108 / +0.047     +0.199 / +0.140 / +0.053 ns (func and shift alike)
+core_clk insertion / skew     3.06 / 0.57 ns flat, slow    3.10 / 0.41 ns flat, slow (0.39 at the top's registers)
+pclk insertion / skew         1.40 / 0.06 ns flat, slow    1.47 / 0.06 ns flat, slow
+hold buffers                  0.22 % (1,696 um2)           0.22 % (1,702 um2)
+static IR drop                0.19 % (every strap fed)     0.75 % (strap ends only)
+power, workload               200.3 mW                     201.2 mW
+standard-cell area            781,199 um2                  789,012 um2
+top's logic cells             31,212                       31,641
+mutants (control)             30 of 30 (17 of 20)          100 % (85 % in control)
+sign-off verdict              PASS                         PASS, 30 checks
+============================  ===========================  ===========================
+
+The flat core_clk skew at slow came back from 0.57 to 0.41 ns; it was
+0.35 ns in top_route_2 on the flow's lighter extraction, and the flat
+figures of top_route_4 are on sign-off's. Not run here: the kit's extra DRC
+rules, which run separately on the release GDS (README).
