@@ -8,13 +8,13 @@ slow, nominal at typical, minimum at fast), the top's once and the partition's
 for each of the four copies. Before, one nominal extraction per level served
 every corner and only ``func`` was run.
 
-Two sets of databases were timed. The first is the signed-off state of commit
-dd3c1bb, with the extractions of each level's own sign-off run. The second is
-the current layout flow's output after the arbiter change, the final netlists
-and the per-corner extractions that the flow now writes in the way sign-off
-extracts. These were copied into ``build/flat_timing_flowdb`` under the names
-that the sign-off runs use, and ``make flat_timing`` was pointed at both with
-``TOP_SIGNOFF_DIR`` and ``BLOCK_SIGNOFF_DIR``.
+Two sets of databases were timed. The before rows are the signed-off
+state of commit dd3c1bb (runs partition_route_3 and top_route_3), with
+the extractions of each level's own sign-off run. The after rows are the
+final sign-off runs partition_route_4 and top_route_4 on commit ba4c81f,
+read from their sign-off run folders in the same way. ``make flat_timing``
+was pointed at the dd3c1bb copies with ``TOP_SIGNOFF_DIR`` and
+``BLOCK_SIGNOFF_DIR``, and ran on its defaults for ba4c81f.
 
 Results
 -------
@@ -34,13 +34,17 @@ dd3c1bb     func   fast    +3.001   +0.042  1.42, 0.22           0.65, 0.04
 dd3c1bb     shift  slow    +11.408  +0.199  3.28, 0.57           5.77, 0.06
 dd3c1bb     shift  typ     +16.052  +0.108  2.10, 0.34           3.69, 0.04
 dd3c1bb     shift  fast    +18.646  +0.001  1.43, 0.22           2.54, 0.04
-flow        func   slow    +0.311   +0.211  3.10, 0.45           1.48, 0.06
-flow        func   typ     +2.378   +0.145  2.00, 0.29           0.94, 0.04
-flow        func   fast    +2.994   +0.052  1.37, 0.21           0.65, 0.04
-flow        shift  slow    +11.686  +0.211  3.14, 0.45           5.80, 0.06
-flow        shift  typ     +16.389  +0.145  2.02, 0.29           3.70, 0.04
-flow        shift  fast    +19.028  +0.052  1.39, 0.21           2.53, 0.04
+ba4c81f     func   slow    +0.380   +0.199  3.10, 0.41           1.47, 0.06
+ba4c81f     func   typ     +2.410   +0.140  2.00, 0.26           0.94, 0.04
+ba4c81f     func   fast    +3.001   +0.053  1.37, 0.18           0.65, 0.04
+ba4c81f     shift  slow    +12.171  +0.199  3.14, 0.41           5.79, 0.06
+ba4c81f     shift  typ     +16.663  +0.140  2.02, 0.26           3.70, 0.04
+ba4c81f     shift  fast    +19.190  +0.053  1.39, 0.18           2.53, 0.04
 ==========  =====  ======  =======  ======  ===================  ===================
+
+All six sessions on ba4c81f pass, with setup and hold TNS at 0. The figures
+are in ``build/flat_timing/summary.txt`` and the paths in
+``flat_<mode>_<corner>_setup.rpt`` and ``_hold.rpt`` beside it.
 
 Against the nominal figures recorded before, for dd3c1bb in ``func``:
 
@@ -52,13 +56,17 @@ typ     +2.403 -> +2.410            +0.108 -> +0.108
 fast    +2.964 -> +3.001            +0.047 -> +0.042
 ======  ==========================  ==========================
 
-The worst hold paths on the flow's databases are the partition's SRAM write
-data, into ``u_port1/u_header_sram.u_macro/A_DIN[1]`` at slow,
-``u_port0/u_payload_sram.u_macro/A_DIN[7]`` at typical and
-``u_port3/u_tx_path.u_replay_buffer.u_macro/A_DIN[29]`` at fast, in both
-modes. On dd3c1bb the thinnest is the ``shift`` output ``scan_out[14]`` at
-fast (+0.001 ns), from the tester's reference set against the top's own
-registers as sign-off sets it.
+On ba4c81f the worst hold paths are the partition's SRAM write data, the
+same in all four copies and in both modes: into the header SRAM's
+``A_DIN[0]`` at slow (+0.199 ns), the payload SRAM's ``A_DIN[7]`` at
+typical (+0.140 ns) and the replay buffer's ``A_DIN[29]`` at fast
+(+0.053 ns). The top's own worst hold is +0.271 ns at slow and +0.155 ns
+at typical, on scan data in ``u_route0``, and +0.075 ns at fast, into
+``u_route2.decode_base_upper_less_q[3]``. On dd3c1bb the thinnest was the
+``shift`` output ``scan_out[14]`` at fast (+0.001 ns), from the tester's
+reference set against the top's own registers as sign-off sets it. On
+ba4c81f every shift output keeps more than the +0.076 ns of the tenth
+worst path at fast.
 
 Setup at slow on dd3c1bb
 ------------------------
@@ -72,9 +80,13 @@ The miss lay wholly in the top, on the arbiter's consumed-count path::
 The top alone in the router's timer gave the same -0.067 ns on the same
 files, while the top's sign-off run then recorded +0.165 ns. The arbiter's
 count update has since moved to a commit register and the flow's extraction
-now matches sign-off's. On the flow's databases the worst setup path at slow
-is the partition's header SRAM read into
-``u_port2/u_ingress_read.header_capture[0]`` at +0.311 ns.
+now matches sign-off's. On ba4c81f the worst setup path at slow is the
+partition's header SRAM read into
+``u_port1/u_ingress_read.header_capture[0]`` at +0.380 ns, and the worst
+reported path that starts and ends in the top is
+``u_route0.decode_prefix_q`` to ``u_route0.routed_cfg0_q[0]`` at
++0.478 ns. The arbiter's consumed counts are not among the reported
+paths.
 
 Hold in shift
 -------------
@@ -111,8 +123,9 @@ The counts are the same in all six ``shift`` runs on both sets of databases.
 The one at the top is the core reset synchronizer. With the exception in
 place, no other hold miss remains in ``shift``. The hold TNS is 0 in every
 run, no hold path is left from a core_clk tree register to a pclk tree
-register, and the worst path from a pclk tree back to the core_clk tree keeps
-+1.18 ns (fast) to +2.87 ns (slow) on the flow's databases.
+register, and on ba4c81f the worst path from a pclk tree back to the
+core_clk tree keeps +1.16 ns (fast) to +2.85 ns (slow), from
+``u_credit_cross.ring[75]`` to ``u_credit_cross.captured[9]``.
 
 Bad cases
 ---------
@@ -138,7 +151,7 @@ Notes
   databases. The 384 drivers without parasitics are the open ``A_DOUT`` pins
   of the write-only SRAM ports, 32 on each of the 12 macros.
 - The recorded sign-off limits for insertion and skew hold in every run. The
-  core_clk skew at slow is 0.57 ns against 0.6 ns on dd3c1bb and 0.45 ns on
-  the flow's databases.
-- Not run: flat timing on the new sign-off run folders of the flow's
-  databases, which were still being written.
+  flat core_clk skew at slow is 0.41 ns on ba4c81f against 0.57 ns on
+  dd3c1bb, where the ECO's useful skew added to it.
+- An interim set of rows on the layout flow's own databases, before the
+  final sign-off runs, is superseded by the ba4c81f rows and not kept.
