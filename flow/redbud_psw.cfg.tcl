@@ -147,24 +147,26 @@ set pclk_latency_limit 2.7
 set skew_limit         0.6
 
 # Timing repair, at the slow and fast corners
-# Sign-off's maximum RC is 1.12 times the extraction's, which took one buffer
-# past its 300 fF limit, so slew and load are repaired 20 % inside the limits.
+# Sign-off's maximum RC is 1.12 times nominal extraction, which took one buffer
+# past its 300 fF limit when the stages on estimated wires repaired to the limit,
+# so slew and load are repaired 20 % inside the limits.
 set repair_margin      20
 set port_buffer        sg13g2_buf_4
 set shift_sdc          constraints/redbud_psw_shift.sdc
 set setup_margin       0.05
 # On the global routes the long wires between slices read about 0.55 ns faster
-# than once extracted, and sign-off's maximum RC is 1.12 times the extraction's,
-# so repair there keeps 1 ns in hand.
+# than once extracted, and sign-off's maximum RC is 1.12 times nominal, so repair
+# there keeps 1 ns in hand.
 set route_setup_margin 1.0
 set hold_margin        0.05
-# The ECO on the routed database repairs on nominal extraction, and sign-off's maximum
-# RC is 1.12 times that, which cost the slowest core_clk path about 0.03 ns.
+# The ECO on the routed database repairs on each corner's extraction as sign-off makes
+# it, and keeps 0.15 ns for the nets that it routes again.
 set eco_setup_margin   0.15
 # The library's slew limit, which the ECO keeps repair_margin inside
 set eco_slew_limit     2.507
-# Shift hold on the routed database. Sign-off's minimum RC read the long scan_out
-# nets 0.06 ns faster than the flow's extraction, so late outputs keep 0.1 ns.
+# Shift hold on the routed database. Late outputs keep 0.1 ns: sign-off read the long
+# scan_out nets 0.06 ns faster than the flow did while the flow extracted with the
+# platform's cut values, and the margin now covers the nets routed again.
 set shift_eco_hold_margin 0.03
 set shift_port_margin  0.1
 set shift_pad_cell     sg13g2_dlygate4sd3_1
