@@ -34,11 +34,12 @@ Records: ``trial_synthesis.rst`` (cell counts and the choice of
 ``REPLAY_ENTRIES``), ``partition_place.rst``, ``top_place.rst``,
 ``partition_route.rst``, ``top_route.rst``, ``scan_shift.rst``,
 ``flat_timing.rst``, ``ir_drop.rst``, ``antenna_strict.rst``,
-``handoff.rst`` and ``mutants_partition.rst``. The whole sign-off runs of partition_route_4 and
-top_route_4 on commit ba4c81f, both SIGNOFF PASS, are excerpted in
-``signoff_psw_port.txt`` and ``signoff_redbud_psw.txt``; ``signoff.csv``
-holds their main figures, as the sign-off command wrote them with
-``--record``. partition_route_4 is partition_route_3's layout (the same
+``handoff.rst`` and ``mutants_partition.rst``. The whole sign-off runs of partition_route_4 and top_route_4 on commit
+ba4c81f, both SIGNOFF PASS, wrote ``signoff.csv`` with ``--record``. The
+same commit, rebuilt by ``make signoff`` on a clean clone to the same DEF
+files, passed both runs under the release bars with the record matching;
+``signoff_psw_port.txt`` and ``signoff_redbud_psw.txt`` are excerpts of
+those release runs. partition_route_4 is partition_route_3's layout (the same
 DEF) with its views written again from each corner's own extraction. The runs of
 partition_route_2 and top_route_2 on commit 07aed88 had passed too, before
 the Ack scheduler fix.
