@@ -87,8 +87,10 @@ R19     The plan's one-cycle check, grant and steer rests on the        moderate
         the grant cycle, which it didn't argue.                                                                                                 over 8 cycles
 R20     The rows that end at the keep-out are fed from the west only,   moderate  The plan gives the 4.8 mm and the measured drop.              sign-off ``ir`` with the strap-end
         4.8 mm from the feed, which the plan's 2.5 mm left out.                                                                                 feed points (0.75%)
-R21     A stream granted just before a link loss may still be on its    moderate  None in this work: the commit register leaves the grant      not analysed further (open)
-        way into the port while it empties its replay buffer.                    timing as it was. Listed under the README's open items.
+R21     A stream granted just before a link loss may still be on its    moderate  None needed. The egress writer takes a word only inside a   reasoned from the RTL; bench
+        way into the port while it empties its replay buffer.                    TLP whose first word came while the port was up, so the      ``link_control`` drops a link with
+                                                                                 tail of a cut stream is dropped, and the port stays down     traffic queued, not with a stream
+                                                                                 far longer than the 6 cycles from grant to first word.       known to be in flight
 R22     The plan didn't say at which corners hold is repaired, nor      minor     The plan names slow and fast for repair, typical for flat     flat timing at slow, typical, fast
         that the margin comes on top of the 5% derate.                           timing, and the derate in the flow's constraints.
 ======  ==============================================================  ========  ==============================================================  ====================================

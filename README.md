@@ -108,9 +108,10 @@ and `signoff/pending` is empty.
   performance effect). 15 and 91 first survived in partition_route_4; both
   are equivalent by reasoning and showed no difference in bounded checks of
   21 and 110 cycles, with no unbounded proof (runs/mutants_partition.rst).
-- A stream granted into a port just before its link goes down may still be
-  arriving while the port empties its replay buffer (design review R21).
-  This was not analysed further.
+- A stream granted into a port just before its link goes down is cut by
+  the egress writer, which takes words only inside a TLP that began while
+  the port was up (design review R21). This was reasoned from the RTL; no
+  bench run drops a link with a stream known to be in flight.
 - The partition pads the synchronizers' first-stage D pins in shift
   (147 hold cells, 0.56% of its area), although scan_en makes that check
   void there. Flat timing takes these pins out of shift hold by a written
