@@ -34,7 +34,7 @@ Records: ``trial_synthesis.rst`` (cell counts and the choice of
 ``REPLAY_ENTRIES``), ``partition_place.rst``, ``top_place.rst``,
 ``partition_route.rst``, ``top_route.rst``, ``scan_shift.rst``,
 ``flat_timing.rst``, ``ir_drop.rst``, ``antenna_strict.rst``,
-``handoff.rst`` and ``mutants_partition.rst``. The whole sign-off runs of partition_route_4 and top_route_4 on commit
+``handoff.rst``, ``mutants_partition.rst`` and ``drc_extra.rst``. The whole sign-off runs of partition_route_4 and top_route_4 on commit
 ba4c81f, both SIGNOFF PASS, wrote ``signoff.csv`` with ``--record``. The
 same commit, rebuilt by ``make signoff`` on a clean clone to the same DEF
 files, passed both runs under the release bars with the record matching;

@@ -61,7 +61,8 @@ that corner's sign-off extraction.
 | channels between partitions | 30 um | 20.16 um | top_route_4 |
 | top die area, goal at RTL freeze | 7,852,000 um2 | 7,851,308 um2 | top_route_4 |
 | static IR drop, top | 1.0% | 0.75%, fed only at the TopMetal2 strap ends on the west and east edges | top_route_4 |
-| DRC and LVS of the top | clean | clean (the kit's main deck; its extra rules in a run of their own, below) | top_route_4 |
+| DRC and LVS of the top | clean | clean (the kit's main deck in sign-off) | top_route_4 |
+| the kit's extra DRC rules, top's release GDS | no marker | no marker, 862 rules | top_route_4, make drc_extra |
 | stricter antenna deck, both GDS | no ratio above 220 | no marker at either level | top_route_4, make antenna_strict |
 | top's timing model against flat timing | at most 20 ps optimistic | at most 15 ps optimistic at slow, typical and fast; pins without a clock carry no arc | make handoff_check |
 | scan chains | 1,000 flops, one domain | at most 871; shift simulation passes on all 40 chains of both levels | make scan_sim, in make signoff |
@@ -119,8 +120,8 @@ and `signoff/pending` is empty.
 - The flat core_clk skew at slow is 0.41 ns against 0.6 ns (0.39 ns at the
   top's own registers in sign-off).
 - The kit's extra DRC rules are not part of the top's sign-off run at this
-  size; they ran once on the release GDS (below). Density was not run at
-  the top.
+  size; they ran once on the release GDS, with no marker
+  (runs/drc_extra.rst). Density was not run at the top.
 - Credit return is measured on the RTL only, since its bench reads
   registers by their RTL names.
 - Gate-level runs of the top simulate the partitions as RTL. The top has
