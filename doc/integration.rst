@@ -447,16 +447,13 @@ What was not checked
 - Whether the chip's flow reaches the strap ends across the 3.36 um
   margin. The abstract obstructs every layer over the block outside the
   keep-out and the pins, so the chip may route nothing over it.
-- The kit's extra DRC rules and density on the top's GDS. The top's
-  sign-off ran the kit's main deck only.
-- The stricter antenna deck on the GDS files of ba4c81f was still running
-  when this page was written. On dd3c1bb it found no marker on either
-  level (run record of the stricter antenna deck).
-- The scan shift simulation ran on the netlists of dd3c1bb, before the
-  top's chains changed length. Capture timing, ATPG patterns and fault
-  coverage do not exist yet.
-- A TLP granted just before port N's link goes down may still be on its
-  way into the port while it empties its replay buffer (design review,
-  row R21). This was not analysed further.
+- Density on the top's GDS. The kit's extra DRC rules ran once on the
+  release GDS of the top and found nothing (run record of the extra DRC
+  rules); the top's sign-off runs the main deck only.
+- Capture timing, ATPG patterns and fault coverage do not exist yet. The
+  scan shift simulation passes on every chain of the netlists of ba4c81f.
+- No bench run drops a link with a TLP known to be in flight into the
+  port. The egress writer drops the rest of such a TLP (design review,
+  row R21).
 - Clock jitter and duty cycle at the pins, and a minimum reset pulse
   width, which the requirements don't specify.

@@ -270,5 +270,5 @@ sign-off verdict              PASS                         PASS, 30 checks
 
 The flat core_clk skew at slow came back from 0.57 to 0.41 ns; it was
 0.35 ns in top_route_2 on the flow's lighter extraction, and the flat
-figures of top_route_4 are on sign-off's. Not run here: the kit's extra DRC
-rules, which run separately on the release GDS (README).
+figures of top_route_4 are on sign-off's. The kit's extra DRC rules ran on
+its GDS separately and found nothing (``drc_extra.rst``).
