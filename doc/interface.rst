@@ -478,7 +478,37 @@ unroutable. An unroutable non-posted request is answered with an
 Unsupported Request completion on its own port, and an unroutable posted
 request or completion is discarded with its credits freed. A device,
 function or register that does not exist also gives UR for a configuration
-request, and so does a configuration request with a 4-DW header.
+request.
+
+Malformed configuration requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Base Specification defines configuration requests (type 0 or type 1,
+read or write) with a 3-DW header only, and its rules for received TLPs
+treat an undefined format and type as a Malformed TLP. From release 1.1 a
+configuration request with a 4-DW header (Fmt ``3'b001`` or ``3'b011``,
+Type ``5'b00100`` or ``5'b00101``) is handled so on every port, ahead of
+routing:
+
+* it is discarded, so it reaches no configuration header and no other port,
+  and no completion is returned for it;
+* its header space, and for a write its payload space, are freed as for
+  any discarded TLP, so the source port's credits return to the link
+  partner in UpdateFC DLLPs exactly as if the request had been routed;
+* a downstream port's 4-DW configuration request is discarded in the same
+  way, where a 3-DW one is answered with UR;
+* the next TLP of the same queue is routed normally, and it may follow the
+  discarded request with no idle cycle between them on the link.
+
+The request had passed the data link layer's checks, so it is acknowledged
+like any good TLP. The block has no error reporting. It keeps no error
+status, has no Advanced Error Reporting capability and sends no error
+message, so a Malformed TLP is neither logged nor signaled. This is how the
+block treats its other receive errors (a bad LCRC gets a Nak and no more,
+and a poisoned configuration write gets UR). The Base Specification's
+ERR_FATAL message towards the root complex, the Fatal Error Detected bit of
+Device Status and the Malformed TLP status of Advanced Error Reporting are
+left out. Release 1.0 answered such a request with UR.
 
 Where the windows or bus ranges of two ports overlap, the lower port
 number wins.
