@@ -497,6 +497,9 @@ routing:
   partner in UpdateFC DLLPs exactly as if the request had been routed;
 * a downstream port's 4-DW configuration request is discarded in the same
   way, where a 3-DW one is answered with UR;
+* a poisoned 4-DW configuration write (EP set) is discarded too, since the
+  header's format is checked before anything else, where a poisoned 3-DW
+  one gets UR;
 * the next TLP of the same queue is routed normally, and it may follow the
   discarded request with no idle cycle between them on the link.
 
