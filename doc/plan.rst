@@ -497,3 +497,118 @@ line_rate_pct N``, the lowest over the four ports and both directions of
 TLP and DLLP bytes per pclk cycle as a percentage of 4, over a steady
 window of 256-byte posted writes in a port permutation with a stream of
 256-byte completions from the upstream port.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes one rule: a configuration request with a 4-DW header
+is a Malformed TLP and is discarded ahead of routing (interface,
+section Malformed configuration requests). Release 1.0 stays buildable as
+it is, so the change is made as an ECO on its routed top. The RTL change
+and the testbench's new run are patches under ``eco/``, which make applies
+to a copy of ``rtl/`` and ``tb/`` in the build folder. The partition does
+not change, since it already frees the header and payload space of any
+TLP that the top pops with ``ig_pop_drop``.
+
+In the route unit the change reaches only ``routed_drop_q``, one bit for
+each queue head, because the malformed request goes to the same
+destination code as a UR request and only its drop flag differs. Ports 1
+to 3 also need the decode stage's ``four_dw`` bit, whose register
+synthesis had dropped in release 1.0 because nothing there read it. The
+patched top is synthesized with the release's own script, and every
+register of the release keeps its name, so the input cones of the changed
+and new registers can be traced in the new netlist back to registers,
+ports and partition pins and copied into the routed database.
+
+==================================================  ======
+cone trace of the patched netlist                   count
+==================================================  ======
+changed registers (``routed_drop_q``, 3 per unit)   12
+new registers (``decode_four_dw_q``, ports 1 to 3)  3
+cells in their input cones                          284
+nets entering the cones                             181
+release cells that serve only the old cones         36
+==================================================  ======
+
+The last row comes from letting go of each changed register's D input in
+the release's database and removing every cell that then drives nothing,
+nine in each route unit. The new registers are scan flops on the clock,
+reset and scan enable of the register beside them in the RTL, and each
+goes into that register's chain just ahead of it, so every flop is still
+a scan flop and chains grow by one flop at most. Only the new cells are
+placed, at first in the middle of what they connect to and then
+legalized with every other cell locked. The nets at a new cell, and the
+nets that lost a pin, are routed again on top of the released wires.
+
+The release's top timing model lumps each west-edge pin's net into one
+load, and the scan and link pins' nets run up to 2.5 mm into the die from
+the pin to their first cell. In shift the model then read the chip's
+driver at such a pin up to 49 ps slower than flat timing did (hand-off
+record, section Shift models). Release 1.1 puts a buffer beside every
+west-edge scan and link pin whose net reaches more than 200 um, as the
+PIPE pins have had from the start, so the pin's own net stays short. Three
+of the output nets were driven by hold delay cells near the southwest
+corner, whose 300 fF limit the long wire to the pin buffer would pass, so
+each gets a buffer beside it that takes the wire.
+
+The ECO's own targets follow from these counts, with room for what the
+layout may need beyond the netlist:
+
+==================  =====  ==========================================================
+figure              goal   derivation
+==================  =====  ==========================================================
+cells added         370    287 cells and registers of the cones, 57 pin buffers (the
+                           west-edge pins of the release whose nets reach over
+                           200 um), 3 buffers after delay cells, and up to 8 fanout
+                           buffers and 15 hold delay cells
+cells removed       40     36 cells of the old cones, 4 for diodes on their nets
+cells resized       5      drivers that the rerouted wires take near a limit
+cells moved         5      only resized cells, where a wider cell needs the next sites
+nets rerouted       1000   about 660 nets at new cells or with a lost pin, and half as
+                           many again for neighbouring wires that the router moves
+hold at fast        0.091  release 1.0's worst hold at sign-off, which must not fall
+==================  =====  ==========================================================
+
+A register output that the cones join can pass the library's fanout
+limit of 8, so the cones' pins on such a net move behind a buffer of their
+own, and the new registers take their clock, reset and scan enable from
+the nearest register of the same module whose net has room. The new paths
+are short and run inside one slice of the band. Their hold slack is read
+on the extracted wires of every corner before routing, where the unrouted
+nets read fast, and a delay cell goes in front of a pin below 0.15 ns:
+each changed register's D input, and the scan inputs of the new registers
+and of the registers behind them in their chains, whose clocks may now
+come from another leaf of the tree.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.0 has no spare cells, so this ECO places new cells. A metal-only
+ECO keeps the base layers, but it needs spares close to the logic that
+changes and a patch that is mapped onto them by hand, because a cone
+copied from a new synthesis is far larger than the logical change. This
+change, mapped by hand, needs one flop and about five gates in each route
+unit. We recommend that the next release carries spares: one group beside
+each route unit and one beside each egress arbiter, eight groups in all,
+placed after the first global placement with their inputs tied.
+
+=================  ===========  ==========
+cell               per group    area (um2)
+=================  ===========  ==========
+sg13g2_sdfrbpq_1   2            127.0
+sg13g2_nand2_1     4            29.0
+sg13g2_nor2_1      4            29.0
+sg13g2_inv_1       4            21.8
+sg13g2_a21oi_1     2            18.1
+sg13g2_o21ai_1     2            18.1
+sg13g2_mux2_1      2            36.3
+sg13g2_xor2_1      1            14.5
+sg13g2_buf_4       1            14.5
+=================  ===========  ==========
+
+A group takes about 310 um2 and the eight take about 2,500 um2, 0.3% of
+the top's standard-cell area and well inside the band's free sites at
+60% utilization. Spare gates are set dont_touch. Spare flops are not,
+because the tree builder stops at a dont_touch flop, so they hang on the
+clock tree like any register, with their inputs tied and outside the
+scan chains.
