@@ -350,57 +350,94 @@ their synchronizers.
 Timing models
 -------------
 
-Each level's model is written one corner a session, with no driving cell
-on the clock ports, so each corner's clock to output stays its own.
+The top has one timing model a mode and corner, and the partition one a
+corner that holds both modes. Each is written one corner a session, with no
+driving cell on the clock ports, so each corner's clock to output stays its
+own.
 
-=================  =========================  ==================================  ==================================
-model              modes                      extraction                          notes
-=================  =========================  ==================================  ==================================
-redbud_psw_CORNER  func only, scan_mode and   the top's sign-off extraction of    each partition is read through its
-                   scan_en held at 0          that corner                         own model below
-psw_port_CORNER    func and shift at once,    the partition's extraction of that  core_clk and pclk at 8 ns, scan_clk
-                   scan_mode and scan_en      corner, made like sign-off's        at 40 ns, reset bypass arcs left
-                   free                                                           out
-=================  =========================  ==================================  ==================================
+=======================  =========================  ==================================  ==================================
+model                    modes                      extraction                          notes
+=======================  =========================  ==================================  ==================================
+redbud_psw_CORNER        func, scan_mode and        the top's sign-off extraction of    each partition is read through its
+                         scan_en held at 0          that corner                         own model below
+redbud_psw_shift_CORNER  shift, scan_mode and       the same                            scan_clk at 40 ns, no arc on the
+                         scan_en held at 1                                              resets
+psw_port_CORNER          func and shift at once,    the partition's extraction of that  core_clk and pclk at 8 ns, scan_clk
+                         scan_mode and scan_en      corner, made like sign-off's        at 40 ns, reset bypass arcs left
+                         free                                                           out
+=======================  =========================  ==================================  ==================================
 
 CORNER is ``slow`` (1.08 V, 125 C, maximum RC), ``typ`` (1.20 V, 25 C)
 or ``fast`` (1.32 V, -40 C, minimum RC). The SRAMs have no -40 C view, so
 the fast corner reads them at -55 C. The partition's extraction takes the
 kit's cut resistances and scales capacitance by 1.12 at slow and 0.88 at
-fast, as sign-off does. Scan shift at the chip level can't be timed
-through the top's model. It takes the top's netlist and extraction with
-the shift constraints, or the tester budget above.
+fast, as sign-off does.
 
-Pins bounded by ``set_max_delay -ignore_clock_latency`` (the resets,
-``pN_link_up``, ``pN_link_training``, ``scan_in`` and the sideband
-outputs, 65 pins) have no arc in the top's model, and their bounds stay
-in the mode's constraints. ``make handoff_check`` times the top's model
-and the flat netlists at each corner and fails where the model reads a
-pin's slack more than 20 ps better than flat timing, or where one of those
-65 pins has an arc. On top_route_4 it passes at all three corners (run
-record of the hand-off).
+Both of the top's models name the cell ``redbud_psw``, so the chip links
+the function library in its function runs and the shift library in its
+shift runs. We split them by mode because the chip's case analysis on
+``scan_mode`` and ``scan_en`` stops at a model's pins. A single model with
+both free would give ``scan_in``, the resets and the link inputs setup and
+hold arcs against core_clk and the PHY clocks in function too, where their
+only bound is a maximum delay without clock latency. The partition's views
+can hold both modes because our own top reads them, and its constraints
+bound the extra arcs in each mode.
+
+The shift model is written with the shift constraints, so every pin but
+the clocks, ``scan_mode`` and ``scan_en`` is timed against scan_clk. The
+reset pins carry no arc there, since the tester holds them high while it
+shifts, and the partition's views leave out the reset bypass that would
+reach their registers. Their bound stays in the shift constraints. Those
+constraints give the tester's budgets against a register near scan_clk's
+mean arrival (section Tester timing in shift), which a flow that reads the
+model can't name. With the model, the reference edge is the scan_clk pin
+plus that mean arrival. The shift model also keeps the partitions' pclk
+arcs, which shift doesn't use, as the function model keeps their scan_clk
+arcs.
+
+In function the pins bounded by ``set_max_delay -ignore_clock_latency``
+(the resets, ``pN_link_up``, ``pN_link_training``, ``scan_in`` and the
+sideband outputs, 65 pins) have no arc, and neither have ``scan_mode`` and
+``scan_en``. In shift the five resets, ``scan_mode`` and ``scan_en`` have
+none. ``make handoff_check`` times each model and the flat netlists in the
+model's mode at each corner, and fails where the model reads a pin's slack
+more than 20 ps better than flat timing, lacks a check that flat timing has
+or has an arc on one of those pins, or where a model is missing.
+
+On top_route_4 the function model passes at all three corners. The shift
+model fails at every corner, on 25, 25 and 20 pin checks at slow, typical
+and fast out of 800. ``scan_in`` and the link inputs read hold up to 49, 42
+and 30 ps better than flat timing, and two ``scan_out`` pins read setup up
+to 24 ps better. Each of these pins reaches its first cell over a long net
+with no buffer at the pin, and a Liberty pin holds that net as one lumped
+capacitance (run record of the hand-off). Against the tester, flat timing
+gives these inputs at least 0.67 ns of hold at every corner. Until the check
+passes, a chip flow that times shift on the model should keep 50 ps more
+hold at ``scan_in``, ``pN_link_up`` and ``pN_link_training``.
 
 Views
 ~~~~~
 
 ``make handoff`` writes the views of both levels to
-``build/handoff/redbud_psw/`` and ``build/handoff/psw_port/``, 11 files a
-level, with a ``MANIFEST.txt`` that lists the commit and every file's
-size and md5 sum. LEVEL stands for ``redbud_psw`` or ``psw_port``.
+``build/handoff/redbud_psw/`` and ``build/handoff/psw_port/``, 14 files for
+the top and 11 for the partition, with a ``MANIFEST.txt`` that lists the
+commit and every file's size and md5 sum. LEVEL stands for ``redbud_psw`` or
+``psw_port``.
 
-=============  ==========================  =====================================================
-view           file                        written by
-=============  ==========================  =====================================================
-layout         LEVEL.gds                   ``flow/redbud_psw/gds.py`` (the top merged with the
-                                           partitions), ``flow/psw_port/gds.py``
-abstract       LEVEL.lef                   ``flow/handoff/views.tcl`` with
-                                           ``flow/handoff/abstract.tcl``, ``flow/psw_port/views.tcl``
-timing models  LEVEL_{slow,typ,fast}.lib   ``flow/handoff/views.tcl``, ``flow/psw_port/views.tcl``
-netlist        LEVEL.v                     ``flow/redbud_psw/18_final.tcl``,
-                                           ``flow/psw_port/16_final.tcl``
-parasitics     LEVEL_{slow,typ,fast}.spef  the sign-off run of each level (``make signoff``)
-constraints    LEVEL_{func,shift}.sdc      ``flow/handoff/write_sdc.tcl``
-=============  ==========================  =====================================================
+=============  ====================================  =====================================================
+view           file                                  written by
+=============  ====================================  =====================================================
+layout         LEVEL.gds                             ``flow/redbud_psw/gds.py`` (the top merged with the
+                                                     partitions), ``flow/psw_port/gds.py``
+abstract       LEVEL.lef                             ``flow/handoff/views.tcl`` with
+                                                     ``flow/handoff/abstract.tcl``, ``flow/psw_port/views.tcl``
+timing models  LEVEL_{slow,typ,fast}.lib             ``flow/handoff/views.tcl``, ``flow/psw_port/views.tcl``
+               redbud_psw_shift_{slow,typ,fast}.lib  ``flow/handoff/views.tcl``
+netlist        LEVEL.v                               ``flow/redbud_psw/18_final.tcl``,
+                                                     ``flow/psw_port/16_final.tcl``
+parasitics     LEVEL_{slow,typ,fast}.spef            the sign-off run of each level (``make signoff``)
+constraints    LEVEL_{func,shift}.sdc                ``flow/handoff/write_sdc.tcl``
+=============  ====================================  =====================================================
 
 The partition's views are the ones the top was built and signed off
 with. Each mode's constraints are written as plain SDC from a session

@@ -21,7 +21,7 @@ TOP_LAYOUT_DIR    ?= $(BUILD)/redbud_psw
 TOP_DB            ?= $(TOP_LAYOUT_DIR)/18_final.odb
 BLOCK_SIGNOFF_DIR ?= $(BUILD)/signoff_psw_port
 TOP_SIGNOFF_DIR   ?= $(BUILD)/signoff_redbud_psw
-HANDOFF_SDC       := constraints/redbud_psw_func.sdc
+handoff_sdc        = constraints/redbud_psw_$(1).sdc
 KEEPOUT_SIZE      := $(shell sed -n 's/^set keepout_size *{\(.*\)}/\1/p' flow/redbud_psw.cfg.tcl)
 
 # Extraction and netlists come from the sign-off runs. HANDOFF_PARASITICS=flow takes
@@ -37,7 +37,11 @@ endif
 
 HANDOFF_BLOCK := $(HANDOFF_DIR)/psw_port
 HANDOFF_TOP   := $(HANDOFF_DIR)/redbud_psw
-TOP_MODELS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/redbud_psw_$(corner).lib)
+# The top has one model a mode and corner, and the function model keeps the plain name.
+handoff_model  = $(HANDOFF_TOP)/redbud_psw_$(if $(filter shift,$(1)),shift_)$(2).lib
+FUNC_MODELS   := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,func,$(corner)))
+SHIFT_MODELS  := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,shift,$(corner)))
+TOP_MODELS    := $(FUNC_MODELS) $(SHIFT_MODELS)
 HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BLOCK)/psw_port_$(mode).sdc $(HANDOFF_TOP)/redbud_psw_$(mode).sdc)
 
 .PHONY: handoff handoff_layouts handoff_check handoff_check_bad handoff_abstract_bad
@@ -55,19 +59,24 @@ handoff: handoff_layouts $(TOP_MODELS) $(HANDOFF_TOP)/redbud_psw.lef $(HANDOFF_S
 	cp $(BLOCK_VIEWS_DIR)/psw_port.lef $(foreach corner,$(HANDOFF_CORNERS),$(BLOCK_VIEWS_DIR)/psw_port_$(corner).lib) $(HANDOFF_BLOCK)/
 	@{ echo "commit $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with uncommitted changes')"; \
 	  echo "extraction and netlists from the $(HANDOFF_PARASITICS) runs"; \
-	  echo "the timing models of redbud_psw cover function mode only, and shift is timed on redbud_psw.v with redbud_psw_shift.sdc"; \
+	  echo "the timing models of redbud_psw are one a mode and corner, redbud_psw_CORNER.lib for function and redbud_psw_shift_CORNER.lib for scan shift, and in shift the reset pins have no arc"; \
 	  echo "bytes md5 file"; \
 	  cd $(HANDOFF_DIR) && for file in $$(find psw_port redbud_psw -type f | sort); do \
 	    echo "$$(stat -c %s $$file) $$(md5sum < $$file | cut -d' ' -f1) $$file"; done; } > $(HANDOFF_DIR)/MANIFEST.txt
 	@echo "hand-off: $$(grep -c ' [0-9a-f]\{32\} ' $(HANDOFF_DIR)/MANIFEST.txt) files in $(HANDOFF_DIR), listed in MANIFEST.txt"
 
-# The layouts are built only where they are missing. Extraction comes from the sign-off
-# runs, which the flow does not start, so their absence stops the hand-off.
+# The release layouts are built only where they are missing, and another layout named on
+# the command line (an ECO's) must already be there, since these targets would build the
+# release's. Extraction comes from the sign-off runs, which the flow does not start, so
+# their absence stops the hand-off.
 handoff_layouts:
 	@test -f $(BLOCK_LAYOUT_DIR)/final.gds -a -f $(BLOCK_LAYOUT_DIR)/final.v -a -f $(BLOCK_VIEWS_DIR)/psw_port_slow.lib \
-	  -a -f $(BLOCK_FINAL_DB) || $(MAKE) LEVEL=psw_port layout
+	  -a -f $(BLOCK_FINAL_DB) || $(if $(filter $(BUILD)/psw_port,$(BLOCK_LAYOUT_DIR)),$(MAKE) LEVEL=psw_port layout, \
+	  { echo "missing layout files in $(BLOCK_LAYOUT_DIR)"; exit 1; })
 	@test -f $(TOP_LAYOUT_DIR)/final.gds -a -f $(TOP_LAYOUT_DIR)/final.v -a -f $(TOP_DB) \
-	  || $(MAKE) LEVEL=redbud_psw top_gds
+	  || $(if $(filter $(BUILD)/redbud_psw,$(TOP_LAYOUT_DIR)),$(MAKE) LEVEL=redbud_psw top_gds, \
+	  $(if $(filter $(ECO1_LAYOUT),$(TOP_LAYOUT_DIR)),$(MAKE) eco1_gds, \
+	  { echo "missing layout files in $(TOP_LAYOUT_DIR)"; exit 1; }))
 	@for file in $(foreach level,BLOCK TOP,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(level),$(corner))) \
 	    $(call handoff_netlist,$(level))); do \
 	  test -f $$file || { echo "missing $$file: the whole sign-off run of its level (make signoff) writes it"; exit 1; }; \
@@ -78,19 +87,27 @@ handoff_layouts:
 	  test -f $$file || { echo "missing $$file"; exit 1; }; \
 	done
 
-# Timing model of the top, one corner a session, from its final database with
-# that corner's extraction. The slow session also writes the abstract.
-$(HANDOFF_TOP)/redbud_psw_%.lib: handoff_layouts flow/handoff/views.tcl flow/redbud_psw.cfg.tcl $(HANDOFF_SDC)
-	@mkdir -p $(HANDOFF_CHECK_DIR)/logs
-	@echo "hand-off model of redbud_psw at $*"
-	@DESIGN=redbud_psw CORNER=$* TOP_DB=$(TOP_DB) TOP_SPEF=$(call handoff_spef,TOP,$*) \
-	  SDC_FILE=$(HANDOFF_SDC) VIEWS_DIR=$(BLOCK_VIEWS_DIR) OUT_DIR=$(HANDOFF_TOP) \
-	  ABSTRACT_RAW=$(HANDOFF_CHECK_DIR)/redbud_psw_raw.lef \
-	  $(PNR) $(PNR_FLAGS) -no_init flow/handoff/views.tcl > $(HANDOFF_CHECK_DIR)/logs/views_$*.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_CHECK_DIR)/logs/views_$*.log; echo "model at $* failed, see $(HANDOFF_CHECK_DIR)/logs/views_$*.log"; exit 1; }
+# Timing model of the top, one mode and corner a session, from its final database with
+# that corner's extraction. The function session at slow also writes the abstract.
+# $(call handoff_views,mode,corner)
+define handoff_views
+@mkdir -p $(HANDOFF_CHECK_DIR)/logs
+@echo "hand-off model of redbud_psw in $(1) at $(2)"
+@DESIGN=redbud_psw MODE=$(1) CORNER=$(2) TOP_DB=$(TOP_DB) TOP_SPEF=$(call handoff_spef,TOP,$(2)) \
+  SDC_FILE=$(call handoff_sdc,$(1)) VIEWS_DIR=$(BLOCK_VIEWS_DIR) OUT_DIR=$(HANDOFF_TOP) \
+  ABSTRACT_RAW=$(HANDOFF_CHECK_DIR)/redbud_psw_raw.lef \
+  $(PNR) $(PNR_FLAGS) -no_init flow/handoff/views.tcl > $(HANDOFF_CHECK_DIR)/logs/views_$(1)_$(2).log 2>&1 \
+  || { tail -n 20 $(HANDOFF_CHECK_DIR)/logs/views_$(1)_$(2).log; echo "$(1) model at $(2) failed, see $(HANDOFF_CHECK_DIR)/logs/views_$(1)_$(2).log"; exit 1; }
+endef
+
+$(FUNC_MODELS): $(HANDOFF_TOP)/redbud_psw_%.lib: handoff_layouts flow/handoff/views.tcl flow/redbud_psw.cfg.tcl $(call handoff_sdc,func)
+	$(call handoff_views,func,$*)
+
+$(SHIFT_MODELS): $(HANDOFF_TOP)/redbud_psw_shift_%.lib: handoff_layouts flow/handoff/views.tcl flow/redbud_psw.cfg.tcl $(call handoff_sdc,shift)
+	$(call handoff_views,shift,$*)
 
 # Abstract of the top, clear of the northeast keep-out and with its pins uncovered
-$(HANDOFF_TOP)/redbud_psw.lef: $(HANDOFF_TOP)/redbud_psw_slow.lib flow/handoff/abstract.tcl
+$(HANDOFF_TOP)/redbud_psw.lef: $(call handoff_model,func,slow) flow/handoff/abstract.tcl
 	tclsh flow/handoff/abstract.tcl cut $(HANDOFF_CHECK_DIR)/redbud_psw_raw.lef $@ $(KEEPOUT_SIZE) || { rm -f $@; exit 1; }
 
 # Each mode's constraints as plain SDC, from a session that read them on the level's
@@ -122,60 +139,69 @@ handoff_abstract_bad: $(HANDOFF_TOP)/redbud_psw.lef
 	  echo "the abstract check failed on $$lef, as it must:"; grep "^  " $(HANDOFF_CHECK_DIR)/bad/abstract.log | head -n 4; \
 	done
 
-# The top's model against flat timing of the top's and the four partitions' netlists,
-# each with its own extraction, at every corner
-HANDOFF_CHECK_ENV = DESIGN=redbud_psw SDC_FILE=$(HANDOFF_SDC) VIEWS_DIR=$(BLOCK_VIEWS_DIR) WORK_DIR=$(HANDOFF_CHECK_DIR) \
+# The top's models against flat timing of the top's and the four partitions' netlists,
+# each with its own extraction, in both modes at every corner
+HANDOFF_CHECK_ENV = DESIGN=redbud_psw VIEWS_DIR=$(BLOCK_VIEWS_DIR) \
                     TOP_NETLIST=$(call handoff_netlist,TOP) BLOCK_NETLIST=$(call handoff_netlist,BLOCK)
 
-# $(call handoff_side,corner,side,model,table,log)
+# $(call handoff_side,mode,corner,side,model,table,log)
 define handoff_side
-$(HANDOFF_CHECK_ENV) CORNER=$(1) SIDE=$(2) MODEL=$(3) OUT=$(4) \
-  TOP_SPEF=$(call handoff_spef,TOP,$(1)) BLOCK_SPEF=$(call handoff_spef,BLOCK,$(1)) \
-  $(PNR) $(PNR_FLAGS) -no_init flow/handoff/model_check.tcl > $(5) 2>&1
+$(HANDOFF_CHECK_ENV) SDC_FILE=$(call handoff_sdc,$(1)) CORNER=$(2) SIDE=$(3) MODEL=$(4) OUT=$(5) \
+  TOP_SPEF=$(call handoff_spef,TOP,$(2)) BLOCK_SPEF=$(call handoff_spef,BLOCK,$(2)) \
+  $(PNR) $(PNR_FLAGS) -no_init flow/handoff/model_check.tcl > $(6) 2>&1
 endef
 
 handoff_check: $(TOP_MODELS)
 	@mkdir -p $(HANDOFF_CHECK_DIR)/logs
 	@rm -f $(HANDOFF_CHECK_DIR)/*_model.txt $(HANDOFF_CHECK_DIR)/*_model_arcs.txt $(HANDOFF_CHECK_DIR)/*_flat.txt \
 	  $(HANDOFF_CHECK_DIR)/*_summary.txt
-	@$(foreach corner,$(HANDOFF_CORNERS), \
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 	  for side in model flat; do \
-	    log=$(HANDOFF_CHECK_DIR)/logs/$(corner)_$$side.log; \
-	    $(call handoff_side,$(corner),$$side,$(HANDOFF_TOP)/redbud_psw_$(corner).lib,$(HANDOFF_CHECK_DIR)/$(corner)_$$side.txt,$$log) \
-	      || { grep -h "^FAIL" $$log || tail -n 20 $$log; echo "$$side timing at $(corner) failed, see $$log"; exit 1; }; \
+	    log=$(HANDOFF_CHECK_DIR)/logs/$(mode)_$(corner)_$$side.log; \
+	    $(call handoff_side,$(mode),$(corner),$$side,$(call handoff_model,$(mode),$(corner)),$(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_$$side.txt,$$log) \
+	      || { grep -h "^FAIL" $$log || tail -n 20 $$log; echo "$$side timing in $(mode) at $(corner) failed, see $$log"; exit 1; }; \
 	  done; \
-	  tclsh flow/handoff/model_compare.tcl $(corner) $(HANDOFF_CHECK_DIR)/$(corner)_model.txt \
-	    $(HANDOFF_CHECK_DIR)/$(corner)_flat.txt $(HANDOFF_CHECK_DIR)/$(corner)_summary.txt || failed=1;) \
-	exit $${failed:-0}
+	  tclsh flow/handoff/model_compare.tcl $(mode) $(corner) $(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_model.txt \
+	    $(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_flat.txt $(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_summary.txt \
+	    || failed="$$failed $(mode)_$(corner)";)) \
+	test -z "$$failed" || { echo "the model check failed in$$failed"; exit 1; }
 
-# The check must fail on a model with one arc made 50 ps optimistic, on one with an arc
-# on a pin that must have none, and on a missing model
-handoff_check_bad: $(HANDOFF_TOP)/redbud_psw_slow.lib
-	@mkdir -p $(HANDOFF_CHECK_DIR)/bad/logs
-	@test -f $(HANDOFF_CHECK_DIR)/slow_model.txt -a -f $(HANDOFF_CHECK_DIR)/slow_flat.txt \
-	  || { echo "run make handoff_check first, whose slow tables the bad cases start from"; exit 1; }
-	@tclsh tests/cases/handoff_model_bad.tcl $(HANDOFF_TOP)/redbud_psw_slow.lib $(HANDOFF_CHECK_DIR)/slow_model.txt \
-	  $(HANDOFF_CHECK_DIR)/slow_flat.txt $(HANDOFF_CHECK_DIR)/bad/optimistic.lib > $(HANDOFF_CHECK_DIR)/bad/logs/case.log \
-	  && tclsh tests/cases/handoff_model_arc.tcl $(HANDOFF_TOP)/redbud_psw_slow.lib $(HANDOFF_CHECK_DIR)/bad/unclocked_arc.lib \
-	    >> $(HANDOFF_CHECK_DIR)/bad/logs/case.log \
-	  || { cat $(HANDOFF_CHECK_DIR)/bad/logs/case.log; echo "bad model not written"; exit 1; }
-	@cat $(HANDOFF_CHECK_DIR)/bad/logs/case.log
-	@for model in optimistic unclocked_arc missing; do \
-	  pin=$$(sed -n 's/^changed \([^ :]*\).*/\1/p' $(HANDOFF_CHECK_DIR)/bad/logs/case.log | sed -n "$$( [ $$model = optimistic ] && echo 1 || echo 2 )p"); \
-	  log=$(HANDOFF_CHECK_DIR)/bad/logs/$$model.log; summary=$(HANDOFF_CHECK_DIR)/bad/$${model}_summary.txt; \
-	  cp $(HANDOFF_CHECK_DIR)/slow_flat.txt $(HANDOFF_CHECK_DIR)/bad/$${model}_flat.txt; \
-	  $(call handoff_side,slow,model,$(HANDOFF_CHECK_DIR)/bad/$$model.lib,$(HANDOFF_CHECK_DIR)/bad/$${model}_model.txt,$$log); status=$$?; \
-	  if [ $$status -eq 0 ]; then \
-	    tclsh flow/handoff/model_compare.tcl slow $(HANDOFF_CHECK_DIR)/bad/$${model}_model.txt \
-	      $(HANDOFF_CHECK_DIR)/bad/$${model}_flat.txt $$summary >> $$log 2>&1; status=$$?; \
-	  fi; \
-	  if [ $$status -eq 0 ]; then \
-	    echo "the model check passed the $$model model"; exit 1; \
-	  elif [ $$model = missing ] && grep -q "^FAIL missing input" $$log; then \
-	    echo "the model check failed on a missing model, as it must: $$(grep -h '^FAIL' $$log)"; \
-	  elif grep -q "^FAIL model at" $$log && grep -qF "  $$pin" $$summary; then \
-	    echo "the model check failed on the $$model model, as it must:"; grep -hF "  $$pin" $$summary; \
-	  else \
-	    tail -n 20 $$log; echo "the model check did not fail for the changed arc of the $$model model"; exit 1; \
-	  fi; \
+# The check must fail, in each mode, on a model with one check made 50 ps optimistic, on
+# one with an arc on a pin that must have none, and on a missing model. The optimistic
+# check is a receive setup or hold in function and a scan output's hold in shift, and the
+# extra arc sits on p0_link_up in function and on core_rst_n in shift.
+HANDOFF_BAD := $(HANDOFF_CHECK_DIR)/bad
+
+handoff_check_bad: $(call handoff_model,func,slow) $(call handoff_model,shift,slow)
+	@mkdir -p $(HANDOFF_BAD)/logs
+	@for mode in $(HANDOFF_MODES); do \
+	  test -f $(HANDOFF_CHECK_DIR)/$${mode}_slow_model.txt -a -f $(HANDOFF_CHECK_DIR)/$${mode}_slow_flat.txt \
+	    || { echo "run make handoff_check first, whose slow tables the bad cases start from"; exit 1; }; \
 	done
+	@for mode in $(HANDOFF_MODES); do for case in optimistic unclocked_arc missing; do \
+	  name=$${mode}_$$case; bad_lib=$(HANDOFF_BAD)/$$name.lib; good_lib=$(HANDOFF_TOP)/redbud_psw_$$( [ $$mode = shift ] && echo shift_)slow.lib; \
+	  tables="$(HANDOFF_CHECK_DIR)/$${mode}_slow_model.txt $(HANDOFF_CHECK_DIR)/$${mode}_slow_flat.txt"; \
+	  case $$name in \
+	    func_optimistic) tclsh tests/cases/handoff_model_bad.tcl $$good_lib $$tables $$bad_lib;; \
+	    shift_optimistic) tclsh tests/cases/handoff_model_shift_bad.tcl $$good_lib $$tables $$bad_lib;; \
+	    func_unclocked_arc) tclsh tests/cases/handoff_model_arc.tcl $$good_lib $$bad_lib;; \
+	    shift_unclocked_arc) tclsh tests/cases/handoff_model_arc.tcl $$good_lib $$bad_lib p0_rx_valid scan_clk core_rst_n;; \
+	    *) rm -f $$bad_lib; echo "expect FAIL missing input";; \
+	  esac > $(HANDOFF_BAD)/logs/$${name}_case.log || { cat $(HANDOFF_BAD)/logs/$${name}_case.log; echo "bad model $$name not written"; exit 1; }; \
+	  grep -h "^changed" $(HANDOFF_BAD)/logs/$${name}_case.log; \
+	  expect=$$(sed -n 's/^expect //p' $(HANDOFF_BAD)/logs/$${name}_case.log); \
+	  log=$(HANDOFF_BAD)/logs/$$name.log; summary=$(HANDOFF_BAD)/$${name}_summary.txt; rm -f $$summary; \
+	  cp $(HANDOFF_CHECK_DIR)/$${mode}_slow_flat.txt $(HANDOFF_BAD)/$${name}_flat.txt; \
+	  $(call handoff_side,$$mode,slow,model,$$bad_lib,$(HANDOFF_BAD)/$${name}_model.txt,$$log); status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    tclsh flow/handoff/model_compare.tcl $$mode slow $(HANDOFF_BAD)/$${name}_model.txt \
+	      $(HANDOFF_BAD)/$${name}_flat.txt $$summary >> $$log 2>&1; status=$$?; \
+	  fi; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "the model check passed the $$name model"; exit 1; \
+	  elif grep -qsF -- "$$expect" $$log $$summary; then \
+	    echo "the model check failed on the $$name model, as it must:"; grep -hsF -- "$$expect" $$summary $$log | sed 's/^ */  /' | sort -u; \
+	  else \
+	    tail -n 20 $$log; echo "the model check did not fail on the $$name model for the reason it was made for"; exit 1; \
+	  fi; \
+	done; done

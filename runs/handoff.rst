@@ -2,13 +2,15 @@ Hand-off views and the top's timing model
 =========================================
 
 ``make handoff`` writes the views of both levels into ``build/handoff``, and
-``make handoff_check`` times the top's own Liberty model against flat timing
+``make handoff_check`` times the top's own Liberty models against flat timing
 of the netlists at every corner. The final run used the signed-off layouts of
 commit ba4c81f (top_route_4 and partition_route_4) with the netlists and
-extraction of their whole sign-off runs. The hand-off holds 22 files and
-``MANIFEST.txt``, and the model check passes at all three corners, with every
-pin check within 20 ps of flat timing or pessimistic and no arc on the 65
-pins that must have none.
+extraction of their whole sign-off runs. The function model passes the check
+at all three corners, with every pin check within 20 ps of flat timing or
+pessimistic and no arc on the pins that must have none. The top now has a
+shift model too (section Shift models), which fails the check at every corner
+on 20 to 25 hold and setup checks of its west-edge pins, by at most 49 ps.
+With it the hand-off holds 25 files and ``MANIFEST.txt``.
 
 How the model is checked
 ------------------------
@@ -165,19 +167,175 @@ corner, on the last layout before the final one::
     OBS on Metal5 at 5066.400 1537.800 5068.400 1539.800 overlaps the keep-out 4778.400 1399.800 5078.400 1549.800
     VSS has no PIN shapes
 
-Shift mode
-----------
+Shift models
+------------
 
-The top's timing models cover function mode only, and ``MANIFEST.txt`` says
-so. Shift is timed on the netlist and extraction with the shift constraints.
-The partition's views hold both modes.
+The top had a function model only, so the chip could not time scan shift
+through its abstract. We now write a second model a corner,
+``redbud_psw_shift_CORNER.lib``, from the same database and extraction with
+the shift constraints, so that scan_mode and scan_en are held at 1 and every
+other pin is timed against scan_clk. Both models name their cell
+``redbud_psw``, and the chip reads one or the other in each mode. A single
+model with scan_mode and scan_en free, as the partition has, would give
+``scan_in``, the resets and the link inputs arcs against core_clk and the PHY
+clocks in function too, where those pins must have none. The integration
+notes give the reasons at more length.
+
+The reset pins carry no arc in the shift model. The tester holds them high
+while it shifts, and the partitions' views leave out their reset bypass, so
+a reset arc in the top's model reaches only the synchronizers. In a first
+run with the resets left in, their recovery read 2.3 to 6.0 ns better in the
+model than in flat timing, which reaches every partition register through the
+bypass. The views session now gives them ``set_false_path -from``, and the
+check fails if a reset or scan_mode or scan_en has an arc in the shift model.
+Their flat slack is listed.
+
+How the check runs in shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both sides read ``constraints/redbud_psw_shift.sdc``, and the flat side links
+the top's netlist and four copies of the partition's, each with its own
+sign-off extraction, as in function. Neither side sets ``clock_tree_built``,
+so the tester's budgets are taken against the scan_clk pin and not against a
+register near the mean arrival (``-reference_pin``). The model has no such
+register, and the reference moves both sides alike. We checked this on the
+flat side at slow, where the reference register raises every input hold by
+2.761 ns and lowers every input setup by 3.116 ns, its early and late arrival.
+The shift slacks below are therefore not sign-off's. The model keeps the
+partitions' pclk arcs, which shift doesn't use, so it has 352 setup checks
+against pclk0 to pclk3 that flat timing lacks.
+
+Compared pin checks and the spread of model minus flat in ns (positive is
+optimistic), on release 1.0's databases:
+
+=====  ======  ====  ======  ===============  ===========
+mode   corner  pins  checks  model - flat     over 20 ps
+=====  ======  ====  ======  ===============  ===========
+func   slow    300   600     -0.040..+0.015   0
+func   typ     300   600     -0.020..+0.008   0
+func   fast    300   600     -0.013..+0.005   0
+shift  slow    400   800     -0.067..+0.049   25
+shift  typ     400   800     -0.054..+0.042   25
+shift  fast    400   800     -0.038..+0.030   20
+=====  ======  ====  ======  ===============  ===========
+
+The function check now also holds scan_mode and scan_en to no arc, so it
+counts 67 pins without an arc, and the resets are listed apart from
+``link_up`` and ``link_training``. None of the 67 has an arc, and none of the
+7 in shift. Shift by pin group, all against scan_clk:
+
+==================  ====  ===============  ===============  ===============
+group, check        pins  slow             typ              fast
+==================  ====  ===============  ===============  ===============
+receive setup       156   -0.055..+0.000   -0.034..-0.006   -0.023..-0.005
+receive hold        156   -0.010..+0.009   +0.001..+0.012   +0.003..+0.009
+transmit setup      144   -0.019..-0.003   -0.001..+0.006   +0.001..+0.005
+transmit hold       144   -0.012..-0.003   -0.012..-0.007   -0.009..-0.006
+scan_in setup       40    -0.067..+0.016   -0.054..+0.009   -0.038..+0.008
+scan_in hold        40    -0.023..+0.049   -0.013..+0.042   -0.011..+0.029
+scan_out setup      40    -0.032..+0.017   -0.017..+0.024   -0.010..+0.022
+scan_out hold       40    -0.043..+0.013   -0.035..+0.007   -0.027..+0.004
+link inputs setup   8     -0.049..+0.005   -0.045..+0.004   -0.033..+0.003
+link inputs hold    8     -0.003..+0.043   +0.005..+0.041   +0.004..+0.030
+sideband_out setup  12    -0.017..-0.007   -0.006..+0.004   +0.000..+0.005
+sideband_out hold   12    -0.010..-0.005   -0.011..-0.007   -0.009..-0.006
+==================  ====  ===============  ===============  ===============
+
+The faults are hold at ``scan_in`` (19, 18 and 12 pins at slow, typical and
+fast) and at the six ``link_up`` and ``link_training`` inputs of ports 1 to 3,
+and setup at ``scan_out[25]`` (typical and fast) and ``scan_out[33]`` (fast).
+The worst are::
+
+    scan_in[32] hold against scan_clk: model 1.343, flat 1.294 ns, +0.049 ns optimistic
+    scan_in[35] hold against scan_clk: model 1.288, flat 1.246 ns, +0.042 ns optimistic
+    p3_link_training hold against scan_clk: model 0.088, flat 0.069 ns, +0.030 ns optimistic
+    FAIL shift model at slow: 25 faults, pin checks that read better than flat timing by more than 0.020 ns or are missing, or arcs on pins that must have none
+
+The second line is at typical and the third at fast.
+
+Cause
+~~~~~
+
+Every failing pin is on the west edge and reaches its first cell over a long
+net with no buffer at the pin, so the model gives it 0.14 to 0.25 pF of pin
+capacitance (the PIPE pins, each with its buffer at the pin, have 3 to 5 fF).
+A Liberty pin holds that capacitance as one lump, and the port's driver is
+timed into the lump. On the real net the far capacitance sits behind the
+wire's resistance, and the driver sees less. At ``scan_in[32]`` at slow:
+
+===========================================  =====  =====
+figure (ns)                                  model  flat
+===========================================  =====  =====
+port driver (``sg13g2_buf_4``) to the pin    0.221  0.148
+hold slack less the driver's delay           1.122  1.146
+hold slack against the scan_clk pin          1.343  1.294
+===========================================  =====  =====
+
+The driver reads 73 ps late in the model. The rest of the path, which the
+model takes from the layout's own wires, reads 24 ps pessimistic, so hold is
+49 ps optimistic. Setup at these pins comes out pessimistic for the same
+reason. The two ``scan_out`` pins (0.39 and 0.46 pF) are the output side of
+the same case, where the model's clock to output reads up to 24 ps short.
+The function check doesn't see any of this because these pins have no arc
+in function.
+
+The figures are small against the shift hold margins. Against the reference
+register, flat timing gives at least 0.67 ns of hold at ``scan_in`` and the
+link inputs at every corner, and the model is at most 49 ps better. The
+limit is not widened for it, so the check fails in shift. A buffer at each
+west-edge scan and link pin, as the PIPE pins have, should bring their pin
+capacitance down to a few fF and the model within the limit. That is a
+change of the top's layout, and we have not tried it.
+
+Bad shift models
+~~~~~~~~~~~~~~~~
+
+``make handoff_check_bad`` now runs three bad cases in each mode, on the slow
+models of this run: one check made 50 ps optimistic, an arc on a pin that
+must have none, and a missing model. In shift the optimistic case
+(``tests/cases/handoff_model_shift_bad.tcl``) makes the scan output whose
+hold is closest to the limit 50 ps later after scan_clk, and the extra arc
+is put on ``core_rst_n``. A case passes only if the check fails with the
+fault that the case was made for, which matters in shift, where the good
+model already fails. All six failed, as they must::
+
+    the model check failed on the func_optimistic model, as it must:
+      p1_rx_data[6] setup against pclk1: model 3.832, flat 3.767 ns, +0.065 ns optimistic
+    the model check failed on the func_unclocked_arc model, as it must:
+      p0_link_up: an arc in the model, which must hold none
+    the model check failed on the func_missing model, as it must:
+      FAIL missing input .../check/bad/func_missing.lib
+    the model check failed on the shift_optimistic model, as it must:
+      scan_out[21] hold against scan_clk: model 5.759, flat 5.699 ns, +0.060 ns optimistic
+    the model check failed on the shift_unclocked_arc model, as it must:
+      core_rst_n: an arc in the model, which must hold none
+    the model check failed on the shift_missing model, as it must:
+      FAIL missing input .../check/bad/shift_missing.lib
+
+Runs
+~~~~
+
+On release 1.0's databases, with output folders of their own::
+
+    make handoff handoff_check HANDOFF_DIR=/var/cache/redbud/handoff_shift/handoff HANDOFF_CHECK_DIR=/var/cache/redbud/handoff_shift/check
+    make handoff_check_bad HANDOFF_DIR=/var/cache/redbud/handoff_shift/handoff HANDOFF_CHECK_DIR=/var/cache/redbud/handoff_shift/check
+
+The first took 73 s with two threads, six model sessions and twelve timing
+sessions included, and ended with ``the model check failed in shift_slow
+shift_typ shift_fast``. The second took 14 s. ``TOP_LAYOUT_DIR``, ``TOP_DB``
+and ``TOP_SIGNOFF_DIR`` select the top for both modes. A top named on the
+command line whose files are missing now stops the hand-off, where before it
+started a build of the release top.
 
 What was not checked
 --------------------
 
-The bad models and the bad abstracts were not made again from the final
-views. The model keeps the partitions' scan_clk arcs, which function doesn't
-use (306 checks that flat timing lacks, all of them extra pessimism). The
+The bad abstracts were not made again from the final views. The bad models
+were, in both modes. The function model keeps the partitions' scan_clk arcs,
+which function doesn't use (306 checks that flat timing lacks, all of them
+extra pessimism), and the shift model their pclk arcs (352). The shift check
+fails, and its figures rest on the tester timed against the scan_clk pin. No
+chip-level run has read the shift model. The
 partition's abstract is copied as the flow wrote it and still obstructs its
 whole outline, pins included. ``make handoff`` ran on the build folder and
 not from a clean checkout, so the flow targets that it starts where a

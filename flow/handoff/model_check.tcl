@@ -1,4 +1,4 @@
-# Boundary slack of the top at one corner, from its timing model or from the flat netlists
+# Boundary slack of the top in one mode at one corner, from its timing model or from the flat netlists
 source [file join [file dirname [file normalize [info script]]] .. redbud_psw.cfg.tcl]
 
 proc fail {message} {
@@ -47,8 +47,8 @@ if {$side eq "model"} {
   if {[llength $names] == 0} {
     fail "no ports in $::env(TOP_NETLIST)"
   }
-  set shell_file [file join $::env(WORK_DIR) model_shell_$corner.v]
-  file mkdir $::env(WORK_DIR)
+  set shell_file [file rootname $::env(OUT)]_shell.v
+  file mkdir [file dirname $shell_file]
   set shell [open $shell_file w]
   puts $shell "module model_shell ([join $names {, }]);"
   puts $shell [join $declarations \n]
@@ -67,6 +67,9 @@ if {$side eq "model"} {
 }
 
 # Both sides read the mode's constraints as sign-off does, clock drivers included.
+# Neither sets clock_tree_built, so the shift constraints time the tester against the scan_clk
+# pin and not against a register near the mean arrival. The model holds no register to take
+# as reference, and the reference's arrival would move both sides alike.
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -86,9 +89,11 @@ if {$side eq "flat"} {
 set pin_groups {
   receive      {p*_rx_* p*_tx_ready}
   transmit     {p*_tx_data*}
-  sideband_in  {core_rst_n p*_rst_n p*_link_up p*_link_training}
+  reset        {core_rst_n p*_rst_n}
+  sideband_in  {p*_link_up p*_link_training}
   sideband_out {p*_dl_up p*_link_disable p*_retrain_req}
   scan_in      {scan_in*}
+  mode         {scan_mode scan_en}
   scan         {scan_*}
 }
 

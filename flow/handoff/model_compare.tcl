@@ -5,14 +5,22 @@ proc fail {message} {
   exit 1
 }
 
-lassign $argv corner model_table flat_table summary_file
+lassign $argv mode corner model_table flat_table summary_file
 if {$summary_file eq ""} {
-  fail "usage: model_compare.tcl corner model_table flat_table summary"
+  fail "usage: model_compare.tcl mode corner model_table flat_table summary"
 }
 # A model may read slack better than flat timing by this much, in ns
 set limit 0.020
-# Pins whose bound ignores clock latency, which the model must hold no arc for
-set unclocked_groups {sideband_in sideband_out scan_in}
+if {$mode ni {func shift}} {
+  fail "no mode $mode"
+}
+# Pins that the model must hold no arc for. In function these are the pins whose bound
+# ignores clock latency, and in shift the resets, which the tester holds high. Both modes
+# hold scan_mode and scan_en by case analysis.
+set unclocked_groups [dict get {
+  func  {reset sideband_in sideband_out scan_in mode}
+  shift {reset mode}
+} $mode]
 
 proc read_table {path} {
   if {![file exists $path]} {
@@ -163,7 +171,7 @@ foreach fault $faults {
   puts $summary "  $fault"
 }
 close $summary
-puts "corner $corner"
+puts "$mode at $corner"
 puts [join $lines \n]
 puts "$uncompared flat paths without a capture clock were not compared, and the model has $extra checks that flat timing does not."
 
@@ -174,6 +182,6 @@ if {[llength $faults] > 0} {
   if {[llength $faults] > 20} {
     puts "  and [expr {[llength $faults] - 20}] more"
   }
-  fail "model at $corner: [llength $faults] faults, pin checks that read better than flat timing by more than $limit ns or are missing, or arcs on pins that must have none"
+  fail "$mode model at $corner: [llength $faults] faults, pin checks that read better than flat timing by more than $limit ns or are missing, or arcs on pins that must have none"
 }
-puts "ok   model at $corner within $limit ns of flat timing or pessimistic on every pin check, and no arc on [tcl::mathop::+ {*}[dict values $unclocked_pins]] pins without a clock"
+puts "ok   $mode model at $corner within $limit ns of flat timing or pessimistic on every pin check, and no arc on [tcl::mathop::+ {*}[dict values $unclocked_pins]] pins that must have none"

@@ -1,4 +1,4 @@
-# Timing model and abstract of the routed top at one corner
+# Timing model of the routed top in one mode at one corner, and its abstract
 source [file join [file dirname [file normalize [info script]]] .. redbud_psw.cfg.tcl]
 
 proc fail {message} {
@@ -9,6 +9,10 @@ proc fail {message} {
 set corner $::env(CORNER)
 if {![dict exists $stdcell_libs $corner]} {
   fail "no corner $corner"
+}
+set mode $::env(MODE)
+if {$mode ni {func shift}} {
+  fail "no mode $mode"
 }
 set block_lib [file join $views_dir ${block_name}_$corner.lib]
 foreach input [list $::env(TOP_DB) $::env(TOP_SPEF) $::env(SDC_FILE) $block_lib] {
@@ -27,6 +31,15 @@ set ::sdc_for_views 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Resets in shift
+# The tester holds every reset pin high while it shifts, and the partitions' views leave out
+# their reset bypass, so an arc here would miss most of each reset's fanout. The shift model
+# carries none, and the bound stays in the shift constraints.
+if {$mode eq "shift"} {
+  set_false_path -from [get_ports {core_rst_n p*_rst_n}]
+}
+
 read_spef $::env(TOP_SPEF)
 report_parasitic_annotation
 
@@ -34,12 +47,13 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_clock_latency -digits 3
 
+# A function model keeps the plain name redbud_psw_CORNER, and a shift model is redbud_psw_shift_CORNER.
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
-write_timing_model -library_name ${::env(DESIGN)}_$corner -cell_name $::env(DESIGN) \
-  [file join $out_dir $::env(DESIGN)_$corner.lib]
+set model [expr {$mode eq "func" ? "$::env(DESIGN)_$corner" : "$::env(DESIGN)_${mode}_$corner"}]
+write_timing_model -library_name $model -cell_name $::env(DESIGN) [file join $out_dir $model.lib]
 # The abstract is cut around the keep-out and the pins afterwards.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_RAW)
 }
-puts "ok   model of $::env(DESIGN) at $corner"
+puts "ok   $mode model of $::env(DESIGN) at $corner"

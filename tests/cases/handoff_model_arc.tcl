@@ -1,9 +1,13 @@
-# Copy of the top's model with a setup arc on p0_link_up, which must have none
+# Copy of the top's model with a setup arc on a pin that must have none
 
-# The arc is the setup check of p0_rx_valid against pclk0, copied as it stands.
-lassign $argv good_lib bad_lib
-set source_pin p0_rx_valid
-set target_pin p0_link_up
+# The arc is the setup check of a receive pin against its clock, copied as it stands. By
+# default that is p0_rx_valid against pclk0, put on p0_link_up.
+lassign $argv good_lib bad_lib source_pin clock target_pin
+if {$source_pin eq ""} {
+  set source_pin p0_rx_valid
+  set clock pclk0
+  set target_pin p0_link_up
+}
 
 set source [open $good_lib]
 set lines [split [read $source] \n]
@@ -45,13 +49,13 @@ for {set index $first} {$index <= $last && [llength $arc] == 0} {incr index} {
     }
   }
   set group [lrange $lines $index $end]
-  if {[string match {*related_pin : "pclk0";*} [join $group]] && [string match {*timing_type : setup_rising;*} [join $group]]} {
+  if {[string match "*related_pin : \"$clock\";*" [join $group]] && [string match {*timing_type : setup_rising;*} [join $group]]} {
     set arc $group
   }
   set index $end
 }
 if {[llength $arc] == 0} {
-  puts "no setup arc of $source_pin against pclk0 in $good_lib"
+  puts "no setup arc of $source_pin against $clock in $good_lib"
   exit 1
 }
 
@@ -64,4 +68,5 @@ set lines [linsert $lines $last {*}$arc]
 set target [open $bad_lib w]
 puts -nonewline $target [join $lines \n]
 close $target
-puts "changed $target_pin: added the setup arc of $source_pin against pclk0 ([llength $arc] lines)"
+puts "changed $target_pin: added the setup arc of $source_pin against $clock ([llength $arc] lines)"
+puts "expect $target_pin: an arc in the model"

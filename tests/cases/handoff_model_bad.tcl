@@ -91,3 +91,4 @@ if {$changed != 1} {
 }
 puts [format "changed %s %s against %s by %.3f ns, which the good model reads %+.3f ns against flat timing" \
   $pin $check $clock $change $difference]
+puts "expect $pin $check against $clock:"
