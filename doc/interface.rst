@@ -262,7 +262,8 @@ Rules:
 * A head is presented only for a TLP whose LCRC and sequence number were
   good. ``ig_head_older[t]`` for t = 1 or 2 is high when every posted TLP
   that arrived on the link before head t has been popped.
-* ``ig_pop`` may be high only for a queue whose ``ig_head_valid`` is high.
+* ``ig_pop`` may be high only for a queue whose ``ig_head_valid`` is high,
+  so ``ig_pop_type`` is 0, 1 or 2 whenever ``ig_pop`` is high.
   If the pop is sampled at rising edge n, ``ig_head_valid[t]`` is low from
   edge n+1 for at least two cycles, and the next head of that queue
   appears later.
@@ -270,6 +271,10 @@ Rules:
   launches the first stream word at edge n+4, then one word at every edge
   until the last, with no gap. Header words come first, then the payload,
   then the digest.
+* The stream carries every bit of the TLP as it was received, reserved
+  header bits included (for example bit 7 of a completion's DW2), so a
+  digest stays valid. The only change is Type bit 0 of DW0 under
+  ``ig_pop_cfg0``.
 * The top pops again no earlier than edge n+W, where W is the number of
   words of the TLP popped at edge n (header, payload and digest), or edge
   n+1 after a dropped pop. So streams never overlap and can follow each
@@ -340,6 +345,52 @@ replay buffer and reset its limits.
 Credit return: the last symbol of an UpdateFC at the ``rx_data`` pins
 reaches the ``fc_`` limit register within 7 core_clk cycles.
 
+Index ranges
+~~~~~~~~~~~~
+
+Several modules index three-entry arrays (one entry per queue type) with a
+two-bit signal, and two index the stamp arrays of the ordering logic. A
+value past the end would read x in the RTL simulation and any value in the
+netlist, and equivalence takes that x as either value, so neither the
+bench nor the proof would show a difference. Each index therefore keeps to
+the rule below. Where the table names an assertion, it is bound into every
+partition (``tb/psw_index_check.sv``) and holds in all twelve runs of the
+bench on the RTL. The argument from the RTL stands for every row.
+
+======================  =================  ===================================  ================================================
+module                  index              rule                                 covered by
+======================  =================  ===================================  ================================================
+psw_ingress_read        ``pop_type``       the queue-type index of a pop is     assertion while ``pop`` is high. The top's route
+                                           always 0, 1 or 2                     unit sets ``ig_pop_type`` only from a head
+                                                                                number of 0 to 2, and the input register copies it
+psw_ingress_read        ``s3_queue``       the queue-type index of the stream   assertion. It follows ``stream_queue``, which is
+                                           is always 0, 1 or 2                  loaded from ``pop_type`` at a stream start
+psw_ingress_read        ``examine_index``  the examined non-posted slot is      assertion. It counts up from 0 and wraps after
+                        of queue 1         always 0 to 11                       the last slot
+psw_ingress_read        ``examine_index``  the examined completion slot is      assertion, as above
+                        of queue 2         always 0 to 18
+psw_ingress_write       ``tlp_queue``      the queue-type index of a received   assertion. It is reset to 0 and loaded only
+                                           TLP is always 0, 1 or 2              with one of the three queue constants
+psw_fc_sched            ``candidate``      the queue-type index of a candidate  argument: a loop variable, set only by
+                                           UpdateFC is always 0, 1 or 2         ``type_after``, which gives 0, 1 or 2 for any
+                                                                                input, 3 included
+psw_fc_sched            ``init_offer``     the queue-type index of an InitFC    assertion. It is ``init_type`` or
+                                           is always 0, 1 or 2                  ``type_after`` of it, and ``init_type`` is reset
+                                                                                to 0 and loaded only from ``init_offer``
+psw_fc_sched            ``chosen_type``,   the queue-type index of an UpdateFC  assertion. ``chosen_type`` is ``request_type``
+                        ``request_type``   is always 0, 1 or 2                  or a candidate, and ``request_type`` is reset to
+                                                                                0 and loaded only from ``init_offer`` or
+                                                                                ``chosen_type``
+psw_replay_engine       ``purge_index``    the tracking-table index of a        assertion while a release is made. The distance
+                                           release is always below              of an accepted Ack or Nak is at most the number
+                                           ``REPLAY_ENTRIES``                   outstanding, so head plus distance minus 1 wraps
+                                                                                into range
+======================  =================  ===================================  ================================================
+
+Synthesis warns of 30 such reads in the partition: 10 by ``pop_type``, 12
+by ``tlp_queue``, one each by ``s3_queue``, the two ``examine_index``
+values and ``purge_index``, and four in the flow-control scheduler.
+
 Data link layer
 ---------------
 
@@ -365,8 +416,18 @@ PH     PD    NPH    NPD    CPLH   CPLD
 
 None is infinite. The receiver drops a TLP that would exceed the
 advertised credits, after acknowledging it, and counts it in no register.
-UpdateFC is sent as space frees, and also for every type at least once
-every 3,750 pclk cycles (30 us).
+
+In DL_Active the port sends an UpdateFC for a type when the type's
+CREDITS_ALLOCATED has moved since its last UpdateFC, as space frees, and
+no sooner than 32 pclk cycles after that UpdateFC. The 32 cycles are
+counted for each type alone, so an UpdateFC never waits for the spacing of
+another type. For example, a read and a completion popped a few cycles
+apart get their UpdateFC-NP and UpdateFC-Cpl a few cycles apart. Every
+3,501 cycles every type is also due for a refresh, which goes out whether
+or not its credits moved and without the spacing. Types that are due go
+out in turn, starting after the type sent last, behind the packet in
+progress, a Nak and an Ack. So each type goes out at least once every
+3,750 pclk cycles (30 us) with ``tx_ready`` high.
 
 TLPs go to the queues by Fmt and Type: Type ``10xxx`` (messages) and
 memory writes are posted, ``0101x`` are completions, and every other
@@ -397,9 +458,22 @@ EDB with any other LCRC                        discard, Nak unless one is schedu
 
 "Earlier" means ``(NEXT_RCV_SEQ - seq) mod 4096`` is 1 to 2048. The Ack or
 Nak carries ``NEXT_RCV_SEQ - 1``. NAK_SCHEDULED clears when a TLP is
-accepted. A scheduled Ack is requested 16 pclk cycles after the first TLP
-that it acknowledges, and goes out after the packet in progress, so
-within 88 pclk cycles. A Nak is sent as soon as the transmitter is free.
+accepted. A Nak is sent as soon as the transmitter is free.
+
+The Ack timer starts at the first TLP that the port accepts or takes as a
+duplicate after its last Ack or Nak went out, and requests the Ack 16 pclk
+cycles later. The Ack then waits only for the packet in progress, which is
+at most 71 words long. At the pins this gives, in function mode:
+
+* the END of the Ack leaves ``tx_data`` no sooner than 27 pclk cycles after
+  the END of the TLP that started the timer was on ``rx_data``;
+* it leaves no later than 98 cycles after it, counting only cycles with
+  ``tx_ready`` high;
+* an Ack or Nak covers every TLP whose END was on ``rx_data`` 10 or more
+  cycles before its own END leaves ``tx_data``.
+
+For example, a single TLP whose END is on ``rx_data`` in cycle 100, on an
+idle link, gets its Ack's END on ``tx_data`` in cycle 127.
 
 Transmit and replay
 ~~~~~~~~~~~~~~~~~~~
@@ -415,6 +489,11 @@ words may be outstanding.
 * REPLAY_TIMER runs while TLPs are outstanding, restarts when an Ack or
   Nak releases a TLP and when a replay starts, and holds while
   ``link_training`` is high. At 512 pclk cycles it starts a replay.
+* A replay starts only on a Nak that leaves TLPs outstanding or on
+  REPLAY_TIMER expiry. It begins at the first unacknowledged TLP and sends
+  the numbers after it in order, so within one replay the numbers at the
+  pins only increase, and an Ack never sends a TLP of the running replay a
+  second time.
 * REPLAY_NUM counts replays without progress and clears when a TLP is
   released. A replay that would take it from 3 to 0 instead raises
   ``retrain_req``, and the replay follows once the link has retrained.
@@ -440,6 +519,10 @@ protocol models.
 * A replay skips TLPs that are released while it runs, but the TLP being
   sent is always finished. An Ack that releases the TLP being sent does
   not stop it, and it goes out whole as a duplicate.
+* An Ack or Nak takes effect within 16 cycles of its END on ``rx_data``,
+  and the STP of a replay's first TLP leaves ``tx_data`` within 80 cycles
+  with ``tx_ready`` high of the replay's start, after the packet in
+  progress.
 * A released TLP's words and tracking entry return to the egress writer
   (through ``eg_space_limit`` and ``eg_entry_limit``) only after its last
   word has been read for transmission.
