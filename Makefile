@@ -106,7 +106,7 @@ CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-layout ci-signoff
 
-ci: ci-layout ci-signoff credit_return arbiter_check eco1_bench
+ci: ci-layout ci-signoff credit_return arbiter_check index_check eco1_bench
 
 ci-layout:
 	$(MAKE) LEVEL=psw_port synth
@@ -191,3 +191,4 @@ TOP_SIGNOFF_DIR ?= $(BUILD)/signoff_redbud_psw_eco1
 -include flow/antenna_strict.mk
 -include flow/hold_report.mk
 -include tests/arbiter/arbiter.mk
+-include tests/index/index_check.mk
