@@ -18,7 +18,7 @@
            return prediction;
 --- a/tb/redbud_psw_tb.sv
 +++ b/tb/redbud_psw_tb.sv
-@@ -846,11 +846,11 @@
+@@ -861,11 +861,11 @@
        send(p, with_class(make_tlp(p, p, "R", 4, p != 0), 3'(7 - p), 2'(3 - p)), EXPECT_UR);
      end
  
@@ -35,7 +35,7 @@
      config_read(0, 12'h48);
      config_read(3, 12'h18);
      wait_quiet(20_000, "TC and Attr of UR completions, configuration types with 4-DW headers");
-@@ -992,6 +992,8 @@
+@@ -1007,6 +1007,8 @@
        config_write(k, 12'h20, {12'(k * 256 + 15), 4'h0, 12'(k * 256), 4'h0});
        send(0, make_tlp(0, k, "W", 8), k);
      end
@@ -44,7 +44,7 @@
      finish_test();
    endtask
  
-@@ -2120,6 +2122,309 @@
+@@ -2180,6 +2182,309 @@
      finish_test();
    endtask
  
@@ -354,7 +354,7 @@
    // Test selection
    // The reset pins fall just after time 0, so that every asynchronous reset
    // sees an edge whatever state a simulation starts from.
-@@ -2223,6 +2528,11 @@
+@@ -2283,6 +2588,11 @@
  
    initial begin
      wait (test_started);
@@ -366,7 +366,7 @@
      case (test_name)
        "workload": ;
        "enum": ;
-@@ -2236,6 +2546,7 @@
+@@ -2296,6 +2606,7 @@
        "empty_slot": ;
        "link_control": ;
        "scan": ;
