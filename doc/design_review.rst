@@ -94,3 +94,43 @@ R21     A stream granted just before a link loss may still be on its    moderate
 R22     The plan didn't say at which corners hold is repaired, nor      minor     The plan names slow and fast for repair, typical for flat     flat timing at slow, typical, fast
         that the margin comes on top of the 5% derate.                           timing, and the derate in the flow's constraints.
 ======  ==============================================================  ========  ==============================================================  ====================================
+
+Review of release 1.1
+---------------------
+
+The malformed-request rule of release 1.1 and the plan of its ECO, with
+the spare cells proposed for the next release, were reviewed from the
+requirements, the plan and the interface alone.
+
+======  ==============================================================  ========  ==============================================================  ====================================
+id      failing case                                                    severity  fix                                                             covered by
+======  ==============================================================  ========  ==============================================================  ====================================
+R23     The interface cited the rule that any undefined format and      moderate  The interface limits the rule to configuration requests and  interface, section Malformed
+        type is malformed, but an I/O request or a completion with a              lists the other undefined combinations with their outcome.     configuration requests; README,
+        4-DW header, a message with a 3-DW header and a reserved type             Widening it is left to a later release.                        Known weaknesses
+        keep release 1.0's outcome.
+R24     The partition's drop of a non-posted head (header, payload,     moderate  None in the design: the partition frees header and payload   ECO bench: 4-DW writes with and
+        digest slot) was never used in release 1.0.                              slots of a dropped TLP of any queue. The bench drops reads,    without digest, reads, back-to-back
+                                                                                 writes and writes with a digest from the non-posted queue      pairs, with NPH and NPD checked at
+                                                                                 and checks the credits after each.                             the partner
+R25     Whether a discard waits for a destination's credits or the     moderate  The interface states that a discard needs no credits, replay  stated; no bench case holds a port's
+        completer was not stated.                                                space or completer and leaves as soon as its head is           completion credits at zero during a
+                                                                                 eligible (the route unit's fit is always true for a drop).     discard
+R26     The rule can only change the non-posted head's drop flag, yet   minor     None. The three heads share one routing engine, whose drop     equivalence of the ECO's netlist
+        the ECO copies the cones of all three heads' drop registers.             output feeds all three registers, so the patched netlist's    with the patched RTL (sign-off)
+                                                                                 cones of all three change.
+R27     The hold rule left out the new registers' own D inputs, the     moderate  The plan names them. The stage already read them (their D    ECO stage's hold report after
+        ECO's only path across a level.                                          inputs are among the changed registers).                      routing; sign-off hold
+R28     The fanout rule named register outputs only, while partition    moderate  The plan says any net that the cones join. The stage         sign-off ``electrical`` (fanout)
+        pins also feed the cones.                                                already buffered every such net.
+R29     The goal of 15 hold delay cells did not follow from the 21      minor     One cell a pin: cells added 380.                              sign-off goals
+        pins that the hold rule reads.
+R30     The reason for the buffers after three delay cells did not      minor     The plan gives sign-off's 351 fF on the rerouted wire         sign-off ``electrical``
+        follow, since release 1.0's wire had passed.                             against 300 fF.                                               (capacitance)
+R31     No step read hold at the sinks of clock leaves that gained a   minor     Sign-off reads hold on every path in both modes, and the      sign-off ``slack``; flat timing
+        flop, nor on the pin-buffered scan paths.                                stage's whole-design worst hold is printed after routing.
+R32     A spare group had no delay cell and one buffer, short of what   moderate  Two delay cells and two buffers a group.                      plan, section Spare cells
+        this ECO needed at its new pins.
+R33     Spares serve no function, against the requirements.             minor     They go into the next release only with the customer's       plan, section Spare cells
+                                                                                 agreement.
+======  ==============================================================  ========  ==============================================================  ====================================

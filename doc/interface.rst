@@ -586,6 +586,10 @@ routing:
 * the next TLP of the same queue is routed normally, and it may follow the
   discarded request with no idle cycle between them on the link.
 
+A discarded request needs no credits at a destination, no replay space and
+no completer, so it leaves its queue as soon as its head is eligible under
+the ordering rules below, whatever the state of the other ports.
+
 The request had passed the data link layer's checks, so it is acknowledged
 like any good TLP. The block has no error reporting. It keeps no error
 status, has no Advanced Error Reporting capability and sends no error
@@ -595,6 +599,20 @@ and a poisoned configuration write gets UR). The Base Specification's
 ERR_FATAL message towards the root complex, the Fatal Error Detected bit of
 Device Status and the Malformed TLP status of Advanced Error Reporting are
 left out. Release 1.0 answered such a request with UR.
+
+Release 1.1 applies the rule to configuration requests only. Other
+combinations of format and type that the Base Specification leaves
+undefined keep the outcome that the routing table gives them, and are not
+treated as malformed:
+
+==========================================  ==========================================
+TLP                                         outcome in release 1.1
+==========================================  ==========================================
+I/O request with a 4-DW header              UR, as any I/O request
+completion with a 4-DW header               routed by its requester ID
+message with a 3-DW header                  routed by its routing field
+reserved Type value                         UR if non-posted, else discarded
+==========================================  ==========================================
 
 Where the windows or bus ranges of two ports overlap, the lower port
 number wins.

@@ -548,8 +548,10 @@ record, section Shift models). Release 1.1 puts a buffer beside every
 west-edge scan and link pin whose net reaches more than 200 um, as the
 PIPE pins have had from the start, so the pin's own net stays short. Three
 of the output nets were driven by hold delay cells near the southwest
-corner, whose 300 fF limit the long wire to the pin buffer would pass, so
-each gets a buffer beside it that takes the wire.
+corner. Routed again to their pin buffers, one of these wires read 351 fF
+at sign-off against the delay cell's 300 fF limit, where release 1.0's wire
+to the pin had passed, so each of the three delay cells gets a buffer
+beside it that takes the wire.
 
 The ECO's own targets follow from these counts, with room for what the
 layout may need beyond the netlist:
@@ -557,10 +559,11 @@ layout may need beyond the netlist:
 ==================  =====  ==========================================================
 figure              goal   derivation
 ==================  =====  ==========================================================
-cells added         370    287 cells and registers of the cones, 57 pin buffers (the
+cells added         380    287 cells and registers of the cones, 57 pin buffers (the
                            west-edge pins of the release whose nets reach over
-                           200 um), 3 buffers after delay cells, and up to 8 fanout
-                           buffers and 15 hold delay cells
+                           200 um), 3 buffers after delay cells, up to 8 fanout
+                           buffers and one hold delay cell for each of the 21 pins
+                           that the hold rule below reads
 cells removed       40     36 cells of the old cones, 4 for diodes on their nets
 cells resized       5      drivers that the rerouted wires take near a limit
 cells moved         5      only resized cells, where a wider cell needs the next sites
@@ -569,16 +572,19 @@ nets rerouted       1000   about 660 nets at new cells or with a lost pin, and h
 hold at fast        0.091  release 1.0's worst hold at sign-off, which must not fall
 ==================  =====  ==========================================================
 
-A register output that the cones join can pass the library's fanout
-limit of 8, so the cones' pins on such a net move behind a buffer of their
-own, and the new registers take their clock, reset and scan enable from
-the nearest register of the same module whose net has room. The new paths
-are short and run inside one slice of the band. Their hold slack is read
-on the extracted wires of every corner before routing, where the unrouted
-nets read fast, and a delay cell goes in front of a pin below 0.15 ns:
-each changed register's D input, and the scan inputs of the new registers
-and of the registers behind them in their chains, whose clocks may now
-come from another leaf of the tree.
+Any net that the cones join (a register output, a partition pin or a
+port) can pass the library's fanout limit of 8, so the cones' pins on such
+a net move behind a buffer of their own, and the new registers take their
+clock, reset and scan enable from the nearest register of the same module
+whose net has room. The new paths are short and run inside one slice of
+the band. Their hold slack is read on the extracted wires of every corner
+before routing, where the unrouted nets read fast, and a delay cell goes
+in front of a pin below 0.15 ns. These are the D inputs of the 12 changed
+and 3 new registers, and the scan inputs of the new registers and of the
+registers behind them in their chains, whose clocks may now come from
+another leaf of the tree. After routing the stage reads hold at all of
+them again, and the whole design's worst hold in both modes comes from
+sign-off.
 
 Spare cells
 ~~~~~~~~~~~
@@ -592,23 +598,29 @@ unit. We recommend that the next release carries spares: one group beside
 each route unit and one beside each egress arbiter, eight groups in all,
 placed after the first global placement with their inputs tied.
 
-=================  ===========  ==========
-cell               per group    area (um2)
-=================  ===========  ==========
-sg13g2_sdfrbpq_1   2            127.0
-sg13g2_nand2_1     4            29.0
-sg13g2_nor2_1      4            29.0
-sg13g2_inv_1       4            21.8
-sg13g2_a21oi_1     2            18.1
-sg13g2_o21ai_1     2            18.1
-sg13g2_mux2_1      2            36.3
-sg13g2_xor2_1      1            14.5
-sg13g2_buf_4       1            14.5
-=================  ===========  ==========
+=====================  ===========  ==========
+cell                   per group    area (um2)
+=====================  ===========  ==========
+sg13g2_sdfrbpq_1       2            127.0
+sg13g2_nand2_1         4            29.0
+sg13g2_nor2_1          4            29.0
+sg13g2_inv_1           4            21.8
+sg13g2_a21oi_1         2            18.1
+sg13g2_o21ai_1         2            18.1
+sg13g2_mux2_1          2            36.3
+sg13g2_xor2_1          1            14.5
+sg13g2_buf_4           2            29.0
+sg13g2_dlygate4sd3_1   2            32.7
+=====================  ===========  ==========
 
-A group takes about 310 um2 and the eight take about 2,500 um2, 0.3% of
-the top's standard-cell area and well inside the band's free sites at
-60% utilization. Spare gates are set dont_touch. Spare flops are not,
+The buffers and delay cells are there for the fanout and hold repair that
+this ECO needed at its new pins. A group takes about 356 um2 and the eight
+take about 2,850 um2, 0.36% of the top's standard-cell area and well
+inside the band's free sites at 60% utilization. Note that spares serve no
+function until an ECO uses them, against the requirement that every cell
+serves the function, so they go into the next release only with the
+customer's agreement, and a spare flop joins its scan chain when an ECO
+takes it into use. Spare gates are set dont_touch. Spare flops are not,
 because the tree builder stops at a dont_touch flop, so they hang on the
 clock tree like any register, with their inputs tied and outside the
 scan chains.

@@ -127,7 +127,7 @@ sources.VSS = [
 # The ECO's own targets, derived in the plan (section Release 1.1 ECO)
 [[goal]]
 figure = "cells_added"
-max = 370.0
+max = 380.0
 
 [[goal]]
 figure = "cells_removed"
