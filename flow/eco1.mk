@@ -127,3 +127,14 @@ eco1_signoff:
 # The bench of release 1.1 on the patched RTL, for CI
 eco1_bench: $(ECO1_SOURCES)
 	signoff run signoff/$(ECO1).toml --only lock,design,bench --out $(CI_DIR)/bench_$(ECO1)
+
+# The kit's extra DRC rules on the patched top's GDS, as make drc_extra runs them on the release's
+eco1_drc_extra: $(ECO1_LAYOUT)/final.gds
+	mkdir -p $(DRC_EXTRA_DIR)
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e '1a patience = 8' signoff/$(ECO1).toml > $(DRC_EXTRA_DIR)/$(ECO1).toml
+	grep -q '^extra_rules = true' $(DRC_EXTRA_DIR)/$(ECO1).toml
+	signoff run $(DRC_EXTRA_DIR)/$(ECO1).toml --only drc --out $(BUILD)/signoff_drc_extra_$(ECO1)
+
+# Picture of the patched top
+runs/$(ECO1)_route.png: $(ECO1_LAYOUT)/final.def $(TOP_SCRIPTS)/picture.tcl
+	$(TOP_ENV) DEF_FILE=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(TOP_SCRIPTS)/picture.tcl
