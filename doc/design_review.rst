@@ -8,57 +8,57 @@ reading of the plan found R12 to R17. Every finding changed the plan, and
 each has a test or run that covers it. Bench runs are named by their
 ``+test=`` argument.
 
-======  ==============================================================  ========  ==============================================================  ====================================
-id      failing case                                                    severity  fix                                                             covered by
-======  ==============================================================  ========  ==============================================================  ====================================
+======  ===============================================================  ========  ==============================================================  ====================================
+id      failing case                                                     severity  fix                                                             covered by
+======  ===============================================================  ========  ==============================================================  ====================================
 R1      Two UpdateFC of one type arrive two pclk cycles apart. A single  serious   A ring of four limit entries per credit type with a Gray-coded  bench ``fc`` (back-to-back UpdateFC
-        held limit register is rewritten while the core side captures            write index, captured into a core_clk register in the          on every port, the partner checks
-        it, so 0x0FF to 0x100 can be taken as 0x1FF and the arbiter              partition. Credit return becomes 7 cycles to arbiter X and 8  every TLP against its credits);
-        grants credits the partner doesn't have.                                 to the other route units.                                      credit-return bench
-R2      A port reset clears the pclk half of every crossing while the   serious   The port reset stops the core half, which is reset only after  bench ``reset_port``
-        core half samples it. A Gray count can be captured mid-clear,            its current stream ends, and the pclk half leaves DL_Inactive
-        and a stale write goes out with a good LCRC.                             only after the core side confirms it has emptied the queues.
-R3      The data link layer had no control path to the MAC. A reset     serious   Sideband outputs ``pN_link_disable`` and ``pN_retrain_req``    bench ``reset_port``, ``errors_tx``
-        with the link up leaves the partner in DL_Active and us in               and input ``pN_link_training``. A reset of the data link
-        DL_Init for good, and REPLAY_NUM rollover can't retrain.                 layer takes the link down.
-R4      Every IHP scan flop has an asynchronous reset, and the reset    serious   The reset synchronizer passes its raw pin in scan mode. No     ``make scan_sim``: every chain
-        synchronizers' last stages are on the chains, so shifting a 0            chain ends on a synchronizer's first stage.                    of both levels' final netlists
+        held limit register is rewritten while the core side captures              write index, captured into a core_clk register in the           on every port, the partner checks
+        it, so 0x0FF to 0x100 can be taken as 0x1FF and the arbiter                partition. Credit return becomes 7 cycles to arbiter X and 8    every TLP against its credits);
+        grants credits the partner doesn't have.                                   to the other route units.                                       credit-return bench
+R2      A port reset clears the pclk half of every crossing while the    serious   The port reset stops the core half, which is reset only after   bench ``reset_port``
+        core half samples it. A Gray count can be captured mid-clear,              its current stream ends, and the pclk half leaves DL_Inactive
+        and a stale write goes out with a good LCRC.                               only after the core side confirms it has emptied the queues.
+R3      The data link layer had no control path to the MAC. A reset      serious   Sideband outputs ``pN_link_disable`` and ``pN_retrain_req``     bench ``reset_port``, ``errors_tx``
+        with the link up leaves the partner in DL_Active and us in                 and input ``pN_link_training``. A reset of the data link
+        DL_Init for good, and REPLAY_NUM rollover can't retrain.                   layer takes the link down.
+R4      Every IHP scan flop has an asynchronous reset, and the reset     serious   The reset synchronizer passes its raw pin in scan mode. No      ``make scan_sim``: every chain
+        synchronizers' last stages are on the chains, so shifting a 0              chain ends on a synchronizer's first stage.                     of both levels' final netlists
         resets a domain mid-load.
-R5      UpdateFC was sent only as space frees. One lost UpdateFC leaves  serious   UpdateFC for every type at least every 30 us.                  bench ``fc_refresh``
+R5      UpdateFC was sent only as space frees. One lost UpdateFC leaves  serious   UpdateFC for every type at least every 30 us.                   bench ``fc_refresh``
         the partner at zero credits with an empty queue that never
         frees again.
-R6      Requests that the switch consumes had no path to the            serious   A fifth, local crossbar output to the configuration space      bench ``enum``
-        configuration space or completers. Enumeration hangs on the              and the UR completer.
+R6      Requests that the switch consumes had no path to the             serious   A fifth, local crossbar output to the configuration space       bench ``enum``
+        configuration space or completers. Enumeration hangs on the                and the UR completer.
         first CfgWr.
-R7      A request routed to a port whose link never came up is never    serious   DL_Up crosses into core_clk on ``fc_dl_up``. Port-down         bench ``empty_slot``
-        completed, and port 0's non-posted queue blocks.                         handling applies whenever it is low.
-R8      Two arbiters could grant one source in one cycle, and one       serious   Each port offers one head at a time and nothing while it       bench ``order``
-        SRAM stream went to two outputs.                                         streams, except its next head near the end.
-R9      Four-word header slots left no room for the digest. Five        serious   Five-word header slots: 20 posted, 12 non-posted, 19           bench ``fc`` (full fill with 4-DW
-        4-DW-header 256-byte writes with TD need 325 payload words.              completion.                                                    headers and digests)
-R10     44 completion data credits cover only 2.8 of the 3.8            serious   Payload split 256, 16 and 240 words (PD 64, NPD 4, CplD 60).   bench ``workload``
+R7      A request routed to a port whose link never came up is never     serious   DL_Up crosses into core_clk on ``fc_dl_up``. Port-down          bench ``empty_slot``
+        completed, and port 0's non-posted queue blocks.                           handling applies whenever it is low.
+R8      Two arbiters could grant one source in one cycle, and one        serious   Each port offers one head at a time and nothing while it        bench ``order``
+        SRAM stream went to two outputs.                                           streams, except its next head near the end.
+R9      Four-word header slots left no room for the digest. Five         serious   Five-word header slots: 20 posted, 12 non-posted, 19            bench ``fc`` (full fill with 4-DW
+        4-DW-header 256-byte writes with TD need 325 payload words.                completion.                                                     headers and digests)
+R10     44 completion data credits cover only 2.8 of the 3.8             serious   Payload split 256, 16 and 240 words (PD 64, NPD 4, CplD 60).    bench ``workload``
         completions in flight, so completions run at about 66%.
-R11     The window broadcast and the band's other wiring need 920 to    serious   Each route unit keeps its own window copy, written over a      top global route (first full pass);
-        1,060 wires across a slice boundary against about 720 tracks.            configuration write bus. A write's completion leaves only      bench ``enum`` (route right after a
-                                                                                 after every copy is updated.                                   window write)
-R12     A completion routed to a port that is down blocks its queue     serious   Completions to a port that is down, or to none, are popped     bench ``empty_slot``
-        head for good, and later completions to other ports wait                 without streaming and their credits freed.
+R11     The window broadcast and the band's other wiring need 920 to     serious   Each route unit keeps its own window copy, written over a       top global route (first full pass);
+        1,060 wires across a slice boundary against about 720 tracks.              configuration write bus. A write's completion leaves only       bench ``enum`` (route right after a
+                                                                                   after every copy is updated.                                    window write)
+R12     A completion routed to a port that is down blocks its queue      serious   Completions to a port that is down, or to none, are popped      bench ``empty_slot``
+        head for good, and later completions to other ports wait                   without streaming and their credits freed.
         behind it.
-R13     Secondary Bus Reset in port 0's header drove                    serious   Port 0's Secondary Bus Reset disables ports 1 to 3 only. A     bench ``link_control``
-        ``p0_link_disable``, so the host lost the switch. A hot reset            loss of port 0's link resets the headers and disables ports
-        from the host reset nothing below the switch.                            1 to 3.
-R14     A link that drops without a pin reset came back with old        serious   Every loss of DL_Up empties the port's queues and replay       bench ``reset_port``, ``link_control``
-        queues and credit counts, so the partner could overflow the              buffer and clears its limits, and the top clears its counts.
-        queue and the arbiter never granted again.                               DL_Init waits for the core side's confirmation.
-R15     A port reset cleared the core half in mid-transfer. The top's   serious   The reset's assertion is synchronized into core_clk, offers    bench ``reset_port``
-        flops saw an asynchronous change, the destination got half a             stop, the current stream finishes, and only then is the core
-        TLP, and its credits were lost for good.                                 half reset.
-R16     A short port reset released ``link_disable`` before the MAC     serious   ``pN_link_disable`` is held after a port reset until           bench ``reset_port`` (short reset
-        took the link down, so the partner stayed in DL_Active and               ``pN_link_up`` has been seen low.                             with a slow MAC)
+R13     Secondary Bus Reset in port 0's header drove                     serious   Port 0's Secondary Bus Reset disables ports 1 to 3 only. A      bench ``link_control``
+        ``p0_link_disable``, so the host lost the switch. A hot reset              loss of port 0's link resets the headers and disables ports
+        from the host reset nothing below the switch.                              1 to 3.
+R14     A link that drops without a pin reset came back with old         serious   Every loss of DL_Up empties the port's queues and replay        bench ``reset_port``, ``link_control``
+        queues and credit counts, so the partner could overflow the                buffer and clears its limits, and the top clears its counts.
+        queue and the arbiter never granted again.                                 DL_Init waits for the core side's confirmation.
+R15     A port reset cleared the core half in mid-transfer. The top's    serious   The reset's assertion is synchronized into core_clk, offers     bench ``reset_port``
+        flops saw an asynchronous change, the destination got half a               stop, the current stream finishes, and only then is the core
+        TLP, and its credits were lost for good.                                   half reset.
+R16     A short port reset released ``link_disable`` before the MAC      serious   ``pN_link_disable`` is held after a port reset until            bench ``reset_port`` (short reset
+        took the link down, so the partner stayed in DL_Active and                 ``pN_link_up`` has been seen low.                               with a slow MAC)
         we stayed in DL_Init.
-R17     Small TLPs could take every returned credit, so a 256-byte      moderate  The arbiter reserves a credit type for the head whose          bench ``order`` (fairness case)
-        write from another port never fitted.                                    round-robin turn it is until it fits.
-======  ==============================================================  ========  ==============================================================  ====================================
+R17     Small TLPs could take every returned credit, so a 256-byte       moderate  The arbiter reserves a credit type for the head whose           bench ``order`` (fairness case)
+        write from another port never fitted.                                      round-robin turn it is until it fits.
+======  ===============================================================  ========  ==============================================================  ====================================
 
 Checked and found sound: SRAM sizes and Liberty figures, the partition
 square of about 1,207 um at 52%, the partition stack and die arithmetic,
@@ -78,21 +78,21 @@ and the plan alone.
 ======  ==============================================================  ========  ==============================================================  ====================================
 id      failing case                                                    severity  fix                                                             covered by
 ======  ==============================================================  ========  ==============================================================  ====================================
-R18     DL_Up falls while a commit is pending. If the counts took the   serious   The clear of the counts also drops the pending commit and     ``make arbiter_check`` (links drop
-        commit after the clear, the port would come back with part of            wins over it, and no grant is made while DL_Up is low (the     with commits pending, outputs equal
-        its credits used for good.                                               RTL did so already; the plan now says it).                     to the frozen arbiter's); bench
-                                                                                                                                                ``link_control``
-R19     The plan's one-cycle check, grant and steer rests on the        moderate  The plan states that the outputs equal those with the counts  ``make arbiter_check``: 4 x 10^6
-        commit register giving the same outputs as counts written in             written in the grant cycle, and why.                           random cycles and a bounded proof
-        the grant cycle, which it didn't argue.                                                                                                 over 8 cycles
-R20     The rows that end at the keep-out are fed from the west only,   moderate  The plan gives the 4.8 mm and the measured drop.              sign-off ``ir`` with the strap-end
-        4.8 mm from the feed, which the plan's 2.5 mm left out.                                                                                 feed points (0.75%)
-R21     A stream granted just before a link loss may still be on its    moderate  None needed. The egress writer takes a word only inside a   reasoned from the RTL; bench
-        way into the port while it empties its replay buffer.                    TLP whose first word came while the port was up, so the      ``link_control`` drops a link with
-                                                                                 tail of a cut stream is dropped, and the port stays down     traffic queued, not with a stream
-                                                                                 far longer than the 6 cycles from grant to first word.       known to be in flight
-R22     The plan didn't say at which corners hold is repaired, nor      minor     The plan names slow and fast for repair, typical for flat     flat timing at slow, typical, fast
-        that the margin comes on top of the 5% derate.                           timing, and the derate in the flow's constraints.
+R18     DL_Up falls while a commit is pending. If the counts took the   serious   The clear of the counts also drops the pending commit and       ``make arbiter_check`` (links drop
+        commit after the clear, the port would come back with part of             wins over it, and no grant is made while DL_Up is low (the      with commits pending, outputs equal
+        its credits used for good.                                                RTL did so already; the plan now says it).                      to the frozen arbiter's); bench
+                                                                                                                                                  ``link_control``
+R19     The plan's one-cycle check, grant and steer rests on the        moderate  The plan states that the outputs equal those with the counts    ``make arbiter_check``: 4 x 10^6
+        commit register giving the same outputs as counts written in              written in the grant cycle, and why.                            random cycles and a bounded proof
+        the grant cycle, which it didn't argue.                                                                                                   over 8 cycles
+R20     The rows that end at the keep-out are fed from the west only,   moderate  The plan gives the 4.8 mm and the measured drop.                sign-off ``ir`` with the strap-end
+        4.8 mm from the feed, which the plan's 2.5 mm left out.                                                                                   feed points (0.75%)
+R21     A stream granted just before a link loss may still be on its    moderate  None needed. The egress writer takes a word only inside a       reasoned from the RTL; bench
+        way into the port while it empties its replay buffer.                     TLP whose first word came while the port was up, so the         ``link_control`` drops a link with
+                                                                                  tail of a cut stream is dropped, and the port stays down        traffic queued, not with a stream
+                                                                                  far longer than the 6 cycles from grant to first word.          known to be in flight
+R22     The plan didn't say at which corners hold is repaired, nor      minor     The plan names slow and fast for repair, typical for flat       flat timing at slow, typical, fast
+        that the margin comes on top of the 5% derate.                            timing, and the derate in the flow's constraints.
 ======  ==============================================================  ========  ==============================================================  ====================================
 
 Review of release 1.1
@@ -105,32 +105,32 @@ requirements, the plan and the interface alone.
 ======  ==============================================================  ========  ==============================================================  ====================================
 id      failing case                                                    severity  fix                                                             covered by
 ======  ==============================================================  ========  ==============================================================  ====================================
-R23     The interface cited the rule that any undefined format and      moderate  The interface limits the rule to configuration requests and  interface, section Malformed
-        type is malformed, but an I/O request or a completion with a              lists the other undefined combinations with their outcome.     configuration requests; README,
-        4-DW header, a message with a 3-DW header and a reserved type             Widening it is left to a later release.                        Known weaknesses
+R23     The interface cited the rule that any undefined format and      moderate  The interface limits the rule to configuration requests and     interface, section Malformed
+        type is malformed, but an I/O request or a completion with a              lists the other undefined combinations with their outcome.      configuration requests; README,
+        4-DW header, a message with a 3-DW header and a reserved type             Widening it is left to a later release.                         Known weaknesses
         keep release 1.0's outcome.
-R24     The partition's drop of a non-posted head (header, payload,     moderate  None in the design: the partition frees header and payload   ECO bench: 4-DW writes with and
-        digest slot) was never used in release 1.0.                              slots of a dropped TLP of any queue. The bench drops reads,    without digest, reads, back-to-back
-                                                                                 writes and writes with a digest from the non-posted queue      pairs, with NPH and NPD checked at
-                                                                                 and checks the credits after each.                             the partner
-R25     Whether a discard waits for a destination's credits or the     moderate  The interface states that a discard needs no credits, replay  stated; no bench case holds a port's
-        completer was not stated.                                                space or completer and leaves as soon as its head is           completion credits at zero during a
-                                                                                 eligible (the route unit's fit is always true for a drop).     discard
-R26     The rule can only change the non-posted head's drop flag, yet   minor     None. The three heads share one routing engine, whose drop     equivalence of the ECO's netlist
-        the ECO copies the cones of all three heads' drop registers.             output feeds all three registers, so the patched netlist's    with the patched RTL (sign-off)
-                                                                                 cones of all three change.
-R27     The hold rule left out the new registers' own D inputs, the     moderate  The plan names them. The stage already read them (their D    ECO stage's hold report after
-        ECO's only path across a level.                                          inputs are among the changed registers).                      routing; sign-off hold
-R28     The fanout rule named register outputs only, while partition    moderate  The plan says any net that the cones join. The stage         sign-off ``electrical`` (fanout)
-        pins also feed the cones.                                                already buffered every such net.
-R29     The goal of 15 hold delay cells did not follow from the 21      minor     One cell a pin: cells added 380.                              sign-off goals
+R24     The partition's drop of a non-posted head (header, payload,     moderate  None in the design: the partition frees header and payload      ECO bench: 4-DW writes with and
+        digest slot) was never used in release 1.0.                               slots of a dropped TLP of any queue. The bench drops reads,     without digest, reads, back-to-back
+                                                                                  writes and writes with a digest from the non-posted queue       pairs, with NPH and NPD checked at
+                                                                                  and checks the credits after each.                              the partner
+R25     Whether a discard waits for a destination's credits or the      moderate  The interface states that a discard needs no credits, replay    stated; no bench case holds a port's
+        completer was not stated.                                                 space or completer and leaves as soon as its head is            completion credits at zero during a
+                                                                                  eligible (the route unit's fit is always true for a drop).      discard
+R26     The rule can only change the non-posted head's drop flag, yet   minor     None. The three heads share one routing engine, whose drop      equivalence of the ECO's netlist
+        the ECO copies the cones of all three heads' drop registers.              output feeds all three registers, so the patched netlist's      with the patched RTL (sign-off)
+                                                                                  cones of all three change.
+R27     The hold rule left out the new registers' own D inputs, the     moderate  The plan names them. The stage already read them (their D       ECO stage's hold report after
+        ECO's only path across a level.                                           inputs are among the changed registers).                        routing; sign-off hold
+R28     The fanout rule named register outputs only, while partition    moderate  The plan says any net that the cones join. The stage            sign-off ``electrical`` (fanout)
+        pins also feed the cones.                                                 already buffered every such net.
+R29     The goal of 15 hold delay cells did not follow from the 21      minor     One cell a pin: cells added 380.                                sign-off goals
         pins that the hold rule reads.
-R30     The reason for the buffers after three delay cells did not      minor     The plan gives sign-off's 351 fF on the rerouted wire         sign-off ``electrical``
-        follow, since release 1.0's wire had passed.                             against 300 fF.                                               (capacitance)
-R31     No step read hold at the sinks of clock leaves that gained a   minor     Sign-off reads hold on every path in both modes, and the      sign-off ``slack``; flat timing
-        flop, nor on the pin-buffered scan paths.                                stage's whole-design worst hold is printed after routing.
-R32     A spare group had no delay cell and one buffer, short of what   moderate  Two delay cells and two buffers a group.                      plan, section Spare cells
+R30     The reason for the buffers after three delay cells did not      minor     The plan gives sign-off's 351 fF on the rerouted wire           sign-off ``electrical``
+        follow, since release 1.0's wire had passed.                              against 300 fF.                                                 (capacitance)
+R31     No step read hold at the sinks of clock leaves that gained a    minor     Sign-off reads hold on every path in both modes, and the        sign-off ``slack``; flat timing
+        flop, nor on the pin-buffered scan paths.                                 stage's whole-design worst hold is printed after routing.
+R32     A spare group had no delay cell and one buffer, short of what   moderate  Two delay cells and two buffers a group.                        plan, section Spare cells
         this ECO needed at its new pins.
-R33     Spares serve no function, against the requirements.             minor     They go into the next release only with the customer's       plan, section Spare cells
-                                                                                 agreement.
+R33     Spares serve no function, against the requirements.             minor     They go into the next release only with the customer's          plan, section Spare cells
+                                                                                  agreement.
 ======  ==============================================================  ========  ==============================================================  ====================================

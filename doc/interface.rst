@@ -82,15 +82,15 @@ DLLP CRC        ``a0 04 c0 3c``                                      ``56 47``
 DLLPs
 ~~~~~
 
-===============  ==========  ==============================================
-DLLP             byte 0      bytes 1 to 3
-===============  ==========  ==============================================
-Ack              ``00``      ``{12'h000, AckNak_Seq_Num[11:0]}``
-Nak              ``10``      same
-InitFC1-P/NP/Cpl ``40/50/60``  ``{2'b00, HdrFC[7:2]}``, ``{HdrFC[1:0], 2'b00, DataFC[11:8]}``, ``DataFC[7:0]``
-InitFC2-P/NP/Cpl ``C0/D0/E0``  same
-UpdateFC-P/NP/Cpl ``80/90/A0`` same
-===============  ==========  ==============================================
+=================  ============  ==============================================
+DLLP               byte 0        bytes 1 to 3
+=================  ============  ==============================================
+Ack                ``00``        ``{12'h000, AckNak_Seq_Num[11:0]}``
+Nak                ``10``        same
+InitFC1-P/NP/Cpl   ``40/50/60``  ``{2'b00, HdrFC[7:2]}``, ``{HdrFC[1:0], 2'b00, DataFC[11:8]}``, ``DataFC[7:0]``
+InitFC2-P/NP/Cpl   ``C0/D0/E0``  same
+UpdateFC-P/NP/Cpl  ``80/90/A0``  same
+=================  ============  ==============================================
 
 Only virtual channel 0 exists. Any other DLLP type is discarded.
 
@@ -540,21 +540,21 @@ section Configuration space. Port k is one of 1 to 3, the source port is
 s, and a window is the memory window or the prefetchable window of a
 downstream port.
 
-================  ==============  ==========================================
-TLP               from            goes to
-================  ==============  ==========================================
-memory request    port 0          port k whose window holds the address, if port 0's Memory Space Enable is set
-memory request    port k          port j (j not k) whose window holds the address; else port 0 unless the address is in port k's own window. Bus Master Enable of port k must be set
-I/O request       any             unroutable (I/O windows are not implemented)
-config type 0     port 0          local, header of port 0
-config type 1     port 0          bus = port 0 secondary: local, header of port d+1 for device d in 0 to 2. secondary < bus <= subordinate: port k whose range holds the bus, converted to type 0 if bus = port k's secondary
-config            port k          unroutable
-completion        port 0          port k whose bus range holds the requester bus
-completion        port k          port j (j not k) whose bus range holds the requester bus; else port 0 unless it is in port 0's secondary to subordinate range
-message, routing 000 (to root)    port k  port 0
-message, routing 001 or 010      any      as a memory request or a completion of the same address or ID
-message, other routing           any      local, discarded
-================  ==============  ==========================================
+==============================  ==============  ==========================================
+TLP                             from            goes to
+==============================  ==============  ==========================================
+memory request                  port 0          port k whose window holds the address, if port 0's Memory Space Enable is set
+memory request                  port k          port j (j not k) whose window holds the address; else port 0 unless the address is in port k's own window. Bus Master Enable of port k must be set
+I/O request                     any             unroutable (I/O windows are not implemented)
+config type 0                   port 0          local, header of port 0
+config type 1                   port 0          bus = port 0 secondary: local, header of port d+1 for device d in 0 to 2. secondary < bus <= subordinate: port k whose range holds the bus, converted to type 0 if bus = port k's secondary
+config                          port k          unroutable
+completion                      port 0          port k whose bus range holds the requester bus
+completion                      port k          port j (j not k) whose bus range holds the requester bus; else port 0 unless it is in port 0's secondary to subordinate range
+message, routing 000 (to root)  port k          port 0
+message, routing 001 or 010     any             as a memory request or a completion of the same address or ID
+message, other routing          any             local, discarded
+==============================  ==============  ==========================================
 
 A TLP that goes nowhere, or to a port whose ``fc_dl_up`` is low, is
 unroutable. An unroutable non-posted request is answered with an
@@ -656,27 +656,27 @@ Four type-1 headers, one for each port, are reached only by configuration
 requests from port 0. Byte enables apply to writes. Registers not listed
 read 0 and ignore writes.
 
-======  ==================  =====  ==============================================
-offset  register            type   content
-======  ==================  =====  ==============================================
-00h     Vendor ID, Device   RO     ``16'h1F5A``, ``16'h5057``
-04h     Command, Status     RW/RO  bit 1 Memory Space Enable, bit 2 Bus Master Enable; status bit 20 (Capabilities List) is 1
-08h     Revision, Class     RO     ``32'h06040000``
-0Ch     Header Type         RO     ``8'h01`` in bits [23:16]
-18h     Bus numbers         RW     Primary [7:0], Secondary [15:8], Subordinate [23:16]
-20h     Memory window       RW     base [15:4] = address [31:20], limit [31:20] = address [31:20]
-24h     Prefetchable window RW     as 20h; bits [3:0] and [19:16] read ``4'h1`` (64-bit)
-28h     Prefetchable base   RW     address [63:32]
-2Ch     Prefetchable limit  RW     address [63:32]
-34h     Capabilities ptr    RO     ``8'h40``
-3Ch     Bridge Control      RW     bit 22 (Secondary Bus Reset)
-40h     PCIe Capability     RO     ID 10h, version 2, port type 5 (port 0) or 6 (ports 1 to 3)
-44h     Device Capabilities RO     Max_Payload_Size Supported 1 (256 bytes)
-48h     Device Control      RW     bits [14:0] stored
-4Ch     Link Capabilities   RO     speed 2, width 1, bit 20 (DL Active Reporting) on ports 1 to 3, port number in [31:24]
-50h     Link Control        RW     bit 4 Link Disable and bit 5 Retrain Link (ports 1 to 3; Retrain reads 0)
-50h     Link Status         RO     speed 2 in [19:16], width 1 in [25:20], bit 27 Link Training, bit 29 DL_Link_Active
-======  ==================  =====  ==============================================
+======  ===================  =====  ==============================================
+offset  register             type   content
+======  ===================  =====  ==============================================
+00h     Vendor ID, Device    RO     ``16'h1F5A``, ``16'h5057``
+04h     Command, Status      RW/RO  bit 1 Memory Space Enable, bit 2 Bus Master Enable; status bit 20 (Capabilities List) is 1
+08h     Revision, Class      RO     ``32'h06040000``
+0Ch     Header Type          RO     ``8'h01`` in bits [23:16]
+18h     Bus numbers          RW     Primary [7:0], Secondary [15:8], Subordinate [23:16]
+20h     Memory window        RW     base [15:4] = address [31:20], limit [31:20] = address [31:20]
+24h     Prefetchable window  RW     as 20h; bits [3:0] and [19:16] read ``4'h1`` (64-bit)
+28h     Prefetchable base    RW     address [63:32]
+2Ch     Prefetchable limit   RW     address [63:32]
+34h     Capabilities ptr     RO     ``8'h40``
+3Ch     Bridge Control       RW     bit 22 (Secondary Bus Reset)
+40h     PCIe Capability      RO     ID 10h, version 2, port type 5 (port 0) or 6 (ports 1 to 3)
+44h     Device Capabilities  RO     Max_Payload_Size Supported 1 (256 bytes)
+48h     Device Control       RW     bits [14:0] stored
+4Ch     Link Capabilities    RO     speed 2, width 1, bit 20 (DL Active Reporting) on ports 1 to 3, port number in [31:24]
+50h     Link Control         RW     bit 4 Link Disable and bit 5 Retrain Link (ports 1 to 3; Retrain reads 0)
+50h     Link Status          RO     speed 2 in [19:16], width 1 in [25:20], bit 27 Link Training, bit 29 DL_Link_Active
+======  ===================  =====  ==============================================
 
 A memory window holds address A when A[63:32] is zero and base <=
 A[31:20] <= limit, since the memory window of a type-1 header is 32-bit. The

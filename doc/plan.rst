@@ -19,27 +19,27 @@ The port partition ``psw_port`` is hardened once and placed four times
 (``u_port0`` to ``u_port3``, west to east). The top ``redbud_psw`` holds
 the switching logic, the four partitions and the port buffers.
 
-==========  ===========================  ==========================================================
-level       unit                         job
-==========  ===========================  ==========================================================
-psw_port    receive aligner              finds STP, SDP, END and EDB in any symbol of the word and aligns packets
-psw_port    receive TLP checker          LCRC, NEXT_RCV_SEQ, duplicates, nullified TLPs, writes the ingress queues
-psw_port    receive DLLP checker         CRC16, decodes Ack, Nak, InitFC1, InitFC2 and UpdateFC
-psw_port    Ack scheduler                Ack coalescing timer and NAK_SCHEDULED
-psw_port    flow-control scheduler       InitFC sequence, UpdateFC as space frees and every 30 us
-psw_port    link control                 DL_Inactive, DL_Init, DL_Active, link-disable and retrain requests
-psw_port    ingress queues               header and payload SRAMs, written on pclk, read on core_clk
-psw_port    credit crossing              received credit limits and DL_Up into core_clk through a ring per type
-psw_port    egress writer                writes granted TLPs into the replay buffer on core_clk
-psw_port    replay engine                tracking table, Ack/Nak, REPLAY_TIMER, REPLAY_NUM, purge
-psw_port    transmit framer              sequence numbers, LCRC, DLLP CRC16, framing
-redbud_psw  route unit (one per port)    routes the three queue heads against its own window copy, offers one
+==========  =============================  ==========================================================
+level       unit                           job
+==========  =============================  ==========================================================
+psw_port    receive aligner                finds STP, SDP, END and EDB in any symbol of the word and aligns packets
+psw_port    receive TLP checker            LCRC, NEXT_RCV_SEQ, duplicates, nullified TLPs, writes the ingress queues
+psw_port    receive DLLP checker           CRC16, decodes Ack, Nak, InitFC1, InitFC2 and UpdateFC
+psw_port    Ack scheduler                  Ack coalescing timer and NAK_SCHEDULED
+psw_port    flow-control scheduler         InitFC sequence, UpdateFC as space frees and every 30 us
+psw_port    link control                   DL_Inactive, DL_Init, DL_Active, link-disable and retrain requests
+psw_port    ingress queues                 header and payload SRAMs, written on pclk, read on core_clk
+psw_port    credit crossing                received credit limits and DL_Up into core_clk through a ring per type
+psw_port    egress writer                  writes granted TLPs into the replay buffer on core_clk
+psw_port    replay engine                  tracking table, Ack/Nak, REPLAY_TIMER, REPLAY_NUM, purge
+psw_port    transmit framer                sequence numbers, LCRC, DLLP CRC16, framing
+redbud_psw  route unit (one per port)      routes the three queue heads against its own window copy, offers one
 redbud_psw  egress arbiter (one per port)  credit and space check, round-robin grant and crossbar select in one cycle
-redbud_psw  TLP crossbar                 4x4, 32 bits, plus a local output to the configuration space and completer
-redbud_psw  credit crossbar              each arbiter's credit status to the other ports' route units
-redbud_psw  configuration space          four type-1 headers, window copies written over a write bus
-redbud_psw  completer                    configuration completions and UR completions
-==========  ===========================  ==========================================================
+redbud_psw  TLP crossbar                   4x4, 32 bits, plus a local output to the configuration space and completer
+redbud_psw  credit crossbar                each arbiter's credit status to the other ports' route units
+redbud_psw  configuration space            four type-1 headers, window copies written over a write bus
+redbud_psw  completer                      configuration completions and UR completions
+==========  =============================  ==========================================================
 
 Every SRAM, clock mux and synchronizer stands behind a wrapper module
 (``psw_sram_256x32``, ``psw_sram_512x32``, ``psw_clock_mux``,
@@ -152,16 +152,16 @@ symbol of an UpdateFC at port X's PIPE pins to the credit count that
 gates TLPs from the three other ports. We plan 7 cycles to arbiter X and 8
 to the copies at the other ports' route units:
 
-============================================================  ========  ======
-step                                                          clock     cycles
-============================================================  ========  ======
-PIPE input register                                           pclk      1
+=============================================================  ========  ======
+step                                                           clock     cycles
+=============================================================  ========  ======
+PIPE input register                                            pclk      1
 align, CRC16, decode, write the ring entry, advance its index  pclk      2
-phase of core_clk against pclk                                          up to 1
-two-flop synchronizer of the index                            core_clk  2
-entry captured into the limit register read by arbiter X     core_clk  1
-credit crossbar register to the other route units             core_clk  1
-============================================================  ========  ======
+phase of core_clk against pclk                                           up to 1
+two-flop synchronizer of the index                             core_clk  2
+entry captured into the limit register read by arbiter X       core_clk  1
+credit crossbar register to the other route units              core_clk  1
+=============================================================  ========  ======
 
 Arbiter X reads the limit register into its fit stage at cycle 8 and
 grants on it at cycle 9, inside the budget of 10.
@@ -180,14 +180,14 @@ Partition outline
 Utilization counts standard cells and macros over the core, as the
 sign-off command and the placer report it. The three SRAMs take
 
-=================================  =============  =========
-macro                              size (um)      area (um2)
-=================================  =============  =========
+=================================  ===============  =========
+macro                              size (um)        area (um2)
+=================================  ===============  =========
 RM_IHPSG13_2P_512x32_c2_bm_bist    685.49 x 219.77  150,650
 RM_IHPSG13_2P_512x32_c2_bm_bist    685.49 x 219.77  150,650
-RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97   96,267
+RM_IHPSG13_2P_256x32_c2_bm_bist    702.83 x 136.97  96,267
 total                                               397,567
-=================================  =============  =========
+=================================  ===============  =========
 
 The plan first assumed about 360,000 um2 of cells after the tree and
 repair, which at 52% gives (397,567 + 360,000) / 0.52 = 1,456,900 um2, a

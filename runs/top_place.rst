@@ -24,9 +24,9 @@ commit         change                                                        WNS
 =============  ============================================================  ==============
 963ec32        offers registered in the destination slice, fits one cycle    -0.845
                ahead, one routing engine shared by the three heads
-207055e        routing engine split into compare and decode stages          -0.828
-4c3e2bb        selected head's fields registered before the compares        -0.521
-051de89        44-bit window compares split into halves across two stages   +0.050
+207055e        routing engine split into compare and decode stages           -0.828
+4c3e2bb        selected head's fields registered before the compares         -0.521
+051de89        44-bit window compares split into halves across two stages    +0.050
 =============  ============================================================  ==============
 
 After 963ec32 the worst paths stayed inside one route unit: synthesis

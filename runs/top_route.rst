@@ -79,9 +79,9 @@ Results
 Slow corner, func mode, extracted with the flow's nominal rules unless
 noted.
 
-============================  ===========================  =====================================
+============================  ============================  =====================================
 figure                        before (global route)         after (routed)
-============================  ===========================  =====================================
+============================  ============================  =====================================
 stage reached                 global route                  GDS, merged with the partitions
 setup WNS / TNS               +0.050 / 0 ns (ideal clocks)  +0.641 / 0 ns, +0.478 at sign-off
 hold WNS slow / typ / fast    not run                       +0.320 / +0.169 / +0.082 ns
@@ -96,7 +96,7 @@ overflow                      50 gcells                     1 after repair, 0 af
 router violations             not routed                    0, antenna 0
 die                           5,136 x 1,557 um              5,136 x 1,557 um
 standard-cell area            713,718 um2                   768,270 um2 with 2,690 diodes
-============================  ===========================  =====================================
+============================  ============================  =====================================
 
 Each stage takes 1 to 25 s with 4 threads, and the whole flow from the
 floorplan to GDS about 4 minutes (106 s in the stages, the rest in loading

@@ -5,13 +5,13 @@ The first synthesis of each level, at the slow corner with every register
 kept by name, gave these counts. ``logic_cells`` leaves out buffers and tie
 cells, as the size limit counts them.
 
-==========  ==============  ======  ===========  ========================  =======
-level       logic_cells     cells   registers    cell area (um2)           commit
-==========  ==============  ======  ===========  ========================  =======
+==========  ==============  ======  ===========  ============================  =======
+level       logic_cells     cells   registers    cell area (um2)               commit
+==========  ==============  ======  ===========  ============================  =======
 psw_port    16,184          16,910  3,738        308,532 (706,099 with SRAMs)  17b1889
-redbud_psw  32,879          34,095  5,077        510,573                   c32007b
-redbud_psw  31,059          32,782  not listed   not listed                051de89
-==========  ==============  ======  ===========  ========================  =======
+redbud_psw  32,879          34,095  5,077        510,573                       c32007b
+redbud_psw  31,059          32,782  not listed   not listed                    051de89
+==========  ==============  ======  ===========  ============================  =======
 
 The top is nearly twice the plan's 17,500. The route units hold their own
 window copies and three stages of routing, and the arbiters a pipeline of
