@@ -27,3 +27,17 @@ redbud_psw,setup_slack_ns,0.612046
 redbud_psw,synth_cells,33500
 redbud_psw,timed_endpoints,42904
 redbud_psw,wire_length_um,3.72126e+06
+redbud_psw_eco1,bench_line_rate_pct,100
+redbud_psw_eco1,cell_area_um2,792265
+redbud_psw_eco1,core_area_um2,7.80258e+06
+redbud_psw_eco1,die_area_um2,7.85131e+06
+redbud_psw_eco1,excepted_endpoints,1568
+redbud_psw_eco1,exceptions,20
+redbud_psw_eco1,hold_slack_ns,0.092616
+redbud_psw_eco1,max_delays_ns,48
+redbud_psw_eco1,period_ns,8
+redbud_psw_eco1,power_mw,201.306
+redbud_psw_eco1,setup_slack_ns,0.561492
+redbud_psw_eco1,synth_cells,33711
+redbud_psw_eco1,timed_endpoints,42922
+redbud_psw_eco1,wire_length_um,3.74976e+06
