@@ -15,9 +15,30 @@ This report gives, for the partition ``psw_port`` and the top
 of every mode and corner at sign-off, flat hold across the hierarchy, and
 the margin that each repair stage aims at. Every figure stands once, in a
 table that names its run and commit. The figures below are those of the
-signed-off state, runs partition_route_4 and top_route_4 on commit
-ba4c81f. The partition's layout in partition_route_4 is that of
+signed-off state of release 1.0, runs partition_route_4 and top_route_4
+on commit ba4c81f. The partition's layout in partition_route_4 is that of
 partition_route_3, so its figures did not change.
+
+Release 1.1 keeps the partition and changes the top by one ECO (run
+eco1_route_1, commit 34efcfb). Its hold at the top:
+
+======================================  ========================================
+figure                                  release 1.1 top
+======================================  ========================================
+hold buffers                            147 cells, 1,718.2 um2, 0.22 %
+hold buffers added by the ECO           one delay cell on a scan path into a
+                                        new register (scan chain within one tree)
+worst hold at sign-off, func and shift  +0.285 / +0.170 / +0.093 ns at slow /
+                                        typical / fast
+flat hold, func and shift               +0.199 / +0.140 / +0.053 ns at slow /
+                                        typical / fast, as in release 1.0
+======================================  ========================================
+
+The ECO stage padded every pin that it gave a new path to 0.15 ns before
+routing and read at least 0.118 ns there after routing (plan, section
+Release 1.1 ECO). ``make eco1_hold_causes`` gives its split by cause, which
+differs from release 1.0's below only by that one cell. The tables below
+are release 1.0's.
 
 Hold-buffer area by cause
 -------------------------

@@ -13,6 +13,17 @@ marked "flat" were measured by us on those runs' netlists with each level's
 own sign-off extraction, and the pin and strap figures were read from the
 top's final DEF (section Measuring scripts).
 
+Release 1.1 (commit 34efcfb, run eco1_route_1) is the same block with one
+ECO on the top. A configuration request with a 4-DW header is now
+discarded as malformed (interface, section Malformed configuration
+requests), and 57 west-edge scan and link pins have a buffer beside them.
+Outline, pins, supply, clock tree and partitions are release 1.0's, and
+the ECO's sign-off holds them so (``[frozen]``). Its own figures that
+differ from release 1.0's are in the README's table and in the ECO's run
+record: setup at slow +0.561 ns, hold at fast +0.093 ns, IR drop 0.75%,
+flat timing unchanged. The hand-off views of ``make handoff`` are release
+1.1's.
+
 Outline
 -------
 
@@ -404,16 +415,18 @@ model's mode at each corner, and fails where the model reads a pin's slack
 more than 20 ps better than flat timing, lacks a check that flat timing has
 or has an arc on one of those pins, or where a model is missing.
 
-On top_route_4 the function model passes at all three corners. The shift
-model fails at every corner, on 25, 25 and 20 pin checks at slow, typical
-and fast out of 800. ``scan_in`` and the link inputs read hold up to 49, 42
-and 30 ps better than flat timing, and two ``scan_out`` pins read setup up
-to 24 ps better. Each of these pins reaches its first cell over a long net
-with no buffer at the pin, and a Liberty pin holds that net as one lumped
-capacitance (run record of the hand-off). Against the tester, flat timing
-gives these inputs at least 0.67 ns of hold at every corner. Until the check
-passes, a chip flow that times shift on the model should keep 50 ps more
-hold at ``scan_in``, ``pN_link_up`` and ``pN_link_training``.
+On release 1.0's top the shift model read ``scan_in`` and the link inputs
+up to 49 ps better than flat timing, because each of those pins reached its
+first cell over a long net, which a Liberty pin holds as one lumped load.
+Release 1.1 puts a buffer beside each of the 57 west-edge scan and link pins
+whose net reached more than 200 um, as the PIPE pins have. On release 1.1
+(run eco1_route_1) the function model is within 20 ps of flat timing at
+every pin and corner, and so is the shift model except at one pin:
+``scan_out[25]`` reads setup 21 ps better than flat timing at fast. The pin
+has its own buffer, and the difference is most likely the partition's
+view of its chain output. It is small against the 19 ns of shift setup
+slack that the pin has there (run record of the hand-off, section Release
+1.1).
 
 Views
 ~~~~~

@@ -25,16 +25,24 @@ partition_route_3          psw_port    dd3c1bb  GDS, sign-off   +0.411    0     
 top_route_3                redbud_psw  dd3c1bb  GDS, sign-off   +0.165    0          +0.052    0            0      781,199
 partition_route_4          psw_port    ba4c81f  GDS, sign-off   +0.411    0          +0.066    9 edges      0      409,207, util 51.9%
 top_route_4                redbud_psw  ba4c81f  GDS, sign-off   +0.612    0          +0.091    2 gcells     0      789,012
+eco1_route_1               redbud_psw  34efcfb  ECO, sign-off   +0.561    0          +0.093    1 edge       0      792,265
 =========================  ==========  =======  ==============  ========  =========  ========  ===========  =====  ==================
 
 In top_place_5 the placement estimate gave -0.567 ns (arbiter pick into
 the consumed counts), and the global route +0.050 ns.
 
+eco1_route_1 is release 1.1's ECO on top_route_4's routed database. Its
+incremental global route left one gcell edge a track over its adjusted
+capacity, with free tracks reported there, and detailed routing ended with
+no violation. Its record is ``eco1.rst``, and its whole sign-off run on
+commit 34efcfb wrote its rows of ``signoff.csv`` with ``--record``.
+
 Records: ``trial_synthesis.rst`` (cell counts and the choice of
 ``REPLAY_ENTRIES``), ``partition_place.rst``, ``top_place.rst``,
 ``partition_route.rst``, ``top_route.rst``, ``scan_shift.rst``,
 ``flat_timing.rst``, ``ir_drop.rst``, ``antenna_strict.rst``,
-``handoff.rst``, ``mutants_partition.rst`` and ``drc_extra.rst``. The whole sign-off runs of partition_route_4 and top_route_4 on commit
+``handoff.rst``, ``mutants_partition.rst``, ``drc_extra.rst`` and
+``eco1.rst``. The whole sign-off runs of partition_route_4 and top_route_4 on commit
 ba4c81f, both SIGNOFF PASS, wrote ``signoff.csv`` with ``--record``. The
 same commit, rebuilt by ``make signoff`` on a clean clone to the same DEF
 files, passed both runs under the release bars with the record matching;

@@ -340,3 +340,43 @@ partition's abstract is copied as the flow wrote it and still obstructs its
 whole outline, pins included. ``make handoff`` ran on the build folder and
 not from a clean checkout, so the flow targets that it starts where a
 database is missing were not exercised.
+
+Release 1.1
+-----------
+
+Release 1.1's ECO puts a buffer beside each of the 57 west-edge scan and
+link pins whose net reached more than 200 um (plan, section Release 1.1
+ECO). ``make handoff handoff_check`` on its database (eco1_route_1, commit
+34efcfb) with its sign-off extraction gave:
+
+=====  ======  ====  ======  ===============  ===========
+mode   corner  pins  checks  model - flat     over 20 ps
+=====  ======  ====  ======  ===============  ===========
+func   slow    300   600     -0.040..+0.015   0
+func   typ     300   600     -0.020..+0.008   0
+func   fast    300   600     -0.013..+0.005   0
+shift  slow    400   800     -0.055..+0.017   0
+shift  typ     400   800     -0.035..+0.018   0
+shift  fast    400   800     -0.027..+0.021   1
+=====  ======  ====  ======  ===============  ===========
+
+The buffers took every ``scan_in`` and link-input fault away: those pins
+now read within +0.010 ns at every corner. The one fault left is::
+
+    scan_out[25] setup against scan_clk: model 19.785, flat 19.764 ns, +0.021 ns optimistic
+
+``scan_out[25]`` read +0.017, +0.024 and +0.022 ns at slow, typical and
+fast on release 1.0 and +0.017, +0.018 and +0.021 ns now, so its pin
+buffer changed it little. Its pin net is short now, so the lumped load is
+not the cause here. The path runs from partition ``u_port2``'s chain output
+through its own port buffer and 1.6 mm of wire to the pin buffer. The
+model reads the partition through its timing view and flat timing through
+its netlist, so the view's clock to ``scan_out`` is the most likely source,
+but we did not trace it. The limit stays at 20 ps, so the check fails in
+shift at fast, and the item stands in ``signoff/pending``. The pin has
+19.2 ns of setup slack there.
+
+An earlier try of the check, on the ECO's database with the flow's own
+extraction, had passed every ``scan_out`` pin and failed ``scan_in[9]``
+hold at typical by 22 ps. With sign-off's extraction that pin reads
++0.010 ns, so the release is judged on sign-off's extraction only.
