@@ -422,11 +422,11 @@ Release 1.1 puts a buffer beside each of the 57 west-edge scan and link pins
 whose net reached more than 200 um, as the PIPE pins have. On release 1.1
 (run eco1_route_1) the function model is within 20 ps of flat timing at
 every pin and corner, and so is the shift model except at one pin:
-``scan_out[25]`` reads setup 21 ps better than flat timing at fast. The pin
-has its own buffer, and the difference is most likely the partition's
-view of its chain output. It is small against the 19 ns of shift setup
-slack that the pin has there (run record of the hand-off, section Release
-1.1).
+``scan_out[25]`` reads setup 21 ps better than flat timing at fast. The
+top's netlist timed through the partition's view reads the same as the
+model, so the difference comes from the partition's view of its chain
+output ``scan_out[1]``. It is small against the 19 ns of shift setup slack
+that the pin has there (run record of the hand-off, section Release 1.1).
 
 Views
 ~~~~~

@@ -369,11 +369,23 @@ now read within +0.010 ns at every corner. The one fault left is::
 fast on release 1.0 and +0.017, +0.018 and +0.021 ns now, so its pin
 buffer changed it little. Its pin net is short now, so the lumped load is
 not the cause here. The path runs from partition ``u_port2``'s chain output
-through its own port buffer and 1.6 mm of wire to the pin buffer. The
-model reads the partition through its timing view and flat timing through
-its netlist, so the view's clock to ``scan_out`` is the most likely source,
-but we did not trace it. The limit stays at 20 ps, so the check fails in
-shift at fast, and the item stands in ``signoff/pending``. The pin has
+``scan_out[1]`` through its own port buffer and 1.6 mm of wire to the pin
+buffer. We timed the top's netlist through the partition's timing view, as
+sign-off does, on the same extraction at fast:
+
+==========================================  ================
+side                                        setup slack (ns)
+==========================================  ================
+the top's shift model                       19.785
+top netlist with the partition's view       19.787
+flat, both netlists                         19.764
+==========================================  ================
+
+The top's model follows the partition's view to 2 ps, and the view reads
+the partition's clock to ``scan_out[1]`` 23 ps earlier than its netlist
+does. The fault therefore lies in the released partition's view, which
+release 1.1 leaves as it is. The limit stays at 20 ps, so the check fails
+in shift at fast, and the item stands in ``signoff/pending``. The pin has
 19.2 ns of setup slack there.
 
 An earlier try of the check, on the ECO's database with the flow's own

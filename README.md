@@ -128,11 +128,12 @@ Open: the items under Known weaknesses and in `signoff/pending`.
 ## Known weaknesses
 
 - The top's shift timing model reads `scan_out[25]` setup at fast 21 ps
-  better than flat timing, against the check's 20 ps (`signoff/pending`).
-  The pin has its own buffer since 1.1, so the difference lies further
-  inside the path, most likely in the partition's view of its chain
-  output, which flat timing reads as a netlist. This is reasoned, not
-  traced. Every other pin check of both models is within 20 ps.
+  better than flat timing, against the check's 20 ps (`signoff/pending`),
+  so `make handoff_check` fails in shift at fast. The top's netlist timed
+  through the partition's view reads the same as the model to 2 ps, so
+  the difference comes from the released partition's view of its chain
+  output `scan_out[1]`, which release 1.1 does not touch. Every other pin
+  check of both models is within 20 ps.
 - Release 1.1 treats only configuration requests with a 4-DW header as
   malformed. An I/O request or a completion with a 4-DW header, a message
   with a 3-DW header and a reserved type keep release 1.0's outcome
