@@ -115,6 +115,19 @@ the limit. No net across the partition's edge is among them. The margin is
 thin, so a rebuilt layout can land between 200 and 220, which may stand,
 or above.
 
+Release 1.1
+-----------
+
+``make antenna_strict`` on release 1.1's ECO GDS (eco1_route_1, commit
+34efcfb, with the partition's released GDS) found no marker::
+
+    report build/antenna_strict_redbud_psw_eco1/redbud_psw/antenna.lyrdb: 0 markers, allowance 1.10 times each rule's limit
+    report build/antenna_strict_redbud_psw_eco1/psw_port/antenna.lyrdb: 0 markers, allowance 1.10 times each rule's limit
+
+The ECO routed about 900 nets again, among them the 57 west-edge pin nets
+and the long wires behind their new buffers, and its stage checked each
+round with the router's own antenna check, which found no violation.
+
 Not checked
 -----------
 

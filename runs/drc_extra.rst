@@ -29,3 +29,23 @@ whose DRC includes the extra rules and passed. Density was not run at the
 top. An earlier start of the same run on the GDS of dd3c1bb was stopped
 after an hour, once the new layout was ready; its finished parts had no
 marker.
+
+Release 1.1
+-----------
+
+``make eco1_drc_extra`` ran the same rules on release 1.1's top GDS
+(eco1_route_1, commit 34efcfb; md5 74bdac5a, the GDS that the ECO's whole
+sign-off read), with the partition taken from its own sign-off run as
+before:
+
+=========================  =============================================
+figure                     result
+=========================  =============================================
+rules run                  862 (the main deck and the extra rules)
+markers                    0 in every part of the deck
+GDS against the database   no shape missing, no cell different
+run time                   3,649 s on a shared machine
+verdict of the check       PASS
+=========================  =============================================
+
+Density was not run.

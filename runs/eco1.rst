@@ -106,9 +106,10 @@ hold paths at fast are release paths inside the route units.
 
 Also run on the patched database: ``make flat_timing`` (both modes, every
 corner, all within their limits), the hold split (every one of the 147
-buffers with a cause), the stricter antenna deck and the kit's extra DRC
-rules (see the run table for both), and ``make handoff_check`` in both
-modes (hand-off record, section Release 1.1).
+buffers with a cause), the stricter antenna deck (no marker at either
+level), the kit's extra DRC rules (862 rules, no marker, run record of the
+extra DRC rules), and ``make handoff_check`` in both modes (hand-off
+record, section Release 1.1).
 
 Not done: a gate-level run of the ECO's netlist beyond sign-off's own
 gate simulation, and a check of the copied cones other than sign-off's

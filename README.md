@@ -94,8 +94,8 @@ that corner's sign-off extraction.
 | top die area, goal at RTL freeze | 7,852,000 um2 | 7,851,308 um2 | eco1_route_1 |
 | static IR drop, top | 1.0% | 0.75%, fed only at the TopMetal2 strap ends on the west and east edges | eco1_route_1 |
 | DRC and LVS of the top | clean | clean (the kit's main deck in sign-off) | eco1_route_1 |
-| the kit's extra DRC rules, top's release GDS | no marker | see the run table | eco1_route_1, make eco1_drc_extra |
-| stricter antenna deck, both GDS | no ratio above 220 | see the run table | eco1_route_1, make antenna_strict |
+| the kit's extra DRC rules, top's release GDS | no marker | no marker, 862 rules | eco1_route_1, make eco1_drc_extra |
+| stricter antenna deck, both GDS | no ratio above 220 | no marker at either level | eco1_route_1, make antenna_strict |
 | ECO: cells added / removed / resized / moved | 380 / 40 / 5 / 5 | 354 / 36 / 0 / 0 | eco1_route_1 |
 | ECO: nets rerouted | 1,000 | 895 | eco1_route_1 |
 | top's timing models against flat timing | at most 20 ps optimistic | function: within the limit at every corner. Shift: within it except `scan_out[25]` setup at fast, 21 ps optimistic | eco1_route_1, make handoff_check |
