@@ -208,10 +208,15 @@ writes release 1.1's views for chip integration into `build/handoff/` and
 modes. `make eco1_drc_extra` runs the kit's extra DRC rules on the ECO's
 GDS, and `make drc_extra` on release 1.0's.
 
-On a clean clone of commit 34efcfb, `make signoff` is recorded in
-[runs/README.rst](runs/README.rst). Release 1.0's figures in the run table
-come from a clean clone of commit ba4c81f, where `make signoff` took 63
-minutes.
+On a clean clone of commit 34efcfb, `make signoff` (62 minutes) rebuilt
+release 1.0's two levels and the ECO to the same DEF files as the runs in
+the table, and the three whole sign-off runs ended SIGNOFF PASS under the
+release bars, with the lock passing and their figures matching
+`runs/signoff.csv`. Flat timing, the hold-buffer split and the stricter
+antenna deck passed after them on the ECO's database. `make handoff` then
+wrote release 1.1's views there, and `make handoff_check` passed in
+function and failed in shift at one pin (Known weaknesses). CI passed on a
+clean clone of the same commit with an empty HOME in about 9 minutes.
 
 | target | what it does |
 |---|---|
