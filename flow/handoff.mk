@@ -94,6 +94,7 @@ define handoff_views
 @mkdir -p $(HANDOFF_CHECK_DIR)/logs
 @echo "hand-off model of redbud_psw in $(1) at $(2)"
 @DESIGN=redbud_psw MODE=$(1) CORNER=$(2) TOP_DB=$(TOP_DB) TOP_SPEF=$(call handoff_spef,TOP,$(2)) \
+  TOP_NETLIST=$(call handoff_netlist,TOP) BLOCK_NETLIST=$(call handoff_netlist,BLOCK) BLOCK_SPEF=$(call handoff_spef,BLOCK,$(2)) \
   SDC_FILE=$(call handoff_sdc,$(1)) VIEWS_DIR=$(BLOCK_VIEWS_DIR) OUT_DIR=$(HANDOFF_TOP) \
   ABSTRACT_RAW=$(HANDOFF_CHECK_DIR)/redbud_psw_raw.lef \
   $(PNR) $(PNR_FLAGS) -no_init flow/handoff/views.tcl > $(HANDOFF_CHECK_DIR)/logs/views_$(1)_$(2).log 2>&1 \

@@ -15,16 +15,34 @@ if {$mode ni {func shift}} {
   fail "no mode $mode"
 }
 set block_lib [file join $views_dir ${block_name}_$corner.lib]
-foreach input [list $::env(TOP_DB) $::env(TOP_SPEF) $::env(SDC_FILE) $block_lib] {
+if {$mode eq "func"} {
+  set inputs [list $::env(TOP_DB) $block_lib]
+} else {
+  set inputs [list $::env(TOP_NETLIST) $::env(BLOCK_NETLIST) $::env(BLOCK_SPEF)]
+}
+foreach input [list {*}$inputs $::env(TOP_SPEF) $::env(SDC_FILE)] {
   if {![file exists $input]} {
     fail "missing input $input"
   }
 }
 set_thread_count 2
 
-read_liberty [dict get $stdcell_libs $corner]
-read_liberty $block_lib
-read_db $::env(TOP_DB)
+# Design
+# The function model reads the partitions through their views, as sign-off does. The shift
+# model reads them as netlists with their own extraction, since the views read the chain
+# outputs up to 23 ps early against the netlists, which the shift model passed on.
+if {$mode eq "func"} {
+  read_liberty [dict get $stdcell_libs $corner]
+  read_liberty $block_lib
+  read_db $::env(TOP_DB)
+} else {
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty $lib
+  }
+  read_verilog $::env(BLOCK_NETLIST)
+  read_verilog $::env(TOP_NETLIST)
+  link_design $::env(DESIGN)
+}
 
 # A timing model counts the clock port's driver into every arc, so the clocks go without one.
 set ::sdc_for_views 1
@@ -41,6 +59,11 @@ if {$mode eq "shift"} {
 }
 
 read_spef $::env(TOP_SPEF)
+if {$mode eq "shift"} {
+  foreach partition [lmap inst [get_cells -filter "ref_name == $block_name" *] {get_full_name $inst}] {
+    read_spef -path $partition $::env(BLOCK_SPEF)
+  }
+}
 report_parasitic_annotation
 
 report_worst_slack -max -digits 3
