@@ -371,8 +371,9 @@ model                    modes                      extraction                  
 =======================  =========================  ==================================  ==================================
 redbud_psw_CORNER        func, scan_mode and        the top's sign-off extraction of    each partition is read through its
                          scan_en held at 0          that corner                         own model below
-redbud_psw_shift_CORNER  shift, scan_mode and       the same                            scan_clk at 40 ns, no arc on the
-                         scan_en held at 1                                              resets
+redbud_psw_shift_CORNER  shift, scan_mode and       the top's and the partitions'       scan_clk at 40 ns, no arc on the
+                         scan_en held at 1          sign-off extraction of that         resets; the partitions read as
+                                                    corner                              netlists, not through their model
 psw_port_CORNER          func and shift at once,    the partition's extraction of that  core_clk and pclk at 8 ns, scan_clk
                          scan_mode and scan_en      corner, made like sign-off's        at 40 ns, reset bypass arcs left
                          free                                                           out
@@ -419,14 +420,16 @@ On release 1.0's top the shift model read ``scan_in`` and the link inputs
 up to 49 ps better than flat timing, because each of those pins reached its
 first cell over a long net, which a Liberty pin holds as one lumped load.
 Release 1.1 puts a buffer beside each of the 57 west-edge scan and link pins
-whose net reached more than 200 um, as the PIPE pins have. On release 1.1
-(run eco1_route_1) the function model is within 20 ps of flat timing at
-every pin and corner, and so is the shift model except at one pin:
-``scan_out[25]`` reads setup 21 ps better than flat timing at fast. The
-top's netlist timed through the partition's view reads the same as the
-model, so the difference comes from the partition's view of its chain
-output ``scan_out[1]``. It is small against the 19 ns of shift setup slack
-that the pin has there (run record of the hand-off, section Release 1.1).
+whose net reached more than 200 um, as the PIPE pins have. One pin was left,
+``scan_out[25]``, whose setup the model read 21 ps better than flat timing
+at fast. The top's netlist timed through the partition's model reads the
+same, so that came from the partition's model of its chain output
+``scan_out[1]``. The shift model is therefore written from the netlists of
+the top and the four partitions, each with its own sign-off extraction,
+while the function model keeps reading the partitions through their
+models, as sign-off does. On release 1.1 (run eco1_route_1) both models are
+within 20 ps of flat timing at every pin and corner, the shift model within
+9 ps (run record of the hand-off, section Release 1.1).
 
 Views
 ~~~~~

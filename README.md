@@ -98,7 +98,7 @@ that corner's sign-off extraction.
 | stricter antenna deck, both GDS | no ratio above 220 | no marker at either level | eco1_route_1, make antenna_strict |
 | ECO: cells added / removed / resized / moved | 380 / 40 / 5 / 5 | 354 / 36 / 0 / 0 | eco1_route_1 |
 | ECO: nets rerouted | 1,000 | 895 | eco1_route_1 |
-| top's timing models against flat timing | at most 20 ps optimistic | function: within the limit at every corner. Shift: within it except `scan_out[25]` setup at fast, 21 ps optimistic | eco1_route_1, make handoff_check |
+| top's timing models against flat timing | at most 20 ps optimistic | within the limit in both modes at every corner (shift within 9 ps) | eco1_route_1, make handoff_check |
 | scan chains | 1,000 flops, one domain | at most 871; shift simulation passes on all 40 chains of both levels | make scan_sim, in make signoff |
 | partition size | nearest 16,000 cells | 16,265 logic cells, REPLAY_ENTRIES 24 | partition_route_4 |
 | top size | 1.5 x 30,000 cells | 31,894 logic cells | eco1_route_1 |
@@ -123,17 +123,16 @@ corner's extraction, the hold report with its split by cause, the stricter
 antenna deck, the hand-off views with the check of the top's timing models
 in both modes, and the integration notes.
 
-Open: the items under Known weaknesses and in `signoff/pending`.
+Open: the items under Known weaknesses. None of them is a sign-off item,
+and `signoff/pending` is empty.
 
 ## Known weaknesses
 
-- The top's shift timing model reads `scan_out[25]` setup at fast 21 ps
-  better than flat timing, against the check's 20 ps (`signoff/pending`),
-  so `make handoff_check` fails in shift at fast. The top's netlist timed
-  through the partition's view reads the same as the model to 2 ps, so
-  the difference comes from the released partition's view of its chain
-  output `scan_out[1]`, which release 1.1 does not touch. Every other pin
-  check of both models is within 20 ps.
+- The partition's timing model reads its clock to `scan_out[1]` in shift
+  23 ps earlier than its netlist does at fast. The top's sign-off reads the
+  partitions through these models, and so did the top's shift model, which
+  is now written from the netlists instead (hand-off record, section
+  Release 1.1). The pin has 19 ns of shift setup slack.
 - Release 1.1 treats only configuration requests with a 4-DW header as
   malformed. An I/O request or a completion with a 4-DW header, a message
   with a 3-DW header and a reserved type keep release 1.0's outcome
