@@ -13,7 +13,7 @@ marked "flat" were measured by us on those runs' netlists with each level's
 own sign-off extraction, and the pin and strap figures were read from the
 top's final DEF (section Measuring scripts).
 
-Release 1.1 (commit 34efcfb, run eco1_route_1) is the same block with one
+Release 1.1 (commit 6fe9b01, run eco1_route_1) is the same block with one
 ECO on the top. A configuration request with a 4-DW header is now
 discarded as malformed (interface, section Malformed configuration
 requests), and 57 west-edge scan and link pins have a buffer beside them.

@@ -31,18 +31,20 @@ eco1_route_1               redbud_psw  34efcfb  ECO, sign-off   +0.561    0     
 In top_place_5 the placement estimate gave -0.567 ns (arbiter pick into
 the consumed counts), and the global route +0.050 ns.
 
-Release 1.1 is commit 34efcfb. On a clean clone of it, ``make signoff``
-(62 minutes) rebuilt partition_route_4, top_route_4 and eco1_route_1 to
+Release 1.1 is commit 6fe9b01. On a clean clone of it, ``make signoff``
+(66 minutes) rebuilt partition_route_4, top_route_4 and eco1_route_1 to
 the same DEF files as these runs, and the three whole sign-off runs ended
 SIGNOFF PASS under the release bars (30, 31 and 32 checks, the lock
 passing and the figures matching ``signoff.csv``). Flat timing in both
 modes at every corner, the hold-buffer split and the stricter antenna deck
 then passed on the ECO's database. ``make handoff`` wrote 25 files there,
-and ``make handoff_check`` passed every check of the function models and
-of the shift models at slow and typical, and failed one at fast
-(``scan_out[25]``, hand-off record, section Release 1.1);
-``make handoff_check_bad`` failed all six bad models, as it must.
-``signoff_redbud_psw_eco1.txt`` is an excerpt of that ECO run.
+``make handoff_check`` passed in both modes at every corner, and
+``make handoff_check_bad`` failed all six bad models, as it must. The same
+``make signoff`` on a clean clone of 34efcfb, before the shift models were
+written from the netlists, had passed too (62 minutes), with the model
+check failing at one shift pin (hand-off record, section Release 1.1).
+``signoff_redbud_psw_eco1.txt`` is an excerpt of the ECO's run on that
+clone.
 
 eco1_route_1 is release 1.1's ECO on top_route_4's routed database. Its
 incremental global route left one gcell edge a track over its adjusted

@@ -11,9 +11,9 @@ credit crossbars and the four type-1 configuration headers.
 
 ## Releases
 
-Release 1.1 is commit 34efcfb. Its top is release 1.0's routed top with
+Release 1.1 is commit 6fe9b01. Its top is release 1.0's routed top with
 one ECO, `redbud_psw_eco1`, whose whole sign-off run ended SIGNOFF PASS
-under the release bars (31 checks, both modes, every corner, `[frozen]`
+under the release bars (32 checks, both modes, every corner, `[frozen]`
 judged and every goal of the ECO met). The partition is release 1.0's.
 What 1.1 changes:
 
@@ -37,8 +37,10 @@ What 1.1 changes:
 Release 1.0 is commit ba4c81f and stays buildable as it was: `rtl/`, the
 layout scripts and the partition are unchanged, and `make signoff` rebuilds
 both of its levels to the same DEF files and runs their whole sign-off
-before the ECO's. The commits after 34efcfb change only documents, run
-records and `signoff/pending`.
+before the ECO's. The ECO's run eco1_route_1 was recorded on commit
+34efcfb; 6fe9b01 differs from it only in the hand-off scripts for the shift
+models and in documents, and its `make signoff` rebuilt the same DEF files.
+The commits after 6fe9b01 change only documents and run records.
 
 Excerpts of the release runs are in
 [runs/signoff_psw_port.txt](runs/signoff_psw_port.txt),
@@ -207,15 +209,16 @@ writes release 1.1's views for chip integration into `build/handoff/` and
 modes. `make eco1_drc_extra` runs the kit's extra DRC rules on the ECO's
 GDS, and `make drc_extra` on release 1.0's.
 
-On a clean clone of commit 34efcfb, `make signoff` (62 minutes) rebuilt
+On a clean clone of commit 6fe9b01, `make signoff` (66 minutes) rebuilt
 release 1.0's two levels and the ECO to the same DEF files as the runs in
 the table, and the three whole sign-off runs ended SIGNOFF PASS under the
-release bars, with the lock passing and their figures matching
-`runs/signoff.csv`. Flat timing, the hold-buffer split and the stricter
-antenna deck passed after them on the ECO's database. `make handoff` then
-wrote release 1.1's views there, and `make handoff_check` passed in
-function and failed in shift at one pin (Known weaknesses). CI passed on a
-clean clone of the same commit with an empty HOME in about 9 minutes.
+release bars (30, 31 and 32 checks), with the lock passing and their
+figures matching `runs/signoff.csv`. Flat timing, the hold-buffer split and
+the stricter antenna deck passed after them on the ECO's database.
+`make handoff` then wrote release 1.1's views there, `make handoff_check`
+passed in both modes at every corner, and `make handoff_check_bad` failed
+all six bad models, as it must. CI passed on a clean clone of the same
+commit with an empty HOME in about 9 minutes.
 
 | target | what it does |
 |---|---|
