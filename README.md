@@ -28,7 +28,8 @@ What 1.1 changes:
   so that the top's timing model holds their nets as the layout has them
   (plan, section Release 1.1 ECO; run record `runs/eco1.rst`).
 - The top has timing models in scan shift too, one a corner beside the
-  function ones, and `make handoff_check` holds both to flat timing.
+  function ones, written from the netlists of the top and the four
+  partitions, and `make handoff_check` holds both modes to flat timing.
 - The bench checks the Ack timer, the replay start and the UpdateFC spacing
   as exactly as the interface now states them, and asserts the index
   ranges of every three-entry array in each partition (`make index_check`).
