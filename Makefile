@@ -106,7 +106,7 @@ CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-layout ci-signoff
 
-ci: ci-layout ci-signoff credit_return arbiter_check index_check eco1_bench
+ci: ci-layout ci-signoff credit_return arbiter_check index_check
 
 ci-layout:
 	$(MAKE) LEVEL=psw_port synth
@@ -142,13 +142,12 @@ credit_return:
 	$(CREDIT_DIR)/obj/Vcredit_return_tb +budget_cycles=6 > $(CREDIT_DIR)/run_bad.log 2>&1 || true
 	@grep -q "^BENCH FAIL" $(CREDIT_DIR)/run_bad.log && echo "credit return check fails on a 6-cycle budget, as it must"
 
-# Sign-off of release 1.0 from the netlists: the partition to GDS with its views, its own
-# measures and its whole sign-off run, then the top on those views, its measures, the scan
-# simulations and the top's whole sign-off run, which takes the partition's report as its
-# macro's. Release 1.1 follows: the ECO on that top, its own whole run, and flat timing,
-# the hold-buffer split and the stricter antenna deck on the ECO's database, since flat
-# timing reads the sign-off extraction. Every run holds the release bars, under which
-# nothing may be open.
+# Sign-off from the netlists: the partition to GDS with its views, its own measures and its
+# whole sign-off run, then the top on those views, its measures, the scan simulations and
+# the top's whole sign-off run, which takes the partition's report as its macro's. Flat
+# timing, the hold-buffer split and the stricter antenna deck follow on the top's database,
+# since flat timing reads the sign-off extraction. Every run holds the release bars, under
+# which nothing may be open.
 SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff
@@ -160,7 +159,7 @@ signoff:
 	signoff run signoff/psw_port.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_psw_port
 	$(MAKE) top_gds top_measure scan_sim reset_x_sim
 	signoff run signoff/redbud_psw.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_redbud_psw
-	$(MAKE) eco1_signoff
+	$(MAKE) flat_timing hold_causes antenna_strict
 
 # Mutants over the whole RTL, drawn at the top, whose bench tests every partition
 .PHONY: mutants
@@ -179,14 +178,12 @@ drc_extra:
 	grep -q '^extra_rules = true' $(DRC_EXTRA_DIR)/redbud_psw.toml
 	signoff run $(DRC_EXTRA_DIR)/redbud_psw.toml --only drc --out $(BUILD)/signoff_drc_extra
 
-# Release 1.1's top is the ECO's, so flat timing and the hand-off views read its
-# layout and its sign-off run unless told otherwise
-TOP_LAYOUT_DIR  ?= $(BUILD)/redbud_psw_eco1/layout
-TOP_DB          ?= $(TOP_LAYOUT_DIR)/3_final.odb
-TOP_SIGNOFF_DIR ?= $(BUILD)/signoff_redbud_psw_eco1
+# Flat timing and the hand-off views read the top's layout and its sign-off run
+TOP_LAYOUT_DIR  ?= $(BUILD)/redbud_psw
+TOP_DB          ?= $(TOP_LAYOUT_DIR)/18_final.odb
+TOP_SIGNOFF_DIR ?= $(BUILD)/signoff_redbud_psw
 
 -include flow/flat_timing.mk
--include flow/eco1.mk
 -include flow/handoff.mk
 -include flow/antenna_strict.mk
 -include flow/hold_report.mk

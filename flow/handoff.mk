@@ -75,8 +75,7 @@ handoff_layouts:
 	  { echo "missing layout files in $(BLOCK_LAYOUT_DIR)"; exit 1; })
 	@test -f $(TOP_LAYOUT_DIR)/final.gds -a -f $(TOP_LAYOUT_DIR)/final.v -a -f $(TOP_DB) \
 	  || $(if $(filter $(BUILD)/redbud_psw,$(TOP_LAYOUT_DIR)),$(MAKE) LEVEL=redbud_psw top_gds, \
-	  $(if $(filter $(ECO1_LAYOUT),$(TOP_LAYOUT_DIR)),$(MAKE) eco1_gds, \
-	  { echo "missing layout files in $(TOP_LAYOUT_DIR)"; exit 1; }))
+	  { echo "missing layout files in $(TOP_LAYOUT_DIR)"; exit 1; })
 	@for file in $(foreach level,BLOCK TOP,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(level),$(corner))) \
 	    $(call handoff_netlist,$(level))); do \
 	  test -f $$file || { echo "missing $$file: the whole sign-off run of its level (make signoff) writes it"; exit 1; }; \

@@ -11,6 +11,15 @@ credit crossbars and the four type-1 configuration headers.
 
 ## Releases
 
+Main is on its way to release 2.0, which gates the clocks of both levels
+for power and carries release 1.1's function. Release 1.1's RTL change
+now stands in `rtl/` and its bench in `tb/`, and `make signoff` on main
+builds and signs off the two levels from them. Until release 2.0 is named
+here, the figures below are release 1.1's. Releases 1.0 and 1.1 are built
+from their own commits, ba4c81f and 6fe9b01, with `make signoff` there;
+the bench that a lock beside such a checkout holds is release 2.0's, so
+there the lock check reports `tb/` as changed.
+
 Release 1.1 is commit 6fe9b01. Its top is release 1.0's routed top with
 one ECO, `redbud_psw_eco1`, whose whole sign-off run ended SIGNOFF PASS
 under the release bars (32 checks, both modes, every corner, `[frozen]`
