@@ -5,6 +5,7 @@
   "rtl/psw_rx_pkg.sv",
   "rtl/psw_tx_gray_pkg.sv",
   "rtl/psw_ack_sched.sv",
+  "rtl/psw_clock_gate.sv",
   "rtl/psw_clock_mux.sv",
   "rtl/psw_credit_cross.sv",
   "rtl/psw_egress_writer.sv",
@@ -62,6 +63,7 @@
    "rtl/psw_rx_pkg.sv",
    "rtl/psw_tx_gray_pkg.sv",
    "rtl/psw_ack_sched.sv",
+   "rtl/psw_clock_gate.sv",
    "rtl/psw_clock_mux.sv",
    "rtl/psw_completer.sv",
    "rtl/psw_config_space.sv",
