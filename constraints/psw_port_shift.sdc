@@ -26,3 +26,16 @@ set_input_delay {*}$tester -max 16.0 $shift_inputs
 # that changes no earlier than 0.7 ns before that mean arrival still meets the tester.
 set_output_delay {*}$tester -min 0.7 [all_outputs]
 set_output_delay {*}$tester -max 16.0 [all_outputs]
+
+# Synchronizer first stages
+# Hold is not checked at their D pins in shift. scan_en holds every one of them in scan
+# load, as the proof below shows for each pin, so D is never captured there, but the kit's
+# Liberty checks hold at D whatever SCE is. Without this, each first stage fed from the
+# core_clk tree needs hold buffers for the pclk tree's later arrival, in shift alone.
+# The SDC stops where a pin is not proved, and on a netlist without scan flops.
+source [file join [file dirname [info script]] sync_first_stages.tcl]
+set sync_proof [sync_first_stage_proof {*stage1*}]
+if {[llength [dict get $sync_proof unproved]] > 0 || [llength [dict get $sync_proof proved]] == 0} {
+  error "synchronizer first stages not held by scan_en: [lrange [dict get $sync_proof unproved] 0 2]"
+}
+set_false_path -hold -to [get_pins [dict get $sync_proof proved]]

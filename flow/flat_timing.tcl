@@ -149,86 +149,29 @@ if {$mode eq "shift"} {
   set_output_delay {*}$tester -min -1.0 [all_outputs]
   set_output_delay {*}$tester -max 16.0 [all_outputs]
 
-  # Synchronizer first stages, in every partition and at the top
-  set sync_pins {}
-  set registers [dict create]
-  foreach cell [all_registers -cells] {
-    dict set registers [get_full_name $cell] 1
-  }
-  foreach cell [get_cells -hierarchical $sync_first_stage] {
-    if {[dict exists $registers [get_full_name $cell]]} {
-      lappend sync_pins [get_full_name $cell]/D
-    }
-  }
+  # Synchronizer first stages, in every partition and at the top, and the proof that
+  # scan_en holds every one of them in scan load
+  source constraints/sync_first_stages.tcl
+  set more_pins {}
   if {$extra_sync_pins ne ""} {
     set pin_file [open $extra_sync_pins]
-    lappend sync_pins {*}[split [string trim [read $pin_file]] \n]
+    set more_pins [split [string trim [read $pin_file]] \n]
     close $pin_file
   }
-  if {[llength $sync_pins] == 0} {
+  set sync_proof [sync_first_stage_proof $sync_first_stage $more_pins]
+  set sync_pins [dict get $sync_proof proved]
+  set unproven [dict get $sync_proof unproved]
+  if {[llength $sync_pins] + [llength $unproven] == 0} {
     fail "$run: no synchronizer first stage matches $sync_first_stage"
-  }
-
-  # Proof that scan_en holds every first stage in scan load
-  # Each SCE must reach the port scan_en over buffers and inverters alone, through an even
-  # number of inverters, and be at 1 under the case analysis. A pin that fails is not excepted.
-  proc scan_enable_source {pin} {
-    set inversions 0
-    for {set step 0} {$step < 100} {incr step} {
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net eq ""} {
-        return "[get_full_name $pin] is not connected"
-      }
-      set drivers [sta::net_driver_pins $net]
-      if {[llength $drivers] != 1} {
-        return "[llength $drivers] drivers on [get_full_name $net]"
-      }
-      set driver [lindex $drivers 0]
-      if {[sta::Pin_is_top_level_port $driver]} {
-        return [list [get_full_name $driver] $inversions]
-      }
-      set cell [get_property $driver instance]
-      set lib_cell [get_property $cell liberty_cell]
-      if {[sta::LibertyCell_is_inverter $lib_cell]} {
-        incr inversions
-      } elseif {![sta::LibertyCell_is_buffer $lib_cell]} {
-        return "driven by [get_full_name $driver] ([get_property $cell ref_name])"
-      }
-      set pin [get_pins -of_objects $cell -filter "direction == input"]
-    }
-    return "no port within 100 cells"
   }
   set proof [open [file join $reports flat_${run}_sync_hold.rpt] w]
   puts $proof [format "%-80s %s" "data pin" "scan enable source"]
-  set unproven {}
+  puts $proof [join [dict get $sync_proof lines] \n]
+  close $proof
   set excepted_by_level {}
   foreach name $sync_pins {
-    set pin [get_pins -quiet $name]
-    set enable [expr {$pin eq "" ? "" : [get_pins -quiet [get_full_name [get_property $pin instance]]/SCE]}]
-    if {$pin eq ""} {
-      set source "no such pin"
-    } elseif {$enable eq ""} {
-      set source "[get_property [get_property $pin instance] ref_name] has no SCE pin"
-    } elseif {[get_property $pin lib_pin_name] ne "D"} {
-      set source "not a D pin"
-    } else {
-      set source [scan_enable_source $enable]
-      if {[llength $source] == 2} {
-        lassign $source port inversions
-        set value [sta::pin_sim_logic_value $enable]
-        set source "$port, $inversions inversions, SCE at $value"
-        if {$port eq "scan_en" && $inversions % 2 == 0 && $value eq "1"} {
-          set level [expr {[string match u_port*/* $name] ? [lindex [split $name /] 0] : "top"}]
-          dict incr excepted_by_level $level
-          puts $proof [format "%-80s %s" $name $source]
-          continue
-        }
-      }
-    }
-    lappend unproven "$name ($source)"
-    puts $proof [format "%-80s NOT FROM scan_en: %s" $name $source]
+    dict incr excepted_by_level [expr {[string match u_port*/* $name] ? [lindex [split $name /] 0] : "top"}]
   }
-  close $proof
   puts "$run synchronizer data pins from scan_en: $excepted_by_level"
   if {[llength $unproven] > 0} {
     fail "$run: [llength $unproven] synchronizer data pins are not held in scan load by scan_en, first [lindex $unproven 0]"

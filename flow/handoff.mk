@@ -1,4 +1,4 @@
-# Hand-off views of both levels for chip integration, and the check of the top's timing model
+# Hand-off views of both levels for chip integration, and the check of both levels' timing models
 
 ifeq ($(origin PNR),undefined)
 include tools/tools.mk
@@ -44,7 +44,7 @@ SHIFT_MODELS  := $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,shift,
 TOP_MODELS    := $(FUNC_MODELS) $(SHIFT_MODELS)
 HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BLOCK)/psw_port_$(mode).sdc $(HANDOFF_TOP)/redbud_psw_$(mode).sdc)
 
-.PHONY: handoff handoff_layouts handoff_check handoff_check_bad handoff_abstract_bad
+.PHONY: handoff handoff_layouts handoff_check handoff_check_bad handoff_abstract_bad handoff_port_check handoff_port_check_bad
 
 handoff: handoff_layouts $(TOP_MODELS) $(HANDOFF_TOP)/redbud_psw.lef $(HANDOFF_SDCS)
 	@for level in BLOCK:psw_port TOP:redbud_psw; do \
@@ -152,18 +152,58 @@ $(HANDOFF_CHECK_ENV) SDC_FILE=$(call handoff_sdc,$(1)) CORNER=$(2) SIDE=$(3) MOD
 endef
 
 handoff_check: $(TOP_MODELS)
-	@mkdir -p $(HANDOFF_CHECK_DIR)/logs
-	@rm -f $(HANDOFF_CHECK_DIR)/*_model.txt $(HANDOFF_CHECK_DIR)/*_model_arcs.txt $(HANDOFF_CHECK_DIR)/*_flat.txt \
-	  $(HANDOFF_CHECK_DIR)/*_summary.txt
+	@mkdir -p $(HANDOFF_CHECK_DIR)/logs $(HANDOFF_PORT_CHECK)/logs
+	@rm -f $(foreach dir,$(HANDOFF_CHECK_DIR) $(HANDOFF_PORT_CHECK),$(dir)/*_model.txt $(dir)/*_model_arcs.txt \
+	  $(dir)/*_flat.txt $(dir)/*_summary.txt)
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-	  for side in model flat; do \
+	  sides=ok; for side in model flat; do \
 	    log=$(HANDOFF_CHECK_DIR)/logs/$(mode)_$(corner)_$$side.log; \
 	    $(call handoff_side,$(mode),$(corner),$$side,$(call handoff_model,$(mode),$(corner)),$(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_$$side.txt,$$log) \
-	      || { grep -h "^FAIL" $$log || tail -n 20 $$log; echo "$$side timing in $(mode) at $(corner) failed, see $$log"; exit 1; }; \
+	      || { grep -h "^FAIL" $$log || tail -n 20 $$log; echo "$$side timing in $(mode) at $(corner) failed, see $$log"; sides=failed; }; \
 	  done; \
-	  tclsh flow/handoff/model_compare.tcl $(mode) $(corner) $(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_model.txt \
-	    $(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_flat.txt $(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_summary.txt \
-	    || failed="$$failed $(mode)_$(corner)";)) \
+	  if [ $$sides = ok ]; then \
+	    tclsh flow/handoff/model_compare.tcl redbud_psw $(mode) $(corner) $(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_model.txt \
+	      $(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_flat.txt $(HANDOFF_CHECK_DIR)/$(mode)_$(corner)_summary.txt \
+	      || failed="$$failed redbud_psw_$(mode)_$(corner)"; \
+	  else \
+	    failed="$$failed redbud_psw_$(mode)_$(corner)"; \
+	  fi;)) \
+	$(handoff_port_loop) \
+	test -z "$$failed" || { echo "the model check failed in$$failed"; exit 1; }
+
+# The partition's own views against its netlist with its own extraction, in both modes at
+# every corner. The views hold both modes, so each corner's view is read in each mode.
+# A side that can't run counts as a failed check at either level, and the other checks go on.
+HANDOFF_PORT_CHECK := $(HANDOFF_CHECK_DIR)/psw_port
+handoff_port_model  = $(BLOCK_VIEWS_DIR)/psw_port_$(1).lib
+
+# $(call handoff_port_side,mode,corner,side,model,table,log)
+define handoff_port_side
+DESIGN=psw_port VIEWS_DIR=$(BLOCK_VIEWS_DIR) BLOCK_NETLIST=$(call handoff_netlist,BLOCK) \
+  BLOCK_SPEF=$(call handoff_spef,BLOCK,$(2)) SDC_FILE=constraints/psw_port_$(1).sdc CORNER=$(2) SIDE=$(3) MODEL=$(4) OUT=$(5) \
+  $(PNR) $(PNR_FLAGS) -no_init flow/handoff/model_check.tcl > $(6) 2>&1
+endef
+
+handoff_port_loop = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  sides=ok; for side in model flat; do \
+	    log=$(HANDOFF_PORT_CHECK)/logs/$(mode)_$(corner)_$$side.log; \
+	    $(call handoff_port_side,$(mode),$(corner),$$side,$(call handoff_port_model,$(corner)),$(HANDOFF_PORT_CHECK)/$(mode)_$(corner)_$$side.txt,$$log) \
+	      || { grep -h "^FAIL" $$log || tail -n 20 $$log; echo "psw_port $$side timing in $(mode) at $(corner) failed, see $$log"; sides=failed; }; \
+	  done; \
+	  if [ $$sides = ok ]; then \
+	    tclsh flow/handoff/model_compare.tcl psw_port $(mode) $(corner) $(HANDOFF_PORT_CHECK)/$(mode)_$(corner)_model.txt \
+	      $(HANDOFF_PORT_CHECK)/$(mode)_$(corner)_flat.txt $(HANDOFF_PORT_CHECK)/$(mode)_$(corner)_summary.txt \
+	      || failed="$$failed psw_port_$(mode)_$(corner)"; \
+	  else \
+	    failed="$$failed psw_port_$(mode)_$(corner)"; \
+	  fi;))
+
+# The partition alone, for work on its views
+handoff_port_check:
+	@mkdir -p $(HANDOFF_PORT_CHECK)/logs
+	@rm -f $(HANDOFF_PORT_CHECK)/*_model.txt $(HANDOFF_PORT_CHECK)/*_model_arcs.txt $(HANDOFF_PORT_CHECK)/*_flat.txt \
+	  $(HANDOFF_PORT_CHECK)/*_summary.txt
+	@$(handoff_port_loop) \
 	test -z "$$failed" || { echo "the model check failed in$$failed"; exit 1; }
 
 # The check must fail, in each mode, on a model with one check made 50 ps optimistic, on
@@ -172,7 +212,7 @@ handoff_check: $(TOP_MODELS)
 # extra arc sits on p0_link_up in function and on core_rst_n in shift.
 HANDOFF_BAD := $(HANDOFF_CHECK_DIR)/bad
 
-handoff_check_bad: $(call handoff_model,func,slow) $(call handoff_model,shift,slow)
+handoff_check_bad: handoff_port_check_bad $(call handoff_model,func,slow) $(call handoff_model,shift,slow)
 	@mkdir -p $(HANDOFF_BAD)/logs
 	@for mode in $(HANDOFF_MODES); do \
 	  test -f $(HANDOFF_CHECK_DIR)/$${mode}_slow_model.txt -a -f $(HANDOFF_CHECK_DIR)/$${mode}_slow_flat.txt \
@@ -194,7 +234,7 @@ handoff_check_bad: $(call handoff_model,func,slow) $(call handoff_model,shift,sl
 	  cp $(HANDOFF_CHECK_DIR)/$${mode}_slow_flat.txt $(HANDOFF_BAD)/$${name}_flat.txt; \
 	  $(call handoff_side,$$mode,slow,model,$$bad_lib,$(HANDOFF_BAD)/$${name}_model.txt,$$log); status=$$?; \
 	  if [ $$status -eq 0 ]; then \
-	    tclsh flow/handoff/model_compare.tcl $$mode slow $(HANDOFF_BAD)/$${name}_model.txt \
+	    tclsh flow/handoff/model_compare.tcl redbud_psw $$mode slow $(HANDOFF_BAD)/$${name}_model.txt \
 	      $(HANDOFF_BAD)/$${name}_flat.txt $$summary >> $$log 2>&1; status=$$?; \
 	  fi; \
 	  if [ $$status -eq 0 ]; then \
@@ -203,5 +243,40 @@ handoff_check_bad: $(call handoff_model,func,slow) $(call handoff_model,shift,sl
 	    echo "the model check failed on the $$name model, as it must:"; grep -hsF -- "$$expect" $$summary $$log | sed 's/^ */  /' | sort -u; \
 	  else \
 	    tail -n 20 $$log; echo "the model check did not fail on the $$name model for the reason it was made for"; exit 1; \
+	  fi; \
+	done; done
+
+# The same for the partition's slow view, in each mode: one check 50 ps optimistic (a receive
+# setup or hold in function and a scan output's hold in shift) and a missing view.
+HANDOFF_PORT_BAD := $(HANDOFF_PORT_CHECK)/bad
+
+handoff_port_check_bad:
+	@mkdir -p $(HANDOFF_PORT_BAD)/logs
+	@for mode in $(HANDOFF_MODES); do \
+	  test -f $(HANDOFF_PORT_CHECK)/$${mode}_slow_model.txt -a -f $(HANDOFF_PORT_CHECK)/$${mode}_slow_flat.txt \
+	    || { echo "run make handoff_check first, whose slow tables of psw_port the bad cases start from"; exit 1; }; \
+	done
+	@for mode in $(HANDOFF_MODES); do for case in optimistic missing; do \
+	  name=$${mode}_$$case; bad_lib=$(HANDOFF_PORT_BAD)/$$name.lib; \
+	  tables="$(HANDOFF_PORT_CHECK)/$${mode}_slow_model.txt $(HANDOFF_PORT_CHECK)/$${mode}_slow_flat.txt"; \
+	  case $$case in \
+	    optimistic) tclsh tests/cases/handoff_port_model_bad.tcl $$mode $(call handoff_port_model,slow) $$tables $$bad_lib;; \
+	    *) rm -f $$bad_lib; echo "expect FAIL missing input";; \
+	  esac > $(HANDOFF_PORT_BAD)/logs/$${name}_case.log || { cat $(HANDOFF_PORT_BAD)/logs/$${name}_case.log; echo "bad view $$name not written"; exit 1; }; \
+	  grep -h "^changed" $(HANDOFF_PORT_BAD)/logs/$${name}_case.log; \
+	  expect=$$(sed -n 's/^expect //p' $(HANDOFF_PORT_BAD)/logs/$${name}_case.log); \
+	  log=$(HANDOFF_PORT_BAD)/logs/$$name.log; summary=$(HANDOFF_PORT_BAD)/$${name}_summary.txt; rm -f $$summary; \
+	  cp $(HANDOFF_PORT_CHECK)/$${mode}_slow_flat.txt $(HANDOFF_PORT_BAD)/$${name}_flat.txt; \
+	  $(call handoff_port_side,$$mode,slow,model,$$bad_lib,$(HANDOFF_PORT_BAD)/$${name}_model.txt,$$log); status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    tclsh flow/handoff/model_compare.tcl psw_port $$mode slow $(HANDOFF_PORT_BAD)/$${name}_model.txt \
+	      $(HANDOFF_PORT_BAD)/$${name}_flat.txt $$summary >> $$log 2>&1; status=$$?; \
+	  fi; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "the model check passed the psw_port $$name view"; exit 1; \
+	  elif grep -qsF -- "$$expect" $$log $$summary; then \
+	    echo "the model check failed on the psw_port $$name view, as it must:"; grep -hsF -- "$$expect" $$summary $$log | sed 's/^ */  /' | sort -u; \
+	  else \
+	    tail -n 20 $$log; echo "the model check did not fail on the psw_port $$name view for the reason it was made for"; exit 1; \
 	  fi; \
 	done; done

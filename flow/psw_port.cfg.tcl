@@ -26,6 +26,8 @@ set rc_script     $platform_dir/setRC.tcl
 set rcx_rules     $platform_dir/IHP_rcx_patterns.rules
 set thread_count  8
 set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# The RTL instantiates its clock gates, which repair must not add
+set clock_gate_cells {sg13g2_slgcp_1}
 
 # Floorplan
 set site_name          CoreSite
@@ -134,6 +136,8 @@ set cts_max_skew       0.3
 
 # Timing repair, at the slow and fast corners
 set port_buffer        sg13g2_buf_4
+# A port buffer stands within this many um of its pin
+set port_buffer_reach  30.0
 set scan_clock_port    scan_clk
 set scan_clock_buffer  sg13g2_buf_16
 set shift_sdc          constraints/$::env(DESIGN)_shift.sdc

@@ -10,6 +10,8 @@ set rc_script     $platform_dir/setRC.tcl
 set rcx_rules     $platform_dir/IHP_rcx_patterns.rules
 set thread_count  4
 set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# The RTL instantiates its clock gates, which repair must not add
+set clock_gate_cells {sg13g2_slgcp_1}
 
 # Partition views
 set block_name    psw_port
@@ -152,6 +154,8 @@ set skew_limit         0.6
 # so slew and load are repaired 20 % inside the limits.
 set repair_margin      20
 set port_buffer        sg13g2_buf_4
+# A port buffer stands within this many um of its pin
+set port_buffer_reach  30.0
 set shift_sdc          constraints/redbud_psw_shift.sdc
 set setup_margin       0.05
 # On the global routes the long wires between slices read about 0.55 ns faster

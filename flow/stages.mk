@@ -77,14 +77,14 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/psw_port/gds.py
 # take the slow corner's clock to output.
 # The views hold function and shift at once, since the top reads one view a corner in both modes.
 VIEWS_SDC := constraints/$(PARTITION)_views.sdc
-$(LAYOUT_DIR)/views/$(PARTITION)_%.lib: $(LAYOUT_DIR)/16_final.odb $(LAYOUT_DIR)/final_%.spef $(LAYOUT_SCRIPTS)/views.tcl $(VIEWS_SDC)
+$(LAYOUT_DIR)/views/$(PARTITION)_%.lib: $(LAYOUT_DIR)/16_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final_%.spef $(LAYOUT_SCRIPTS)/views.tcl $(VIEWS_SDC)
 	@mkdir -p $(LAYOUT_DIR)/views/logs
 	@echo "layout view $* ($(PARTITION))"
 	@$(LAYOUT_ENV) SDC_FILE=$(VIEWS_SDC) CORNER=$* $(PNR) -exit -no_init $(LAYOUT_SCRIPTS)/views.tcl > $(LAYOUT_DIR)/views/logs/$*.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/views/logs/$*.log; echo "view $* failed"; exit 1; }
 
 # Targets that sign-off doesn't measure, on the routed partition
-MEASURES     := hold_buffers clock_tree utilization
+MEASURES     := hold_buffers clock_tree utilization clock_gates
 MEASURE_ENV   = $(LAYOUT_ENV) DEF_FILE=$(LAYOUT_DIR)/final.def SPEF_FILE=$(LAYOUT_DIR)/final.spef
 
 measure: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef

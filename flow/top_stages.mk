@@ -139,7 +139,7 @@ runs/$(TOP)_place.png: $(TOP_DIR)/placed.def $(TOP_SCRIPTS)/picture.tcl
 FORCE:
 
 # Targets that sign-off doesn't measure: channels and hold buffers
-TOP_MEASURES     := channels hold_buffers
+TOP_MEASURES     := channels hold_buffers clock_gates
 TOP_MEASURE_ENV   = $(TOP_ENV) DEF_FILE=$(TOP_DIR)/final.def
 
 .PHONY: top_measure top_measure_bad

@@ -1,4 +1,4 @@
-# Boundary slack of the top in one mode at one corner, from its timing model or from the flat netlists
+# Boundary slack of a level in one mode at one corner, from its timing model or from its netlists
 source [file join [file dirname [file normalize [info script]]] .. redbud_psw.cfg.tcl]
 
 proc fail {message} {
@@ -11,8 +11,13 @@ set side $::env(SIDE)
 if {![dict exists $corner_libs $corner]} {
   fail "no corner $corner"
 }
+# The partition is checked alone, against its own netlist and extraction.
+set partition_level [expr {$::env(DESIGN) eq $block_name}]
+set port_netlist [expr {$partition_level ? $::env(BLOCK_NETLIST) : $::env(TOP_NETLIST)}]
 if {$side eq "model"} {
-  set inputs [list $::env(MODEL) $::env(TOP_NETLIST)]
+  set inputs [list $::env(MODEL) $port_netlist]
+} elseif {$side eq "flat" && $partition_level} {
+  set inputs [list $::env(BLOCK_NETLIST) $::env(BLOCK_SPEF)]
 } elseif {$side eq "flat"} {
   set inputs [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(BLOCK_NETLIST) $::env(BLOCK_SPEF)]
 } else {
@@ -26,13 +31,13 @@ foreach input $inputs {
 }
 set_thread_count 2
 
-# Model in a shell with the top's own ports
-# The shell takes the port declarations of the top's netlist, so that the
+# Model in a shell with the level's own ports
+# The shell takes the port declarations of the level's netlist, so that the
 # constraints find every port under its own name.
 if {$side eq "model"} {
   read_liberty [dict get $stdcell_libs $corner]
   read_liberty $::env(MODEL)
-  set netlist [open $::env(TOP_NETLIST)]
+  set netlist [open $port_netlist]
   set declarations {}
   set names {}
   while {[gets $netlist line] >= 0} {
@@ -45,7 +50,7 @@ if {$side eq "model"} {
   }
   close $netlist
   if {[llength $names] == 0} {
-    fail "no ports in $::env(TOP_NETLIST)"
+    fail "no ports in $port_netlist"
   }
   set shell_file [file rootname $::env(OUT)]_shell.v
   file mkdir [file dirname $shell_file]
@@ -62,7 +67,9 @@ if {$side eq "model"} {
     read_liberty $lib
   }
   read_verilog $::env(BLOCK_NETLIST)
-  read_verilog $::env(TOP_NETLIST)
+  if {!$partition_level} {
+    read_verilog $::env(TOP_NETLIST)
+  }
   link_design $::env(DESIGN)
 }
 
@@ -73,7 +80,10 @@ if {$side eq "model"} {
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-if {$side eq "flat"} {
+if {$side eq "flat" && $partition_level} {
+  read_spef $::env(BLOCK_SPEF)
+  report_parasitic_annotation
+} elseif {$side eq "flat"} {
   read_spef $::env(TOP_SPEF)
   set partitions [lmap inst [get_cells -filter "ref_name == $block_name" *] {get_full_name $inst}]
   if {[llength $partitions] != 4} {
@@ -86,21 +96,39 @@ if {$side eq "flat"} {
 }
 
 # Pin groups, first match wins
-set pin_groups {
-  receive      {p*_rx_* p*_tx_ready}
-  transmit     {p*_tx_data*}
-  reset        {core_rst_n p*_rst_n}
-  sideband_in  {p*_link_up p*_link_training}
-  sideband_out {p*_dl_up p*_link_disable p*_retrain_req}
-  scan_in      {scan_in*}
-  mode         {scan_mode scan_en}
-  scan         {scan_*}
+# The partition's interfaces to the top stand in two groups, core_in and core_out.
+if {$partition_level} {
+  set pin_groups {
+    receive      {rx_* tx_ready}
+    transmit     {tx_data*}
+    reset        {core_rst_n port_rst_n}
+    sideband_in  {link_up link_training}
+    sideband_out {dl_up link_disable retrain_req}
+    scan_in      {scan_in*}
+    mode         {scan_mode scan_en}
+    scan         {scan_*}
+    core         {ig_* eg_* fc_* cfg_*}
+  }
+} else {
+  set pin_groups {
+    receive      {p*_rx_* p*_tx_ready}
+    transmit     {p*_tx_data*}
+    reset        {core_rst_n p*_rst_n}
+    sideband_in  {p*_link_up p*_link_training}
+    sideband_out {p*_dl_up p*_link_disable p*_retrain_req}
+    scan_in      {scan_in*}
+    mode         {scan_mode scan_en}
+    scan         {scan_*}
+  }
 }
 
-proc pin_group {name} {
+proc pin_group {name direction} {
   foreach {group patterns} $::pin_groups {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
+        if {$group eq "core"} {
+          append group [expr {$direction eq "input" ? "_in" : "_out"}]
+        }
         return $group
       }
     }
@@ -140,7 +168,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
     }
   }
   dict for {key slack} $worst {
-    puts $table [format "%-13s %-22s %-9s %-5s %8.4f" [pin_group $name] $name {*}$key $slack]
+    puts $table [format "%-13s %-22s %-9s %-5s %8.4f" [pin_group $name $direction] $name {*}$key $slack]
     incr rows
   }
 }
@@ -153,8 +181,11 @@ if {$rows == 0} {
 if {$side eq "model"} {
   set prefix u_model/
   set counts [dict create]
+  set directions [dict create]
   foreach pin [get_pins -of_objects [get_cells u_model]] {
-    dict set counts [string range [get_full_name $pin] [string length $prefix] end] 0
+    set name [string range [get_full_name $pin] [string length $prefix] end]
+    dict set counts $name 0
+    dict set directions $name [get_property $pin direction]
   }
   foreach edge [get_timing_edges -of_objects [get_cells u_model]] {
     foreach end {from_pin to_pin} {
@@ -163,7 +194,7 @@ if {$side eq "model"} {
   }
   set arcs [open [file rootname $::env(OUT)]_arcs.txt w]
   dict for {name count} $counts {
-    puts $arcs [format "%-13s %-22s %d" [pin_group $name] $name $count]
+    puts $arcs [format "%-13s %-22s %d" [pin_group $name [dict get $directions $name]] $name $count]
   }
   close $arcs
 }

@@ -1,26 +1,32 @@
-# Boundary slack of the top's timing model against flat timing, per pin group
+# Boundary slack of a level's timing model against flat timing, per pin group
 
 proc fail {message} {
   puts "FAIL $message"
   exit 1
 }
 
-lassign $argv mode corner model_table flat_table summary_file
+lassign $argv level mode corner model_table flat_table summary_file
 if {$summary_file eq ""} {
-  fail "usage: model_compare.tcl mode corner model_table flat_table summary"
+  fail "usage: model_compare.tcl level mode corner model_table flat_table summary"
 }
 # A model may read slack better than flat timing by this much, in ns
 set limit 0.020
 if {$mode ni {func shift}} {
   fail "no mode $mode"
 }
-# Pins that the model must hold no arc for. In function these are the pins whose bound
-# ignores clock latency, and in shift the resets, which the tester holds high. Both modes
-# hold scan_mode and scan_en by case analysis.
+if {$level ni {redbud_psw psw_port}} {
+  fail "no level $level"
+}
+# Pins that are not compared. In function these are the pins whose bound ignores clock
+# latency, and in shift the resets, which the tester holds high and whose scan bypass the
+# partition's views leave out. Both modes hold scan_mode and scan_en by case analysis.
 set unclocked_groups [dict get {
   func  {reset sideband_in sideband_out scan_in mode}
   shift {reset mode}
 } $mode]
+# The top has one model a mode, which must hold no arc at these pins. The partition has one
+# view a corner for both modes, so in function these pins keep the arcs that shift times.
+set arcs_barred [expr {$level eq "redbud_psw"}]
 
 proc read_table {path} {
   if {![file exists $path]} {
@@ -121,13 +127,15 @@ dict for {pin value} $arcs {
   }
   dict incr unclocked_pins $group
   if {$count > 0} {
-    lappend faults "$pin: [expr {$count == 1 ? "an arc" : "$count arcs"}] in the model, which must hold none"
     dict lappend arc_pins $group $pin
+    if {$arcs_barred} {
+      lappend faults "$pin: [expr {$count == 1 ? "an arc" : "$count arcs"}] in the model, which must hold none"
+    }
   }
 }
 dict for {key value} $model {
   lassign $key pin clock check
-  if {[lindex $value 0] in $unclocked_groups && $clock ne "none"} {
+  if {$arcs_barred && [lindex $value 0] in $unclocked_groups && $clock ne "none"} {
     lappend faults "$pin $check against $clock: a check in the model, which must hold none"
   }
 }
@@ -171,7 +179,7 @@ foreach fault $faults {
   puts $summary "  $fault"
 }
 close $summary
-puts "$mode at $corner"
+puts "$level in $mode at $corner"
 puts [join $lines \n]
 puts "$uncompared flat paths without a capture clock were not compared, and the model has $extra checks that flat timing does not."
 
@@ -182,6 +190,11 @@ if {[llength $faults] > 0} {
   if {[llength $faults] > 20} {
     puts "  and [expr {[llength $faults] - 20}] more"
   }
-  fail "$mode model at $corner: [llength $faults] faults, pin checks that read better than flat timing by more than $limit ns or are missing, or arcs on pins that must have none"
+  fail "$level $mode model at $corner: [llength $faults] faults, pin checks that read better than flat timing by more than $limit ns or are missing, or arcs on pins that must have none"
 }
-puts "ok   $mode model at $corner within $limit ns of flat timing or pessimistic on every pin check, and no arc on [tcl::mathop::+ {*}[dict values $unclocked_pins]] pins that must have none"
+set unclocked_count [tcl::mathop::+ {*}[dict values $unclocked_pins]]
+if {$arcs_barred} {
+  puts "ok   $level $mode model at $corner within $limit ns of flat timing or pessimistic on every pin check, and no arc on $unclocked_count pins that must have none"
+} else {
+  puts "ok   $level $mode model at $corner within $limit ns of flat timing or pessimistic on every pin check, $unclocked_count pins without a clock not compared"
+}

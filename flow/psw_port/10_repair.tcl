@@ -3,30 +3,54 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 open_stage 9_cts
 
-# A buffer at every port
+# A buffer at every port, beside its pin
 # buffer_ports leaves out ports that case analysis holds still in this mode
-# (scan_mode, scan_en and the gated scan outputs), so these get one by hand.
+# (scan_mode, scan_en and the gated scan outputs), and places its buffers by their
+# loads, up to 1.2 mm from the pin. The timing views lump a pin's own net into one
+# load, so each port gets a single buffer beside its pin, and its net is kept from
+# later repair. The clock ports keep the roots that the tree put there.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $clock_ports} {
     continue
   }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
+  set loads [$net getITerms]
+  set buffer ""
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $loads 0] getInst]
+  } else {
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+      -buffer_name "port_$name" -net_name "port_${name}_net"
+    set buffer [$block findInst "port_$name"]
+    if {$buffer eq "NULL"} {
+      error "no buffer port_$name after insertion on [$bterm getName]"
     }
   }
-  if {!$bare} {
-    continue
+  set pin [$bterm getBBox]
+  set master [$buffer getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  lassign [$buffer getLocation] old_x old_y
+  if {abs($old_x - $x) + abs($old_y - $y) > $port_buffer_reach * $dbu} {
+    incr moved
   }
-  set name [string map {[ _ ] _} [$bterm getName]]
-  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
-    -buffer_name "port_$name" -net_name "port_${name}_net"
-  puts "port buffer on [$bterm getName]"
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_nets [$net getName]]
 }
+puts "port buffers moved to their pins: $moved"
 connect_supplies
 detailed_placement
 

@@ -45,6 +45,48 @@ foreach bterm [$block getBTerms] {
   insert_buffer -net [$net getName] -buffer_cell $port_buffer \
     -buffer_name "port_$name" -net_name "port_${name}_net"
 }
+
+# Port buffers beside their pins
+# insert_buffer places a buffer by its loads, up to 2.5 mm into the die on the west
+# edge's scan and link pins. The top's timing model lumps a pin's own net into one
+# load, which read those pins up to 49 ps optimistic in shift, so each such buffer
+# moves beside its pin and its net is kept from later repair. The clock ports keep
+# the roots of their trunks.
+set core [$block getCoreArea]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set master [$buffer getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  lassign [$buffer getLocation] old_x old_y
+  if {abs($old_x - $x) + abs($old_y - $y) <= [dbu $port_buffer_reach]} {
+    continue
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_nets [$net getName]]
+  incr moved
+}
+puts "port buffers moved to their pins: $moved"
 assign_slices
 connect_supplies
 detailed_placement
@@ -161,9 +203,21 @@ foreach inst $trunk_cells {
 assign_slices
 puts "trunk: [llength $trunk_cells] buffers, [llength $tap_nets] taps, [llength $sinks] sinks"
 
-# Trees under the taps
+# Trees under the taps and behind every clock gate
+# With the tap nets named, the builder grows a tree only on the nets it is given, so
+# each gate's output net is named too. The gates themselves are sinks of the taps.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $clock_gate_cells} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend gated_nets [$net getName]
+    }
+  }
+}
+puts "clock gates: [llength $gated_nets]"
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -buf_list $cts_buffers \
+clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] $gated_nets] -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 repair_clock_nets
 
