@@ -189,3 +189,4 @@ TOP_SIGNOFF_DIR ?= $(BUILD)/signoff_redbud_psw
 -include flow/hold_report.mk
 -include tests/arbiter/arbiter.mk
 -include tests/index/index_check.mk
+-include flow/gating.mk

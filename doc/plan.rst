@@ -624,3 +624,179 @@ takes it into use. Spare gates are set dont_touch. Spare flops are not,
 because the tree builder stops at a dont_touch flop, so they hang on the
 clock tree like any register, with their inputs tied and outside the
 scan chains.
+
+Clock gating
+------------
+
+Release 2.0 gates the clocks of both levels for power and keeps release
+1.1's function. Until then every flop took a free-running clock, and
+most of the power went into the clock trees and the flops' clock pins.
+Sign-off measured release 1.1 on the workload run (22.7 us, 2,838 cycles
+of each clock) as follows, in mW:
+
+============================  ======  ==========  ==========  =============  ======
+level and run                 total   clock tree  sequential  combinational  macros
+============================  ======  ==========  ==========  =============  ======
+psw_port, partition_route_4   35.90   10.38       19.55       1.33           4.64
+redbud_psw, eco1_route_1      201.31  19.63       36.79       1.27           143.61
+============================  ======  ==========  ==========  =============  ======
+
+The top's macros are its four partitions. In the partition the clock
+tree and the flops draw 84% of the power, and at the top 98% of what the
+top's own cells draw.
+
+Register banks
+~~~~~~~~~~~~~~
+
+``make gating_duty`` reads the RTL, finds each register's load enable
+where synthesis would build a hold multiplexer, and counts on one RTL run
+of the workload how often each enable is active and how often the bank's
+value changes, at every edge of its clock after reset. On release 1.1's
+RTL it found these banks, summed by unit (port 0 for the partition; the
+other ports are alike). Duties are weighted by bits, and a bit without an
+enable counts as loading in every cycle.
+
+====================================  =====  ===========  ===========  ===========
+unit                                  bits   with enable  enable duty  change duty
+====================================  =====  ===========  ===========  ===========
+ingress read                          874    600          38.3%        8.3%
+ingress write                         640    369          44.2%        20.6%
+replay engine                         473    335          32.7%        8.4%
+transmit framer                       357    291          59.6%        31.6%
+credit crossing                       352    348          3.8%         1.5%
+flow-control scheduler                226    83           70.1%        13.7%
+TLP check                             208    134          60.3%        40.3%
+receive alignment                     171    73           95.4%        55.5%
+egress writer                         85     64           79.1%        37.7%
+synchronizers, resets, other          371    27           99.1%        14.2%
+partition total                       3,757  2,324        49.6%        17.9%
+route units, each                     1,000  520          51%          4 to 7%
+configuration space                   722    666          13.0%        0.1%
+egress arbiters, each                 424    93           81%          2%
+TLP crossbar                          367    0            100%         34.6%
+credit crossbar                       328    0            100%         0.2%
+completer                             302    281          8.1%         0.7%
+top total                             7,404  3,398        57.1%        4.9%
+====================================  =====  ===========  ===========  ===========
+
+Every bank is listed with its duties in ``runs/gating/``, from that run.
+The bit counts are those of the elaborated RTL, a little above the
+synthesized flops (3,738 in a partition and 6,964 at the top), since
+synthesis drops unloaded bits.
+
+Which banks get a gate
+~~~~~~~~~~~~~~~~~~~~~~
+
+A bank gets a gate when it has a load enable that is active in a small
+share of cycles, and one gate serves every bank that loads under the same
+condition. Arrays written one entry at a time get a gate for each entry.
+A gated bank moves to its own process on the gated clock, keeps its
+asynchronous reset, and loses its hold multiplexer. These stay on the
+free-running clock:
+
+- synchronizer stages and the reset synchronizers, whose structure the
+  crossing rules fix, and the reset sequencer;
+- banks whose enable is active in nearly every cycle of traffic, such as
+  the receive alignment window, the CRC registers, the framer's pipeline,
+  the egress write registers and the SRAM address registers;
+- banks of fewer than four bits with an enable of their own, since a gate
+  takes about the area of three enable multiplexers;
+- banks with no enable, which load in every cycle by design (the route
+  units' copies of the queue heads, the arbiters' sums, the crossbars).
+  Giving them an enable would change what they hold between uses, and the
+  power goals below are met without them;
+- in the partition, the freed-space counters of the ingress read side
+  (39 bits on six enables) and the replay cursor (23 bits), whose
+  enables are deep.
+
+Each gate is ``psw_clock_gate``, the kit's latch-based gate with a test
+enable. Its test enable is the level's ``scan_en``, so every gate is open
+while the chains shift, and in capture it works as in function. The
+resulting gates, counted by ``make gating_duty`` on the gated RTL:
+
+==================  =====  ==========  =====================
+level               gates  bits gated  mean enable duty
+==================  =====  ==========  =====================
+psw_port (port 0)   103    1,712       1.6%
+redbud_psw          110    2,780       4.9%
+==================  =====  ==========  =====================
+
+At the top the gates sit on the configuration registers (649 bits), the
+route units' copies of them with their routing state (about 470 bits in
+each unit) and the completer (240 bits). In the partition they sit on the
+queue heads, the ingress stamps and committed counts, the credit rings
+and captures, the replay table and pointers, and a few framer and
+flow-control registers.
+
+An enable must meet the gate's setup at slow. That check comes about one
+gate delay and one tree level earlier than the register's own, since the
+gate's clock pin is reached ahead of its registers. The deepest enables
+are the credit rings' (through the DLLP CRC check), the receive sequence
+registers' (through the LCRC compare) and six framer and flow-control
+enables that use the ``tx_ready`` pin. At synthesis the worst of them had
+2.66 ns to spare.
+
+SRAM enables
+~~~~~~~~~~~~
+
+The write and read enables of each SRAM are high only in cycles that
+access it. Some reads are speculative, and their data is not used:
+
+================  =====================  ====================  ============================
+SRAM (port 0)     write enable duty      read enable duty      reads whose data is not used
+================  =====================  ====================  ============================
+header            4.25%                  5.66%                 1.41% of cycles
+payload           46.00%                 45.99%                none
+replay buffer     49.52%                 50.25%                0.71% of cycles
+================  =====================  ====================  ============================
+
+The header reads are the prefetch of header word 3 for a queue head that
+turns out to have a 3-DW header, and the replay reads are the slots that
+turn out to hold a short TLP's LCRC or END word. Both are issued before
+the length that rules them out is known, so holding them back would cost
+the head fetch or the framer a cycle. Together they are under 1% of the
+SRAM accesses, worth about 0.03 mW of a partition's 4.64 mW of SRAM power,
+so release 2.0 keeps them.
+
+Expected power and goals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/gating/estimate.py`` scales release 1.1's sign-off power, cell by
+cell, by the measured duty of the gated RTL. A gated flop draws its power
+in the share of cycles in which its gate is open, the tree's leaf buffers
+follow the mean duty of their flops, the upper levels run in every cycle,
+and each gate is taken to draw as much as the quietest flop (4.1 uW).
+Combinational power is kept, although the enable multiplexers go.
+
+==========  =========================  =========  =========================  ==========
+level       class                      1.1 (mW)   2.0 estimate (mW)          goal (mW)
+==========  =========================  =========  =========================  ==========
+psw_port    clock tree                 10.38      7.00
+psw_port    sequential, gates          19.55      11.60
+psw_port    combinational, SRAMs       5.97       5.97
+psw_port    total                      35.90      24.57                      25.8
+redbud_psw  clock tree                 19.63      14.60
+redbud_psw  sequential, gates          36.79      23.53
+redbud_psw  combinational              1.27       1.27
+redbud_psw  partitions                 143.61     98.28 (4 x 24.57)
+redbud_psw  total                      201.31     137.68                     144.6
+==========  =========================  =========  =========================  ==========
+
+The estimate leaves out the new gates' own tree levels, the hold buffers
+and the new outline, so each goal is its estimate plus a margin of 5%.
+Both goals are tighter than the 25% cut that the release asks for (26.9
+and 151.0 mW), so they stand as ``power_mw`` goals in each level's
+sign-off configuration.
+
+Outline
+~~~~~~~
+
+The enable multiplexers go, so the partition's synthesized cells fall
+from 308,626 to 282,121 um2. Routed on release 1.1's outline, the gated
+partition measured 50.4% (run partition_route_5), more than one point
+below the 52% target, so the outline is derived again as in section
+Partition outline. The routed cells of a first outline of its own took
+388,601 um2, 1.156 times the synthesized cells with scan growth, and at
+52% that gives a core of 1,229.76 by 1,232.28 um and a partition of
+1,236.48 by 1,239.84 um (1,533,049 um2). The die, the pins, the grid and
+the supply feed follow from it as before.

@@ -13,6 +13,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Power on the workload run, release 2.0: the plan's estimate after clock gating
+# (24.57 mW) with a margin of 5%, which is tighter than a 25% cut from release
+# 1.1's 35.90 mW (26.9 mW)
+[[goal]]
+figure = "power_mw"
+max = 25.8
+
 [[mode]]
 name = "func"
 sdc = ["constraints/psw_port_func.sdc"]

@@ -26,6 +26,13 @@ report = "build/signoff_psw_port/report.json"
 [decks]
 extra_rules = false
 
+# Power on the workload run, release 2.0: the plan's estimate after clock gating
+# (137.68 mW) with a margin of 5%, which is tighter than a 25% cut from release
+# 1.1's 201.31 mW (151.0 mW)
+[[goal]]
+figure = "power_mw"
+max = 144.6
+
 [[mode]]
 name = "func"
 sdc = ["constraints/redbud_psw_func.sdc"]
