@@ -38,4 +38,13 @@ set sync_proof [sync_first_stage_proof {*stage1*}]
 if {[llength [dict get $sync_proof unproved]] > 0 || [llength [dict get $sync_proof proved]] == 0} {
   error "synchronizer first stages not held by scan_en: [lrange [dict get $sync_proof unproved] 0 2]"
 }
-set_false_path -hold -to [get_pins [dict get $sync_proof proved]]
+# A first stage fed straight from a pin (link_up, link_training) keeps its hold check,
+# which the tester's 2.0 ns hold meets, so that every input timed for setup is timed
+# for hold too.
+set sync_hold_pins {}
+foreach pin [dict get $sync_proof proved] {
+  if {![fed_from_port [get_pins $pin]]} {
+    lappend sync_hold_pins $pin
+  }
+}
+set_false_path -hold -to [get_pins $sync_hold_pins]

@@ -17,14 +17,14 @@ proc scan_enable_source {pin} {
     if {[sta::Pin_is_top_level_port $driver]} {
       return [list [get_full_name $driver] $inversions]
     }
-    set cell [get_property $driver instance]
+    set cell [get_cells -of_objects $driver]
     set lib_cell [get_property $cell liberty_cell]
     if {[sta::LibertyCell_is_inverter $lib_cell]} {
       incr inversions
     } elseif {![sta::LibertyCell_is_buffer $lib_cell]} {
       return "driven by [get_full_name $driver] ([get_property $cell ref_name])"
     }
-    set pin [get_pins -of_objects $cell -filter "direction == input"]
+    set pin [get_pins -quiet -of_objects $cell -filter "direction == input"]
   }
   return "no port within 100 cells"
 }
@@ -48,11 +48,11 @@ proc sync_first_stage_proof {pattern {more_pins {}}} {
   set result [dict create proved {} unproved {} lines {}]
   foreach name $names {
     set pin [get_pins -quiet $name]
-    set enable [expr {$pin eq "" ? "" : [get_pins -quiet [get_full_name [get_property $pin instance]]/SCE]}]
+    set enable [expr {$pin eq "" ? "" : [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/SCE]}]
     if {$pin eq ""} {
       set source "no such pin"
     } elseif {$enable eq ""} {
-      set source "[get_property [get_property $pin instance] ref_name] has no SCE pin"
+      set source "[get_property [get_cells -of_objects $pin] ref_name] has no SCE pin"
     } elseif {[get_property $pin lib_pin_name] ne "D"} {
       set source "not a D pin"
     } else {
@@ -72,4 +72,29 @@ proc sync_first_stage_proof {pattern {more_pins {}}} {
     dict lappend result lines [format "%-80s NOT FROM scan_en: %s" $name $source]
   }
   return $result
+}
+
+# 1 where a pin is driven from a port over single-input cells alone (buffers, inverters,
+# delay cells), 0 where a register or other logic drives it
+proc fed_from_port {pin} {
+  for {set step 0} {$step < 100} {incr step} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return 0
+    }
+    set drivers [sta::net_driver_pins $net]
+    if {[llength $drivers] != 1} {
+      return 0
+    }
+    set driver [lindex $drivers 0]
+    if {[sta::Pin_is_top_level_port $driver]} {
+      return 1
+    }
+    set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set pin [lindex $inputs 0]
+  }
+  return 0
 }

@@ -42,7 +42,7 @@ proc gated_registers {net} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[$master isSequential] || [$master isBlock]} {
+      if {[$master isBlock] || [[$iterm getMTerm] getName] eq "CLK"} {
         lappend registers $inst
       } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
         foreach output [$inst getITerms] {

@@ -32,12 +32,13 @@ set clock_gate_cells {sg13g2_slgcp_1}
 # Floorplan
 set site_name          CoreSite
 set target_utilization 52.0
-# Cell area after scan, clock tree and repair, over the synthesized area. The outline at
-# RTL freeze takes it from the routed partition: 409,140 um2 of cells, antenna diodes and
-# hold buffers included, over 308,626 um2 synthesized and 54,258 um2 of scan growth.
-set cell_growth        1.128
-# The core that this derivation gave at RTL freeze, kept for every later build
-set frozen_core        {1246.08 1247.40}
+# Cell area after scan, clock tree and repair, over the synthesized area. The outline of
+# release 2.0 takes it from the gated partition routed on a first outline of its own:
+# 388,601 um2 of cells, antenna diodes and hold buffers included, over 282,121 um2
+# synthesized and 54,185 um2 of scan growth.
+set cell_growth        1.156
+# The core that this derivation gave for release 2.0, kept for every later build
+set frozen_core        {1229.76 1232.28}
 # Die margin in x and y, whole sites and rows
 set core_margin        {3.36 3.78}
 set south_band         220.0

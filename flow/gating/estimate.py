@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import json
 import re
 import sys
 
@@ -20,7 +21,6 @@ def fail(message):
     sys.exit(f"FAIL {message}")
 
 
-import json
 figures = json.load(open(args.report))["checks"]["power"]["figures"]
 measured = {name: figures[f"{name}_power_mw"]["value"] for name in ("clock", "sequential", "combinational", "macro")}
 total = figures["power_mw"]["value"]

@@ -26,17 +26,22 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
   set buffer ""
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set buffer [[lindex $loads 0] getInst]
   } else {
     set name [string map {[ _ ] _} [$bterm getName]]
     insert_buffer -net [$net getName] -buffer_cell $port_buffer \
       -buffer_name "port_$name" -net_name "port_${name}_net"
-    set buffer [$block findInst "port_$name"]
-    if {$buffer eq "NULL"} {
-      error "no buffer port_$name after insertion on [$bterm getName]"
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      error "[llength $loads] loads on [$bterm getName] after its buffer went in"
     }
+    set buffer [[lindex $loads 0] getInst]
   }
   set pin [$bterm getBBox]
   set master [$buffer getMaster]
