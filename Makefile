@@ -125,6 +125,7 @@ ci-signoff:
 # at the PIPE pins to the partition's limit register and to the route units' copies
 SRAM_MODELS := $(foreach sram,$(SRAMS),$(KIT_DIR)/sg13g2_sram/verilog/$(sram).v) \
                $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+GATE_MODELS := tests/models/sg13g2_slgcp_1.sv
 CREDIT_DIR  := $(BUILD)/credit_return
 CREDIT_TB   := tb/psw_tb_partner_pkg.sv tb/psw_tb_partner.sv tb/credit_return_tb.sv
 
@@ -133,7 +134,7 @@ CREDIT_TB   := tb/psw_tb_partner_pkg.sv tb/psw_tb_partner.sv tb/credit_return_tb
 credit_return:
 	mkdir -p $(CREDIT_DIR)
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  --top-module credit_return_tb -Mdir $(CREDIT_DIR)/obj $(RTL_FILES) $(CREDIT_TB) $(SRAM_MODELS) > $(CREDIT_DIR)/build.log 2>&1 \
+	  --top-module credit_return_tb -Mdir $(CREDIT_DIR)/obj $(RTL_FILES) $(GATE_MODELS) $(CREDIT_TB) $(SRAM_MODELS) > $(CREDIT_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(CREDIT_DIR)/build.log; exit 1; }
 	$(CREDIT_DIR)/obj/Vcredit_return_tb > $(CREDIT_DIR)/run.log 2>&1 || true
 	@grep -h "FIGURE\|ERROR" $(CREDIT_DIR)/run.log

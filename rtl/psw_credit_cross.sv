@@ -8,6 +8,7 @@ module psw_credit_cross (
   input  logic       pclk,
   input  logic       pclk_rst_n,
   input  logic       ring_rst_n,
+  input  logic       scan_en,
   input  logic       clear_counts,
   input  logic [1:0] dl_state,
   input  logic       dl_up,
@@ -87,19 +88,44 @@ module psw_credit_cross (
   // the handshake, so a port reset never moves an index the core samples.
   always_ff @(posedge pclk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      ring <= '0;
       write_index <= '0;
       write_gray <= '0;
     end else if (clear_counts) begin
-      ring <= '0;
       write_index <= '0;
       write_gray <= '0;
     end else begin
       for (int queue = 0; queue < 3; queue++) begin
         if (write_entry[queue]) begin
-          ring[queue][write_index[queue] + 2'd1] <= new_entry[queue];
           write_index[queue] <= write_index[queue] + 2'd1;
           write_gray[queue] <= (write_index[queue] + 2'd1) ^ ((write_index[queue] + 2'd1) >> 1);
+        end
+      end
+    end
+  end
+
+  // One gate per ring entry. The enable passes the DLLP's CRC check,
+  // because the ring is written in the cycle the DLLP is checked.
+  for (genvar queue = 0; queue < 3; queue++) begin : g_ring
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+      logic load;
+      logic gated_clk;
+
+      assign load = clear_counts || (write_entry[queue] && (write_index[queue] + 2'd1 == 2'(entry)));
+
+      psw_clock_gate u_gate_ring (
+        .clk         (pclk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+          ring[queue][entry] <= '0;
+        end else if (clear_counts) begin
+          ring[queue][entry] <= '0;
+        end else begin
+          ring[queue][entry] <= new_entry[queue];
         end
       end
     end
@@ -129,21 +155,39 @@ module psw_credit_cross (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      index_seen <= '0;
-      captured <= '0;
       fc_dl_up <= 1'b0;
     end else if (!core_up) begin
-      index_seen <= '0;
-      captured <= '0;
       fc_dl_up <= 1'b0;
     end else begin
-      for (int queue = 0; queue < 3; queue++) begin
-        if (index_sync[queue] != index_seen[queue]) begin
-          index_seen[queue] <= index_sync[queue];
-          captured[queue] <= ring[queue][gray_to_binary(index_sync[queue])];
-        end
-      end
       fc_dl_up <= dl_up_sync;
+    end
+  end
+
+  // each type's capture is clocked only when its synchronized index moves
+  for (genvar queue = 0; queue < 3; queue++) begin : g_capture
+    logic load;
+    logic gated_clk;
+
+    assign load = !core_up || (index_sync[queue] != index_seen[queue]);
+
+    psw_clock_gate u_gate_captured (
+      .clk         (core_clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        index_seen[queue] <= '0;
+        captured[queue] <= '0;
+      end else if (!core_up) begin
+        index_seen[queue] <= '0;
+        captured[queue] <= '0;
+      end else begin
+        index_seen[queue] <= index_sync[queue];
+        captured[queue] <= ring[queue][gray_to_binary(index_sync[queue])];
+      end
     end
   end
 

@@ -8,6 +8,7 @@ module psw_egress_writer #(
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        core_port_up,
 
   input  logic        eg_valid,
@@ -36,6 +37,8 @@ module psw_egress_writer #(
   logic [7:0]  release_tlp_sync;
   logic [10:0] release_words;
   logic [7:0]  release_tlps;
+  logic        commit_load;
+  logic        commit_clk;
 
   // Stream acceptance
   // A word is written only inside a TLP whose first word arrived while the
@@ -50,13 +53,11 @@ module psw_egress_writer #(
       write_eop   <= 1'b0;
       write_addr  <= '0;
       write_data  <= '0;
-      commit_gray <= '0;
     end else if (!core_port_up) begin
       in_packet   <= 1'b0;
       write_count <= '0;
       write_en    <= 1'b0;
       write_eop   <= 1'b0;
-      commit_gray <= '0;
     end else begin
       write_en   <= accept;
       write_eop  <= accept && eg_eop;
@@ -67,11 +68,26 @@ module psw_egress_writer #(
         write_count <= write_count + 11'd1;
         in_packet   <= !eg_eop;
       end
+    end
+  end
 
-      // Commit in the cycle the macro stores the last word
-      if (write_en && write_eop) begin
-        commit_gray <= bin_to_gray(write_count);
-      end
+  // Commit in the cycle the macro stores the last word
+  assign commit_load = !core_port_up || (write_en && write_eop);
+
+  psw_clock_gate u_gate_commit_gray (
+    .clk         (core_clk),
+    .enable      (commit_load),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      commit_gray <= '0;
+    end else if (!core_port_up) begin
+      commit_gray <= '0;
+    end else begin
+      commit_gray <= bin_to_gray(write_count);
     end
   end
 

@@ -6,6 +6,7 @@
 module psw_fc_sched (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic [1:0]     dl_state,
   input  logic           fc_init1_done,
   input  logic [2:0][5:0] header_freed,
@@ -40,6 +41,8 @@ module psw_fc_sched (
   logic             chosen_found;
   logic [1:0]       init_next;
   logic [1:0]       init_offer;
+  logic [2:0]       sent_load;
+  logic [2:0]       sent_clk;
 
   function automatic logic [31:0] fc_dllp(input logic [7:0] dllp_type, input logic [7:0] header, input logic [11:0] data);
     return {data[7:0], header[1:0], 2'b00, data[11:8], 2'b00, header[7:2], dllp_type};
@@ -81,8 +84,6 @@ module psw_fc_sched (
       allocated_data <= ADVERTISED_DATA;
       header_freed_seen <= '0;
       block_freed_seen <= '0;
-      sent_header <= ADVERTISED_HEADER;
-      sent_data <= ADVERTISED_DATA;
       spacing <= '0;
       refresh_due <= '0;
       refresh_timer <= '0;
@@ -95,8 +96,6 @@ module psw_fc_sched (
       allocated_data <= ADVERTISED_DATA;
       header_freed_seen <= header_freed;
       block_freed_seen <= block_freed;
-      sent_header <= ADVERTISED_HEADER;
-      sent_data <= ADVERTISED_DATA;
       spacing <= '0;
       refresh_due <= '0;
       refresh_timer <= '0;
@@ -130,12 +129,6 @@ module psw_fc_sched (
         refresh_timer <= refresh_timer + 12'd1;
       end
 
-      // the values an UpdateFC carried
-      if (fc_sent && (dl_state == DL_ACTIVE)) begin
-        sent_header[request_type] <= {fc_req_dllp[13:8], fc_req_dllp[23:22]};
-        sent_data[request_type] <= {fc_req_dllp[19:16], fc_req_dllp[31:24]};
-      end
-
       // the request
       if (dl_state == DL_INIT) begin
         fc_req <= 1'b1;
@@ -148,6 +141,31 @@ module psw_fc_sched (
         fc_req_dllp <= fc_dllp({2'b10, chosen_type, 4'h0}, allocated_header[chosen_type], allocated_data[chosen_type]);
       end else begin
         fc_req_dllp <= fc_dllp({2'b10, request_type, 4'h0}, allocated_header[request_type], allocated_data[request_type]);
+      end
+    end
+  end
+
+  // the values an UpdateFC carried, one gate per type
+  for (genvar queue = 0; queue < 3; queue++) begin : g_sent
+    assign sent_load[queue] = (dl_state == DL_INACTIVE) || (fc_sent && (dl_state == DL_ACTIVE) && (request_type == 2'(queue)));
+
+    psw_clock_gate u_gate_sent_credits (
+      .clk         (clk),
+      .enable      (sent_load[queue]),
+      .test_enable (scan_en),
+      .gated_clk   (sent_clk[queue])
+    );
+
+    always_ff @(posedge sent_clk[queue] or negedge rst_n) begin
+      if (!rst_n) begin
+        sent_header[queue] <= ADVERTISED_HEADER[queue];
+        sent_data[queue] <= ADVERTISED_DATA[queue];
+      end else if (dl_state == DL_INACTIVE) begin
+        sent_header[queue] <= ADVERTISED_HEADER[queue];
+        sent_data[queue] <= ADVERTISED_DATA[queue];
+      end else begin
+        sent_header[queue] <= {fc_req_dllp[13:8], fc_req_dllp[23:22]};
+        sent_data[queue] <= {fc_req_dllp[19:16], fc_req_dllp[31:24]};
       end
     end
   end

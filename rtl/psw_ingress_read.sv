@@ -8,6 +8,7 @@
 module psw_ingress_read (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             core_up,
   input  logic             core_clear,
   input  logic             heads_enable,
@@ -59,6 +60,8 @@ module psw_ingress_read (
   // queue read pointers
   logic [2:0][7:0] read_slot_addr;
   logic [2:0][8:0] read_payload_addr;
+  logic [2:0]      pointers_load;
+  logic [2:0]      pointers_clk;
 
   // heads
   logic [2:0][1:0]       head_state;
@@ -99,6 +102,7 @@ module psw_ingress_read (
   logic [8:0] stream_payload_start;
   logic [8:0] stream_payload_base;
   logic [8:0] stream_payload_last;
+  logic       stream_clk;
   logic       s1_valid;
   logic       s1_first;
   logic [1:0] s1_kind;
@@ -248,7 +252,15 @@ module psw_ingress_read (
   assign s1_last = !next_valid;
   assign s1_block_end = (s1_kind == WORD_PAYLOAD) && ((s1_block_word == 2'd3) || (s1_payload_left == 7'd0));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // stream fields, loaded at the pop
+  psw_clock_gate u_gate_stream (
+    .clk         (clk),
+    .enable      (stream_start),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_queue <= '0;
       stream_four_dw <= 1'b0;
@@ -259,15 +271,7 @@ module psw_ingress_read (
       stream_payload_start <= '0;
       stream_payload_base <= '0;
       stream_payload_last <= '0;
-      s1_valid <= 1'b0;
-      s1_first <= 1'b0;
-      s1_kind <= WORD_HEADER;
-      s1_word <= '0;
-      s1_payload_left <= '0;
-      s1_block_word <= '0;
-      payload_read_en <= 1'b0;
-      payload_read_addr <= '0;
-    end else if (stream_start) begin
+    end else begin
       stream_queue <= pop_type;
       stream_four_dw <= head_four_dw[pop_type];
       stream_digest <= head_digest[pop_type];
@@ -277,6 +281,20 @@ module psw_ingress_read (
       stream_payload_start <= read_payload_addr[pop_type];
       stream_payload_base <= PAYLOAD_BASE[pop_type];
       stream_payload_last <= PAYLOAD_LAST[pop_type];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_first <= 1'b0;
+      s1_kind <= WORD_HEADER;
+      s1_word <= '0;
+      s1_payload_left <= '0;
+      s1_block_word <= '0;
+      payload_read_en <= 1'b0;
+      payload_read_addr <= '0;
+    end else if (stream_start) begin
       s1_valid <= 1'b1;
       s1_first <= 1'b1;
       s1_kind <= WORD_HEADER;
@@ -378,7 +396,6 @@ module psw_ingress_read (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_state <= '0;
-      head_words <= '0;
       ig_head_valid <= '0;
     end else if (core_clear) begin
       head_state <= '0;
@@ -397,9 +414,32 @@ module psw_ingress_read (
         end else begin
           ig_head_valid[queue] <= heads_enable && (head_state[queue] == HEAD_READY);
         end
-        if (tag_c_valid && (tag_c_queue == queue[1:0])) begin
-          if ((tag_c_word == 2'd3) && !head_four_dw[queue]) head_words[queue][3] <= 32'd0;
-          else head_words[queue][tag_c_word] <= header_capture;
+      end
+    end
+  end
+
+  // head words, one gate for each word of each queue
+  for (genvar queue = 0; queue < 3; queue++) begin : g_head
+    for (genvar word = 0; word < 4; word++) begin : g_word
+      logic load;
+      logic gated_clk;
+
+      assign load = !core_clear && tag_c_valid && (tag_c_queue == 2'(queue)) && (tag_c_word == 2'(word));
+
+      psw_clock_gate u_gate_head_words (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          head_words[queue][word] <= '0;
+        end else if ((word == 3) && !head_four_dw[queue]) begin
+          head_words[queue][word] <= 32'd0;
+        end else begin
+          head_words[queue][word] <= header_capture;
         end
       end
     end
@@ -413,23 +453,42 @@ module psw_ingress_read (
     end
   end
 
-  // queue pointers move at the pop
-  always_ff @(posedge clk or negedge rst_n) begin
+  // queue pointers move at the pop, one gate per queue
+  for (genvar queue = 0; queue < 3; queue++) begin : g_pointers
+    assign pointers_load[queue] = core_clear || (pop && (pop_type == 2'(queue)));
+
+    psw_clock_gate u_gate_read_pointers (
+      .clk         (clk),
+      .enable      (pointers_load[queue]),
+      .test_enable (scan_en),
+      .gated_clk   (pointers_clk[queue])
+    );
+
+    always_ff @(posedge pointers_clk[queue] or negedge rst_n) begin
+      if (!rst_n) begin
+        read_count[queue] <= '0;
+        read_slot_addr[queue] <= HEADER_BASE[queue];
+        read_payload_addr[queue] <= PAYLOAD_BASE[queue];
+      end else if (core_clear) begin
+        read_count[queue] <= '0;
+        read_slot_addr[queue] <= HEADER_BASE[queue];
+        read_payload_addr[queue] <= PAYLOAD_BASE[queue];
+      end else begin
+        read_count[queue] <= read_count[queue] + 6'd1;
+        read_slot_addr[queue] <= (read_slot_addr[queue] == HEADER_LAST_SLOT[queue]) ? HEADER_BASE[queue] : read_slot_addr[queue] + 8'd5;
+        read_payload_addr[queue] <= head_next_payload[queue];
+      end
+    end
+  end
+
+  // the posted count moves with the posted queue's pointers
+  always_ff @(posedge pointers_clk[QUEUE_POSTED] or negedge rst_n) begin
     if (!rst_n) begin
-      read_count <= '0;
-      read_slot_addr <= HEADER_BASE;
-      read_payload_addr <= PAYLOAD_BASE;
       posted_popped <= '0;
     end else if (core_clear) begin
-      read_count <= '0;
-      read_slot_addr <= HEADER_BASE;
-      read_payload_addr <= PAYLOAD_BASE;
       posted_popped <= '0;
-    end else if (pop) begin
-      read_count[pop_type] <= read_count[pop_type] + 6'd1;
-      read_slot_addr[pop_type] <= (read_slot_addr[pop_type] == HEADER_LAST_SLOT[pop_type]) ? HEADER_BASE[pop_type] : read_slot_addr[pop_type] + 8'd5;
-      read_payload_addr[pop_type] <= head_next_payload[pop_type];
-      if (pop_type == QUEUE_POSTED) posted_popped <= posted_popped + 6'd1;
+    end else begin
+      posted_popped <= posted_popped + 6'd1;
     end
   end
 

@@ -10,6 +10,7 @@ module psw_ingress_write (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             count_rst_n,
+  input  logic             scan_en,
   input  logic             clear_counts,
   input  logic             tlp_dw_valid,
   input  logic             tlp_dw_first,
@@ -60,6 +61,10 @@ module psw_ingress_write (
   logic [8:0]  payload_base;
   logic [8:0]  payload_last;
   logic [8:0]  payload_next_start;
+  logic        decode_load;
+  logic        decode_clk;
+  logic        placement_load;
+  logic        placement_clk;
 
   // decode of the first doubleword
   logic [2:0]  format;
@@ -93,6 +98,8 @@ module psw_ingress_write (
   logic [2:0][8:0] payload_start;
   logic [2:0][6:0] block_count;
   logic            commit;
+  logic [2:0]      committed_load;
+  logic [2:0]      committed_clk;
 
   // free space
   logic [2:0][5:0] header_freed_sync;
@@ -155,7 +162,17 @@ module psw_ingress_write (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // fields of the TLP, taken from its first doubleword
+  assign decode_load = arrive_valid && arrive_first;
+
+  psw_clock_gate u_gate_tlp_fields (
+    .clk         (clk),
+    .enable      (decode_load),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       tlp_queue <= QUEUE_POSTED;
       tlp_header_words <= 3'd3;
@@ -164,6 +181,19 @@ module psw_ingress_write (
       tlp_expected <= '0;
       tlp_blocks <= '0;
       tlp_format_bad <= 1'b0;
+    end else begin
+      tlp_queue <= decoded_queue;
+      tlp_header_words <= decoded_header_words;
+      tlp_payload_end <= {4'd0, decoded_header_words} + decoded_payload;
+      tlp_digest <= decoded_digest;
+      tlp_expected <= {4'd0, decoded_header_words} + decoded_payload + {6'd0, decoded_digest} + 7'd1;
+      tlp_blocks <= 5'((decoded_payload + 7'd3) >> 2);
+      tlp_format_bad <= decoded_bad;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       dw_index <= '0;
       place_valid <= 1'b0;
       place_first <= 1'b0;
@@ -171,15 +201,6 @@ module psw_ingress_write (
       place_slot_word <= '0;
       place_data <= '0;
     end else begin
-      if (arrive_valid && arrive_first) begin
-        tlp_queue <= decoded_queue;
-        tlp_header_words <= decoded_header_words;
-        tlp_payload_end <= {4'd0, decoded_header_words} + decoded_payload;
-        tlp_digest <= decoded_digest;
-        tlp_expected <= {4'd0, decoded_header_words} + decoded_payload + {6'd0, decoded_digest} + 7'd1;
-        tlp_blocks <= 5'((decoded_payload + 7'd3) >> 2);
-        tlp_format_bad <= decoded_bad;
-      end
       if (arrive_valid && (index_now != 7'd127)) dw_index <= index_next;
       place_valid <= arrive_valid && (arrive_kind != KIND_NONE);
       place_first <= arrive_valid && arrive_first;
@@ -194,14 +215,35 @@ module psw_ingress_write (
   assign place_ok = place_first ? (slot_free[tlp_queue] && (free_blocks[tlp_queue] >= {2'd0, tlp_blocks}) && !tlp_format_bad) : tlp_fits;
   assign next_start_sum = {1'b0, payload_start[tlp_queue]} + {3'd0, tlp_blocks, 2'b00};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // space and placement of the TLP, decided at its first doubleword
+  assign placement_load = place_valid && place_first;
+
+  psw_clock_gate u_gate_tlp_placement (
+    .clk         (clk),
+    .enable      (placement_load),
+    .test_enable (scan_en),
+    .gated_clk   (placement_clk)
+  );
+
+  always_ff @(posedge placement_clk or negedge rst_n) begin
     if (!rst_n) begin
       tlp_fits <= 1'b0;
       tlp_slot_base <= '0;
-      payload_addr <= '0;
       payload_base <= '0;
       payload_last <= '0;
       payload_next_start <= '0;
+    end else begin
+      tlp_fits <= place_ok;
+      tlp_slot_base <= slot_addr[tlp_queue];
+      payload_base <= PAYLOAD_BASE[tlp_queue];
+      payload_last <= PAYLOAD_LAST[tlp_queue];
+      payload_next_start <= (next_start_sum > {1'b0, PAYLOAD_LAST[tlp_queue]}) ? 9'(next_start_sum - PAYLOAD_SIZE[tlp_queue]) : next_start_sum[8:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_addr <= '0;
       header_write_en <= 1'b0;
       header_write_addr <= '0;
       header_write_data <= '0;
@@ -210,12 +252,7 @@ module psw_ingress_write (
       payload_write_data <= '0;
     end else begin
       if (place_valid && place_first) begin
-        tlp_fits <= place_ok;
-        tlp_slot_base <= slot_addr[tlp_queue];
         payload_addr <= payload_start[tlp_queue];
-        payload_base <= PAYLOAD_BASE[tlp_queue];
-        payload_last <= PAYLOAD_LAST[tlp_queue];
-        payload_next_start <= (next_start_sum > {1'b0, PAYLOAD_LAST[tlp_queue]}) ? 9'(next_start_sum - PAYLOAD_SIZE[tlp_queue]) : next_start_sum[8:0];
       end else if (place_valid && (place_kind == KIND_PAYLOAD)) begin
         payload_addr <= (payload_addr == payload_last) ? payload_base : payload_addr + 9'd1;
       end
@@ -236,35 +273,95 @@ module psw_ingress_write (
   // stamps while this side's own reset is asserted.
   always_ff @(posedge clk or negedge count_rst_n) begin
     if (!count_rst_n) begin
-      committed_count <= '0;
       committed_gray <= '0;
-      slot_index <= '0;
-      slot_addr <= HEADER_BASE;
-      payload_start <= PAYLOAD_BASE;
-      block_count <= '0;
-      stamp_non_posted <= '0;
-      stamp_completion <= '0;
     end else if (clear_counts) begin
-      committed_count <= '0;
       committed_gray <= '0;
-      slot_index <= '0;
-      slot_addr <= HEADER_BASE;
-      payload_start <= PAYLOAD_BASE;
-      block_count <= '0;
-      stamp_non_posted <= '0;
-      stamp_completion <= '0;
     end else begin
-      if (commit) begin
-        committed_count[tlp_queue] <= committed_count[tlp_queue] + 6'd1;
-        slot_index[tlp_queue] <= (slot_index[tlp_queue] == HEADER_SLOTS[tlp_queue] - 5'd1) ? 5'd0 : slot_index[tlp_queue] + 5'd1;
-        slot_addr[tlp_queue] <= (slot_addr[tlp_queue] == HEADER_LAST_SLOT[tlp_queue]) ? HEADER_BASE[tlp_queue] : slot_addr[tlp_queue] + 8'd5;
-        payload_start[tlp_queue] <= payload_next_start;
-        block_count[tlp_queue] <= block_count[tlp_queue] + {2'd0, tlp_blocks};
-        if (tlp_queue == QUEUE_NON_POSTED) stamp_non_posted[slot_index[1][3:0]] <= committed_count[0];
-        if (tlp_queue == QUEUE_COMPLETION) stamp_completion[slot_index[2]] <= committed_count[0];
-      end
       for (int queue = 0; queue < 3; queue++) begin
         committed_gray[queue] <= committed_count[queue] ^ (committed_count[queue] >> 1);
+      end
+    end
+  end
+
+  // counts and pointers of each queue move at its commit
+  for (genvar queue = 0; queue < 3; queue++) begin : g_committed
+    assign committed_load[queue] = clear_counts || (commit && (tlp_queue == 2'(queue)));
+
+    psw_clock_gate u_gate_committed (
+      .clk         (clk),
+      .enable      (committed_load[queue]),
+      .test_enable (scan_en),
+      .gated_clk   (committed_clk[queue])
+    );
+
+    always_ff @(posedge committed_clk[queue] or negedge count_rst_n) begin
+      if (!count_rst_n) begin
+        committed_count[queue] <= '0;
+        slot_index[queue] <= '0;
+        slot_addr[queue] <= HEADER_BASE[queue];
+        payload_start[queue] <= PAYLOAD_BASE[queue];
+        block_count[queue] <= '0;
+      end else if (clear_counts) begin
+        committed_count[queue] <= '0;
+        slot_index[queue] <= '0;
+        slot_addr[queue] <= HEADER_BASE[queue];
+        payload_start[queue] <= PAYLOAD_BASE[queue];
+        block_count[queue] <= '0;
+      end else begin
+        committed_count[queue] <= committed_count[queue] + 6'd1;
+        slot_index[queue] <= (slot_index[queue] == HEADER_SLOTS[queue] - 5'd1) ? 5'd0 : slot_index[queue] + 5'd1;
+        slot_addr[queue] <= (slot_addr[queue] == HEADER_LAST_SLOT[queue]) ? HEADER_BASE[queue] : slot_addr[queue] + 8'd5;
+        payload_start[queue] <= payload_next_start;
+        block_count[queue] <= block_count[queue] + {2'd0, tlp_blocks};
+      end
+    end
+  end
+
+  // ordering stamps, one gate per slot
+  for (genvar slot = 0; slot < 12; slot++) begin : g_stamp_non_posted
+    logic load;
+    logic gated_clk;
+
+    assign load = clear_counts || (commit && (tlp_queue == QUEUE_NON_POSTED) && (slot_index[1][3:0] == 4'(slot)));
+
+    psw_clock_gate u_gate_stamp_non_posted (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge count_rst_n) begin
+      if (!count_rst_n) begin
+        stamp_non_posted[slot] <= '0;
+      end else if (clear_counts) begin
+        stamp_non_posted[slot] <= '0;
+      end else begin
+        stamp_non_posted[slot] <= committed_count[0];
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 19; slot++) begin : g_stamp_completion
+    logic load;
+    logic gated_clk;
+
+    assign load = clear_counts || (commit && (tlp_queue == QUEUE_COMPLETION) && (slot_index[2] == 5'(slot)));
+
+    psw_clock_gate u_gate_stamp_completion (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge count_rst_n) begin
+      if (!count_rst_n) begin
+        stamp_completion[slot] <= '0;
+      end else if (clear_counts) begin
+        stamp_completion[slot] <= '0;
+      end else begin
+        stamp_completion[slot] <= committed_count[0];
       end
     end
   end

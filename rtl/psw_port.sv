@@ -264,6 +264,7 @@ module psw_port (
   psw_rx_tlp_check u_tlp_check (
     .clk           (pclk_muxed),
     .rst_n         (pclk_rst_n),
+    .scan_en       (scan_en),
     .dl_state      (dl_state),
     .tlp_dw_valid  (tlp_dw_valid),
     .tlp_dw_first  (tlp_dw_first),
@@ -314,6 +315,7 @@ module psw_port (
   psw_fc_sched u_fc_sched (
     .clk           (pclk_muxed),
     .rst_n         (pclk_rst_n),
+    .scan_en       (scan_en),
     .dl_state      (dl_state),
     .fc_init1_done (fc_init1_done),
     .header_freed  (header_freed),
@@ -352,6 +354,7 @@ module psw_port (
     .clk                (pclk_muxed),
     .rst_n              (pclk_rst_n),
     .count_rst_n        (pclk_count_rst_n),
+    .scan_en            (scan_en),
     .clear_counts       (clear_counts),
     .tlp_dw_valid       (tlp_dw_valid),
     .tlp_dw_first       (tlp_dw_first),
@@ -398,6 +401,7 @@ module psw_port (
   psw_ingress_read u_ingress_read (
     .clk                (core_clk),
     .rst_n              (core_half_rst_n),
+    .scan_en            (scan_en),
     .core_up            (core_up),
     .core_clear         (core_clear),
     .heads_enable       (fc_dl_up),
@@ -435,6 +439,7 @@ module psw_port (
     .pclk             (pclk_muxed),
     .pclk_rst_n       (pclk_rst_n),
     .ring_rst_n       (pclk_count_rst_n),
+    .scan_en          (scan_en),
     .clear_counts     (clear_counts),
     .dl_state         (dl_state),
     .dl_up            (dl_up),
@@ -510,6 +515,7 @@ module psw_port (
     .pclk_rst_n       (pclk_rst_n),
     .core_clk         (core_clk),
     .core_rst_n       (core_half_rst_n),
+    .scan_en          (scan_en),
     .tx_ready         (tx_ready),
     .tx_data          (tx_data),
     .tx_datak         (tx_datak),

@@ -9,6 +9,7 @@ module psw_replay_engine #(
 ) (
   input  logic        pclk,
   input  logic        pclk_rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  dl_state,
   input  logic        link_training,
 
@@ -58,6 +59,10 @@ module psw_replay_engine #(
   logic [INDEX_WIDTH-1:0] tail;
   logic        in_flight;
   logic [10:0] table_end [REPLAY_ENTRIES];
+  logic        release_load;
+  logic        release_clk;
+  logic        fill_load;
+  logic        fill_clk;
 
   // Replay state
   logic        replay_active;
@@ -219,13 +224,7 @@ module psw_replay_engine #(
 
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
-      ackd_seq      <= 12'hFFF;
-      next_seq      <= '0;
-      free_count    <= '0;
-      sent_count    <= '0;
       outstanding   <= '0;
-      head          <= '0;
-      tail          <= '0;
       in_flight     <= 1'b0;
       replay_active <= 1'b0;
       retrain_wait  <= 1'b0;
@@ -237,13 +236,7 @@ module psw_replay_engine #(
       replay_num    <= '0;
       retrain_request <= 1'b0;
     end else if (link_inactive) begin
-      ackd_seq      <= 12'hFFF;
-      next_seq      <= '0;
-      free_count    <= '0;
-      sent_count    <= '0;
       outstanding   <= '0;
-      head          <= '0;
-      tail          <= '0;
       in_flight     <= 1'b0;
       replay_active <= 1'b0;
       retrain_wait  <= 1'b0;
@@ -256,23 +249,13 @@ module psw_replay_engine #(
       retrain_request <= 1'b0;
     end else begin
       // Purge
-      ackd_seq    <= ackd_seq_next;
-      free_count  <= free_count_next;
       outstanding <= outstanding_next;
-      if (release_tlps) begin
-        head <= (purge_index == LAST_INDEX) ? '0 : purge_index + 1'b1;
-      end
 
       // First transmission of a TLP
       if (tlp_start) begin
         in_flight <= 1'b1;
       end else if (tlp_decoded) begin
         in_flight <= 1'b0;
-      end
-      if (fill) begin
-        next_seq   <= next_seq + 12'd1;
-        sent_count <= tlp_decoded_end;
-        tail       <= (tail == LAST_INDEX) ? '0 : tail + 1'b1;
       end
 
       // REPLAY_TIMER
@@ -322,17 +305,82 @@ module psw_replay_engine #(
     end
   end
 
+  // Acknowledged state, moved by a purge that releases TLPs
+  assign release_load = link_inactive || release_tlps;
+
+  psw_clock_gate u_gate_release_pointers (
+    .clk         (pclk),
+    .enable      (release_load),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      ackd_seq   <= 12'hFFF;
+      free_count <= '0;
+      head       <= '0;
+    end else if (link_inactive) begin
+      ackd_seq   <= 12'hFFF;
+      free_count <= '0;
+      head       <= '0;
+    end else begin
+      ackd_seq   <= purge_seq;
+      free_count <= table_end[purge_index];
+      head       <= (purge_index == LAST_INDEX) ? '0 : purge_index + 1'b1;
+    end
+  end
+
+  // Send state, moved by the first transmission of a TLP
+  assign fill_load = link_inactive || fill;
+
+  psw_clock_gate u_gate_fill_pointers (
+    .clk         (pclk),
+    .enable      (fill_load),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      next_seq   <= '0;
+      sent_count <= '0;
+      tail       <= '0;
+    end else if (link_inactive) begin
+      next_seq   <= '0;
+      sent_count <= '0;
+      tail       <= '0;
+    end else begin
+      next_seq   <= next_seq + 12'd1;
+      sent_count <= tlp_decoded_end;
+      tail       <= (tail == LAST_INDEX) ? '0 : tail + 1'b1;
+    end
+  end
+
   // Tracking table
   // Entry i holds the end of its TLP in the buffer as a word count, which is
   // the free pointer once an Ack covers it. Its start is the end of the entry
   // before, and its sequence number is ACKD_SEQ + 1 plus its distance from head.
-  always_ff @(posedge pclk or negedge pclk_rst_n) begin
-    if (!pclk_rst_n) begin
-      for (int entry = 0; entry < REPLAY_ENTRIES; entry++) begin
+  // Each entry has its own gate.
+  for (genvar entry = 0; entry < REPLAY_ENTRIES; entry++) begin : g_table
+    logic load;
+    logic gated_clk;
+
+    assign load = fill && (tail == INDEX_WIDTH'(entry));
+
+    psw_clock_gate u_gate_table_end (
+      .clk         (pclk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge pclk_rst_n) begin
+      if (!pclk_rst_n) begin
         table_end[entry] <= '0;
+      end else begin
+        table_end[entry] <= tlp_decoded_end;
       end
-    end else if (fill) begin
-      table_end[tail] <= tlp_decoded_end;
     end
   end
 

@@ -7,6 +7,7 @@
 module psw_rx_tlp_check (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  dl_state,
   input  logic        tlp_dw_valid,
   input  logic        tlp_dw_first,
@@ -29,6 +30,10 @@ module psw_rx_tlp_check (
   logic [1:0]  dw_count;
   logic [11:0] seq_number;
   logic [11:0] next_rcv_seq;
+  logic        seq_load;
+  logic        seq_clk;
+  logic        receive_load;
+  logic        receive_clk;
 
   logic [31:0] crc_of_seq;
   logic [31:0] crc_start;
@@ -75,15 +80,11 @@ module psw_rx_tlp_check (
       crc_before_last <= '0;
       last_dw <= '0;
       dw_count <= 2'd0;
-      seq_number <= '0;
     end else begin
       if (tlp_dw_valid) begin
         crc_state <= crc_next;
         crc_before_last <= crc_start;
         last_dw <= tlp_dw;
-      end
-      if (tlp_dw_valid && tlp_dw_first) begin
-        seq_number <= tlp_seq;
       end
       if (tlp_end_valid) begin
         dw_count <= 2'd0;
@@ -92,6 +93,24 @@ module psw_rx_tlp_check (
       end else if (tlp_dw_valid && (dw_count != 2'd2)) begin
         dw_count <= dw_count + 2'd1;
       end
+    end
+  end
+
+  // sequence number of the TLP, from its first doubleword
+  assign seq_load = tlp_dw_valid && tlp_dw_first;
+
+  psw_clock_gate u_gate_seq_number (
+    .clk         (clk),
+    .enable      (seq_load),
+    .test_enable (scan_en),
+    .gated_clk   (seq_clk)
+  );
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_number <= '0;
+    end else begin
+      seq_number <= tlp_seq;
     end
   end
 
@@ -154,20 +173,35 @@ module psw_rx_tlp_check (
       tlp_accept <= 1'b0;
       ack_event <= 1'b0;
       nak_event <= 1'b0;
-      next_rcv_seq <= '0;
-      ack_seq <= 12'hFFF;
     end else begin
       tlp_done <= judge_valid;
       tlp_accept <= accept;
       ack_event <= accept || duplicate;
       nak_event <= nak;
-      if (!link_active) begin
-        next_rcv_seq <= '0;
-        ack_seq <= 12'hFFF;
-      end else if (accept) begin
-        next_rcv_seq <= next_rcv_seq + 12'd1;
-        ack_seq <= next_rcv_seq;
-      end
+    end
+  end
+
+  // NEXT_RCV_SEQ moves at each accepted TLP. The enable comes after the LCRC
+  // compare, later in the cycle than the other gates' enables.
+  assign receive_load = !link_active || accept;
+
+  psw_clock_gate u_gate_receive_seq (
+    .clk         (clk),
+    .enable      (receive_load),
+    .test_enable (scan_en),
+    .gated_clk   (receive_clk)
+  );
+
+  always_ff @(posedge receive_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_rcv_seq <= '0;
+      ack_seq <= 12'hFFF;
+    end else if (!link_active) begin
+      next_rcv_seq <= '0;
+      ack_seq <= 12'hFFF;
+    end else begin
+      next_rcv_seq <= next_rcv_seq + 12'd1;
+      ack_seq <= next_rcv_seq;
     end
   end
 

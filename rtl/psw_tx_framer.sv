@@ -8,6 +8,7 @@
 module psw_tx_framer (
   input  logic        pclk,
   input  logic        pclk_rst_n,
+  input  logic        scan_en,
   input  logic        tx_ready,
   output logic [31:0] tx_data,
   output logic [3:0]  tx_datak,
@@ -91,6 +92,13 @@ module psw_tx_framer (
   logic        tlp_length_known;
   logic        tlp_length_valid;
   logic        tlp_last_slot;
+  logic        dllp_load;
+  logic        dllp_clk;
+  logic        packet_clk;
+  logic        issue_load;
+  logic        issue_clk;
+  logic        length_load;
+  logic        length_clk;
 
   // Slot pipeline
   slot_kind_t  issue_kind;
@@ -141,18 +149,12 @@ module psw_tx_framer (
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
       plan_state       <= PLAN_FREE;
-      dllp_bytes       <= '0;
       slot_next        <= '0;
       read_next        <= '0;
-      packet_start     <= '0;
-      packet_seq       <= '0;
-      packet_next_seq  <= '0;
-      packet_replay    <= 1'b0;
       tlp_length_known <= 1'b0;
       issue_kind       <= SLOT_IDLE;
       issue_slot       <= '0;
       issue_read       <= 1'b0;
-      issue_info       <= '0;
       read_addr        <= '0;
     end else if (link_inactive) begin
       plan_state       <= PLAN_FREE;
@@ -165,20 +167,13 @@ module psw_tx_framer (
       case (plan_state)
         PLAN_FREE: begin
           if (take_acknak || take_fc) begin
-            dllp_bytes <= take_acknak ? acknak_bytes : fc_req_dllp;
             issue_kind <= SLOT_DLLP_FIRST;
-            issue_info <= take_acknak ? acknak_bytes[23:0] : fc_req_dllp[23:0];
             plan_state <= PLAN_DLLP;
           end else if (take_tlp) begin
-            packet_start     <= offer_start;
-            packet_seq       <= offer_seq;
-            packet_next_seq  <= offer_seq + 12'd1;
-            packet_replay    <= offer_replay;
             tlp_length_known <= 1'b0;
             issue_kind       <= SLOT_TLP;
             issue_slot       <= 7'd0;
             issue_read       <= 1'b1;
-            issue_info       <= {12'd0, offer_seq};
             read_addr        <= offer_start[8:0];
             read_next        <= offer_start + 11'd1;
             slot_next        <= 7'd1;
@@ -188,7 +183,6 @@ module psw_tx_framer (
 
         PLAN_DLLP: begin
           issue_kind <= SLOT_DLLP_LAST;
-          issue_info <= {dllp_crc_value[15:8], dllp_crc_value[7:0], dllp_bytes[31:24]};
           plan_state <= PLAN_FREE;
         end
 
@@ -215,6 +209,70 @@ module psw_tx_framer (
       end
     end else if (decoded_pending) begin
       tlp_length_known <= 1'b1;
+    end
+  end
+
+  // DLLP bytes, held from the choice to the second slot
+  assign dllp_load = acknak_sent || fc_sent;
+
+  psw_clock_gate u_gate_dllp_bytes (
+    .clk         (pclk),
+    .enable      (dllp_load),
+    .test_enable (scan_en),
+    .gated_clk   (dllp_clk)
+  );
+
+  always_ff @(posedge dllp_clk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      dllp_bytes <= '0;
+    end else begin
+      dllp_bytes <= take_acknak ? acknak_bytes : fc_req_dllp;
+    end
+  end
+
+  // TLP being sent, from its start
+  psw_clock_gate u_gate_packet (
+    .clk         (pclk),
+    .enable      (tlp_start),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      packet_start    <= '0;
+      packet_seq      <= '0;
+      packet_next_seq <= '0;
+      packet_replay   <= 1'b0;
+    end else begin
+      packet_start    <= offer_start;
+      packet_seq      <= offer_seq;
+      packet_next_seq <= offer_seq + 12'd1;
+      packet_replay   <= offer_replay;
+    end
+  end
+
+  // Slot information, loaded at a packet's start and at a DLLP's second slot
+  assign issue_load = acknak_sent || fc_sent || tlp_start || (advance && !link_inactive && (plan_state == PLAN_DLLP));
+
+  psw_clock_gate u_gate_issue_info (
+    .clk         (pclk),
+    .enable      (issue_load),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      issue_info <= '0;
+    end else if (plan_state == PLAN_DLLP) begin
+      issue_info <= {dllp_crc_value[15:8], dllp_crc_value[7:0], dllp_bytes[31:24]};
+    end else if (take_acknak) begin
+      issue_info <= acknak_bytes[23:0];
+    end else if (take_fc) begin
+      issue_info <= fc_req_dllp[23:0];
+    end else begin
+      issue_info <= {12'd0, offer_seq};
     end
   end
 
@@ -309,7 +367,6 @@ module psw_tx_framer (
       tx_datak      <= '0;
       previous_word <= '0;
       crc           <= '0;
-      tlp_length    <= '0;
     end else if (link_inactive) begin
       tx_data  <= '0;
       tx_datak <= '0;
@@ -328,7 +385,6 @@ module psw_tx_framer (
           tx_datak      <= 4'b0001;
           previous_word <= read_word[23:0];
           crc           <= crc_seeded;
-          tlp_length    <= decoded_length;
         end
         WORD_TLP_DATA: begin
           tx_data       <= {read_word[31:24], previous_word[7:0], previous_word[15:8], previous_word[23:16]};
@@ -349,6 +405,24 @@ module psw_tx_framer (
           tx_datak <= '0;
         end
       endcase
+    end
+  end
+
+  // TLP length, taken from DW0
+  assign length_load = advance && !link_inactive && (word_kind == WORD_TLP_FIRST);
+
+  psw_clock_gate u_gate_tlp_length (
+    .clk         (pclk),
+    .enable      (length_load),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      tlp_length <= '0;
+    end else begin
+      tlp_length <= decoded_length;
     end
   end
 

@@ -6,6 +6,7 @@ module psw_tx_path #(
   input  logic        pclk_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   input  logic        tx_ready,
   output logic [31:0] tx_data,
@@ -62,6 +63,7 @@ module psw_tx_path #(
   ) u_egress_writer (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
+    .scan_en           (scan_en),
     .core_port_up      (core_port_up),
     .eg_valid          (eg_valid),
     .eg_sop            (eg_sop),
@@ -93,6 +95,7 @@ module psw_tx_path #(
   ) u_replay_engine (
     .pclk               (pclk),
     .pclk_rst_n         (pclk_rst_n),
+    .scan_en            (scan_en),
     .dl_state           (dl_state),
     .link_training      (link_training),
     .rx_acknak_valid    (rx_acknak_valid),
@@ -119,6 +122,7 @@ module psw_tx_path #(
   psw_tx_framer u_tx_framer (
     .pclk               (pclk),
     .pclk_rst_n         (pclk_rst_n),
+    .scan_en            (scan_en),
     .tx_ready           (tx_ready),
     .tx_data            (tx_data),
     .tx_datak           (tx_datak),

@@ -10,7 +10,7 @@ INDEX_RUNS  := workload enum order errors_rx errors_tx fc fc_refresh reset_core 
 define index_bench
 	mkdir -p $(1)
 	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  --top-module redbud_psw_tb -Mdir $(1)/obj $(2) $(SRAM_MODELS) $(INDEX_BENCH_FILES) tb/psw_index_check.sv \
+	  --top-module redbud_psw_tb -Mdir $(1)/obj $(2) $(GATE_MODELS) $(SRAM_MODELS) $(INDEX_BENCH_FILES) tb/psw_index_check.sv \
 	  > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
 endef
 
