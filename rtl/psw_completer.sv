@@ -8,6 +8,7 @@
 module psw_completer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [3:0]  local_offer,
   output logic [3:0]  local_grant,
@@ -165,42 +166,17 @@ module psw_completer (
       turn_q             <= '0;
       local_grant        <= '0;
       local_ready        <= 1'b0;
-      source_q           <= '0;
-      config_q           <= 1'b0;
       word_index_q       <= '0;
-      request_write       <= 1'b0;
-      request_type0       <= 1'b0;
-      request_poisoned    <= 1'b0;
-      request_class       <= '0;
-      request_attributes  <= '0;
-      requester_id        <= '0;
-      request_tag         <= '0;
-      request_byte_enable <= '0;
-      request_bus         <= '0;
-      request_device      <= '0;
-      request_function    <= '0;
-      request_register    <= '0;
-      request_data        <= '0;
       with_data_q        <= 1'b0;
       status_q           <= '0;
-      completer_id_q     <= '0;
-      read_data_q        <= '0;
       launch_wait_q      <= '0;
       access_valid       <= 1'b0;
-      access_write       <= 1'b0;
-      access_header      <= '0;
-      access_register    <= '0;
-      access_byte_enable <= '0;
-      access_data        <= '0;
-      access_bus         <= '0;
-      access_device      <= '0;
       offer_valid        <= '0;
       offer_data_credits <= '0;
       offer_words        <= '0;
       completion_valid   <= 1'b0;
       completion_sop     <= 1'b0;
       completion_eop     <= 1'b0;
-      completion_data    <= '0;
       completion_port    <= '0;
     end else begin
       local_grant      <= '0;
@@ -223,31 +199,6 @@ module psw_completer (
         // keep the header and the first data word, drop the rest
         RECEIVE: begin
           if (local_valid) begin
-            if (local_sop) begin
-              request_write      <= local_data[30];
-              request_type0      <= !local_data[24];
-              request_poisoned   <= local_data[14];
-              request_class      <= local_data[22:20];
-              request_attributes <= {local_data[18], local_data[13:12]};
-              source_q           <= local_source;
-              config_q           <= local_config;
-            end
-            case (word_index_q)
-              3'd1: begin
-                requester_id        <= local_data[31:16];
-                request_tag         <= local_data[15:8];
-                request_byte_enable <= local_data[3:0];
-              end
-              3'd2: begin
-                request_bus      <= local_data[31:24];
-                request_device   <= local_data[23:19];
-                request_function <= local_data[18:16];
-                request_register <= local_data[11:2];
-              end
-              3'd3: request_data <= local_data;
-              default: begin
-              end
-            endcase
             if (word_index_q != 3'd7) begin
               word_index_q <= word_index_q + 3'd1;
             end
@@ -259,30 +210,20 @@ module psw_completer (
 
         DECODE: begin
           if (unsupported) begin
-            with_data_q    <= 1'b0;
-            status_q       <= 3'b001;
-            completer_id_q <= header_id(source_q, upstream_bus, upstream_device, upstream_secondary);
-            state_q        <= OFFER;
+            with_data_q <= 1'b0;
+            status_q    <= 3'b001;
+            state_q     <= OFFER;
           end else begin
-            access_valid       <= 1'b1;
-            access_write       <= request_write;
-            access_header      <= request_header;
-            access_register    <= request_register;
-            access_byte_enable <= request_byte_enable;
-            access_data        <= {request_data[7:0], request_data[15:8], request_data[23:16], request_data[31:24]};
-            access_bus         <= request_bus;
-            access_device      <= request_device;
-            with_data_q        <= !request_write;
-            status_q           <= 3'b000;
-            state_q            <= ACCESS;
+            access_valid <= 1'b1;
+            with_data_q  <= !request_write;
+            status_q     <= 3'b000;
+            state_q      <= ACCESS;
           end
         end
 
         ACCESS: begin
           if (access_done) begin
-            read_data_q    <= access_read_data;
-            completer_id_q <= header_id(access_header, upstream_bus, upstream_device, upstream_secondary);
-            state_q        <= OFFER;
+            state_q <= OFFER;
           end
         end
 
@@ -311,7 +252,6 @@ module psw_completer (
           end else begin
             completion_valid <= 1'b1;
             completion_sop   <= 1'b1;
-            completion_data  <= completion_word[0];
             completion_port  <= source_q;
             word_index_q     <= 3'd1;
             state_q          <= STREAM;
@@ -320,7 +260,6 @@ module psw_completer (
 
         STREAM: begin
           completion_valid <= 1'b1;
-          completion_data  <= completion_word[word_index_q[1:0]];
           word_index_q     <= word_index_q + 3'd1;
           if (word_index_q == (with_data_q ? 3'd3 : 3'd2)) begin
             completion_eop <= 1'b1;
@@ -332,6 +271,201 @@ module psw_completer (
           state_q <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Request fields
+  // Every group below loads under one condition of the state machine above,
+  // through a gate of its own.
+  logic receive_word;
+  logic request_kind_enable;
+  logic requester_enable;
+  logic request_target_enable;
+  logic request_data_enable;
+  logic request_kind_clk;
+  logic requester_clk;
+  logic request_target_clk;
+  logic request_data_clk;
+
+  assign receive_word          = (state_q == RECEIVE) && local_valid;
+  assign request_kind_enable   = receive_word && local_sop;
+  assign requester_enable      = receive_word && (word_index_q == 3'd1);
+  assign request_target_enable = receive_word && (word_index_q == 3'd2);
+  assign request_data_enable   = receive_word && (word_index_q == 3'd3);
+
+  psw_clock_gate u_gate_request_kind (
+    .clk         (clk),
+    .enable      (request_kind_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_kind_clk)
+  );
+
+  always_ff @(posedge request_kind_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_write      <= 1'b0;
+      request_type0      <= 1'b0;
+      request_poisoned   <= 1'b0;
+      request_class      <= '0;
+      request_attributes <= '0;
+      source_q           <= '0;
+      config_q           <= 1'b0;
+    end else begin
+      request_write      <= local_data[30];
+      request_type0      <= !local_data[24];
+      request_poisoned   <= local_data[14];
+      request_class      <= local_data[22:20];
+      request_attributes <= {local_data[18], local_data[13:12]};
+      source_q           <= local_source;
+      config_q           <= local_config;
+    end
+  end
+
+  psw_clock_gate u_gate_requester (
+    .clk         (clk),
+    .enable      (requester_enable),
+    .test_enable (scan_en),
+    .gated_clk   (requester_clk)
+  );
+
+  always_ff @(posedge requester_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      requester_id        <= '0;
+      request_tag         <= '0;
+      request_byte_enable <= '0;
+    end else begin
+      requester_id        <= local_data[31:16];
+      request_tag         <= local_data[15:8];
+      request_byte_enable <= local_data[3:0];
+    end
+  end
+
+  psw_clock_gate u_gate_request_target (
+    .clk         (clk),
+    .enable      (request_target_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_target_clk)
+  );
+
+  always_ff @(posedge request_target_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_bus      <= '0;
+      request_device   <= '0;
+      request_function <= '0;
+      request_register <= '0;
+    end else begin
+      request_bus      <= local_data[31:24];
+      request_device   <= local_data[23:19];
+      request_function <= local_data[18:16];
+      request_register <= local_data[11:2];
+    end
+  end
+
+  psw_clock_gate u_gate_request_data (
+    .clk         (clk),
+    .enable      (request_data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_data_clk)
+  );
+
+  always_ff @(posedge request_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_data <= '0;
+    end else begin
+      request_data <= local_data;
+    end
+  end
+
+  // Access to the configuration space
+  logic access_enable;
+  logic access_clk;
+
+  assign access_enable = (state_q == DECODE) && !unsupported;
+
+  psw_clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_write       <= 1'b0;
+      access_header      <= '0;
+      access_register    <= '0;
+      access_byte_enable <= '0;
+      access_data        <= '0;
+      access_bus         <= '0;
+      access_device      <= '0;
+    end else begin
+      access_write       <= request_write;
+      access_header      <= request_header;
+      access_register    <= request_register;
+      access_byte_enable <= request_byte_enable;
+      access_data        <= {request_data[7:0], request_data[15:8], request_data[23:16], request_data[31:24]};
+      access_bus         <= request_bus;
+      access_device      <= request_device;
+    end
+  end
+
+  // Completion fields
+  logic access_answered;
+  logic completer_id_enable;
+  logic completion_data_enable;
+  logic read_data_clk;
+  logic completer_id_clk;
+  logic completion_data_clk;
+
+  assign access_answered        = (state_q == ACCESS) && access_done;
+  assign completer_id_enable    = ((state_q == DECODE) && unsupported) || access_answered;
+  assign completion_data_enable = ((state_q == LAUNCH) && (launch_wait_q == 3'd0)) || (state_q == STREAM);
+
+  psw_clock_gate u_gate_read_data (
+    .clk         (clk),
+    .enable      (access_answered),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data_q <= '0;
+    end else begin
+      read_data_q <= access_read_data;
+    end
+  end
+
+  psw_clock_gate u_gate_completer_id (
+    .clk         (clk),
+    .enable      (completer_id_enable),
+    .test_enable (scan_en),
+    .gated_clk   (completer_id_clk)
+  );
+
+  always_ff @(posedge completer_id_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      completer_id_q <= '0;
+    end else if (state_q == DECODE) begin
+      completer_id_q <= header_id(source_q, upstream_bus, upstream_device, upstream_secondary);
+    end else begin
+      completer_id_q <= header_id(access_header, upstream_bus, upstream_device, upstream_secondary);
+    end
+  end
+
+  psw_clock_gate u_gate_completion_data (
+    .clk         (clk),
+    .enable      (completion_data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (completion_data_clk)
+  );
+
+  always_ff @(posedge completion_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      completion_data <= '0;
+    end else if (state_q == STREAM) begin
+      completion_data <= completion_word[word_index_q[1:0]];
+    end else begin
+      completion_data <= completion_word[0];
     end
   end
 

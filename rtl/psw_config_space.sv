@@ -6,6 +6,7 @@
 module psw_config_space (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        access_valid,
   input  logic        access_write,
@@ -119,72 +120,29 @@ module psw_config_space (
   assign write_now = access_valid && access_write;
   assign wh        = access_header;
 
+  // Command bits, resets and link controls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      memory_space_enable  <= '0;
-      bus_master_enable    <= '0;
-      primary_bus          <= '0;
-      secondary_bus        <= '0;
-      subordinate_bus      <= '0;
-      memory_base          <= '0;
-      memory_limit         <= '0;
-      prefetch_base        <= '0;
-      prefetch_limit       <= '0;
-      prefetch_base_upper  <= '0;
-      prefetch_limit_upper <= '0;
-      secondary_bus_reset  <= '0;
-      device_control       <= '0;
-      link_disable         <= '0;
-      captured_bus         <= '0;
-      captured_device      <= '0;
-      cfg_retrain          <= '0;
+      memory_space_enable <= '0;
+      bus_master_enable   <= '0;
+      secondary_bus_reset <= '0;
+      link_disable        <= '0;
+      cfg_retrain         <= '0;
     end else if (headers_clear) begin
-      memory_space_enable  <= '0;
-      bus_master_enable    <= '0;
-      primary_bus          <= '0;
-      secondary_bus        <= '0;
-      subordinate_bus      <= '0;
-      memory_base          <= '0;
-      memory_limit         <= '0;
-      prefetch_base        <= '0;
-      prefetch_limit       <= '0;
-      prefetch_base_upper  <= '0;
-      prefetch_limit_upper <= '0;
-      secondary_bus_reset  <= '0;
-      device_control       <= '0;
-      link_disable         <= '0;
-      captured_bus         <= '0;
-      captured_device      <= '0;
-      cfg_retrain          <= '0;
+      memory_space_enable <= '0;
+      bus_master_enable   <= '0;
+      secondary_bus_reset <= '0;
+      link_disable        <= '0;
+      cfg_retrain         <= '0;
     end else begin
       cfg_retrain <= '0;
-      if (write_now && wh == 2'd0) begin
-        captured_bus    <= access_bus;
-        captured_device <= access_device;
-      end
       if (write_now && access_register[9:5] == 5'd0) begin
         case (access_register[4:0])
           5'd1: begin
             memory_space_enable[wh] <= merged_value[1];
             bus_master_enable[wh]   <= merged_value[2];
           end
-          5'd6: begin
-            primary_bus[wh]     <= merged_value[7:0];
-            secondary_bus[wh]   <= merged_value[15:8];
-            subordinate_bus[wh] <= merged_value[23:16];
-          end
-          5'd8: begin
-            memory_base[wh]  <= merged_value[15:4];
-            memory_limit[wh] <= merged_value[31:20];
-          end
-          5'd9: begin
-            prefetch_base[wh]  <= merged_value[15:4];
-            prefetch_limit[wh] <= merged_value[31:20];
-          end
-          5'd10: prefetch_base_upper[wh] <= merged_value;
-          5'd11: prefetch_limit_upper[wh] <= merged_value;
           5'd15: secondary_bus_reset[wh] <= merged_value[22];
-          5'd18: device_control[wh] <= merged_value[14:0];
           5'd20: begin
             if (wh != 2'd0) begin
               link_disable[wh] <= merged_value[4];
@@ -198,21 +156,205 @@ module psw_config_space (
     end
   end
 
+  // Upstream bus and device, taken from writes to header 0
+  logic captured_enable;
+  logic captured_clk;
+
+  assign captured_enable = headers_clear || (write_now && wh == 2'd0);
+
+  psw_clock_gate u_gate_captured_id (
+    .clk         (clk),
+    .enable      (captured_enable),
+    .test_enable (scan_en),
+    .gated_clk   (captured_clk)
+  );
+
+  always_ff @(posedge captured_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured_bus    <= '0;
+      captured_device <= '0;
+    end else if (headers_clear) begin
+      captured_bus    <= '0;
+      captured_device <= '0;
+    end else begin
+      captured_bus    <= access_bus;
+      captured_device <= access_device;
+    end
+  end
+
+  // Wide header registers
+  // Each register of each header has a gate of its own, opened by its write
+  // decode or by a hot reset, so a loaded register holds with its clock off.
+  for (genvar header = 0; header < 4; header++) begin : g_header
+    logic selected;
+    logic bus_numbers_enable;
+    logic memory_window_enable;
+    logic prefetch_window_enable;
+    logic prefetch_base_upper_enable;
+    logic prefetch_limit_upper_enable;
+    logic device_control_enable;
+    logic bus_numbers_clk;
+    logic memory_window_clk;
+    logic prefetch_window_clk;
+    logic prefetch_base_upper_clk;
+    logic prefetch_limit_upper_clk;
+    logic device_control_clk;
+
+    assign selected                    = write_now && (access_register[9:5] == 5'd0) && (wh == 2'(header));
+    assign bus_numbers_enable          = headers_clear || (selected && access_register[4:0] == 5'd6);
+    assign memory_window_enable        = headers_clear || (selected && access_register[4:0] == 5'd8);
+    assign prefetch_window_enable      = headers_clear || (selected && access_register[4:0] == 5'd9);
+    assign prefetch_base_upper_enable  = headers_clear || (selected && access_register[4:0] == 5'd10);
+    assign prefetch_limit_upper_enable = headers_clear || (selected && access_register[4:0] == 5'd11);
+    assign device_control_enable       = headers_clear || (selected && access_register[4:0] == 5'd18);
+
+    psw_clock_gate u_gate_bus_numbers (
+      .clk         (clk),
+      .enable      (bus_numbers_enable),
+      .test_enable (scan_en),
+      .gated_clk   (bus_numbers_clk)
+    );
+
+    always_ff @(posedge bus_numbers_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        primary_bus[header]     <= '0;
+        secondary_bus[header]   <= '0;
+        subordinate_bus[header] <= '0;
+      end else if (headers_clear) begin
+        primary_bus[header]     <= '0;
+        secondary_bus[header]   <= '0;
+        subordinate_bus[header] <= '0;
+      end else begin
+        primary_bus[header]     <= merged_value[7:0];
+        secondary_bus[header]   <= merged_value[15:8];
+        subordinate_bus[header] <= merged_value[23:16];
+      end
+    end
+
+    psw_clock_gate u_gate_memory_window (
+      .clk         (clk),
+      .enable      (memory_window_enable),
+      .test_enable (scan_en),
+      .gated_clk   (memory_window_clk)
+    );
+
+    always_ff @(posedge memory_window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        memory_base[header]  <= '0;
+        memory_limit[header] <= '0;
+      end else if (headers_clear) begin
+        memory_base[header]  <= '0;
+        memory_limit[header] <= '0;
+      end else begin
+        memory_base[header]  <= merged_value[15:4];
+        memory_limit[header] <= merged_value[31:20];
+      end
+    end
+
+    psw_clock_gate u_gate_prefetch_window (
+      .clk         (clk),
+      .enable      (prefetch_window_enable),
+      .test_enable (scan_en),
+      .gated_clk   (prefetch_window_clk)
+    );
+
+    always_ff @(posedge prefetch_window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prefetch_base[header]  <= '0;
+        prefetch_limit[header] <= '0;
+      end else if (headers_clear) begin
+        prefetch_base[header]  <= '0;
+        prefetch_limit[header] <= '0;
+      end else begin
+        prefetch_base[header]  <= merged_value[15:4];
+        prefetch_limit[header] <= merged_value[31:20];
+      end
+    end
+
+    psw_clock_gate u_gate_prefetch_base_upper (
+      .clk         (clk),
+      .enable      (prefetch_base_upper_enable),
+      .test_enable (scan_en),
+      .gated_clk   (prefetch_base_upper_clk)
+    );
+
+    always_ff @(posedge prefetch_base_upper_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prefetch_base_upper[header] <= '0;
+      end else if (headers_clear) begin
+        prefetch_base_upper[header] <= '0;
+      end else begin
+        prefetch_base_upper[header] <= merged_value;
+      end
+    end
+
+    psw_clock_gate u_gate_prefetch_limit_upper (
+      .clk         (clk),
+      .enable      (prefetch_limit_upper_enable),
+      .test_enable (scan_en),
+      .gated_clk   (prefetch_limit_upper_clk)
+    );
+
+    always_ff @(posedge prefetch_limit_upper_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prefetch_limit_upper[header] <= '0;
+      end else if (headers_clear) begin
+        prefetch_limit_upper[header] <= '0;
+      end else begin
+        prefetch_limit_upper[header] <= merged_value;
+      end
+    end
+
+    psw_clock_gate u_gate_device_control (
+      .clk         (clk),
+      .enable      (device_control_enable),
+      .test_enable (scan_en),
+      .gated_clk   (device_control_clk)
+    );
+
+    always_ff @(posedge device_control_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        device_control[header] <= '0;
+      end else if (headers_clear) begin
+        device_control[header] <= '0;
+      end else begin
+        device_control[header] <= merged_value[14:0];
+      end
+    end
+  end
+
   // Read data and done
   // A write is done three edges after it is taken: one to load the write
   // bus, one for the route units' input stage and one to load their copies.
   logic [1:0] write_wait_q;
+  logic       read_now;
+  logic       read_data_clk;
+
+  assign read_now = access_valid && !access_write;
+
+  psw_clock_gate u_gate_read_data (
+    .clk         (clk),
+    .enable      (read_now),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_read_data <= '0;
+    end else begin
+      access_read_data <= read_value;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_read_data <= '0;
-      access_done      <= 1'b0;
-      write_wait_q     <= '0;
+      access_done  <= 1'b0;
+      write_wait_q <= '0;
     end else begin
       access_done <= 1'b0;
-      if (access_valid && !access_write) begin
-        access_read_data <= read_value;
-        access_done      <= 1'b1;
+      if (read_now) begin
+        access_done <= 1'b1;
       end
       if (write_now) begin
         write_wait_q <= 2'd2;

@@ -10,6 +10,7 @@ module psw_route_unit #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [2:0]       ig_head_valid,
   input  logic [2:0]       ig_head_older,
@@ -83,61 +84,133 @@ module psw_route_unit #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      source_enable        <= 1'b0;
-      secondary_bus        <= '0;
-      subordinate_bus      <= '0;
-      memory_base          <= '0;
-      memory_limit         <= '0;
-      prefetch_base        <= '0;
-      prefetch_limit       <= '0;
-      prefetch_base_upper  <= '0;
-      prefetch_limit_upper <= '0;
+      source_enable <= 1'b0;
     end else if (clear_q) begin
-      source_enable        <= 1'b0;
-      secondary_bus        <= '0;
-      subordinate_bus      <= '0;
-      memory_base          <= '0;
-      memory_limit         <= '0;
-      prefetch_base        <= '0;
-      prefetch_limit       <= '0;
-      prefetch_base_upper  <= '0;
-      prefetch_limit_upper <= '0;
-    end else if (write_valid_q) begin
-      case (write_register_q)
-        4'd1: begin
-          if (write_header_q == 2'(PORT)) begin
-            source_enable <= write_value_q[ENABLE_BIT];
-          end
+      source_enable <= 1'b0;
+    end else if (write_valid_q && write_register_q == 4'd1 && write_header_q == 2'(PORT)) begin
+      source_enable <= write_value_q[ENABLE_BIT];
+    end
+  end
+
+  // Each copied register of each header has a gate of its own, opened by its
+  // write on the bus or by a clear.
+  for (genvar header = 0; header < 4; header++) begin : g_window
+    logic selected;
+    logic bus_range_enable;
+    logic bus_range_clk;
+
+    assign selected         = write_valid_q && (write_header_q == 2'(header));
+    assign bus_range_enable = clear_q || (selected && write_register_q == 4'd6);
+
+    psw_clock_gate u_gate_bus_range (
+      .clk         (clk),
+      .enable      (bus_range_enable),
+      .test_enable (scan_en),
+      .gated_clk   (bus_range_clk)
+    );
+
+    always_ff @(posedge bus_range_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        secondary_bus[header]   <= '0;
+        subordinate_bus[header] <= '0;
+      end else if (clear_q) begin
+        secondary_bus[header]   <= '0;
+        subordinate_bus[header] <= '0;
+      end else begin
+        secondary_bus[header]   <= write_value_q[15:8];
+        subordinate_bus[header] <= write_value_q[23:16];
+      end
+    end
+
+    // Header 0 has no window that routing reads
+    if (header != 0) begin : g_address
+      logic memory_window_enable;
+      logic prefetch_window_enable;
+      logic prefetch_base_upper_enable;
+      logic prefetch_limit_upper_enable;
+      logic memory_window_clk;
+      logic prefetch_window_clk;
+      logic prefetch_base_upper_clk;
+      logic prefetch_limit_upper_clk;
+
+      assign memory_window_enable        = clear_q || (selected && write_register_q == 4'd8);
+      assign prefetch_window_enable      = clear_q || (selected && write_register_q == 4'd9);
+      assign prefetch_base_upper_enable  = clear_q || (selected && write_register_q == 4'd10);
+      assign prefetch_limit_upper_enable = clear_q || (selected && write_register_q == 4'd11);
+
+      psw_clock_gate u_gate_memory_window (
+        .clk         (clk),
+        .enable      (memory_window_enable),
+        .test_enable (scan_en),
+        .gated_clk   (memory_window_clk)
+      );
+
+      always_ff @(posedge memory_window_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          memory_base[header]  <= '0;
+          memory_limit[header] <= '0;
+        end else if (clear_q) begin
+          memory_base[header]  <= '0;
+          memory_limit[header] <= '0;
+        end else begin
+          memory_base[header]  <= write_value_q[15:4];
+          memory_limit[header] <= write_value_q[31:20];
         end
-        4'd6: begin
-          secondary_bus[write_header_q]   <= write_value_q[15:8];
-          subordinate_bus[write_header_q] <= write_value_q[23:16];
+      end
+
+      psw_clock_gate u_gate_prefetch_window (
+        .clk         (clk),
+        .enable      (prefetch_window_enable),
+        .test_enable (scan_en),
+        .gated_clk   (prefetch_window_clk)
+      );
+
+      always_ff @(posedge prefetch_window_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          prefetch_base[header]  <= '0;
+          prefetch_limit[header] <= '0;
+        end else if (clear_q) begin
+          prefetch_base[header]  <= '0;
+          prefetch_limit[header] <= '0;
+        end else begin
+          prefetch_base[header]  <= write_value_q[15:4];
+          prefetch_limit[header] <= write_value_q[31:20];
         end
-        4'd8: begin
-          if (write_header_q != 2'd0) begin
-            memory_base[write_header_q]  <= write_value_q[15:4];
-            memory_limit[write_header_q] <= write_value_q[31:20];
-          end
+      end
+
+      psw_clock_gate u_gate_prefetch_base_upper (
+        .clk         (clk),
+        .enable      (prefetch_base_upper_enable),
+        .test_enable (scan_en),
+        .gated_clk   (prefetch_base_upper_clk)
+      );
+
+      always_ff @(posedge prefetch_base_upper_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          prefetch_base_upper[header] <= '0;
+        end else if (clear_q) begin
+          prefetch_base_upper[header] <= '0;
+        end else begin
+          prefetch_base_upper[header] <= write_value_q;
         end
-        4'd9: begin
-          if (write_header_q != 2'd0) begin
-            prefetch_base[write_header_q]  <= write_value_q[15:4];
-            prefetch_limit[write_header_q] <= write_value_q[31:20];
-          end
+      end
+
+      psw_clock_gate u_gate_prefetch_limit_upper (
+        .clk         (clk),
+        .enable      (prefetch_limit_upper_enable),
+        .test_enable (scan_en),
+        .gated_clk   (prefetch_limit_upper_clk)
+      );
+
+      always_ff @(posedge prefetch_limit_upper_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          prefetch_limit_upper[header] <= '0;
+        end else if (clear_q) begin
+          prefetch_limit_upper[header] <= '0;
+        end else begin
+          prefetch_limit_upper[header] <= write_value_q;
         end
-        4'd10: begin
-          if (write_header_q != 2'd0) begin
-            prefetch_base_upper[write_header_q] <= write_value_q;
-          end
-        end
-        4'd11: begin
-          if (write_header_q != 2'd0) begin
-            prefetch_limit_upper[write_header_q] <= write_value_q;
-          end
-        end
-        default: begin
-        end
-      endcase
+      end
     end
   end
 
@@ -484,26 +557,42 @@ module psw_route_unit #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      routed_current_q      <= '0;
-      sweep_q               <= '0;
-      route_sel             <= '0;
-      routed_dest_q         <= '0;
-      routed_drop_q         <= '0;
-      routed_cfg0_q         <= '0;
-      routed_data_credits_q <= '0;
-      routed_words_q        <= '0;
+      routed_current_q <= '0;
+      sweep_q          <= '0;
+      route_sel        <= '0;
     end else begin
       sweep_q          <= sweep_next;
       route_sel        <= route_sel_next;
       routed_current_q <= current_next;
-      for (int t = 0; t < 3; t++) begin
-        if (decode_write && decode_sel_q == 2'(t)) begin
-          routed_dest_q[t]         <= route_dest;
-          routed_drop_q[t]         <= route_drop;
-          routed_cfg0_q[t]         <= route_cfg0;
-          routed_data_credits_q[t] <= decode_data_credits_q;
-          routed_words_q[t]        <= decode_words_q;
-        end
+    end
+  end
+
+  for (genvar head = 0; head < 3; head++) begin : g_routed
+    logic routed_enable;
+    logic routed_clk;
+
+    assign routed_enable = decode_write && (decode_sel_q == 2'(head));
+
+    psw_clock_gate u_gate_routed_head (
+      .clk         (clk),
+      .enable      (routed_enable),
+      .test_enable (scan_en),
+      .gated_clk   (routed_clk)
+    );
+
+    always_ff @(posedge routed_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        routed_dest_q[head]         <= '0;
+        routed_drop_q[head]         <= 1'b0;
+        routed_cfg0_q[head]         <= 1'b0;
+        routed_data_credits_q[head] <= '0;
+        routed_words_q[head]        <= '0;
+      end else begin
+        routed_dest_q[head]         <= route_dest;
+        routed_drop_q[head]         <= route_drop;
+        routed_cfg0_q[head]         <= route_cfg0;
+        routed_data_credits_q[head] <= decode_data_credits_q;
+        routed_words_q[head]        <= decode_words_q;
       end
     end
   end

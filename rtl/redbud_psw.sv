@@ -448,6 +448,7 @@ module redbud_psw (
   ) u_route0 (
     .clk                (core_clk_root),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .ig_head_valid      (ig_head_valid[0]),
     .ig_head_older      (ig_head_older[0]),
     .ig_head_dw0        (ig_head_dw0[0]),
@@ -477,6 +478,7 @@ module redbud_psw (
   ) u_route1 (
     .clk                (core_clk_root),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .ig_head_valid      (ig_head_valid[1]),
     .ig_head_older      (ig_head_older[1]),
     .ig_head_dw0        (ig_head_dw0[1]),
@@ -506,6 +508,7 @@ module redbud_psw (
   ) u_route2 (
     .clk                (core_clk_root),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .ig_head_valid      (ig_head_valid[2]),
     .ig_head_older      (ig_head_older[2]),
     .ig_head_dw0        (ig_head_dw0[2]),
@@ -535,6 +538,7 @@ module redbud_psw (
   ) u_route3 (
     .clk                (core_clk_root),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .ig_head_valid      (ig_head_valid[3]),
     .ig_head_older      (ig_head_older[3]),
     .ig_head_dw0        (ig_head_dw0[3]),
@@ -680,6 +684,7 @@ module redbud_psw (
   psw_completer u_completer (
     .clk                (core_clk_root),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .local_offer        (local_offer),
     .local_grant        (local_grant),
     .local_ready        (local_ready),
@@ -717,6 +722,7 @@ module redbud_psw (
   psw_config_space u_config_space (
     .clk                (core_clk_root),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .access_valid       (access_valid),
     .access_write       (access_write),
     .access_header      (access_header),
