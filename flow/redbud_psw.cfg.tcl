@@ -46,8 +46,6 @@ set partition_channel  20.0
 set band_height_min    225.0
 set band_utilization   60.0
 set cell_growth        1.18
-# The band that this derivation gave at RTL freeze, kept for every later build
-set frozen_band_height 272.16
 set keepout_size       {300.0 150.0}
 set signal_layers      Metal1-TopMetal1
 set blocked_layers     {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
@@ -136,7 +134,11 @@ set trunk_buffer       sg13g2_buf_16
 set trunk_span         650.0
 set cts_buffers        {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size   8
+set gate_leaf_buffer   sg13g2_buf_8
 set cts_max_skew       0.3
+# Taps are evened out to within half a trunk buffer's delay at slow
+set tap_balance_step   0.13
+set tap_balance_rounds 8
 # In shift each partition's pclk tree hangs on its scan_clk pin. scan_clk reaches the
 # four pins over a trunk of its own, as long as the core_clk trunk less its last
 # level, behind a chain of delay cells. With one cell the PIPE outputs changed up to

@@ -42,6 +42,18 @@ for {set round 0} {$round < 3} {incr round} {
     set input_net [[$driver findITerm A] getNet]
     insert_buffer -net [$input_net getName] -buffer_cell $shift_pad_cell \
       -buffer_name eco_shift_pad_$padded -net_name eco_shift_pad_${padded}_net
+    # The port buffer stands at its pin, so the delay cell goes beside it and the
+    # chain's own driver keeps the long wire, which a delay cell drives too slowly.
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pad [$iterm getInst]
+        $pad setLocation {*}[$driver getLocation]
+        $pad setPlacementStatus PLACED
+        if {[$driver getGroup] ne "NULL" && [$pad getGroup] eq "NULL"} {
+          [$driver getGroup] addInst $pad
+        }
+      }
+    }
     incr padded
   }
 }

@@ -22,7 +22,8 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![dict exists $scan_map [$master getName]]} {
-    if {[$master isSequential]} {
+    # Clock gates hold a latch, and scan_en opens them from their test enable
+    if {[$master isSequential] && [$master getName] ni $clock_gate_cells} {
       lappend others [$inst getName]
     }
     continue

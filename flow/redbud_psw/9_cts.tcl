@@ -83,10 +83,93 @@ foreach bterm [$block getBTerms] {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  # The buffer joins the slice where its pin is, or legalization takes it back to its loads
+  set slice [$block findGroup [slice_at [$buffer getBBox]]]
+  set group [$buffer getGroup]
+  if {$group ne "NULL" && $group ne $slice} {
+    $group removeInst $buffer
+  }
+  if {[$buffer getGroup] eq "NULL"} {
+    $slice addInst $buffer
+  }
   set_dont_touch [get_nets [$net getName]]
   incr moved
 }
 puts "port buffers moved to their pins: $moved"
+assign_slices
+connect_supplies
+detailed_placement
+
+# Clock gates at the leaves
+# The tree builder grows a tree of its own behind each gate when it is given the
+# gate's net, and doesn't balance it against the taps' trees: the gated registers
+# came 0.64 ns behind the others at slow. So each gate is copied once for every
+# leaf cluster of its registers and placed among them, and the copies share the
+# gate's enable and test enable. The kit's only gate is weak, and eight clock pins
+# on it gave a 400 ps clock slew at typical against sign-off's 150 ps, so each
+# copy drives its cluster through one leaf buffer.
+proc cluster_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set ordered [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
+  }} $axis] $sinks]
+  set half [expr {int(ceil([llength $ordered] / double($size) / 2.0)) * $size}]
+  return [concat [cluster_sinks [lrange $ordered 0 [expr {$half - 1}]] $size] \
+    [cluster_sinks [lrange $ordered $half end] $size]]
+}
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_gate_cells} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  set clusters [cluster_sinks $sinks $cts_cluster_size]
+  foreach cluster [lrange $clusters 1 end] {
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$gate_copies"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated_net getName]_copy_$gate_copies"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    $copy setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+  set x 0
+  set y 0
+  foreach iterm [lindex $clusters 0] {
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $inst setLocation [expr {$x / [llength [lindex $clusters 0]]}] [expr {$y / [llength [lindex $clusters 0]]}]
+}
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $clock_gate_cells} {
+    set name "clock_gate_leaf_$gate_buffers"
+    insert_buffer -net [[[$inst findITerm GCLK] getNet] getName] -buffer_cell $gate_leaf_buffer \
+      -buffer_name $name -net_name "${name}_net"
+    incr gate_buffers
+  }
+}
+puts "clock gate copies: $gate_copies, leaf buffers behind the gates: $gate_buffers"
 assign_slices
 connect_supplies
 detailed_placement
@@ -203,23 +286,89 @@ foreach inst $trunk_cells {
 assign_slices
 puts "trunk: [llength $trunk_cells] buffers, [llength $tap_nets] taps, [llength $sinks] sinks"
 
-# Trees under the taps and behind every clock gate
-# With the tap nets named, the builder grows a tree only on the nets it is given, so
-# each gate's output net is named too. The gates themselves are sinks of the taps.
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $clock_gate_cells} {
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} {
-      lappend gated_nets [$net getName]
-    }
-  }
-}
-puts "clock gates: [llength $gated_nets]"
+# Trees under the taps, with the clock gates among their sinks
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] $gated_nets] -buf_list $cts_buffers \
+clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -buf_list $cts_buffers \
   -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 repair_clock_nets
+
+# Taps balanced against each other
+# The builder balances each tap's tree on its own. Taps whose stretch holds clock gates
+# end a gate later, so their registers came up to 0.49 ns behind the other taps' at
+# slow. Buffers of the trunk's kind go in at the head of each early tap's tree, one at
+# a time, until its registers' mean arrival is within half a buffer of the latest tap's.
+proc tap_registers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[dict exists $::register_arrival [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK"
+          && [$master getName] ni $::clock_gate_cells} {
+        lappend found [$inst getName]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc tap_means {} {
+  estimate_parasitics -placement
+  set ::register_arrival [dict create]
+  foreach pin [all_registers -clock [get_clocks $::clock_name] -clock_pins] {
+    dict set ::register_arrival [[sta::sta_to_db_inst [$pin instance]] getName] [get_property $pin arrival_max_rise]
+  }
+  set means [dict create]
+  foreach net $::tap_nets {
+    set arrivals [lmap name [tap_registers $net] {dict get $::register_arrival $name}]
+    if {[llength $arrivals] > 0} {
+      dict set means $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+  }
+  return $means
+}
+set clock_name core_clk
+set tap_delays 0
+for {set round 0} {$round < $tap_balance_rounds} {incr round} {
+  set means [tap_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set early {}
+  dict for {net mean} $means {
+    if {$latest - $mean > $tap_balance_step / 2.0} {
+      lappend early $net
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach net $early {
+    # The trunk cells are kept from repair, so the tap's driver is freed for the insertion
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    $driver setDoNotTouch 0
+    set name "clock_tap_delay_$tap_delays"
+    insert_buffer -net [$net getName] -buffer_cell $trunk_buffer -buffer_name $name -net_name "${name}_net"
+    $driver setDoNotTouch 1
+    incr tap_delays
+  }
+}
+dict for {net mean} [tap_means] {
+  puts [format "tap %s: registers' mean arrival %.3f ns" [$net getName] $mean]
+}
+puts "tap delay buffers: $tap_delays"
 
 assign_slices
 connect_supplies
