@@ -18,6 +18,8 @@ SCAN_SRAMS   := $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.
                 $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                 $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SCAN_FLOP    := sg13g2_sdfrbpq_[12][[:space:]]
+# The clock gate's model, since the kit's needs its latch primitive and the Liberty reader leaves it out
+SCAN_GATE    := tests/models/sg13g2_slgcp_1.sv
 SCAN_LIBERTY := $(SCAN_DIR)/cells/liberty_cells.v
 SCAN_CELLS   := $(SCAN_DIR)/cells/kit_cells.v
 
@@ -45,7 +47,7 @@ scan_flops = $$(( $$(grep -c '$(SCAN_FLOP)' $(1)) + $$(grep -c '^ *psw_port ' $(
 define scan_two_state
 echo '$(1): shift in two states' && mkdir -p $(SCAN_DIR)/$(1) && \
 { verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(3) \
-  --top-module scan_shift_tb -Mdir $(SCAN_DIR)/$(1)/obj $(SCAN_BENCH)/scan_flops.sv $(SCAN_LIBERTY) $(2) $(SCAN_SRAMS) \
+  --top-module scan_shift_tb -Mdir $(SCAN_DIR)/$(1)/obj $(SCAN_BENCH)/scan_flops.sv $(SCAN_GATE) $(SCAN_LIBERTY) $(2) $(SCAN_SRAMS) \
   $(SCAN_BENCH)/scan_shift_tb.sv > $(SCAN_DIR)/$(1)/build.log 2>&1 || { tail -n 20 $(SCAN_DIR)/$(1)/build.log; false; }; } && \
 { $(SCAN_DIR)/$(1)/obj/Vscan_shift_tb +flops=$(4) > $(SCAN_DIR)/$(1)/run.log 2>&1; status=$$?; \
   grep -h '^chain\|^ERROR\|^SCAN' $(SCAN_DIR)/$(1)/run.log; \
@@ -55,7 +57,7 @@ endef
 # $(call scan_four_state,name,netlists,defines,bench,plusargs,pass word): four-state run, kit cells
 define scan_four_state
 echo '$(1): $(4) in four states' && mkdir -p $(SCAN_DIR)/$(1) && \
-printf '%s\n' $(3) $(SCAN_BENCH)/scan_flops.sv $(SCAN_UDPS) $(SCAN_CELLS) $(2) $(SCAN_SRAMS) $(SCAN_BENCH)/$(4).sv > $(SCAN_DIR)/$(1)/files.f && \
+printf '%s\n' $(3) $(SCAN_BENCH)/scan_flops.sv $(SCAN_GATE) $(SCAN_UDPS) $(SCAN_CELLS) $(2) $(SCAN_SRAMS) $(SCAN_BENCH)/$(4).sv > $(SCAN_DIR)/$(1)/files.f && \
 { $(call netlist_sim,$(SCAN_DIR)/$(1)/files.f,$(4),$(5),$(SCAN_DIR)/$(1)/run.log); status=$$?; \
   grep -h '^chain\|^checked\|^ERROR\|^SCAN\|^RESET' $(SCAN_DIR)/$(1)/run.log; \
   test $$status -eq 0 && grep -q '^$(6) PASS' $(SCAN_DIR)/$(1)/run.log; }
