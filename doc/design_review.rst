@@ -134,3 +134,57 @@ R32     A spare group had no delay cell and one buffer, short of what   moderate
 R33     Spares serve no function, against the requirements.             minor     They go into the next release only with the customer's          plan, section Spare cells
                                                                                   agreement.
 ======  ==============================================================  ========  ==============================================================  ====================================
+
+Review of release 2.0
+---------------------
+
+The plan's section Clock gating was reviewed from the requirements and the
+plan alone, before the gated layouts were signed off. Each row gives what
+was done about it and the run that covers it.
+
+======  ==============================================================  ========  ==============================================================  ====================================
+id      failing case                                                    severity  fix                                                             covered by
+======  ==============================================================  ========  ==============================================================  ====================================
+R34     The plan said that release 2.0 keeps release 1.1's function,    serious   The gated RTL is release 1.1's RTL with gates added (the plan   make cosim and make cosim_bad;
+        but equivalence of the gated netlist with its own RTL can't               says so). Each gated module runs beside its release-1.1 form    sign-off bench on the locked bench
+        show it, and the plan didn't say that the gated RTL starts                on random inputs with resets, and every output and shared       of 1.1
+        from release 1.1's.                                                       register is compared at every edge.
+R35     Banks cleared by events (hot reset, link loss, a port reset)    serious   Every gate's enable includes its bank's clear. The              bench reset_core, reset_port,
+        keep stale state behind a closed gate if the enable leaves out            co-simulation asserts resets at random mid-run.                 link_control; make cosim; make
+        the clear.                                                                                                                                reset_x_sim
+R36     The gates' test enables (scan_en) were not said to be           moderate  The function constraints hold scan_en at 0 and the shift        sign-off constrained and slack, both
+        constrained.                                                              constraints at 1 by case analysis, so the test-enable pins are  modes
+                                                                                  static and the gating checks sit on the enables alone.
+R37     How the tree builder treats the gates, and the skew and         serious   In the partition the builder balances the branches behind the   make measure, make top_measure, flat
+        insertion they add, were not set.                                         gates itself. At the top each gate is copied for every leaf     timing (insertion and skew),
+                                                                                  cluster of its registers and drives it through one leaf         sign-off clocks
+                                                                                  buffer, and the taps are evened out afterwards (plan, section
+                                                                                  Clock gating).
+R38     A gate level in the pclk trees could eat the PIPE transmit      serious   The partition's port budgets are met at every corner with the   sign-off slack and clocks of the
+        margin and lengthen the receive hold shortfall.                           gated trees.                                                    partition (port paths), flat timing
+R39     The scan_clk trunk's delay cells were chosen on trees without   moderate  The trunk is kept; shift is signed off on the gated layout.     sign-off slack in shift at the top;
+        gates, so the shift arrivals move.                                                                                                        flat timing in shift
+R40     Hold at the gates' enables, such as those from tx_ready, and    moderate  Sign-off times the gating checks for hold too. The hold         sign-off slack; make measure and
+        the hold-buffer budget were not estimated.                                buffers are measured at each level.                             make top_measure (hold buffers)
+R41     A gate model that drives its clock by a nonblocking assignment  moderate  The RTL instantiates the kit's gate, and the project's          sign-off bench and gatesim; make
+        or a delay would let gated registers sample late.                         two-state model drives the gated clock by a continuous          cosim
+                                                                                  assignment from a latch that is open while the clock is low.
+R42     An enable stuck open or too wide passes wherever D equals Q,    moderate  The co-simulation compares every held register in every cycle,  sign-off mutants at both levels;
+        and one stuck closed passes where the held value is never                 gates closed included. Mutants are drawn on the gated RTL at    make cosim; make credit_return
+        read.                                                                     both levels. The locked bench has no per-gate coverage bins.
+R43     The power estimate and its 5% margin rested on a model, and     moderate  Behind every gate the tree's buffers lie behind the gate, so    sign-off power and goals at both
+        the goals could have come from a built tree.                              they go quiet with it, as the model assumes. Two layouts of     levels
+                                                                                  the gated partition measured 24.4 and 24.2 mW against the
+                                                                                  estimate of 24.6 mW before the goals were set.
+R44     Duties and power come from the whole workload run, idle time    minor     The workload run is the one on which the release's power is     sign-off power (annotated pins)
+        included, and gated nets need their own activity.                         measured. Sign-off annotates every pin from the netlist's own
+                                                                                  simulation.
+R45     The new outline's die, band and pins were not carried through.  moderate  The plan gives the die and the band, and the flow derives       make check_floorplan, make
+                                                                                  pins, grid and supply feed from the outline.                    top_measure (channels), sign-off ir
+                                                                                                                                                  and placement
+R46     The wrapper list left out psw_clock_gate, and the tools'        minor     The plan lists the wrapper. Synthesis keeps every gate it is    gate counts in the synthesis
+        treatment of gates was not stated.                                        given (103 in the partition, 107 of 110 at the top, where       reports; sign-off equiv, rtl and
+                                                                                  three drive only unread flops).                                 crossings
+R47     Some figures did not recompute (83% not 84%, about 1% of SRAM   minor     Corrected in the plan.                                          plan, section Clock gating
+        accesses, the partition's area).
+======  ==============================================================  ========  ==============================================================  ====================================

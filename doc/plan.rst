@@ -43,7 +43,8 @@ redbud_psw  completer                      configuration completions and UR comp
 
 Every SRAM, clock mux and synchronizer stands behind a wrapper module
 (``psw_sram_256x32``, ``psw_sram_512x32``, ``psw_clock_mux``,
-``psw_sync``, ``psw_reset_sync``), so the flow finds them by module name.
+``psw_sync``, ``psw_reset_sync``), and so does every clock gate from
+release 2.0 on (``psw_clock_gate``), so the flow finds them by module name.
 
 Data flow
 ---------
@@ -629,7 +630,8 @@ Clock gating
 ------------
 
 Release 2.0 gates the clocks of both levels for power and keeps release
-1.1's function. Until then every flop took a free-running clock, and
+1.1's function: its RTL is release 1.1's (release 1.0's with the ECO's
+patch applied), with gates added and nothing else changed. Until then every flop took a free-running clock, and
 most of the power went into the clock trees and the flops' clock pins.
 Sign-off measured release 1.1 on the workload run (22.7 us, 2,838 cycles
 of each clock) as follows, in mW:
@@ -642,7 +644,7 @@ redbud_psw, eco1_route_1      201.31  19.63       36.79       1.27           143
 ============================  ======  ==========  ==========  =============  ======
 
 The top's macros are its four partitions. In the partition the clock
-tree and the flops draw 84% of the power, and at the top 98% of what the
+tree and the flops draw 83% of the power, and at the top 98% of what the
 top's own cells draw.
 
 Register banks
@@ -707,7 +709,13 @@ free-running clock:
   power goals below are met without them;
 - in the partition, the freed-space counters of the ingress read side
   (39 bits on six enables) and the replay cursor (23 bits), whose
-  enables are deep.
+  enables are deep;
+- at the top, the route units' offer and pop-spacing registers (about
+  170 bits) and the completer's offer (20 bits), whose enables wait on a
+  grant from across the band, and the egress arbiters' counts (316 bits),
+  whose function the arbiter check proves against the frozen arbiter on
+  one clock. A gated trial passed the arbiter's co-simulation, but its
+  proof did not reach the check's bound within 20 minutes.
 
 Each gate is ``psw_clock_gate``, the kit's latch-based gate with a test
 enable. Its test enable is the level's ``scan_en``, so every gate is open
@@ -736,6 +744,23 @@ registers' (through the LCRC compare) and six framer and flow-control
 enables that use the ``tx_ready`` pin. At synthesis the worst of them had
 2.66 ns to spare.
 
+Clock trees through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the partition the tree builder starts at each clock pin and balances the
+branches behind the gates against the rest itself. At the top it is given
+the trunk's taps, and then grows a separate tree behind any gate net that
+it is also given, without balancing the two. There the gated registers came
+0.64 ns behind the others at slow. So the top's flow copies each gate once
+for every leaf cluster of eight of its registers, places each copy among
+its cluster, and has it drive the cluster through one leaf buffer, since
+the kit's only gate is weak. The copies share the gate's enable and test
+enable, and the tap trees take them as sinks. Taps whose stretch holds
+gates then end later than the others, so buffers of the trunk's kind go in
+at the head of each early tap's tree until every tap's registers arrive
+within half a buffer of the latest tap's. The gate level adds about 0.2 ns
+at slow, well inside the 2.7 ns and 5.1 ns insertion limits.
+
 SRAM enables
 ~~~~~~~~~~~~
 
@@ -754,9 +779,9 @@ The header reads are the prefetch of header word 3 for a queue head that
 turns out to have a 3-DW header, and the replay reads are the slots that
 turn out to hold a short TLP's LCRC or END word. Both are issued before
 the length that rules them out is known, so holding them back would cost
-the head fetch or the framer a cycle. Together they are under 1% of the
-SRAM accesses, worth about 0.03 mW of a partition's 4.64 mW of SRAM power,
-so release 2.0 keeps them.
+the head fetch or the framer a cycle. Together they are 2.12% of cycles against 201.7% of cycles with an
+access, so about 1% of the accesses, worth about 0.05 mW of a partition's
+4.64 mW of SRAM power, and release 2.0 keeps them.
 
 Expected power and goals
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -798,5 +823,14 @@ below the 52% target, so the outline is derived again as in section
 Partition outline. The routed cells of a first outline of its own took
 388,601 um2, 1.156 times the synthesized cells with scan growth, and at
 52% that gives a core of 1,229.76 by 1,232.28 um and a partition of
-1,236.48 by 1,239.84 um (1,533,049 um2). The die, the pins, the grid and
-the supply feed follow from it as before.
+1,236.48 by 1,239.84 um (1,533,037 um2).
+
+The die follows as before. Four partitions and three channels of 20.16 um
+make a core 5,006.40 um wide. The top's own cells, 534,050 um2
+synthesized with 101,127 um2 of scan growth and the same allowance of 1.18
+for the tree and repair, need a band of 258.5 um at 60%, which rounds to
+260.82 um, 11.34 um lower than release 1.1's. With margins the die is
+5,013.12 by 1,519.56 um (7,617,628 um2), 65.28 um narrower and 26.46 um
+lower than release 1.1's. The pin placement, the grid and the straps'
+feed points are derived from the outline by the flow's own scripts, so
+they follow it, and so does the static drop.
