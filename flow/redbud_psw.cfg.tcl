@@ -46,6 +46,8 @@ set partition_channel  20.0
 set band_height_min    225.0
 set band_utilization   60.0
 set cell_growth        1.18
+# The band that this derivation gave for release 2.0, kept for every later build
+set frozen_band_height 260.82
 set keepout_size       {300.0 150.0}
 set signal_layers      Metal1-TopMetal1
 set blocked_layers     {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}

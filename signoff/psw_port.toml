@@ -207,10 +207,6 @@ sources.VDD = [
   ["TopMetal1", 357.16, 1178.66], ["TopMetal1", 432.76, 1178.66], ["TopMetal1", 508.36, 1178.66], ["TopMetal1", 583.96, 1178.66],
   ["TopMetal1", 659.56, 1178.66], ["TopMetal1", 735.16, 1178.66], ["TopMetal1", 810.76, 1178.66], ["TopMetal1", 886.36, 1178.66],
   ["TopMetal1", 961.96, 1178.66], ["TopMetal1", 1037.56, 1178.66], ["TopMetal1", 1113.16, 1178.66], ["TopMetal1", 1188.76, 1178.66],
-  ["TopMetal1", 54.76, 1238.66], ["TopMetal1", 130.36, 1238.66], ["TopMetal1", 205.96, 1238.66], ["TopMetal1", 281.56, 1238.66],
-  ["TopMetal1", 357.16, 1238.66], ["TopMetal1", 432.76, 1238.66], ["TopMetal1", 508.36, 1238.66], ["TopMetal1", 583.96, 1238.66],
-  ["TopMetal1", 659.56, 1238.66], ["TopMetal1", 735.16, 1238.66], ["TopMetal1", 810.76, 1238.66], ["TopMetal1", 886.36, 1238.66],
-  ["TopMetal1", 961.96, 1238.66], ["TopMetal1", 1037.56, 1238.66], ["TopMetal1", 1113.16, 1238.66], ["TopMetal1", 1188.76, 1238.66],
 ]
 sources.VSS = [
   ["TopMetal1", 16.96, 8.66], ["TopMetal1", 92.56, 8.66], ["TopMetal1", 168.16, 8.66], ["TopMetal1", 243.76, 8.66],

@@ -89,13 +89,13 @@ sources.VDD = [
   ["TopMetal2", 3.36, 713.78], ["TopMetal2", 3.36, 773.78], ["TopMetal2", 3.36, 833.78], ["TopMetal2", 3.36, 893.78],
   ["TopMetal2", 3.36, 953.78], ["TopMetal2", 3.36, 1013.78], ["TopMetal2", 3.36, 1073.78], ["TopMetal2", 3.36, 1133.78],
   ["TopMetal2", 3.36, 1193.78], ["TopMetal2", 3.36, 1253.78], ["TopMetal2", 3.36, 1313.78], ["TopMetal2", 3.36, 1373.78],
-  ["TopMetal2", 3.36, 1433.78], ["TopMetal2", 3.36, 1493.78], ["TopMetal2", 5075.04, 6.00], ["TopMetal2", 5075.04, 53.78],
-  ["TopMetal2", 5075.04, 113.78], ["TopMetal2", 5075.04, 173.78], ["TopMetal2", 5075.04, 233.78], ["TopMetal2", 5075.04, 293.78],
-  ["TopMetal2", 5075.04, 353.78], ["TopMetal2", 5075.04, 413.78], ["TopMetal2", 5075.04, 473.78], ["TopMetal2", 5075.04, 533.78],
-  ["TopMetal2", 5075.04, 593.78], ["TopMetal2", 5075.04, 653.78], ["TopMetal2", 5075.04, 713.78], ["TopMetal2", 5075.04, 773.78],
-  ["TopMetal2", 5075.04, 833.78], ["TopMetal2", 5075.04, 893.78], ["TopMetal2", 5075.04, 953.78], ["TopMetal2", 5075.04, 1013.78],
-  ["TopMetal2", 5075.04, 1073.78], ["TopMetal2", 5075.04, 1133.78], ["TopMetal2", 5075.04, 1193.78], ["TopMetal2", 5075.04, 1253.78],
-  ["TopMetal2", 5075.04, 1313.78], ["TopMetal2", 5075.04, 1373.78],
+  ["TopMetal2", 3.36, 1433.78], ["TopMetal2", 3.36, 1493.78], ["TopMetal2", 5009.76, 6.00], ["TopMetal2", 5009.76, 53.78],
+  ["TopMetal2", 5009.76, 113.78], ["TopMetal2", 5009.76, 173.78], ["TopMetal2", 5009.76, 233.78], ["TopMetal2", 5009.76, 293.78],
+  ["TopMetal2", 5009.76, 353.78], ["TopMetal2", 5009.76, 413.78], ["TopMetal2", 5009.76, 473.78], ["TopMetal2", 5009.76, 533.78],
+  ["TopMetal2", 5009.76, 593.78], ["TopMetal2", 5009.76, 653.78], ["TopMetal2", 5009.76, 713.78], ["TopMetal2", 5009.76, 773.78],
+  ["TopMetal2", 5009.76, 833.78], ["TopMetal2", 5009.76, 893.78], ["TopMetal2", 5009.76, 953.78], ["TopMetal2", 5009.76, 1013.78],
+  ["TopMetal2", 5009.76, 1073.78], ["TopMetal2", 5009.76, 1133.78], ["TopMetal2", 5009.76, 1193.78], ["TopMetal2", 5009.76, 1253.78],
+  ["TopMetal2", 5009.76, 1313.78],
 ]
 sources.VSS = [
   ["TopMetal2", 3.36, 10.00], ["TopMetal2", 3.36, 23.78], ["TopMetal2", 3.36, 83.78], ["TopMetal2", 3.36, 143.78],
@@ -104,11 +104,11 @@ sources.VSS = [
   ["TopMetal2", 3.36, 683.78], ["TopMetal2", 3.36, 743.78], ["TopMetal2", 3.36, 803.78], ["TopMetal2", 3.36, 863.78],
   ["TopMetal2", 3.36, 923.78], ["TopMetal2", 3.36, 983.78], ["TopMetal2", 3.36, 1043.78], ["TopMetal2", 3.36, 1103.78],
   ["TopMetal2", 3.36, 1163.78], ["TopMetal2", 3.36, 1223.78], ["TopMetal2", 3.36, 1283.78], ["TopMetal2", 3.36, 1343.78],
-  ["TopMetal2", 3.36, 1403.78], ["TopMetal2", 3.36, 1463.78], ["TopMetal2", 3.36, 1523.78], ["TopMetal2", 5075.04, 10.00],
-  ["TopMetal2", 5075.04, 23.78], ["TopMetal2", 5075.04, 83.78], ["TopMetal2", 5075.04, 143.78], ["TopMetal2", 5075.04, 203.78],
-  ["TopMetal2", 5075.04, 263.78], ["TopMetal2", 5075.04, 323.78], ["TopMetal2", 5075.04, 383.78], ["TopMetal2", 5075.04, 443.78],
-  ["TopMetal2", 5075.04, 503.78], ["TopMetal2", 5075.04, 563.78], ["TopMetal2", 5075.04, 623.78], ["TopMetal2", 5075.04, 683.78],
-  ["TopMetal2", 5075.04, 743.78], ["TopMetal2", 5075.04, 803.78], ["TopMetal2", 5075.04, 863.78], ["TopMetal2", 5075.04, 923.78],
-  ["TopMetal2", 5075.04, 983.78], ["TopMetal2", 5075.04, 1043.78], ["TopMetal2", 5075.04, 1103.78], ["TopMetal2", 5075.04, 1163.78],
-  ["TopMetal2", 5075.04, 1223.78], ["TopMetal2", 5075.04, 1283.78], ["TopMetal2", 5075.04, 1343.78],
+  ["TopMetal2", 3.36, 1403.78], ["TopMetal2", 3.36, 1463.78], ["TopMetal2", 5009.76, 10.00], ["TopMetal2", 5009.76, 23.78],
+  ["TopMetal2", 5009.76, 83.78], ["TopMetal2", 5009.76, 143.78], ["TopMetal2", 5009.76, 203.78], ["TopMetal2", 5009.76, 263.78],
+  ["TopMetal2", 5009.76, 323.78], ["TopMetal2", 5009.76, 383.78], ["TopMetal2", 5009.76, 443.78], ["TopMetal2", 5009.76, 503.78],
+  ["TopMetal2", 5009.76, 563.78], ["TopMetal2", 5009.76, 623.78], ["TopMetal2", 5009.76, 683.78], ["TopMetal2", 5009.76, 743.78],
+  ["TopMetal2", 5009.76, 803.78], ["TopMetal2", 5009.76, 863.78], ["TopMetal2", 5009.76, 923.78], ["TopMetal2", 5009.76, 983.78],
+  ["TopMetal2", 5009.76, 1043.78], ["TopMetal2", 5009.76, 1103.78], ["TopMetal2", 5009.76, 1163.78], ["TopMetal2", 5009.76, 1223.78],
+  ["TopMetal2", 5009.76, 1283.78], ["TopMetal2", 5009.76, 1343.78],
 ]
