@@ -191,3 +191,4 @@ TOP_SIGNOFF_DIR ?= $(BUILD)/signoff_redbud_psw
 -include tests/arbiter/arbiter.mk
 -include tests/index/index_check.mk
 -include flow/gating.mk
+-include tests/gating/gating.mk
