@@ -761,6 +761,49 @@ at the head of each early tap's tree until every tap's registers arrive
 within half a buffer of the latest tap's. The gate level adds about 0.2 ns
 at slow, well inside the 2.7 ns and 5.1 ns insertion limits.
 
+Checking the gated RTL
+~~~~~~~~~~~~~~~~~~~~~~
+
+A gated bank must hold in every cycle what its ungated form held. ``make
+cosim`` checks this for all eleven gated modules by random
+co-simulation. Each module runs beside its release 1.1 copy (taken from
+commit e150a50 and renamed ``MODULE_released``) on the same inputs, and
+one picosecond after every clock edge we compare every output and every
+register that both copies assign. The top testbench holds the four route
+units, the configuration space and the completer on core_clk. The port
+testbench holds the eight gated modules of the partition, wired as in
+``psw_port``, with pclk drifting against core_clk. A module's inputs from
+its neighbours come from the released neighbours, and for stretches of a
+few thousand cycles from random values, so every module also sees inputs
+that its neighbours would never send. Each reset and clear term is
+asserted at random times. A counter bound into every ``psw_clock_gate``
+records how many cycles the gate was open and how many it was closed.
+
+The report passes only when every run exits with status 0 and prints
+``COSIM PASS``, no value differs, and every gate has been open and closed
+at least once. A missing log, a line that it cannot read, a crash and a
+time-out are all failures. ``make cosim_bad`` shows it failing on eight
+bad cases, each for its own reason: a credit ring gate without its clear
+term, a prefetch window gate opened by the wrong register, the egress
+writer's commit gate held open, a foreign line in the log, a run too
+short to open the gates, a run that times out, a run killed before its
+end, and a missing run.
+
+Over seeds 1 to 3, with 1,000,000 cycles in each run, no value differed:
+
+==========  =======  =====  =============  ==========  ===================  =====================
+level       modules  gates  compares       mismatches  fewest open cycles   fewest closed cycles
+==========  =======  =====  =============  ==========  ===================  =====================
+redbud_psw  6        110    1,101,000,000  0           2,077 (completer)    832,787
+psw_port    8        103    1,521,161,235  0           429 (ingress write)  787,441
+==========  =======  =====  =============  ==========  ===================  =====================
+
+The cycles are those of core_clk at the top and of pclk in the partition.
+The runs are in two states and hold ``scan_en`` low, so they check
+neither unknown values nor the gates in shift. The four-state netlist
+simulations of reset and scan shift cover those. The stimulus is not
+legal traffic, so the modules' own assertions are left off.
+
 SRAM enables
 ~~~~~~~~~~~~
 
