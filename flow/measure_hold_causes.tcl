@@ -34,6 +34,7 @@ set scan_data_pins  {SCD scan_in*}
 set pipe_receive    {^(p[0-9]+_)?(rx_.*|tx_ready)$}
 set partition_faces {^(ig|eg|fc|cfg)_}
 set scan_ports      {^scan_(in|out)(\[|$)}
+set pipe_transmit   {^p[0-9]+_tx_data}
 
 proc is_buffer {inst} {
   set master [[$inst getMaster] getName]
@@ -284,11 +285,11 @@ proc cause_of {inst} {
   }
   if {[string match eco_shift_pad_* $name]} {
     foreach load $loads {
-      if {[lindex $load 0] ne "port" || ![regexp $::scan_ports [lindex $load 2]]} {
+      if {[lindex $load 0] ne "port" || !([regexp $::scan_ports [lindex $load 2]] || [regexp $::pipe_transmit [lindex $load 2]])} {
         return ""
       }
     }
-    return "ECO pads before late scan outputs"
+    return "ECO pads before outputs late in shift"
   }
 
   set sources [through_logic [list $source] 1]
@@ -362,7 +363,7 @@ set causes {
   "scan ports in shift"
   "scan_clk trunk delay"
   "ECO useful skew on clock leaves"
-  "ECO pads before late scan outputs"
+  "ECO pads before outputs late in shift"
   "other logic"
 }
 set main_causes 4
