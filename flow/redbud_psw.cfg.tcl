@@ -141,6 +141,14 @@ set cts_max_skew       0.3
 # Taps are evened out to within half a trunk buffer's delay at slow
 set tap_balance_step   0.13
 set tap_balance_rounds 8
+# Registers whose clock comes later, each leaf net's share behind a chain of buffers.
+# A stage is about 0.09 to 0.11 ns at slow and 0.05 ns at fast. With three stages the
+# flow's final timing still missed by 0.055 ns at these registers, with 0.36 ns of hold
+# at fast at their D pins and 2.35 ns of setup at slow from their Q pins; five stages
+# take about 0.2 ns more of each.
+set useful_skew_registers {u_credit_xbar.g_route\[2\].g_egress\[0\].g_copy.status_q* u_credit_xbar.g_route\[3\].g_egress\[0\].g_copy.status_q*}
+set useful_skew_buffer   sg13g2_buf_2
+set useful_skew_stages   5
 # In shift each partition's pclk tree hangs on its scan_clk pin. scan_clk reaches the
 # four pins over a trunk of its own, as long as the core_clk trunk less its last
 # level, behind a chain of delay cells. With one cell the PIPE outputs changed up to
