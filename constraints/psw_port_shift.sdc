@@ -33,18 +33,23 @@ set_output_delay {*}$tester -max 16.0 [all_outputs]
 # Liberty checks hold at D whatever SCE is. Without this, each first stage fed from the
 # core_clk tree needs hold buffers for the pclk tree's later arrival, in shift alone.
 # The SDC stops where a pin is not proved, and on a netlist without scan flops.
-source [file join [file dirname [info script]] sync_first_stages.tcl]
-set sync_proof [sync_first_stage_proof {*stage1*}]
-if {[llength [dict get $sync_proof unproved]] > 0 || [llength [dict get $sync_proof proved]] == 0} {
-  error "synchronizer first stages not held by scan_en: [lrange [dict get $sync_proof unproved] 0 2]"
-}
-# A first stage fed straight from a pin (link_up, link_training) keeps its hold check,
-# which the tester's 2.0 ns hold meets, so that every input timed for setup is timed
-# for hold too.
-set sync_hold_pins {}
-foreach pin [dict get $sync_proof proved] {
-  if {![fed_from_port [get_pins $pin]]} {
-    lappend sync_hold_pins $pin
+# The hand-off model check reads this file on a shell around the partition's timing
+# model, which holds no register: the first stages are inside the model, written with
+# these exceptions, so there the shell sets timing_model_shell and the section is left out.
+if {![info exists ::timing_model_shell]} {
+  source [file join [file dirname [info script]] sync_first_stages.tcl]
+  set sync_proof [sync_first_stage_proof {*stage1*}]
+  if {[llength [dict get $sync_proof unproved]] > 0 || [llength [dict get $sync_proof proved]] == 0} {
+    error "synchronizer first stages not held by scan_en: [lrange [dict get $sync_proof unproved] 0 2]"
   }
+  # A first stage fed straight from a pin (link_up, link_training) keeps its hold check,
+  # which the tester's 2.0 ns hold meets, so that every input timed for setup is timed
+  # for hold too.
+  set sync_hold_pins {}
+  foreach pin [dict get $sync_proof proved] {
+    if {![fed_from_port [get_pins $pin]]} {
+      lappend sync_hold_pins $pin
+    }
+  }
+  set_false_path -hold -to [get_pins $sync_hold_pins]
 }
-set_false_path -hold -to [get_pins $sync_hold_pins]

@@ -77,6 +77,11 @@ if {$side eq "model"} {
 # Neither sets clock_tree_built, so the shift constraints time the tester against the scan_clk
 # pin and not against a register near the mean arrival. The model holds no register to take
 # as reference, and the reference's arrival would move both sides alike.
+# On the model side the partition's shift constraints leave out their synchronizer section,
+# whose proof needs the registers that the model holds inside.
+if {$side eq "model"} {
+  set ::timing_model_shell 1
+}
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
