@@ -142,13 +142,16 @@ set cts_max_skew       0.3
 set tap_balance_step   0.13
 set tap_balance_rounds 8
 # Registers whose clock comes later, each leaf net's share behind a chain of buffers.
-# A stage is about 0.09 to 0.11 ns at slow and 0.05 ns at fast. With three stages the
-# flow's final timing still missed by 0.055 ns at these registers, with 0.36 ns of hold
-# at fast at their D pins and 2.35 ns of setup at slow from their Q pins; five stages
-# take about 0.2 ns more of each.
+# A stage is about 0.1 ns at slow. Five stages put these registers 0.69 ns behind the
+# earliest core_clk register in flat timing, past the 0.6 ns skew limit, so three stay.
 set useful_skew_registers {u_credit_xbar.g_route\[2\].g_egress\[0\].g_copy.status_q* u_credit_xbar.g_route\[3\].g_egress\[0\].g_copy.status_q*}
 set useful_skew_buffer   sg13g2_buf_2
-set useful_skew_stages   5
+set useful_skew_stages   3
+# Registers that launch that path, each one leaf buffer ahead of its tree (about
+# 0.15 ns). The net ahead of their leaf buffer drives five leaf buffers, so three
+# registers fill it to the fanout limit, and commit_type_q[0] stays.
+set early_clock_registers {u_arbiter0.commit_q* u_arbiter0.commit_type_q\[1\]* u_arbiter0.commit_type_q\[2\]*}
+set clock_max_fanout     8
 # In shift each partition's pclk tree hangs on its scan_clk pin. scan_clk reaches the
 # four pins over a trunk of its own, as long as the core_clk trunk less its last
 # level, behind a chain of delay cells. With one cell the PIPE outputs changed up to
@@ -174,6 +177,10 @@ set setup_margin       0.05
 # than once extracted, and sign-off's maximum RC is 1.12 times nominal, so repair
 # there keeps 1 ns in hand.
 set route_setup_margin 1.0
+# The repair does not go far for a miss of over 4 % of the period, and with the 1 ns
+# margin the long credit status paths stopped 0.8 ns short of it, 0.2 ns past the clock.
+# A second pass toward a margin it can reach took them from -0.12 to +0.08 ns once routed.
+set route_setup_margin_second 0.5
 set hold_margin        0.05
 # The ECO on the routed database repairs on each corner's extraction as sign-off makes
 # it, and keeps 0.15 ns for the nets that it routes again.

@@ -16,6 +16,7 @@ global_route -allow_congestion -verbose
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin_second
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
 
 assign_slices

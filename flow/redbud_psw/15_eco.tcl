@@ -28,33 +28,8 @@ foreach pin [get_pins -hierarchical -filter "direction == output"] {
     lappend drivers [get_full_name [get_cells -of_objects $pin]]
   }
 }
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-foreach line [split [sta::redirect_string_end] "\n"] {
-  if {[regexp {^(\S+)/\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> driver]} {
-    lappend drivers $driver
-  }
-}
-
-set upsized 0
-foreach driver [lsort -unique $drivers] {
-  set inst [[ord::get_db_block] findInst $driver]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
-    continue
-  }
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*)_(\d+)$} $master -> base drive]} {
-    continue
-  }
-  foreach stronger {2 4 8} {
-    if {$stronger > $drive && [[ord::get_db] findMaster ${base}_$stronger] ne "NULL"} {
-      replace_cell [$inst getName] ${base}_$stronger
-      incr upsized
-      break
-    }
-  }
-}
-puts "eco: $upsized drivers upsized for slew or load"
+lappend drivers {*}[load_violators]
+puts "eco: [upsize_drivers $drivers] drivers upsized for slew or load"
 repair_timing -setup -setup_margin $eco_setup_margin
 
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit

@@ -49,8 +49,15 @@ for {set round 0} {$round < 3} {incr round} {
         set pad [$iterm getInst]
         $pad setLocation {*}[$driver getLocation]
         $pad setPlacementStatus PLACED
-        if {[$driver getGroup] ne "NULL" && [$pad getGroup] eq "NULL"} {
-          [$driver getGroup] addInst $pad
+        # The new cell may take the group of the chain's driver, whose region can lie
+        # a millimetre away, and legalizing would then pull it there.
+        if {[$pad getGroup] ne [$driver getGroup]} {
+          if {[$pad getGroup] ne "NULL"} {
+            [$pad getGroup] removeInst $pad
+          }
+          if {[$driver getGroup] ne "NULL"} {
+            [$driver getGroup] addInst $pad
+          }
         }
       }
     }
@@ -58,6 +65,11 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 puts "eco: $padded delay cells ahead of output port buffers"
+
+# Load in shift
+# The scan outputs' multiplexers in the band drive 1.4 mm to the west pins, and their
+# nets carry data only in shift, so the function ECO never sees their load.
+puts "eco: [upsize_drivers [load_violators]] drivers upsized for load in shift"
 # The hold repair inserts buffers even where nothing misses, so it runs only on a miss.
 if {[sta::format_time [sta::worst_slack_cmd min] 4] < 0} {
   repair_timing -hold -hold_margin $shift_eco_hold_margin -max_buffer_percent $hold_buffer_limit

@@ -398,6 +398,27 @@ dict for {net loads} $skew_loads {
 }
 puts "useful skew: [dict size $skew_loads] leaf nets, [llength $skew_buffers] buffers"
 
+# The same path from its launching end: port 0's commit registers take their clock from
+# the net ahead of their leaf buffer. Their own inputs have over 1.5 ns of setup to spare.
+set early_count 0
+foreach pattern $early_clock_registers {
+  foreach cell [get_cells -quiet $pattern] {
+    set iterm [[$block findInst [get_full_name $cell]] findITerm CLK]
+    set leaf [[$iterm getNet] getFirstOutput]
+    set parent [[[$leaf getInst] findITerm A] getNet]
+    if {[llength [$parent getITerms]] - 1 >= $clock_max_fanout} {
+      error "[$parent getName] already drives $clock_max_fanout pins"
+    }
+    $iterm disconnect
+    $iterm connect $parent
+    incr early_count
+  }
+}
+if {$early_count == 0} {
+  error "no register matches early_clock_registers"
+}
+puts "early clock: $early_count registers one leaf buffer ahead"
+
 assign_slices
 connect_supplies
 detailed_placement

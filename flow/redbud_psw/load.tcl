@@ -333,3 +333,39 @@ proc eco_start {} {
   }
   global_route -start_incremental
 }
+
+# Drivers past their capacitance limit in the constraints read by the stage
+proc load_violators {} {
+  set drivers {}
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^(\S+)/\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> driver]} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+
+# Each driver to its next stronger size where the library has one; returns the count
+proc upsize_drivers {drivers} {
+  set upsized 0
+  foreach driver [lsort -unique $drivers] {
+    set inst [[ord::get_db_block] findInst $driver]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_(\d+)$} $master -> base drive]} {
+      continue
+    }
+    foreach stronger {2 4 8} {
+      if {$stronger > $drive && [[ord::get_db] findMaster ${base}_$stronger] ne "NULL"} {
+        replace_cell [$inst getName] ${base}_$stronger
+        incr upsized
+        break
+      }
+    }
+  }
+  return $upsized
+}
