@@ -1,32 +1,32 @@
 name,figure,value
 psw_port,bench_line_rate_pct,100
-psw_port,cell_area_um2,409207
-psw_port,core_area_um2,1.55436e+06
-psw_port,die_area_um2,1.57221e+06
-psw_port,excepted_endpoints,408
-psw_port,exceptions,14
-psw_port,hold_slack_ns,0.065831
+psw_port,cell_area_um2,386914
+psw_port,core_area_um2,1.51541e+06
+psw_port,die_area_um2,1.53304e+06
+psw_port,excepted_endpoints,505
+psw_port,exceptions,15
+psw_port,hold_slack_ns,0.070856
 psw_port,max_delays_ns,12
 psw_port,period_ns,8
-psw_port,power_mw,35.9036
-psw_port,setup_slack_ns,0.411292
-psw_port,synth_cells,16913
-psw_port,timed_endpoints,23652
-psw_port,wire_length_um,1.42067e+06
+psw_port,power_mw,24.1945
+psw_port,setup_slack_ns,0.692583
+psw_port,synth_cells,13464
+psw_port,timed_endpoints,23783
+psw_port,wire_length_um,1.37282e+06
 redbud_psw,bench_line_rate_pct,100
-redbud_psw,cell_area_um2,789012
-redbud_psw,core_area_um2,7.80258e+06
-redbud_psw,die_area_um2,7.85131e+06
-redbud_psw,excepted_endpoints,1568
+redbud_psw,cell_area_um2,751933
+redbud_psw,core_area_um2,7.56968e+06
+redbud_psw,die_area_um2,7.61774e+06
+redbud_psw,excepted_endpoints,1550
 redbud_psw,exceptions,20
-redbud_psw,hold_slack_ns,0.091034
+redbud_psw,hold_slack_ns,0.066873
 redbud_psw,max_delays_ns,48
 redbud_psw,period_ns,8
-redbud_psw,power_mw,201.154
-redbud_psw,setup_slack_ns,0.612046
-redbud_psw,synth_cells,33500
-redbud_psw,timed_endpoints,42904
-redbud_psw,wire_length_um,3.72126e+06
+redbud_psw,power_mw,137.266
+redbud_psw,setup_slack_ns,0.425025
+redbud_psw,synth_cells,27330
+redbud_psw,timed_endpoints,43601
+redbud_psw,wire_length_um,3.57567e+06
 redbud_psw_eco1,bench_line_rate_pct,100
 redbud_psw_eco1,cell_area_um2,792265
 redbud_psw_eco1,core_area_um2,7.80258e+06
