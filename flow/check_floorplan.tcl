@@ -452,7 +452,15 @@ foreach {clock chains} $scan_domains {
 }
 
 # Scan enable tree
+# It holds every flop's SCE and every clock gate's test enable, which opens the gate in shift.
 set enable_loads 0
+set gate_loads 0
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $clock_gate_cells} {
+    incr gates
+  }
+}
 set widest 0
 set pending [list [[$block findBTerm $scan_enable_port] getNet]]
 while {[llength $pending] > 0} {
@@ -468,18 +476,26 @@ while {[llength $pending] > 0} {
     set output [repeater_output $inst]
     if {$output ne ""} {
       lappend pending [$output getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "SCE" && [[$inst getMaster] getName] in $clock_gate_cells} {
+      incr gate_loads
     } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
       incr enable_loads
     }
   }
   set widest [expr {max($widest, $fanout)}]
 }
+set enable_faults $faults
 if {$enable_loads != [dict size $on_chain]} {
   fail scan_en "reaches $enable_loads of [dict size $on_chain] flops"
-} elseif {$widest > $scan_buffer_fanout} {
+}
+if {$gate_loads != $gates} {
+  fail scan_en "reaches $gate_loads of $gates clock gates"
+}
+if {$widest > $scan_buffer_fanout} {
   fail scan_en "a net of the tree drives $widest loads, over $scan_buffer_fanout"
-} else {
-  pass scan_en "buffer tree to $enable_loads flops, at most $widest loads a net"
+}
+if {$faults == $enable_faults} {
+  pass scan_en "buffer tree to $enable_loads flops and $gate_loads clock gates, at most $widest loads a net"
 }
 
 if {$faults > 0} {

@@ -68,4 +68,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A clock gate whose test enable has left the scan_en tree
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $clock_gate_cells} {
+    [$inst findITerm SCE] disconnect
+    break
+  }
+}
+
 write_def $::env(BAD_DEF)
