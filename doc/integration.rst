@@ -7,44 +7,59 @@ placed, routed and merged into its GDS, so the chip places a single
 rectangle. Its south edge faces the four PHYs and its west edge faces the
 chip's core clock, reset, scan and sideband sources.
 
-Figures come from commit ba4c81f, runs top_route_4 and partition_route_4,
-whose whole sign-off runs both ended SIGNOFF PASS (30 checks each). Rows
-marked "flat" were measured by us on those runs' netlists with each level's
-own sign-off extraction, and the pin and strap figures were read from the
-top's final DEF (section Measuring scripts).
+This page describes release 2.0, which puts clock gates into the RTL of
+both levels and keeps release 1.1's function and ports. Its figures come
+from runs top_route_5 and partition_route_6 on commit eabbd41, whose
+partition layout is that of commit c959c13. Both whole sign-off runs ended
+SIGNOFF PASS with 30 checks, the partition's under ``--release``. Rows
+marked "flat" were measured by ``make flat_timing`` on those runs'
+netlists with each level's own sign-off extraction, and the pin and strap
+figures were read from the top's final DEF (section Measuring scripts).
 
-Release 1.1 (commit 6fe9b01, run eco1_route_1) is the same block with one
-ECO on the top. A configuration request with a 4-DW header is now
-discarded as malformed (interface, section Malformed configuration
-requests), and 57 west-edge scan and link pins have a buffer beside them.
-Outline, pins, supply, clock tree and partitions are release 1.0's, and
-the ECO's sign-off holds them so (``[frozen]``). Its own figures that
-differ from release 1.0's are in the README's table and in the ECO's run
-record: setup at slow +0.561 ns, hold at fast +0.093 ns, IR drop 0.75%,
-flat timing unchanged. The hand-off views of ``make handoff`` are release
-1.1's.
+Release 1.1 (commit 6fe9b01, run eco1_route_1) was release 1.0 with one
+ECO on the top. A configuration request with a 4-DW header is discarded as
+malformed (interface, section Malformed configuration requests), and the
+west-edge scan and link pins got a buffer beside them. Release 2.0 keeps
+both. The gates are inside the block and need nothing from the chip, but
+the smaller outline moves every pin, the keep-out and the straps. For the
+chip these figures change:
+
+=========================================  ==============================  ==============================
+figure                                     release 1.1, eco1_route_1       release 2.0, top_route_5
+=========================================  ==============================  ==============================
+block (um)                                 5,078.40 x 1,546.02             5,013.12 x 1,519.56
+keep-out, x (um)                           4,778.40 to 5,078.40            4,713.12 to 5,013.12
+keep-out, y (um)                           1,396.02 to 1,546.02            1,369.56 to 1,519.56
+west pins, y (um)                          1,294.02 to 1,525.86            1,278.90 to 1,499.40
+pclkN, x (um)                              606.24 + 1,272.96 N             598.08 + 1,256.64 N
+TopMetal2 strap ends, VDD / VSS            50 / 51                         49 / 50
+power at typical, workload (mW)            201.31                          137.27
+core_clk insertion, flat, slow (ns)        3.13                            3.70
+=========================================  ==============================  ==============================
 
 Outline
 -------
 
-The block is 5,078.40 by 1,546.02 um (7,851,308 um2), with its origin at
+The block is 5,013.12 by 1,519.56 um (7,617,737 um2), with its origin at
 the south-west corner and the partitions in orientation R0. The core is
-inset by 3.36 um in x and 3.78 um in y. The four partitions sit in a row
-15.12 um above the south edge with channels of 20.16 um, the PIPE port
-buffers fill the strip below them, and the top's own logic fills the
-north band.
+inset by 3.36 um in x and 3.78 um in y. The four partitions, 1,236.48 by
+1,239.84 um each, sit in a row 15.12 um above the south edge with channels
+of 20.16 um, so the core is 4 x 1,236.48 + 3 x 20.16 = 5,006.40 um wide.
+The PIPE port buffers fill the strip below the partitions, and the top's
+own logic fills the north band, which is 260.82 um tall (plan, section
+Clock gating).
 
 ==========  ==========================  ==========================
 object      x (um)                      y (um)
 ==========  ==========================  ==========================
-die         0 to 5,078.40               0 to 1,546.02
-core        3.36 to 5,075.04            3.78 to 1,542.24
-u_port0     3.36 to 1,256.16            15.12 to 1,270.08
-u_port1     1,276.32 to 2,529.12        15.12 to 1,270.08
-u_port2     2,549.28 to 3,802.08        15.12 to 1,270.08
-u_port3     3,822.24 to 5,075.04        15.12 to 1,270.08
-north band  3.36 to 5,075.04            1,270.08 to 1,542.24
-keep-out    4,778.40 to 5,078.40        1,396.02 to 1,546.02
+die         0 to 5,013.12               0 to 1,519.56
+core        3.36 to 5,009.76            3.78 to 1,515.78
+u_port0     3.36 to 1,239.84            15.12 to 1,254.96
+u_port1     1,260.00 to 2,496.48        15.12 to 1,254.96
+u_port2     2,516.64 to 3,753.12        15.12 to 1,254.96
+u_port3     3,773.28 to 5,009.76        15.12 to 1,254.96
+north band  3.36 to 5,009.76            1,254.96 to 1,515.78
+keep-out    4,713.12 to 5,013.12        1,369.56 to 1,519.56
 ==========  ==========================  ==========================
 
 Signals route on Metal2 to TopMetal1, and TopMetal2 carries only the
@@ -60,21 +75,22 @@ Pins
 Signal pins lie on the west and south edges only, with their outer side
 on the die boundary.
 
-======  =====  ==============  ===========  ======================  ===========================
+======  =====  ==============  ===========  ======================  ===================================
 edge    pins   inputs/outputs  size (um)    span (um)               spacing (um)
-======  =====  ==============  ===========  ======================  ===========================
-west    109    57 / 52         1.00 x 0.20  y 1,294.02 to 1,525.86  2.10 to 2.52
-south   312    168 / 144       0.20 x 1.00  x 23.52 to 5,054.88     15.36 within a port
-======  =====  ==============  ===========  ======================  ===========================
+======  =====  ==============  ===========  ======================  ===================================
+west    109    57 / 52         1.00 x 0.20  y 1,278.90 to 1,499.40  2.10, or 1.68 (15 of 108 gaps)
+south   312    168 / 144       0.20 x 1.00  x 23.52 to 4,989.60     15.36 or 15.84 within a port,
+                                                                    60.48 between ports
+======  =====  ==============  ===========  ======================  ===================================
 
 The west pins are on Metal3 at the height of the north band. From the
-north they are ``core_clk`` (y 1,525.86 um), ``scan_clk``, ``core_rst_n``,
-``scan_mode`` and ``scan_en``, then one group a port starting at 1,515.36,
-1,502.34, 1,489.32 and 1,476.72 um for ports 0 to 3, each in the order
+north they are ``core_clk`` (y 1,499.40 um), ``scan_clk``, ``core_rst_n``,
+``scan_mode`` and ``scan_en``, then one group a port starting at 1,489.32,
+1,477.14, 1,464.96 and 1,452.36 um for ports 0 to 3, each in the order
 ``pN_rst_n``, ``pN_link_up``, ``pN_link_training``, ``pN_dl_up``,
 ``pN_link_disable`` and ``pN_retrain_req``. Below them ``scan_in[0]`` to
-``scan_in[39]`` run from 1,463.70 to 1,379.70 um and ``scan_out[0]`` to
-``scan_out[39]`` from 1,377.60 to 1,294.02 um.
+``scan_in[39]`` run from 1,440.18 to 1,360.38 um and ``scan_out[0]`` to
+``scan_out[39]`` from 1,358.28 to 1,278.90 um.
 
 The south pins are on Metal4. Each of the 78 pins of port N sits right
 under the partition pin it feeds or is fed by, west to east in the order
@@ -82,19 +98,19 @@ under the partition pin it feeds or is fed by, west to east in the order
 ``pN_rx_valid``, ``pN_rx_status``, ``pN_rx_datak`` and ``pN_rx_data[0:31]``.
 Every one of them goes through its own ``sg13g2_buf_4`` in the strip, so
 pclk and the PIPE bits see the same buffer. The pins of port N span
-x = 23.52 to 1,236.00 um plus 1,272.96 um times N, with ``pclkN`` at
-606.24 um plus the same step (606.24, 1,879.20, 3,152.16 and 4,425.12 um).
+x = 23.52 to 1,219.68 um plus 1,256.64 um times N, with ``pclkN`` at
+598.08 um plus the same step (598.08, 1,854.72, 3,111.36 and 4,368.00 um).
 
 Northeast keep-out
 ------------------
 
-The 300 by 150 um corner at x 4,778.40 to 5,078.40 um and y 1,396.02 to
-1,546.02 um is kept free for the chip's process and temperature monitor
+The 300 by 150 um corner at x 4,713.12 to 5,013.12 um and y 1,369.56 to
+1,519.56 um is kept free for the chip's process and temperature monitor
 and its analog routing. The block draws no cell, wire, pin or strap there.
 Its database carries routing blockages over the whole corner on every
 layer from Metal1 to TopMetal2, plus a placement blockage. The north
 band's rows stop at its west edge, and the five TopMetal2 straps that run
-toward it end at x 4,776.40 um. The top's abstract leaves the corner out
+toward it end at x 4,711.12 um. The top's abstract leaves the corner out
 of its obstruction on every layer, so a chip flow that reads only the
 abstract sees it free.
 
@@ -108,8 +124,8 @@ to feed the top's TopMetal2 straps.
 =========  =======  =========  ==========  ==============================================================
 layer      net      direction  width (um)  place
 =========  =======  =========  ==========  ==============================================================
-TopMetal2  VSS      H          12.0        centres every 60 um from y 23.78 um, 23 full length, 3 ending at the keep-out
-TopMetal2  VDD      H          12.0        centres every 60 um from y 53.78 um, 23 full length, 2 ending at the keep-out
+TopMetal2  VSS      H          12.0        centres every 60 um from y 23.78 um, 23 full length, 2 ending at the keep-out
+TopMetal2  VDD      H          12.0        centres every 60 um from y 53.78 um, 22 full length, 3 ending at the keep-out
 TopMetal2  VDD/VSS  H          2.0         one each at y 6.00 and 10.00 um, full length
 TopMetal1  both     V          2.2         pitch 75.6 um in the band and strip, a pair in each channel
 Metal1     both     H          0.44        rails on every row
@@ -119,35 +135,39 @@ The straps are 12 um wide because the supply crosses the whole block on
 TopMetal2 from its ends. A partition brings its supply up to TopMetal1
 straps of 2.2 um at a pitch of 75.6 um, with Metal5 straps below them and
 over its SRAMs. The top's TopMetal2 straps join them where they cross, at
-336 VDD and 357 VSS points in each partition.
+320 VDD and 357 VSS points in each partition.
 
 The supply enters the block only at the ends of the TopMetal2 straps, on
 the west and east edges, from a core ring that the chip feeds from its
 pad ring. Every strap starts at x 3.36 um and the full-length ones end at
-5,075.04 um, so their ends lie 3.36 um inside the outline, and the ring
+5,009.76 um, so their ends lie 3.36 um inside the outline, and the ring
 must reach across that margin on TopMetal2. The straps that stop at the
-keep-out can be fed from the west only. That gives 50 VDD ends and 51 VSS ends in all, and the
-abstract leaves the obstruction open from each end to the outline.
+keep-out can be fed from the west only. That gives 49 VDD ends and 50 VSS
+ends in all, and the abstract leaves the obstruction open from each end
+to the outline.
 
 Current
 ~~~~~~~
 
-Sign-off puts the block at 201.15 mW in the workload run (line rate on
+Sign-off puts the block at 137.27 mW in the workload run (line rate on
 every port, both directions) at the typical corner, 1.20 V and 25 C. That
-is 167.6 mA into VDD and out of VSS. The partitions draw most of it, in
-the south part of the block.
+is 114.4 mA into VDD and out of VSS. The partitions draw most of it, in
+the south part of the block. Release 1.1 drew 201.31 mW (167.8 mA) on the
+same run (power record, release 2.0).
 
 =========================  ==========  ============
 part                       power (mW)  current (mA)
 =========================  ==========  ============
-each partition             35.90       29.9
-four partitions            143.61      119.7
-top's own cells            57.54       48.0
-block                      201.15      167.6
+each partition             24.19       20.2
+four partitions            96.78       80.6
+top's own cells            40.49       33.7
+block                      137.27      114.4
 =========================  ==========  ============
 
-The activity comes from a simulation without cell delays, so glitch power
-is left out, and no figure was taken at the slow or fast corner.
+The partition's figure is that of partition_route_6's own run, which the
+top's run counts four times. The activity comes from a simulation without
+cell delays, so glitch power is left out, and no figure was taken at the
+slow or fast corner or in scan shift, where every clock gate is open.
 
 IR drop
 ~~~~~~~
@@ -162,13 +182,14 @@ the chip's ring, pads and package come on top of the 2.5%.
 =========================================  ======  ==================================  =================
 level, feed                                limit   VDD / VSS drop                      run
 =========================================  ======  ==================================  =================
-partition, 336 / 357 crossings             1.5%    0.081% / 0.096% (0.97 / 1.15 mV)    partition_route_4
-top, 50 / 51 strap ends                    1.0%    0.746% / 0.630% (8.95 / 7.56 mV)    top_route_4
+partition, 320 / 357 crossings             1.5%    0.067% / 0.061% (0.80 / 0.73 mV)    partition_route_6
+top, 49 / 50 strap ends                    1.0%    0.590% / 0.576% (7.08 / 6.91 mV)    top_route_5
 =========================================  ======  ==================================  =================
 
-The top's worst VDD point lies half-way along the north band, at a leaf
-of its clock trunk (x 2,755.64 um, y 1,338.57 um). Added to the
-partition's worst, the block drops at most about 0.84%.
+The top's worst points lie in the north band above ``u_port2``, the VDD
+one at a logic cell (x 3,039.5 um, y 1,299.96 um) and the VSS one at a
+clock buffer of the trunk (x 2,618.84 um, y 1,327.08 um). Added to the
+partition's worst, the block drops at most about 0.66%.
 
 Clocks
 ------
@@ -182,13 +203,13 @@ drives every tree in scan shift, through a clock mux at the root of
 core_clk and one in each partition for its pclk.
 
 The chip needs no insertion delay of its own on any clock pin. The
-block's trees take each clock from its pin to the registers, and every
-budget below is at the block's pins. The one condition is on the PIPE
-side. The windows are given against pclkN at the block's pin, so the chip
-must bring pclkN and port N's PIPE bits from the PHY with matched delay,
-or else work out the windows again from the PHY's own timing. core_clk
-has no synchronous pin on the block's edge, so its delay in the chip is
-free.
+block's trees take each clock from its pin to the registers, through the
+clock gates where a bank has one, and every budget below is at the
+block's pins. The one condition is on the PIPE side. The windows are given
+against pclkN at the block's pin, so the chip must bring pclkN and port N's
+PIPE bits from the PHY with matched delay, or else work out the windows
+again from the PHY's own timing. core_clk has no synchronous pin on the
+block's edge, so its delay in the chip is free.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -196,24 +217,28 @@ Insertion and skew
 Flat figures, from each clock pin to the registers of its domain, with
 5% OCV. Insertion is the latest late arrival and skew the spread of late
 arrivals. SRAM clock pins are left out, since their trees clock them
-early on purpose. The four pclks agree within 2 ps.
+early on purpose. The four pclks agree within 1 ps in function.
 
 =============================  =====  =====  =======  =====
 figure                         limit  slow   typical  fast
 =============================  =====  =====  =======  =====
-core_clk insertion (ns)        5.1    3.100  1.995    1.375
-core_clk skew (ns)             0.6    0.412  0.260    0.183
-core_clk earliest (ns)                2.381  1.528    1.042
-pclkN insertion (ns)           2.7    1.472  0.940    0.650
-pclkN skew (ns)                0.6    0.060  0.039    0.041
-pclkN earliest (ns)                   1.238  0.786    0.528
+core_clk insertion (ns)        5.1    3.703  2.383    1.647
+core_clk skew (ns)             0.6    0.467  0.286    0.198
+core_clk earliest (ns)                3.235  2.097    1.449
+pclkN insertion (ns)           2.7    1.768  1.194    0.856
+pclkN skew (ns)                0.6    0.186  0.188    0.183
+pclkN earliest (ns)                   1.581  1.005    0.673
 =============================  =====  =====  =======  =====
 
-Sign-off itself sees the partitions only through their models and gives
-0.39 ns of core_clk skew at slow. In shift, scan_clk reaches the
-registers of the core_clk trees 2.73 to 3.14, 1.76 to 2.02 and 1.21 to
-1.39 ns after its pin at slow, typical and fast, and those of the pclk
-trees 5.71 to 5.80, 3.65 to 3.70 and 2.49 to 2.54 ns after it, through
+Both trees are deeper than in release 1.1 (core_clk 3.13 ns and pclk
+1.47 ns at slow) by the gate level and its leaf buffers. The top's
+core_clk registers include the 54 credit status registers that come three
+buffer stages late on purpose (hold report, section Worst paths and their
+causes). Sign-off itself sees the partitions only through their models and
+gives 0.38 ns of core_clk skew at slow. In shift, scan_clk reaches the
+registers of the core_clk trees 3.28 to 3.74, 2.12 to 2.41 and 1.46 to
+1.66 ns after its pin at slow, typical and fast, and those of the pclk
+trees 5.88 to 6.10, 3.75 to 3.97 and 2.55 to 2.76 ns after it, through
 its own trunk and delay cells.
 
 Flat timing
@@ -226,14 +251,18 @@ in ns:
 ==============  =======  =======  =======
 mode, check     slow     typical  fast
 ==============  =======  =======  =======
-func, setup     +0.380   +2.410   +3.001
-func, hold      +0.199   +0.140   +0.053
-shift, setup    +12.171  +16.663  +19.190
-shift, hold     +0.199   +0.140   +0.053
+func, setup     +0.169   +2.166   +2.820
+func, hold      +0.214   +0.118   +0.054
+shift, setup    +13.299  +17.330  +19.600
+shift, hold     +0.214   +0.118   +0.054
 ==============  =======  =======  =======
 
 Sign-off of the top, which reads the partitions through their models,
-gives +0.612 ns of setup at slow and +0.091 ns of hold at fast.
+gives +0.425 ns of setup at slow and +0.067 ns of hold at fast. Both
+worst setup paths run from port 0's commit register in the arbiter to the
+copies of its credit status in route units 2 and 3. Flat timing reads the
+kit's own standard-cell Liberty (revision 0.1.4), which is slower per cell
+than the platform's copy of revision 0.1.3 that sign-off reads.
 
 PIPE timing at the block's pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,24 +274,36 @@ the rising edge of pclkN at the block's pin. Transmit outputs
 0.3 ns after the PHY's next rising edge, again taken at the block's pin.
 The constraints add 240 ps of setup and 50 ps of hold uncertainty,
 drive every input from an ``sg13g2_buf_4`` and load every output with
-20 fF. Flat figures, worst of the four ports:
+20 fF. Worst of the four ports, from the pin slacks of top_route_5's
+sign-off run:
 
 ==========================================  =====  =======  =====
 figure (ns)                                 slow   typical  fast
 ==========================================  =====  =======  =====
-receive setup slack                         1.092  2.464    3.240
-receive hold slack                          0.652  0.581    0.545
-transmit, pclkN pin to output, latest       2.419  1.515    1.010
-transmit, pclkN pin to output, earliest     1.815  1.151    0.777
-transmit setup slack                        1.741  2.645    3.150
-transmit hold slack                         1.465  0.801    0.427
+receive setup slack                         1.197  2.544    3.290
+receive hold slack                          0.296  0.337    0.365
+transmit, pclkN pin to output, latest       3.165  1.995    1.341
+transmit, pclkN pin to output, earliest     2.628  1.658    1.113
+transmit setup slack                        0.995  2.165    2.819
+transmit hold slack                         2.278  1.308    0.763
 ==========================================  =====  =======  =====
 
-The worst receive setup path is ``pN_tx_ready`` into the transmit CRC,
-and the worst receive hold path is a receive bit into its input register.
-Each receive bit gets delay cells inside the partition, so at fast the
-inputs could change up to 0.54 ns earlier than 0.6 ns and still be
-captured.
+These figures read the partitions through their timing models, which
+were held to the partition's netlist within 9 ps at every pin (section
+Timing models). Flat timing agrees where its reports list the same paths:
+transmit setup +2.166 and +2.820 ns at typical and fast, and receive hold
++0.293 ns at slow. The output times follow from the slacks and the 4.16 ns
+and 0.35 ns bounds that the constraints set.
+
+The worst receive paths, for setup and for hold, start at ``pN_tx_ready``.
+The receive data bits have 0.46 to 0.47 ns of hold slack and at least
+3.63 ns of setup slack. Each receive bit gets delay cells inside the
+partition, so at every corner the inputs could change about 0.3 ns earlier
+than 0.6 ns and still be captured. The transmit outputs now leave about
+0.75 ns later at slow than in release 1.1 (latest 2.419 ns there). The
+pclk tree is 0.30 ns deeper, and every transmit output now passes a delay
+cell beside its port buffer, which the top's shift ECO put in for the
+tester's hold in shift (hold report, section Repair margins).
 
 Resets
 ------
@@ -277,7 +318,9 @@ every domain and every configuration register, and every link goes down.
 half first takes the port down and lets the TLP in flight finish (at
 least 16 core_clk cycles), and the port then stays down and empty for at
 least 128 core_clk cycles before its data link layer may leave
-DL_Inactive (interface specification, section Resets).
+DL_Inactive (interface specification, section Resets). Every clock gate
+keeps its registers' asynchronous reset, so a reset reaches gated and
+free-running registers alike.
 
 ``pN_link_disable`` stays high while port N is in reset and after a port
 reset until ``pN_link_up`` has been seen low, so the MAC must take the
@@ -291,45 +334,56 @@ Scan
 Every flop is a scan flop on one of 40 chains, and each chain stays in
 one clock domain, so none has a lockup latch. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out`` is held low while
-``scan_mode`` is 0. The block has 21,916 scan flops, and a full load
-takes 871 scan_clk cycles (34.8 us at 40 ns).
+``scan_mode`` is 0. The block has 21,899 scan flops, 6,967 at the top and
+3,733 in each partition on 8 chains, and a full load takes 871 scan_clk
+cycles (34.84 us at 40 ns).
 
 ==================  ============================  ==========  ======
 chains              domain in function            flops each  number
 ==================  ============================  ==========  ======
-0                   top, core_clk                 867         1
+0                   top, core_clk                 870         1
 1 to 7              top, core_clk                 871         7
-8+8N to 10+8N       partition N, pclkN            632         12
-11+8N               partition N, pclkN            630         4
+8+8N to 10+8N       partition N, pclkN            631         12
+11+8N               partition N, pclkN            628         4
 12+8N to 15+8N      partition N, core_clk         303         16
 ==================  ============================  ==========  ======
 
 In shift ``scan_mode`` is 1 throughout and selects scan_clk at every
 clock mux. ``scan_en`` is 1 while shifting and reaches every scan flop
 through a buffer tree, and our shift simulations hold core_clk and pclk0
-to pclk3 low. The clock muxes are plain combinational muxes (``psw_clock_mux``),
-so ``scan_mode`` should change only while the clocks at both inputs of
+to pclk3 low. The clock muxes are plain combinational muxes
+(``psw_clock_mux``), so ``scan_mode`` should change only while the clocks at both inputs of
 every mux are low, to avoid a short pulse on the trees.
+
+``scan_en`` is also the test enable of every clock gate (103 in each
+partition, 110 at the top), so every gate is open while the chains shift.
+In capture, with ``scan_en`` at 0, the gates work as in function, and a
+gated register takes a capture edge only where its enable is active. The
+scan shift simulation passes on every chain of release 2.0's netlists, in
+two and in four states, with no reset during shift.
 
 Tester timing in shift
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The shift constraints time every pin against scan_clk as it arrives at a
-top register clocked at the mean arrival (2.76, 1.78 and 1.22 ns after
+top register clocked at the mean arrival (3.25, 2.09 and 1.44 ns after
 the scan_clk pin at slow, typical and fast). That edge is the reference
 below. The chip's own delays on scan_clk and on the scan, reset and PIPE
 pins come on top.
 
-======================  =======================================================  =====================================
-pins                    rule against the reference edge                          sign-off worst slack
-======================  =======================================================  =====================================
-every input but clocks  changes no earlier than 2.0 ns after it and is settled   setup 15.61 ns at slow (scan_in[35])
-                        16.0 ns after it
-every output            holds until 1.0 ns after it and is valid by 16.0 ns      hold 0.178 ns at fast (scan_out[15]),
-                        before the next one                                      setup 15.70 ns at slow (scan_out[35])
-======================  =======================================================  =====================================
+======================  =======================================================  ==========================================
+pins                    rule against the reference edge                          sign-off worst slack, top_route_5
+======================  =======================================================  ==========================================
+every input but clocks  changes no earlier than 2.0 ns after it and is settled   setup 16.30 ns at slow (p3_link_training),
+                        16.0 ns after it                                         hold 0.35 ns at slow (p0_link_training)
+every output            holds until 1.0 ns after it and is valid by 16.0 ns      hold 0.205 ns at fast (scan_out[12]),
+                        before the next one                                      setup 15.07 ns at slow (scan_out[32])
+======================  =======================================================  ==========================================
 
-The hand-off's shift constraints name that register as ``-reference_pin``
+The PIPE transmit outputs hold with 0.382 ns at fast in shift, after the
+delay cells above. The reference edge lies 0.49 ns later at slow than on
+release 1.0 (2.76 ns), because the core_clk tree is deeper. The hand-off's
+shift constraints name the reference register with ``-reference_pin``
 (section Views). Capture has no constraints of its own.
 
 Sideband pins without a clock
@@ -342,21 +396,22 @@ own synchronizers. The constraints bound each one at 8.0 ns from its
 register to the pin (``set_max_delay -ignore_clock_latency``) and check
 no hold.
 
-===================  ====================================  ===========================
-output               high while                            register to pin, flat (ns)
-===================  ====================================  ===========================
-pN_dl_up             port N is in DL_Active                5.19, 3.07, 1.87
-pN_link_disable      port N's link must go down            4.61, 2.70, 1.59
-pN_retrain_req       port N asks the MAC to retrain        4.20, 2.56, 1.64
-===================  ====================================  ===========================
+===================  ====================================  ===============================
+output               high while                            sign-off slack of the 8.0 ns
+                                                           bound, slow / typical / fast
+===================  ====================================  ===============================
+pN_dl_up             port N is in DL_Active                1.63 / 4.12 / 5.54
+pN_link_disable      port N's link must go down            1.99 / 4.24 / 5.55
+pN_retrain_req       port N asks the MAC to retrain        1.48 / 3.98 / 5.39
+===================  ====================================  ===============================
 
-The delays are the worst of the four ports at slow, typical and fast, and
-the longest path runs from port 3 to the west edge. Sign-off times these
-outputs through the partition's model, whose arcs count the partition's
-clock tree, and gives 1.27 ns of slack on ``p3_dl_up`` at slow. The
-asynchronous inputs (``core_rst_n``, ``pN_rst_n``, ``pN_link_up`` and
-``pN_link_training``) are bounded the same way, 8.0 ns from the pin to
-their synchronizers.
+The slacks are the worst of the four ports in top_route_5's sign-off run,
+which times these outputs through the partition's model, whose arcs count
+the partition's clock tree. The flat delays from register to pin were not
+measured on release 2.0. The asynchronous inputs (``core_rst_n``,
+``pN_rst_n``, ``pN_link_up`` and ``pN_link_training``) are bounded the
+same way, 8.0 ns from the pin to their synchronizers, with at least
+3.24 ns to spare at slow.
 
 Timing models
 -------------
@@ -372,18 +427,21 @@ model                    modes                      extraction                  
 redbud_psw_CORNER        func, scan_mode and        the top's sign-off extraction of    each partition is read through its
                          scan_en held at 0          that corner                         own model below
 redbud_psw_shift_CORNER  shift, scan_mode and       the top's and the partitions'       scan_clk at 40 ns, no arc on the
-                         scan_en held at 1          sign-off extraction of that         resets; the partitions read as
+                         scan_en held at 1          sign-off extraction of that         resets, the partitions read as
                                                     corner                              netlists, not through their model
 psw_port_CORNER          func and shift at once,    the partition's extraction of that  core_clk and pclk at 8 ns, scan_clk
-                         scan_mode and scan_en      corner, made like sign-off's        at 40 ns, reset bypass arcs left
+                         scan_mode and scan_en      corner, made as sign-off makes it   at 40 ns, reset bypass arcs left
                          free                                                           out
 =======================  =========================  ==================================  ==================================
 
 CORNER is ``slow`` (1.08 V, 125 C, maximum RC), ``typ`` (1.20 V, 25 C)
 or ``fast`` (1.32 V, -40 C, minimum RC). The SRAMs have no -40 C view, so
-the fast corner reads them at -55 C. The partition's extraction takes the
-kit's cut resistances and scales capacitance by 1.12 at slow and 0.88 at
-fast, as sign-off does.
+the fast corner reads them at -55 C. Since release 2.0 the partition's
+models take their parasitics from the open extractor run on the final DEF
+with the kit's cut resistances, with capacitance scaled by 1.12 at slow
+and 0.88 at fast, which is sign-off's own extraction. The layout tool's
+extraction had read the partition's boundary slacks up to 41 ps away from
+sign-off's.
 
 Both of the top's models name the cell ``redbud_psw``, so the chip links
 the function library in its function runs and the shift library in its
@@ -391,14 +449,14 @@ shift runs. We split them by mode because the chip's case analysis on
 ``scan_mode`` and ``scan_en`` stops at a model's pins. A single model with
 both free would give ``scan_in``, the resets and the link inputs setup and
 hold arcs against core_clk and the PHY clocks in function too, where their
-only bound is a maximum delay without clock latency. The partition's views
-can hold both modes because our own top reads them, and its constraints
-bound the extra arcs in each mode.
+only bound is a maximum delay without clock latency. The partition's
+models can hold both modes because our own top reads them, and its
+constraints bound the extra arcs in each mode.
 
 The shift model is written with the shift constraints, so every pin but
 the clocks, ``scan_mode`` and ``scan_en`` is timed against scan_clk. The
 reset pins carry no arc there, since the tester holds them high while it
-shifts, and the partition's views leave out the reset bypass that would
+shifts, and the partition's models leave out the reset bypass that would
 reach their registers. Their bound stays in the shift constraints. Those
 constraints give the tester's budgets against a register near scan_clk's
 mean arrival (section Tester timing in shift), which a flow that reads the
@@ -416,20 +474,21 @@ model's mode at each corner, and fails where the model reads a pin's slack
 more than 20 ps better than flat timing, lacks a check that flat timing has
 or has an arc on one of those pins, or where a model is missing.
 
-On release 1.0's top the shift model read ``scan_in`` and the link inputs
-up to 49 ps better than flat timing, because each of those pins reached its
-first cell over a long net, which a Liberty pin holds as one lumped load.
-Release 1.1 puts a buffer beside each of the 57 west-edge scan and link pins
-whose net reached more than 200 um, as the PIPE pins have. One pin was left,
-``scan_out[25]``, whose setup the model read 21 ps better than flat timing
-at fast. The top's netlist timed through the partition's model reads the
-same, so that came from the partition's model of its chain output
-``scan_out[1]``. The shift model is therefore written from the netlists of
-the top and the four partitions, each with its own sign-off extraction,
-while the function model keeps reading the partitions through their
-models, as sign-off does. On release 1.1 (run eco1_route_1) both models are
-within 20 ps of flat timing at every pin and corner, the shift model within
-9 ps (run record of the hand-off, section Release 1.1).
+New in release 2.0, the same check also holds the partition's own models
+to the partition's netlist, in both modes at every corner, with the
+partition's own constraints (``make handoff_port_check``, which ``make
+handoff_check`` includes). The partition's models are allowed arcs on the
+pins that the top's models must leave bare, since they serve both modes.
+``make handoff_check`` ran on release 2.0's layouts, top_route_5 and
+partition_route_6 with their sign-off netlists and extraction, and passed
+in both modes at every corner. The top's models read every pin within -8
+to +1 ps of flat timing (positive is optimistic), with no arc on the pins
+that must have none. The partition's models read every pin within -9 to
++5 ps of its netlist. Release 1.1's partition model read ``scan_out[1]``
+23 ps early, and release 2.0's reads the scan outputs at fast in shift
+within -6 to +2 ps. On release 1.1 (run eco1_route_1) the top's function
+model was within -40 to +15 ps and its shift model within -9 to +2 ps. The
+figures by pin group are in the hand-off record, section Release 2.0.
 
 Views
 ~~~~~
@@ -462,51 +521,65 @@ their extraction loaded, so they source nothing. A port budget that
 follows the clock tree names its reference register with
 ``-reference_pin``, the one nearest the clock's mean arrival at every
 corner. In the top's shift constraints that is
-``u_config_space.memory_limit[1]``, and the top's functional constraints
-need none.
+``u_config_space.prefetch_base_upper[67]``, and the top's functional
+constraints need none. The partition's shift constraints carry the hold exceptions of its synchronizer first stages as
+plain ``set_false_path -hold`` lines on 103 pins.
 
-The top's abstract holds 603 obstruction rectangles on 7 layers, Metal1
+The top's abstract holds 602 obstruction rectangles on 7 layers, Metal1
 to TopMetal2. Every layer's obstruction leaves out the keep-out and every
 pin shape, and a pin shape that ends within 5 um of the outline is opened
-out to it, so the 26 VDD and 27 VSS shapes on TopMetal2 can be reached
-from the edge. The partition's abstract is copied as the flow wrote it
-and obstructs its whole outline.
+out to it, so the 26 VDD and 26 VSS shapes on TopMetal2 can be reached
+from the edge. The partition's abstract is copied as the flow wrote it and obstructs its
+whole outline.
 
 Measuring scripts
 -----------------
 
-Two read-only scripts gave the figures of this page that sign-off does
-not report. ``tclsh flow/integration_def.tcl DEF`` lists the die, the
-tracks, the signal pins by edge and the supply straps of a DEF, and fails
-when the northeast keep-out holds a cell, a wire or a pin, or lacks a
-blockage. On top_route_4's final DEF it found the keep-out clear, and it
-was seen to fail on a copy with one cell moved into the keep-out and on a
-missing DEF. ``flow/integration_timing.tcl`` runs in the layout tool, one
-corner a session (``CORNER``, with ``TOP_DIR`` and ``BLOCK_DIR`` naming
-the two sign-off runs' folders and ``VIEWS_DIR`` as for the flow). It
-links both levels' final netlists with their own sign-off extraction and
-reports the PIPE slacks, the sideband delays and the insertion of every
-clock. It fails on a missing input, an unknown corner or a clock that
-reaches no register.
+Two read-only scripts measure what sign-off does not report.
+``tclsh flow/integration_def.tcl DEF`` lists the die, the tracks, the
+signal pins by edge and the supply straps of a DEF, and fails when the
+northeast keep-out holds a cell, a wire or a pin, or lacks a blockage. On top_route_5's final DEF it found the keep-out clear,
+with every layer and the placement blocked:
+
+::
+
+   northeast keep-out x 4713.12 to 5013.12, y 1369.56 to 1519.56 um
+     inside it: 0 cell origins, 0 supply wire points, 0 signal wire points, 0 pin shapes
+   ok   keep-out clear
+
+It was seen to fail on a copy with one cell moved into the keep-out and on
+a missing DEF, on release 1.0's DEF. That was not repeated on release 2.0.
+``flow/integration_timing.tcl`` runs in the layout tool, one corner a
+session (``CORNER``, with ``TOP_DIR`` and ``BLOCK_DIR`` naming the two
+sign-off runs' folders and ``VIEWS_DIR`` as for the flow). It links both
+levels' final netlists with their own sign-off extraction and reports the
+PIPE slacks, the sideband delays and the insertion of every clock. It
+fails on a missing input, an unknown corner or a clock that reaches no
+register. It was not run on release 2.0, so the PIPE figures above come
+from sign-off's pin slacks, the clock figures from ``make flat_timing``,
+and the sideband delays were not measured.
 
 What was not checked
 --------------------
 
-- Current density at the strap ends and in the ring's joints on
-  top_route_4, dynamic drop, and the current at the slow and fast
-  corners. On a trial database with the same 12 um straps the worst
+- Current density at the strap ends and in the ring's joints, dynamic
+  drop, and the current at the slow and fast corners and in scan shift.
+  On a trial database of release 1.0 with the same 12 um straps the worst
   TopMetal2 segment carried 10.6 mA next to a west feed point (run record
-  of the IR drop).
+  of the IR drop). Release 2.0 draws about a third less.
 - Whether the chip's flow reaches the strap ends across the 3.36 um
   margin. The abstract obstructs every layer over the block outside the
   keep-out and the pins, so the chip may route nothing over it.
-- Density on the top's GDS. The kit's extra DRC rules ran once on the
-  release GDS of the top and found nothing (run record of the extra DRC
-  rules); the top's sign-off runs the main deck only.
+- Density on the top's GDS. The kit's extra DRC rules ran on release 1.1's
+  top GDS and found nothing (run record of the extra DRC rules). Their run
+  on release 2.0's GDS is not part of this page, and the top's sign-off
+  runs the main deck only.
+- The flat sideband delays of release 2.0 (section Sideband pins without
+  a clock).
 - Capture timing, ATPG patterns and fault coverage do not exist yet. The
-  scan shift simulation passes on every chain of the netlists of ba4c81f.
+  scan shift simulation passes on every chain of release 2.0's netlists.
 - No bench run drops a link with a TLP known to be in flight into the
   port. The egress writer drops the rest of such a TLP (design review,
   row R21).
 - Clock jitter and duty cycle at the pins, and a minimum reset pulse
-  width, which the requirements don't specify.
+  width, which the specification doesn't give.

@@ -761,6 +761,15 @@ at the head of each early tap's tree until every tap's registers arrive
 within half a buffer of the latest tap's. The gate level adds about 0.2 ns
 at slow, well inside the 2.7 ns and 5.1 ns insertion limits.
 
+One path of the top needs the skew budget. Port 0's commit registers reach
+the copies of port 0's credit status in route units 2 and 3, 3 to 4 mm
+east, through about 7.5 ns of logic and wire at slow. The copies' 26 leaf
+nets each take three buffer stages (about 0.3 ns), and the commit
+registers take their clock one leaf buffer early (about 0.15 ns). The
+copies' own outputs have over 2 ns of setup to spare and the commit
+registers' inputs over 1.5 ns. The flat core_clk skew stays at 0.47 ns at
+slow, under the 0.6 ns limit, where five stages had taken it to 0.69 ns.
+
 Checking the gated RTL
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -873,7 +882,7 @@ make a core 5,006.40 um wide. The top's own cells, 534,050 um2
 synthesized with 101,127 um2 of scan growth and the same allowance of 1.18
 for the tree and repair, need a band of 258.5 um at 60%, which rounds to
 260.82 um, 11.34 um lower than release 1.1's. With margins the die is
-5,013.12 by 1,519.56 um (7,617,628 um2), 65.28 um narrower and 26.46 um
+5,013.12 by 1,519.56 um (7,617,737 um2), 65.28 um narrower and 26.46 um
 lower than release 1.1's. The pin placement, the grid and the straps'
 feed points are derived from the outline by the flow's own scripts, so
 they follow it, and so does the static drop.

@@ -26,6 +26,9 @@ top_route_3                redbud_psw  dd3c1bb  GDS, sign-off   +0.165    0     
 partition_route_4          psw_port    ba4c81f  GDS, sign-off   +0.411    0          +0.066    9 edges      0      409,207, util 51.9%
 top_route_4                redbud_psw  ba4c81f  GDS, sign-off   +0.612    0          +0.091    2 gcells     0      789,012
 eco1_route_1               redbud_psw  34efcfb  ECO, sign-off   +0.561    0          +0.093    1 edge       0      792,265
+partition_route_5          psw_port    0a0e1c5  GDS             not kept  not kept   not kept  not kept     -      util 50.4%
+partition_route_6          psw_port    c959c13  GDS, sign-off   +0.693    0          +0.071    1 edge       0      386,914, util 51.8%
+top_route_5                redbud_psw  eabbd41  GDS, sign-off   +0.425    0          +0.067    0            0      751,933
 =========================  ==========  =======  ==============  ========  =========  ========  ===========  =====  ==================
 
 In top_place_5 the placement estimate gave -0.567 ns (arbiter pick into
@@ -45,6 +48,19 @@ written from the netlists, had passed too (62 minutes), with the model
 check failing at one shift pin (hand-off record, section Release 1.1).
 ``signoff_redbud_psw_eco1.txt`` is an excerpt of the ECO's run on that
 clone.
+
+Release 2.0 is the gated RTL of both levels, laid out and signed off anew.
+partition_route_5 ran that RTL before it was committed (the partition's RTL
+commit is 20f1619), with the scripts of 0a0e1c5, on release 1.1's outline;
+only its utilization was kept, and it led to the new outline
+(``partition_route.rst``). partition_route_6 is the partition on that
+outline, and top_route_5 the top on the new die with the flow's fixes for
+port 0's credit status paths (``top_route.rst``). Their whole sign-off runs
+wrote their rows of ``signoff.csv`` with ``--record``. The partition's run
+passed again under ``--release`` on commit e34a8b2, with the record
+matching. ``power.rst`` holds both releases' power by class, the gated bits
+and the enable duties. The top's global route left no gcell over capacity
+after its repair, and detailed routing ended with no violation.
 
 eco1_route_1 is release 1.1's ECO on top_route_4's routed database. Its
 incremental global route left one gcell edge a track over its adjusted

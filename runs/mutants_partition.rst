@@ -108,3 +108,46 @@ twelve runs passed on the RTL and bench of ECO 1 with its patches applied.
 The top's draw was repeated too and did not change: 30 of 30 and 17 of 20
 in control, with 94, 110 and 112 surviving as before. The survivors 0 and
 20 have no unbounded proof.
+
+Release 2.0
+-----------
+
+Both levels' mutants were drawn on the gated RTL by their whole sign-off
+runs, partition_route_6 and top_route_5. The draws differ from release
+1.1's, since the RTL did, so a mutant's number names a different change
+than before.
+
+==========  =====================  =====================  ======
+level       all                    control                bar
+==========  =====================  =====================  ======
+psw_port    27 of 30 (90%)         18 of 20 (90%)         85%, 70%
+redbud_psw  29 of 30 (96.7%)       18 of 20 (90%)         85%, 70%
+==========  =====================  =====================  ======
+
+The survivors, as the sign-off report names them:
+
+==========  ======  =======================================================================
+level       mutant  change
+==========  ======  =======================================================================
+psw_port    15      ``ig_pop_type_q`` never reset (the same change as release 1.1's 15
+                    above, with the same reasoning)
+psw_port    17      a head-word gate's clock inverted at the gate in the ingress reader
+psw_port    21      the header SRAM's write clock inverted
+psw_port    93      ``!core_up`` stuck at 1 in the load of a credit capture's gate
+psw_port    97      the queue term stuck at 1 in the load of completion stamp 15's gate
+redbud_psw  11      bit 0 of replay table entry 9 stuck at 1 in port 3
+redbud_psw  94      ``tlp_accept`` never reset in port 0's receive check
+redbud_psw  110     ``scan_mode`` stuck at 1 in the reset synchronizer of the replay
+                    engine's commit synchronizer, in port 0
+==========  ======  =======================================================================
+
+17 and 21 move a clock edge by half a period, which the zero-delay bench
+can't see and static timing would. 93 keeps a capture's gate open in
+every cycle; its registers then load in cycles where the gated form holds.
+97 opens completion stamp 15's gate on commits of the other queues while
+the completion queue's next slot is 15, and the stamp is written again when
+that slot is filled. We did not trace 93 and 97 further or prove either
+equal. 11 changes the replay buffer's freed count when entry 9 is purged
+with an even end, and the bench did not see it. 94 and 110 change
+behaviour only in the cycles around a reset. No new bench file was written
+for these survivors in this release, and they stand as known weaknesses.

@@ -213,3 +213,61 @@ Survivors 15 (``ig_pop_type_q`` never reset) and 91 (the payload end
 mark's condition inverted) are new, and 111 is now caught. The partition's
 RTL and bench did not change; the top's arbiter did, and the partition is
 tested where it stands, in the top's bench.
+
+Release 2.0: the gated partition
+--------------------------------
+
+Release 2.0 puts 103 clock gates into the partition's RTL and takes its
+synchronizers' first-stage D pins out of shift hold in its own constraints,
+with the proof that flat timing used. The enable multiplexers go, so the
+synthesized netlist falls from 16,913 to 13,464 cells.
+
+Run partition_route_5 laid the gated partition out on release 1.1's
+outline. It routed and met timing, but its utilization was 50.4%, more
+than one point under the 52% target, so the plan derived the outline again
+(plan, section Clock gating). Only its utilization was recorded.
+
+Run partition_route_6 is the layout on the new outline, a core of 1,229.76
+by 1,232.28 um. Its whole sign-off run ended SIGNOFF PASS with 29 checks
+under ``--record``, which wrote its rows of ``signoff.csv``. The same layout,
+rebuilt to the same DEF on commit e34a8b2, then passed under ``--release``
+with 30 checks, the lock and the record passing.
+
+===============================  =====================  ======================
+figure                           partition_route_4      partition_route_6
+===============================  =====================  ======================
+synthesized cells                16,913                 13,464
+setup WNS, slow, func            +0.411 ns              +0.693 ns
+hold WNS, fast, func / shift     +0.066 / +0.066 ns     +0.071 / +0.071 ns
+pclk insertion / skew, slow      1.32 / 0.06 ns         1.58 / 0.16 ns
+core_clk insertion / skew, slow  0.84 / 0.05 ns         1.09 / 0.12 ns
+hold buffers                     1.63 % (6,652 um2)     1.22 % (356, 4,712 um2)
+standard-cell area               409,207 um2            386,914 um2
+utilization                      51.9 %                 51.8 %
+die area                         1,572,214 um2          1,533,037 um2
+static IR drop                   0.10 %                 0.07 %
+power, workload                  35.90 mW               24.19 mW
+mutants, all / control           26 of 30, 16 of 20     27 of 30, 18 of 20
+sign-off verdict                 PASS, 30 checks        PASS, 30 checks
+===============================  =====================  ======================
+
+Worst setup path at slow, from the sign-off report: the replay buffer's
+read into the framer's capture register::
+
+    setup/func/slow_1p08V_125C  0.69258 ns (at least 0),
+      u_tx_path.u_replay_buffer.u_macro/B_DOUT[15] to
+      u_tx_path.u_tx_framer.read_capture[15]$_DFF_PP0_/D
+
+The clock trees are deeper by one gate and its leaf level, which adds
+about 0.25 ns to both insertion delays and spreads the registers more
+(``make measure``; 103 gates, the farthest 8.6 um outside its registers'
+box). The hold buffers fall by 1,940 um2, most of it the 147 cells that
+padded the synchronizers in shift alone (hold report, section Hold-buffer area by cause).
+
+Mutants: 27 of 30 and 18 of 20 in control. Survivors 15
+(``ig_pop_type_q`` never reset), 17 (a gate's clock inverted at a head-word
+gate), 21 (the header SRAM's write clock inverted), 93 (``!core_up`` stuck
+at 1 in a credit capture's load) and 97 (a completion stamp's load with
+its queue condition stuck at 1). 17 and 21 change only timing, which the
+bench does not see. 93 and 97 open a gate in cycles in which it should
+stay closed. The bench saw no difference, and neither was traced further.

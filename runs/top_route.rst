@@ -272,3 +272,95 @@ The flat core_clk skew at slow came back from 0.57 to 0.41 ns; it was
 0.35 ns in top_route_2 on the flow's lighter extraction, and the flat
 figures of top_route_4 are on sign-off's. The kit's extra DRC rules ran on
 its GDS separately and found nothing (``drc_extra.rst``).
+
+Release 2.0: the gated top
+--------------------------
+
+Run top_route_5 lays out the gated top on the new die of 5,013.12 by
+1,519.56 um, on partition_route_6's views. Each of the 110 gates is copied
+for every leaf cluster of eight of its registers (356 gate cells in all,
+the farthest 12.5 um outside its registers' box), and the taps are then
+evened out with buffers of the trunk's kind (plan, section Clock trees
+through the gates).
+
+The first build on commit c959c13 passed its whole sign-off run (setup
++0.092 ns at slow), but flat timing missed at slow, in both modes::
+
+    FAIL flat timing in func at slow: setup -0.165 ns (TNS -0.217)
+    u_arbiter0.commit_q -> u_credit_xbar.g_route[3].g_egress[0].g_copy.status_q[17]
+
+Port 0's commit register reaches the copies of its credit status in route
+units 2 and 3, 3 to 4 mm east, through about 7.5 ns of logic and wire at
+slow. That logic went back and forth across the boundary of slices 0 and 1
+three times on single-drive gates (a nand4 took 1.07 ns to drive 69 fF).
+Flat timing reads the kit's standard-cell Liberty (revision 0.1.4), which
+is 2 to 5% slower per cell than the revision 0.1.3 that sign-off reads.
+
+We tried these changes, judged on the flow's own final timing at slow:
+
+=============================================================  ===========  ==============================================
+change                                                         flow final   outcome
+=============================================================  ===========  ==============================================
+none (first build)                                             -0.248 ns    flat -0.165 ns
+three buf_2 stages of useful skew on the copies' 26 leaf nets  -0.055 ns
+five stages                                                    +0.142 ns    flat core_clk skew 0.693 ns, over 0.6 ns
+three stages, function ECO upsizing loads within 5% of 300 fF  -0.159 ns    101 cells upsized
+the same within 2%, after the ECO's setup repair               -0.051 ns
+and port 0's four commit registers one leaf buffer early       +0.090 ns    one clock net at fanout 9, over 8
+status logic of every port kept in its own slice               not routed   216 gcells over on global routing
+the same for port 0 alone                                      not routed   -0.51 ns on global routes, 3 gcells over
+three commit registers early, no load margin                   -0.124 ns
+and a second setup repair on the global routes toward 0.5 ns   +0.075 ns    kept: flat +0.169 ns
+=============================================================  ===========  ==============================================
+
+The load margin went again because, set on the whole design, it held
+every driver to 300 fF, buffers whose own limit is 600 fF among them.
+
+The global-route repair aims 1 ns past the clock, since the long wires
+between slices read lighter there than once extracted. It stopped 0.8 ns
+short of that, at +0.21 ns, and the repair does not go far for a miss over
+4% of the period. The second pass aims at a margin that it can reach. The
+results moved by up to 0.2 ns between builds that differed only in a few
+cells, so each row was judged on its routed timing and not on the global
+routes alone.
+
+Two load faults that sign-off found on the way are fixed in the shift ECO.
+One of its pads kept the slice group that it inherited from the chain's
+driver and was legalized 1.4 mm from its port buffer, where it drove
+307.8 fF. A scan output's multiplexer in the band drove 301.6 fF to its
+west pin, a net that the function ECO does not check, since scan_mode holds it
+constant in function. The pads now join their
+port buffer's group, and the shift ECO upsizes drivers over their load in
+shift.
+
+In shift, the 144 PIPE transmit outputs now come within the shift ECO's
+0.1 ns port margin of the tester's hold at fast, or miss it by up to
+0.047 ns (``p3_tx_data[12]``), so the ECO pads them with the scan
+outputs (153 delay cells, hold report, section Hold-buffer area by cause).
+
+============================  =============================  =============================
+figure                        eco1_route_1 (release 1.1)     top_route_5 (release 2.0)
+============================  =============================  =============================
+setup WNS, slow, func         +0.561 ns                      +0.425 ns
+hold WNS fast / typ / slow    +0.093 / +0.170 / +0.285 ns    +0.067 / +0.145 / +0.264 ns
+hold WNS, shift, fast         +0.093 ns                      +0.067 ns
+flat setup slow/typ/fast      +0.380 / +2.410 / +3.001 ns    +0.169 / +2.166 / +2.820 ns
+flat hold slow/typ/fast       +0.199 / +0.140 / +0.053 ns    +0.214 / +0.118 / +0.054 ns
+core_clk insertion / skew     3.13 / 0.43 ns flat, slow      3.70 / 0.47 ns flat, slow
+pclk insertion / skew         1.47 / 0.06 ns flat, slow      1.77 / 0.19 ns flat, slow
+hold buffers                  0.22 % (1,718 um2)             0.57 % (4,275 um2)
+static IR drop                0.75 %                         0.59 %
+power, workload               201.31 mW                      137.27 mW
+standard-cell area            792,265 um2                    751,933 um2
+top's logic cells             31,894                         26,273
+mutants, all / control        30 of 30, 18 of 20             29 of 30, 18 of 20
+sign-off verdict              PASS, 32 checks                PASS, 30 checks
+============================  =============================  =============================
+
+The flat figures come from ``make flat_timing`` on each run's sign-off
+extraction, with both modes alike in hold. The whole sign-off run of
+top_route_5 wrote its rows of ``signoff.csv`` with ``--record``. Its worst
+setup path is the one above, now with 0.43 ns to spare at sign-off::
+
+    setup/func/slow_1p08V_125C  0.42502 ns (at least 0),
+      u_arbiter0.commit_q$_DFF_PP0_/Q to u_credit_xbar.g_route[3]...
