@@ -136,3 +136,50 @@ dd3c1bb GDS alone and are not part of the make target. The rules on poly,
 contacts and diode size (Ant.a, Ant.c, Ant.g to Ant.i) are the kit's own
 and are not made stricter. The copy still adds the lower layers' area on
 every higher layer once a diode has joined, so it errs on the safe side.
+
+Release 2.0
+-----------
+
+``make antenna_strict`` ran the stricter deck on release 2.0's final GDS
+files, the top's of top_route_5 (layout scripts of commit eabbd41), merged
+with the partitions, and the partition's own of partition_route_6 (layout
+unchanged since commit c959c13). Both are the files that their whole
+sign-off runs read. Neither has a marker::
+
+    report build/antenna_strict/redbud_psw/antenna.lyrdb: 0 markers, allowance 1.10 times each rule's limit
+    ok   antenna: 0 markers, none above 1.10 times the limit (ratio 220 on metal)
+    report build/antenna_strict/psw_port/antenna.lyrdb: 0 markers, allowance 1.10 times each rule's limit
+    ok   antenna: 0 markers, none above 1.10 times the limit (ratio 220 on metal)
+
+The two ran side by side, one thread each, the top in 30 min 23 s and the
+partition in 8 min 5 s. The top's antenna stage placed 2,857 diodes for the
+nets across the partitions' edge, as before at each partition input and
+beside each gate that a partition drives. ``make antenna_strict_bad`` then
+failed on all three of its inputs, as it must::
+
+    antenna count failed on antenna_strict_bad.lyrdb, as it must: FAIL 1 antenna markers on 1 gate(s) above 1.10 times the limit (ratio 220 on metal) in tests/cases/antenna_strict_bad.lyrdb
+    antenna count failed on cut.lyrdb, as it must: FAIL unreadable report build/antenna_strict/bad/cut.lyrdb: XML parser error: unclosed token in line 62, column 81 in ReportDatabase.load
+    antenna count failed on missing.lyrdb, as it must: FAIL missing report build/antenna_strict/bad/missing.lyrdb
+
+The run's exit status was 0.
+
+====================================  ============================  ============================
+figure                                release 1.1                   release 2.0
+====================================  ============================  ============================
+top GDS                               eco1_route_1                  top_route_5
+partition GDS                         partition_route_4             partition_route_6
+markers, top / partition              0 / 0                         0 / 0
+ratios above 220, top / partition     0 / 0                         0 / 0
+run time, top / partition             not recorded / 13 min 55 s    30 min 23 s / 8 min 5 s
+peak memory, top / partition          not recorded / 1.4 GB         2.9 GB / 1.3 GB
+====================================  ============================  ============================
+
+Release 1.1's partition figures are those of its run on partition_route_4
+in the table of results above, the GDS that release 1.1 kept. Peak memory
+is the highest figure in the deck's log. The kit's extra DRC rules ran on
+the top's GDS beside both runs of release 2.0.
+
+Not checked on release 2.0: the runs without the top's diodes and at half
+the limit were not repeated, so the margin below 200 of the new layouts is
+not known. The rules that the copy leaves as the kit has them (Ant.a, Ant.c,
+Ant.g to Ant.i) are unchanged.

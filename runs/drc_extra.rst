@@ -49,3 +49,67 @@ verdict of the check       PASS
 =========================  =============================================
 
 Density was not run.
+
+Release 2.0
+-----------
+
+``make drc_extra`` ran the same rules on release 2.0's top GDS, that of
+top_route_5 (layout scripts of commit eabbd41), the same file that the
+top's whole sign-off run read. The partition is partition_route_6's GDS
+(layout unchanged since commit c959c13), taken as a black box. The check
+passed, with no marker counted::
+
+    PASS  drc          3 of 3 items passed, 5793 s
+            note: black boxes, not checked inside: psw_port (passed in build/signoff_psw_port/report.json)
+            note: density was not checked
+
+The command's verdict for the run is ``SIGNOFF PARTIAL``, since ``--only drc``
+leaves every other check unrun. It ran 862 rules, and the GDS matched the
+database with no shape missing and no cell different.
+
+One of the six parts of the extra rules did find a marker in the merged
+layout, which the check did not count because it lies inside a
+partition::
+
+    Rule M3.d: 1 error(s)
+    Number of DRC errors for maximum rule set: 1
+
+M3.d is the kit's minimum Metal3 area of 0.144 um2. The marker is a 0.52 by
+0.2 um rectangle (0.104 um2) at (1433.805, 1254.02) to (1434.325, 1254.22),
+inside ``u_port1`` and 0.74 um below its north edge. It is exactly the
+Metal3 patch that the partition's router drew at the via stack under its
+output pin ``ig_head_dw0[29]`` (Metal4), as the partition's DEF gives it.
+The marker holds the patch alone, without the Metal3 of the two vias on
+it (``Via2_YX`` and ``Via3_XY``). Taken with those vias as the technology
+LEF draws them, the Metal3 there comes to 0.1449 um2 by the partition's DEF,
+just above the limit, so the router seems to have sized the patch for it.
+The same patch stands in all four copies, but only ``u_port1``'s was
+marked. Why the check saw it without its vias, and in one copy only, we
+have not found.
+
+The note above says that the partition's inside passed in its own sign-off
+run, but that run (partition_route_6 under ``--release``) reports that the
+kit's extra rules were not run on it, as for a release of over 10,000
+cells. M3.d inside the partition is therefore unchecked in release 2.0.
+To close it, the extra rules must run on the partition's GDS, or the patch
+must be looked at in the merged GDS.
+
+=========================  ============================  ============================
+figure                     release 1.1 (eco1_route_1)    release 2.0 (top_route_5)
+=========================  ============================  ============================
+rules run                  862                           862
+markers counted            0                             0
+markers in the raw report  0                             1 (M3.d, inside ``u_port1``)
+GDS against the database   no shape missing, no cell     no shape missing, no cell
+                           different                     different
+run time                   3,649 s                       5,793 s
+verdict of the check       PASS                          PASS
+=========================  ============================  ============================
+
+The release 2.0 run ran beside the stricter antenna deck, the hand-off and
+other runs on the same machine. The longest of the six parts took 5,373 s
+on its own.
+
+Not checked: density was not run at the top. The partition's inside is not
+covered by the extra rules at all in release 2.0, and the one marker above
+is open.

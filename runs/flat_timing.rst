@@ -155,3 +155,123 @@ Notes
   dd3c1bb, where the ECO's useful skew added to it.
 - An interim set of rows on the layout flow's own databases, before the
   final sign-off runs, is superseded by the ba4c81f rows and not kept.
+
+Release 2.0
+-----------
+
+Release 2.0 was timed flat on its own sign-off runs, partition_route_6
+(layout unchanged since commit c959c13) and top_route_5 (layout scripts of
+commit eabbd41), with each level's netlist and each corner's extraction
+from its whole sign-off run. ``make flat_timing`` passes in all six
+sessions, with setup and hold TNS at 0 and every insertion and skew within
+its limit::
+
+    ok   flat timing in func at slow: setup, hold, insertion and skew within their limits
+    ok   flat timing in shift at slow: setup, hold, insertion and skew within their limits
+
+============  =====  ======  =======  ======  ===================  ===================
+run           mode   corner  setup    hold    core_clk insertion,  pclk0 insertion,
+                                              skew                 skew
+============  =====  ======  =======  ======  ===================  ===================
+top_route_5   func   slow    +0.169   +0.214  3.70, 0.47           1.77, 0.19
+top_route_5   func   typ     +2.166   +0.118  2.38, 0.29           1.19, 0.19
+top_route_5   func   fast    +2.820   +0.054  1.65, 0.20           0.86, 0.18
+top_route_5   shift  slow    +13.299  +0.214  3.74, 0.47           6.10, 0.19
+top_route_5   shift  typ     +17.330  +0.118  2.41, 0.29           3.97, 0.19
+top_route_5   shift  fast    +19.600  +0.054  1.66, 0.20           2.76, 0.18
+============  =====  ======  =======  ======  ===================  ===================
+
+Each row holds partition_route_6 four times inside top_route_5. The
+columns mean what they do in the first table, and the other pclk trees
+are within 0.04 ns of pclk0. The pclk trees now pass a clock gate and its
+leaf level inside the partition, which adds about 0.3 ns of insertion and
+spreads the registers more (partition route record, section Release 2.0:
+the gated partition).
+
+The worst setup path at slow is the top's, from port 0's commit register
+to the far copies of its credit status in route unit 3. Inside the
+partitions the worst is the receive CRC, the same in every copy::
+
+    setup  core_clk                0.169  u_credit_xbar.g_route[3].g_egress[0].g_copy.status_q[17]$_DFF_PP0_/D u_arbiter0.commit_q$_DFF_PP0_/Q
+    setup  pclk0                   0.629  u_port0/u_tlp_check.crc_state[29]$_DFFE_PP0P_/D              u_port0/u_align.tlp_seq[8]$_DFF_PP0_/Q
+
+At typical and fast the PIPE transmit outputs are the worst (``p1_tx_data[0]``,
++2.166 and +2.820 ns). The worst hold paths are the partition's SRAM write
+pins again, the same in all four copies and in both modes: the payload
+SRAM's ``A_DIN[0]`` at slow (+0.214 ns) and typical (+0.118 ns) and its
+``A_ADDR[3]`` at fast (+0.054 ns). The top's own worst hold is scan data
+between two copies of a credit status in ``u_credit_xbar``, +0.251, +0.138
+and +0.063 ns at slow, typical and fast.
+
+In ``shift`` the exception covers 106 synchronizer data pins in each
+partition and one at the top, as before, and each of them is proved from
+``scan_en`` with 0 to 6 inversions, all even. No hold path is left from the
+core_clk tree to a pclk tree, and the worst the other way keeps +1.03 ns
+(fast) to +2.69 ns (slow), from ``u_ingress_write.stamp_non_posted[7]`` to
+``u_ingress_read.stamp_captured[7]``.
+
+First runs of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first top build on commit c959c13 passed its whole sign-off run, but
+flat timing missed setup at slow in both modes::
+
+    FAIL flat timing in func at slow: setup -0.165 ns (TNS -0.217)
+    u_arbiter0.commit_q -> u_credit_xbar.g_route[3].g_egress[0].g_copy.status_q[17]
+
+Port 0's commit register reaches the copies of its credit status in route
+units 2 and 3 over 3 to 4 mm, and flat timing reads a standard-cell Liberty
+that is a few percent slower per cell than the one sign-off reads. An
+intermediate build gave those copies five buffer stages of useful skew,
+which spread the tree past the specification's 0.6 ns, at slow in both
+modes::
+
+    FAIL flat timing in func at slow: core_clk skew 0.693 ns
+    FAIL flat timing in shift at slow: core_clk skew 0.693 ns
+
+top_route_5 keeps three stages, clocks three of port 0's commit registers
+one leaf buffer early and repairs setup a second time on the global routes.
+The path now keeps +0.169 ns and the skew is 0.47 ns. The builds and every
+change tried are in the top route record, section Release 2.0: the gated
+top.
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures are ``make flat_timing`` on eco1_route_1 with
+partition_route_4, as the README gives them. In ns:
+
+==========================================  ==========================  ==========================
+figure                                      partition_route_4,          partition_route_6,
+                                            eco1_route_1                top_route_5
+==========================================  ==========================  ==========================
+setup, func, slow / typical / fast          +0.380 / +2.410 / +3.001    +0.169 / +2.166 / +2.820
+setup, shift, slow                          not recorded                +13.299
+hold, both modes, slow / typical / fast     +0.199 / +0.140 / +0.053    +0.214 / +0.118 / +0.054
+core_clk insertion / skew, slow             3.13 / 0.43                 3.70 / 0.47
+pclk insertion / skew, slow                 1.47 / 0.06                 1.77 / 0.19
+==========================================  ==========================  ==========================
+
+The setup margin at slow is smaller and now lies at the top rather than at
+the partition's header SRAM read. Hold at fast is within 1 ps of release
+1.1's.
+
+``make flat_timing_bad`` failed on each of its six cases at typical, as it
+must:
+
+- ``func`` with core_clk at 4 ns: setup -0.960 ns
+- ``func`` with 1 ns of hold uncertainty on core_clk: hold -0.812 ns
+- a missing partition netlist: ``missing input``
+- a partition extraction that annotates one net: 70,821 connected drivers
+  without parasitics
+- ``shift`` with the header SRAM's ``A_DIN[0]`` added to the excepted list:
+  one pin not held by scan_en, the macro having no ``SCE`` pin
+- ``shift`` with ``u_pclk_sync.stage1[0]`` taking ``SCE`` from
+  ``scan_mode``: four pins not held by scan_en, first
+  ``u_port0/u_pclk_sync.stage1[0]`` (``scan_mode, 0 inversions, SCE at 1``)
+
+Not kept or not checked: the flat runs of the two earlier builds are kept
+only as the lines above. The 384 drivers without a load are still the open
+``A_DOUT`` pins of the write-only SRAM ports, and every other driver is
+annotated. Release 1.1's shift setup was not recorded, so that row has no
+comparison.

@@ -411,3 +411,138 @@ An earlier try of the check, on the ECO's database with the flow's own
 extraction, had passed every ``scan_out`` pin and failed ``scan_in[9]``
 hold at typical by 22 ps. With sign-off's extraction that pin reads
 +0.010 ns, so the release is judged on sign-off's extraction only.
+
+Release 2.0
+-----------
+
+``make handoff``, ``make handoff_check`` and ``make handoff_check_bad`` ran
+in that order on release 2.0's layouts, partition_route_6 (unchanged since
+commit c959c13) and top_route_5 (layout scripts of commit eabbd41), with
+the netlists and extraction of their whole sign-off runs. All three passed.
+The hand-off again holds 25 files and ``MANIFEST.txt``, which names commit
+090b361 with uncommitted changes in the working tree. The commits that
+followed change documents and the floorplan check of CI, none of which
+the hand-off reads.
+
+The top's models in both modes pass at every corner, and so do the
+partition's own views, which ``make handoff_check`` now holds to the
+partition's netlist with its own sign-off extraction in both modes at every
+corner (``make handoff_port_check``). A corner's view holds both modes,
+so each view is read once in each mode::
+
+    ok   redbud_psw func model at slow within 0.020 ns of flat timing or pessimistic on every pin check, and no arc on 67 pins that must have none
+    ok   redbud_psw shift model at fast within 0.020 ns of flat timing or pessimistic on every pin check, and no arc on 7 pins that must have none
+    ok   psw_port func model at slow within 0.020 ns of flat timing or pessimistic on every pin check, 17 pins without a clock not compared
+    ok   psw_port shift model at fast within 0.020 ns of flat timing or pessimistic on every pin check, 4 pins without a clock not compared
+
+Compared pin checks and the spread of model minus flat in ns (positive is
+optimistic):
+
+==========  =====  ======  ====  ======  ===============  ===========
+level       mode   corner  pins  checks  model - flat     over 20 ps
+==========  =====  ======  ====  ======  ===============  ===========
+redbud_psw  func   slow    300   600     -0.008..+0.001   0
+redbud_psw  func   typ     300   600     -0.008..+0.001   0
+redbud_psw  func   fast    300   600     -0.005..+0.000   0
+redbud_psw  shift  slow    400   800     -0.008..+0.001   0
+redbud_psw  shift  typ     400   800     -0.008..+0.001   0
+redbud_psw  shift  fast    400   800     -0.003..+0.000   0
+psw_port    func   slow    539   1,078   -0.009..+0.005   0
+psw_port    func   typ     539   1,078   -0.009..+0.004   0
+psw_port    func   fast    539   1,078   -0.005..+0.003   0
+psw_port    shift  slow    560   1,120   -0.007..+0.005   0
+psw_port    shift  typ     560   1,120   -0.007..+0.004   0
+psw_port    shift  fast    560   1,120   -0.006..+0.003   0
+==========  =====  ======  ====  ======  ===============  ===========
+
+The top's function model now reads within 8 ps of flat timing on every
+pin, against up to 40 ps in release 1.1, because the partition's views are written from the
+extraction that sign-off makes and their port buffers stand beside their
+pins (commit 30da250). In shift both sides still time the tester against
+the scan_clk pin (section How the check runs in shift), so the input hold
+slacks read negative on both sides alike, down to -2.641 ns at the receive
+pins at slow. Sign-off's own shift figures are taken against the reference
+register.
+
+The partition's scan outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's partition view read its clock to ``scan_out[1]`` 23 ps early
+at fast in shift (section Release 1.1). That fault is gone. The eight scan
+outputs of partition_route_6's fast view, against scan_clk in shift::
+
+    group        clock    check  pins     model      flat      model - flat  most optimistic pin
+    scan         scan_clk hold      8     1.296     1.294   -0.006.. +0.002  scan_out[7]
+    scan         scan_clk setup     8    22.105    22.107   -0.004.. -0.002  scan_out[1]
+
+``scan_out[1]`` itself reads 22.217 ns of setup in the view and 22.219 ns
+flat, 2 ps pessimistic, and its hold 6 ps pessimistic.
+
+Fix on the way
+~~~~~~~~~~~~~~
+
+The first partition check in shift could not run. The partition's shift
+constraints prove every synchronizer first stage from ``scan_en`` before
+they take its data pin out of hold, and they stop when no first stage is
+found. On the model side the shell holds only the Liberty view, with no
+register inside, so the proof found nothing and the SDC stopped. Commit
+e34a8b2 sets ``timing_model_shell`` on the model side, and the shift
+constraints then leave their synchronizer section out. The first stages are
+inside the view, written with those exceptions. The flat side and the
+layout flow still run the proof.
+
+Bad cases
+~~~~~~~~~
+
+``make handoff_check_bad`` now runs four cases on the partition's slow view
+as well as the six on the top's slow models. All ten failed, as they must,
+each for the fault it was made for::
+
+    the model check failed on the psw_port func_optimistic view, as it must:
+      rx_data[14] setup against pclk: model 3.695, flat 3.643 ns, +0.052 ns optimistic
+    the model check failed on the psw_port shift_optimistic view, as it must:
+      scan_out[7] hold against scan_clk: model 2.304, flat 2.254 ns, +0.050 ns optimistic
+    the model check failed on the func_optimistic model, as it must:
+      p0_rx_data[14] setup against pclk0: model 3.702, flat 3.650 ns, +0.051 ns optimistic
+    the model check failed on the shift_optimistic model, as it must:
+      scan_out[7] hold against scan_clk: model 5.224, flat 5.178 ns, +0.046 ns optimistic
+    the model check failed on the shift_unclocked_arc model, as it must:
+      core_rst_n: an arc in the model, which must hold none
+
+The missing view and the missing models failed with ``FAIL missing input``,
+and ``p0_link_up`` with an arc in the function model failed too.
+
+The top's abstract was cut to the new die and passed::
+
+    ok   build/handoff/redbud_psw/redbud_psw.lef: 602 obstruction rectangles on 7 layers
+    ok   abstract build/handoff/redbud_psw/redbud_psw.lef: no OBS in the keep-out 4713.120 1369.560 5013.120 1519.560, VDD and VSS are pins clear of OBS to the outline
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+=========================================  =============================  =============================
+figure                                     eco1_route_1,                  top_route_5,
+                                           partition_route_4              partition_route_6
+=========================================  =============================  =============================
+top's function model - flat, worst         -0.040..+0.015 ns (slow)       -0.008..+0.001 ns
+top's shift model - flat, worst            -0.009..+0.002 ns              -0.008..+0.001 ns
+partition's views against its netlist      not run                        -0.009..+0.005 ns, both
+                                                                          modes, every corner
+partition's scan outputs, shift, fast      ``scan_out[1]`` 23 ps          -0.006..+0.002 ns
+                                           optimistic
+pin checks over 20 ps                      0                              0
+bad cases failed as they must              6 of 6                         10 of 10
+top's abstract, obstruction rectangles     not recorded                   602
+files in the hand-off                      25                             25
+=========================================  =============================  =============================
+
+Release 1.1's partition fault was found through the top, by timing the
+top's netlist through the partition's view (section Release 1.1).
+
+Not checked: the bad abstracts (``make handoff_abstract_bad``) were not run
+on release 2.0. The partition's function check leaves out the 17 pins that
+have no clock in function (two resets, two link inputs, three sideband
+outputs, eight scan inputs and the two mode pins). They carry arcs in the
+view, since its views hold both modes. The top's function model keeps 308 checks that flat timing lacks.
+No chip-level run has read the models, and the partition's abstract still
+obstructs its whole outline.

@@ -150,3 +150,70 @@ the configuration whose ``[files]`` named the databases in question::
 
   python3 flow/power_sources.py --def build/redbud_psw/final.def
   signoff run signoff/redbud_psw.toml --only ir
+
+Release 2.0
+-----------
+
+Both levels of release 2.0 passed the IR check of their whole sign-off
+runs, partition_route_6 (layout unchanged since commit c959c13) and
+top_route_5 (layout scripts of commit eabbd41). The analysis is the same
+as before, static at the typical corner on the workload's power, with the
+top fed only at the TopMetal2 strap ends on the west and east edges and
+the partition where the top's straps cross its own. The power is lower,
+24.19 mW in each partition and 137.27 mW in all, so the drop falls at both
+levels::
+
+  pass drop/VDD: 0.58992 % (at most 1), 7.08 mV at _32539_ (3039.5, 1299.96)
+  pass drop/VSS: 0.57608 % (at most 1), 6.91 mV at clkbuf_1_2_0_clock_trunk_1_0_0_1_net (2618.84, 1327.08)
+
+  pass drop/VDD: 0.066583 % (at most 1.5), 0.799 mV at _17069_ (471.666, 1110.93)
+  pass drop/VSS: 0.0605 % (at most 1.5), 0.726 mV at clkbuf_4_2__f_core_clk (216.917, 1099.68)
+
+The first pair is the top and the second the partition. The grid is the
+one of release 1.1, with 12 um TopMetal2 straps at a 60 um pitch, laid on
+the new outline. The die is now 5,013.12 by 1,519.56 um and the partition
+core 1,229.76 by 1,232.28 um, so the feed points moved with the straps.
+Commit c959c13 wrote the sources of both levels again with
+``flow/power_sources.py`` from the new straps. The top's east ends moved
+west with the die edge. The lower die has no room for the northmost VSS
+strap, and the keep-out, which now reaches down to y = 1,369.56 um, takes
+the east end of one more VDD strap, which leaves 49 points on VDD and 50 on
+VSS. Three VDD and two VSS straps in the rows of the keep-out are fed from
+the west alone. The partition lost its top row of VDD crossings with its
+shorter core and has 320 points on VDD and 357 on VSS, still on the
+crossings.
+
+The worst drop is again half way along the north band. The worst VDD drop
+in the band, by 1,000 um of x from the west edge, is 5.1, 6.5, 7.0, 7.1, 6.6
+and 4.7 mV. The partitions' supply points in the top's analysis read at
+most 3.18 mV on VDD (``u_port1``) and 2.85 mV on VSS, and the PIPE strip
+1.69 mV. Adding the partition's own worst drop, a partition sees at most
+about 4.0 mV (0.33%) on VDD, well inside the specification's 2.5%.
+
+The largest current in one grid resistor of the top is 8.89 mA, on a
+TopMetal2 strap next to an east feed point at y = 1,313.78 um, which is
+0.74 mA/um on the 12 um strap.
+
+=============================  ============================  ============================
+figure                         release 1.1                   release 2.0
+=============================  ============================  ============================
+top run                        eco1_route_1                  top_route_5
+partition run                  partition_route_4             partition_route_6
+power at the workload, top     201.31 mW                     137.27 mW
+power, one partition           35.90 mW                      24.19 mW
+top, VDD / VSS                 0.748% / not recorded         0.590% / 0.576%
+top, worst VDD                 not recorded                  7.08 mV
+partition, VDD / VSS           0.081% / 0.096%               0.067% / 0.061%
+partition, worst VDD / VSS     0.968 / 1.15 mV               0.799 / 0.726 mV
+feed points, top, VDD / VSS    50 / 51                       49 / 50
+feed points, partition         336 / 357                     320 / 357
+=============================  ============================  ============================
+
+Release 1.1's top figure is from its ECO record, and its partition figures
+are partition_route_4's above, the partition that release 1.1 kept. Each
+IR check took about 800 s.
+
+Not checked on release 2.0: the current density was not checked against
+the technology LEF's limits beyond the largest current above. The limits
+of the analysis are unchanged, with ideal supplies at the feed points and
+no pad ring, core ring or package.

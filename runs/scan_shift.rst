@@ -111,3 +111,77 @@ and no link partner, and each reset alone stays with the testbench.
 A four-state run of the kit's own flop model (instead of ours) was tried
 once on the partition's shift and passed, but it has no reset monitor, so
 the targets use our model.
+
+Release 2.0
+-----------
+
+``make scan_sim reset_x_sim`` ran on release 2.0's final netlists, the
+partition's of partition_route_6 (layout unchanged since commit c959c13)
+and the top's of top_route_5 (layout scripts of commit eabbd41), with the
+four partitions inside the top. Every run passed, the shift runs in both
+simulators and the reset runs in the four-state one::
+
+    chains 8  flops on chains 3733  netlist flops 3733  resets during shift 0
+    SCAN PASS
+    chains 40  flops on chains 21899  netlist flops 21899  resets during shift 0
+    SCAN PASS
+    checked 640 core_clk cycles from 8 into reset, cycles with K symbols 472, errors 0
+    RESET X PASS
+    checked 640 core_clk cycles from 8 into reset, cycles with K symbols 470, errors 0
+    RESET X PASS
+
+The first pair of lines is the partition, the second the top, and the
+reset lines are the partition's and then the top's.
+
+The clock gates of release 2.0 sit in the chains' clock paths, 103 gate
+cells in the partition and 356 at the top, where each gate is copied for
+every leaf cluster of its registers. Every gate takes ``scan_en`` as its
+test enable, so in shift it passes scan_clk whatever its enable does. The
+Liberty reader leaves clock gates out, since it can't read their function,
+and the kit's Verilog gate needs a latch primitive that the simulators
+don't build. Both simulators therefore take our own model of the kit's gate
+(``tests/models/sg13g2_slgcp_1.sv``), a latch on the enable or the test
+enable that is open while the clock is low. The kit's other flops, latches
+and clock gates are still taken out of both cell sets. The reset runs hold
+``scan_en`` low, so there the gates follow their own enables.
+
+=========================  ========  ========  ==========================
+chains                     domain    length    bits compared per chain
+=========================  ========  ========  ==========================
+partition 0 to 2           pclk      631       1,569
+partition 3                pclk      628       1,572
+partition 4 to 7           core_clk  303       1,897
+top 0                      core_clk  870       1,330
+top 1 to 7                 core_clk  871       1,329
+top 8+8N to 10+8N          pclk      631       1,569
+top 11+8N                  pclk      628       1,572
+top 12+8N to 15+8N         core_clk  303       1,897
+=========================  ========  ========  ==========================
+
+The top has 6,967 scan flops of its own. The lengths agree with the
+stitching logs of both levels, and no chain has a lockup latch.
+
+======================================  ============================  ============================
+figure                                  release 1.1                   release 2.0
+======================================  ============================  ============================
+partition netlist                       partition_route_4             partition_route_6
+top netlist                             eco1_route_1                  top_route_5
+partition scan flops                    3,738                         3,733
+top scan flops, partitions included     not recorded                  21,899
+longest chain, partition / top          632 / 871                     631 / 871
+clock gates in the netlists             none                          103 / 356
+shift, both levels, both simulators     pass                          pass
+reset runs, both levels                 pass                          pass
+======================================  ============================  ============================
+
+Release 1.1's figures come from the integration notes (section Scan) for
+the partition, which release 1.1 kept, and from the README for the top.
+Its shift and reset runs were part of ``make signoff`` on commit 6fe9b01.
+
+Not checked on release 2.0: the bad cases (``make scan_sim_bad`` and
+``make reset_x_sim_bad``) were not run again. The gate's model is ours and
+not the kit's, so these runs show that the gates pass the scan clock with
+``scan_en`` high, as wired in the netlist, but say nothing of the cell's own
+timing or of glitches on its enable. Shift timing through the gates is
+left to sign-off and flat timing. As before, these runs hold no capture
+cycle.
