@@ -88,11 +88,20 @@ marked. Why the check saw it without its vias, and in one copy only, we
 have not found.
 
 The note above says that the partition's inside passed in its own sign-off
-run, but that run (partition_route_6 under ``--release``) reports that the
-kit's extra rules were not run on it, as for a release of over 10,000
-cells. M3.d inside the partition is therefore unchecked in release 2.0.
-To close it, the extra rules must run on the partition's GDS, or the patch
-must be looked at in the merged GDS.
+run, but that run (partition_route_6 under ``--release``) left out the
+kit's extra rules, as for a release of over 10,000 cells. So we ran the
+partition's drc check alone without the release bars, which runs every
+rule, on the same GDS (partition_route_6, rebuilt to the same DEF)::
+
+    signoff run signoff/psw_port.toml --only drc --out build/signoff_port_drc_full
+    PASS  drc          3 of 3 items passed, 1078 s
+
+All 862 rules ran and none has a marker, ``Rule M3.d: 0 error(s)`` among
+them. The patch and its vias are the same cell in all four copies, so the
+marker at ``u_port1`` is not in the partition's shapes as drawn, and the
+top adds no shape that could shrink it. We did not find why the merged
+check saw the patch without its vias. The marker stays listed as a known
+weakness.
 
 =========================  ============================  ============================
 figure                     release 1.1 (eco1_route_1)    release 2.0 (top_route_5)
@@ -110,6 +119,5 @@ The release 2.0 run ran beside the stricter antenna deck, the hand-off and
 other runs on the same machine. The longest of the six parts took 5,373 s
 on its own.
 
-Not checked: density was not run at the top. The partition's inside is not
-covered by the extra rules at all in release 2.0, and the one marker above
-is open.
+Not checked: density, at either level. The partition's check above was
+run by hand with the command shown, and is not a make target.
