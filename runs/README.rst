@@ -62,6 +62,15 @@ matching. ``power.rst`` holds both releases' power by class, the gated bits
 and the enable duties. The top's global route left no gcell over capacity
 after its repair, and detailed routing ended with no violation.
 
+Release 2.0 is commit bab7406. On a clean clone of it, ``make signoff`` (64
+minutes) rebuilt partition_route_6 and top_route_5 to the same DEF files,
+and both whole sign-off runs ended SIGNOFF PASS under the release bars (30
+and 31 checks, the lock passing and the figures matching ``signoff.csv``).
+Flat timing in both modes at every corner, the hold-buffer split and the
+stricter antenna deck passed after them, and ``make handoff handoff_check``
+passed in both modes at every corner. ``signoff_psw_port.txt`` and
+``signoff_redbud_psw.txt`` are now excerpts of those two runs.
+
 eco1_route_1 is release 1.1's ECO on top_route_4's routed database. Its
 incremental global route left one gcell edge a track over its adjusted
 capacity, with free tracks reported there, and detailed routing ended with
@@ -76,9 +85,8 @@ Records: ``trial_synthesis.rst`` (cell counts and the choice of
 ``eco1.rst``. The whole sign-off runs of partition_route_4 and top_route_4 on commit
 ba4c81f, both SIGNOFF PASS, wrote ``signoff.csv`` with ``--record``. The
 same commit, rebuilt by ``make signoff`` on a clean clone to the same DEF
-files, passed both runs under the release bars with the record matching;
-``signoff_psw_port.txt`` and ``signoff_redbud_psw.txt`` are excerpts of
-those release runs. partition_route_4 is partition_route_3's layout (the same
+files, passed both runs under the release bars with the record matching.
+partition_route_4 is partition_route_3's layout (the same
 DEF) with its views written again from each corner's own extraction. The runs of
 partition_route_2 and top_route_2 on commit 07aed88 had passed too, before
 the Ack scheduler fix.
