@@ -1,6 +1,8 @@
-// Credit crossbar: one register stage, placed in the slice of the route
-// unit that reads it, holding every other port's credit status and the
-// local sink's ready flag.
+// Credit crossbar: two register stages. Each arbiter's status is registered
+// in its own slice, next to the logic that forms it, and then copied once
+// more in the slice of every route unit that reads it, so only register to
+// register wires cross the band. The local sink's ready flag takes the
+// second stage alone.
 module psw_credit_crossbar (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -12,6 +14,24 @@ module psw_credit_crossbar (
   output logic [3:0]            route_local_ready
 );
 
+  // Status sent from each arbiter's slice
+  logic [3:0][26:0] sent_status;
+
+  for (genvar source = 0; source < 4; source++) begin : g_source
+    logic [26:0] sent_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sent_q <= '0;
+      end else begin
+        sent_q <= arbiter_status[source];
+      end
+    end
+
+    assign sent_status[source] = sent_q;
+  end
+
+  // Copies at each route unit
   for (genvar route = 0; route < 4; route++) begin : g_route
     logic local_ready_q;
 
@@ -33,7 +53,7 @@ module psw_credit_crossbar (
           if (!rst_n) begin
             status_q <= '0;
           end else begin
-            status_q <= arbiter_status[egress];
+            status_q <= sent_status[egress];
           end
         end
 
