@@ -188,3 +188,44 @@ R46     The wrapper list left out psw_clock_gate, and the tools'        minor   
 R47     Some figures did not recompute (83% not 84%, about 1% of SRAM   minor     Corrected in the plan.                                          plan, section Clock gating
         accesses, the partition's area).
 ======  ==============================================================  ========  ==============================================================  ====================================
+
+Review of release 2.1
+---------------------
+
+The plan's section Credit status timing, which registers each arbiter's
+credit status before it crosses the band, was reviewed from the
+requirements and the plan alone. The reviewer recomputed the budgets and
+worked the older status through grants, reservations, DL_Up changes and
+resets. R48 and R49 hold for release 2.0 as well, and neither depends on
+the change.
+
+======  ==============================================================  ========  ==============================================================  ====================================
+id      failing case                                                    severity  fix                                                             covered by
+======  ==============================================================  ========  ==============================================================  ====================================
+R48     A partner starts a 256-byte TLP only when its 16 data credits   serious   The credits are fixed by the payload SRAM, which can't give     none: the workload mixes completions
+        are all free. With 40 cycles of outside latency each way the              both types the 65 credits that 40 cycles need. The plan gives   with posted writes and its partners
+        last block returns about 280 cycles after the start, so a                 the loop by the whole-TLP rule and the outside latency that     answer sooner. README, Known
+        stream of completions alone into one port runs at about 90%               keeps line rate (about 27 cycles each way for completions       weaknesses
+        with 60 CplD, and posted writes alone at about 98% with 64 PD.            alone, 38 for posted writes alone), and the integration notes
+        The plan said 260 cycles and 3.7 TLPs.                                    carry it.
+R49     A route unit offers an eligible head that fits before one that  moderate  None in release 2.1, since the older status does not cause it   none. README, Known weaknesses
+        doesn't, so a 256-byte completion that never fits when the                and a current one does not cure it. The plan states the case.
+        choice is made is never offered, and the arbiter's reservation            A bound on how often a head can be passed over is left to the
+        never protects it, while the same port's posted writes keep               route unit of a later release.
+        fitting and small completions from another port take each
+        returned credit.
+R50     The budget of the status logic ending at the sent register      moderate  The plan gives the measured arrivals of the release layout,     flat timing at slow in func (make
+        rested on 0.1 ns of skew between the two registers and had no             derate included, and the setup goal of 0.4 ns stands in both    flat_timing); sign-off slack and
+        row for the 5% derate. At the 0.6 ns skew limit it comes to               sign-off configurations.                                        goals
+        8.09 ns.
+R51     The plan said that the copies of cycle g+2 hold the route       minor     The plan states that the arbiter loads its grant and commit     make arbiter_check (status against
+        unit's own grant of cycle g. If the commit register took the              registers at the same edge, so its status in the grant cycle    the frozen arbiter); make
+        grant a cycle after the grant register, they would hold it                holds the commit.                                               credit_cosim (copies exactly one
+        only in g+3.                                                                                                                              cycle behind release 2.0's)
+R52     The 1.5 ns said to be left on the limit paths did not follow.   minor     The plan gives the measured slack of the limit paths.           flat timing at slow in func
+        They share the subtraction and clamp with the commit path,
+        which leaves about 0.7 ns.
+R53     The argument that the status settles without grants left out    minor     The plan argues from monotonic change: limits and replay space  plan, section Credit status timing
+        replay space, which rises for hundreds of cycles after an Ack.            only rise, and DL_Up low clears the counts.
+======  ==============================================================  ========  ==============================================================  ====================================
+

@@ -305,6 +305,18 @@ pclk tree is 0.30 ns deeper, and every transmit output now passes a delay
 cell beside its port buffer, which the top's shift ECO put in for the
 tester's hold in shift (hold report, section Repair margins).
 
+Line rate and the link's latency
+--------------------------------
+
+The advertised credits (PH 20, PD 64, NPH 12, NPD 4, CPLH 19 and CPLD 60)
+are fixed by the ingress SRAMs. A stream of 256-byte TLPs keeps line rate
+only while the link's latency outside the block, each way, lets the
+credits come back in time: up to about 27 core_clk cycles for a stream of
+completions alone into one port, and about 38 for posted writes alone
+(plan, section Credits and the credit loop). With 40 cycles each way a
+completion-only stream runs at about 90%. These figures come from the
+plan's loop and were not simulated.
+
 Resets
 ------
 

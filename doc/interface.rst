@@ -563,6 +563,14 @@ request or completion is discarded with its credits freed. A device,
 function or register that does not exist also gives UR for a configuration
 request.
 
+A route unit learns whether another port is up from that port's credit
+status, which reaches it two core_clk cycles after the port's arbiter, and
+it routes its three heads again in turn. So a head that is routed within a
+few cycles of its destination's ``fc_dl_up`` changing may take either
+outcome: it is forwarded once the port is seen up, or answered with UR or
+discarded while the port is seen down. An offer to a port that has gone
+down in the meantime is never granted, and the head is routed again.
+
 Malformed configuration requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

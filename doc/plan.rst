@@ -150,7 +150,7 @@ Credit return
 
 The requirements fix credit return at 10 core_clk cycles from the last
 symbol of an UpdateFC at port X's PIPE pins to the credit count that
-gates TLPs from the three other ports. We plan 7 cycles to arbiter X and 8
+gates TLPs from the three other ports. We plan 7 cycles to arbiter X and 9
 to the copies at the other ports' route units:
 
 =============================================================  ========  ======
@@ -161,7 +161,8 @@ align, CRC16, decode, write the ring entry, advance its index  pclk      2
 phase of core_clk against pclk                                           up to 1
 two-flop synchronizer of the index                             core_clk  2
 entry captured into the limit register read by arbiter X       core_clk  1
-credit crossbar register to the other route units              core_clk  1
+credit status register beside arbiter X                        core_clk  1
+credit crossbar copy at the other route units                  core_clk  1
 =============================================================  ========  ======
 
 Arbiter X reads the limit register into its fit stage at cycle 8 and
@@ -171,6 +172,141 @@ Two UpdateFC DLLPs of one type can arrive two pclk cycles apart. A single
 held register would be rewritten while the core side captures it, so each
 type has a ring of four entries, and each entry stays still for at least
 eight pclk cycles after its index moves.
+
+Credit status timing
+~~~~~~~~~~~~~~~~~~~~
+
+Every arbiter sends a 27-bit credit status to the route units of the three
+other ports: a header bit and a 5-bit data count for each credit type, a
+7-bit replay space count, a replay entry bit and DL_Up. The status is formed
+from the counts with the pending commit applied, so it takes the commit
+register, the 12-bit subtraction of the consumed count from the limit, the
+clamp to 31 credits and the type select. The limits come from the
+partition below, out of its credit crossing's capture registers.
+
+Up to release 2.0 the status went straight from this logic to the copies,
+so the farthest copy's path held both the logic and a wire across three
+slices. In flat timing of release 2.0 at slow (func) the worst path of the
+top was port 0's commit register to the copy of its status in route unit
+3:
+
+=====================================================  =========  =========
+part                                                   ns         arrival
+=====================================================  =========  =========
+clock to ``u_arbiter0.commit_q``                       3.303      3.303
+clock to Q                                             0.434      3.738
+commit select and its fanout (6 stages)                0.824      4.562
+subtraction and clamp (19 stages)                      5.441      10.003
+wire to route unit 3, two ``buf_16`` (2.4 mm)          0.670      10.673
+clock to the copy, with three useful-skew buffers      3.266
+uncertainty, reconvergence and setup                   -0.424     10.842
+slack                                                  0.169
+=====================================================  =========  =========
+
+The 25 logic stages were not in one place. The status logic has its loads
+in three slices, so the placer put the subtraction half in slice 0 (x 1,100
+to 1,190 um) and half at the west end of slice 1 (x 1,380 to 1,400 um),
+and the carry chain crossed that 280 um gap four times, 0.72 ns in one
+``o21ai_1`` alone. The limits arrive late too: a limit register's Q reaches
+the top's logic 0.97 ns after its clock (0.41 ns clock to Q and 0.56 ns of
+the partition's output buffer), and from there its own path to route unit 3
+had 0.37 ns of slack (``fc_cpld_limit``) and 0.65 ns (``fc_pd_limit``).
+Port 3's status to route unit 0 had 0.41 ns without any skew. So the cause
+is the logic ahead of the wire, not the wire.
+
+From release 2.1 the credit crossbar registers each arbiter's status in the
+arbiter's own slice (``u_credit_xbar.g_source[N].sent_q``), and the copies
+in the route units load that register. The status logic then ends at a
+register next to it, and the band is crossed from register to register.
+The budgets at slow, for the longest case in each direction (port 0 to
+route unit 3 and port 3 to route unit 0 are the same shape), are:
+
+=====================================================  ==============  ==============
+part                                                   logic to         sent register
+                                                       sent register    to copy
+=====================================================  ==============  ==============
+clock to Q                                             0.43             0.43
+logic                                                  6.27 or less     none
+wire                                                   0.2 in slice     1.0 (3.7 mm)
+setup                                                  0.35             0.35
+uncertainty                                            0.24             0.24
+clock skew between the two registers                   0.1              0.4
+total against 8 ns                                     7.59             2.42
+=====================================================  ==============  ==============
+
+The logic keeps at least 0.4 ns and the wire over 5 ns, with no register
+clocked early or late on purpose. The limit paths end in the same register,
+with about 1.5 ns to spare. The flow's useful skew on the copies and the
+early clock on port 0's commit registers are gone, and both trees are built
+by the tree builder and the tap evening alone.
+
+The copies are now one cycle older. Arbiter X's status of cycle n is in
+``sent_q`` in cycle n+1 and in the copies in cycle n+2, where it used to
+reach them in n+1. A route unit uses the copies for two things: to prefer a
+head that fits among its eligible heads, and to see whether a destination
+is up. With an older status it can do two things that it could do before
+only a cycle sooner:
+
+- offer a head that no longer fits, because another source was granted
+  the credits in the last cycles. The arbiter's fit check rejects it, and
+  when it is the head of the turn its credit type is reserved for it until
+  it is granted or withdrawn, which the reserve rule already allows for.
+  The route unit withdraws it once the copy shows the misfit and another
+  head fits.
+- hold back a head that already fits, because the credits returned one
+  cycle before the copy shows them. It offers the head a cycle later.
+
+Neither changes a grant. Every grant is made by the arbiter from its own
+counts and the registered offer, with the fit taken from those counts one
+cycle before the pick, so no grant can exceed the credits or the replay
+space whatever the copies say. The ordering rules are applied by the route
+unit to eligibility (a non-posted or completion head only while older than
+the posted head), before the status is looked at, so a stale status only
+changes which eligible head goes first. The reserve rule and the round-robin
+turn live in the arbiter and are unchanged.
+
+The older status adds no deadlock or starvation. The copies are a pure
+two-cycle delay of the arbiter's status. Without a grant the status only
+moves one way: limits rise with UpdateFC, replay space rises as Acks free
+it (one step a pclk cycle, for up to a few hundred cycles), and DL_Up low
+clears the counts, after which the port starts again from zero. So in any
+stretch without grants the status settles, and two cycles later the copies
+equal it. From then on the route units act exactly as with a current status, so
+a state that makes no progress with the older status makes none with a
+current one either. The arbiter's reservation keeps a large TLP from being
+passed over by small ones as before.
+
+That reservation protects only a head that is offered. A route unit
+prefers an eligible head that fits, so an eligible head that never fits
+when the choice is made is never offered while another of its heads keeps
+fitting. For example, a 256-byte completion from port 1 to port 3 waits as
+long as port 1 has posted writes to port 0 that fit and port 2's small
+completions take each of port 3's returned CplD credits. This holds with
+a current status as well, and release 2.1 does not change it. A bound on
+how often a head can be passed over would close it in the route unit.
+
+A route unit's own grants are seen in time. The arbiter loads its grant
+register and its commit register at the same edge, so its status in the
+cycle g in which the route unit sees the grant already holds that grant's
+commit. The route unit may choose its next offer in cycle g+2 at the
+earliest (it waits a cycle for a late grant of the withdrawn offer), and
+the copies of cycle g+2 hold the status of cycle g. So back-to-back
+streams from one source to one destination keep their spacing, and a
+256-byte posted write (67 words in the core) still follows the last with
+no gap. Credit return to the copies grows by one cycle, to 8 measured (9
+planned) of the 10 allowed, which lengthens the credit loop of about 260
+cycles by one. The bench's line-rate workload measures the result.
+
+DL_Up reaches the copies one cycle later too. When a port goes down its
+arbiter stops granting at once, and the route units start discarding or
+completing with UR for it a cycle later than before. When it comes up,
+a head routed within a few cycles of the change may still go either way,
+as the interface states (section Routing).
+
+Both stages of the crossbar are reset with the core_clk domain, so after
+``core_rst_n`` every copy reads zero (DL_Up low) until the arbiters' own
+status has passed through. The protocol models hold the Ack/Nak link and
+the transmit pipeline, not the credit status, so neither changes.
 
 Sizes and margins
 -----------------
@@ -263,12 +399,28 @@ outside latency, us to partner                            40
 partner decodes it                                        4
 ========================================================  ======
 
-That is about 220 cycles, and about 260 with the last block of the TLP,
-which is freed as the stream ends. A credit of 64 PD covers 256 words,
-3.7 TLPs or 256 cycles of the link, and 60 CplD covers 3.5 TLPs. Payload
+That is about 220 cycles for the first block, and about 280 for the last
+block of the TLP, since the blocks are freed one every four cycles as the
+stream is read. A credit of 64 PD covers exactly four 256-byte TLPs (276
+cycles of the link), and 60 CplD covers 3.75. Payload
 credits are freed as each block is read, so the first UpdateFC for a TLP
 leaves before the TLP has left the queue. Completions of 44 credits would
 cover only 2.8 TLPs, which is why the completion share is 240 words.
+
+The partner starts a TLP only when all of its credits are free, so a
+credit type keeps a stream of 256-byte TLPs (16 data credits each, one
+every 69 link cycles) at line rate only if the blocks still out when a TLP
+starts leave 16 free. The blocks of one TLP come back about 4 cycles apart,
+the last about 280 cycles after the TLP started with 40 cycles of outside
+latency each way. Without the outside latency x the loop is about 140
+cycles plus 2x. A stream of completions alone then keeps line rate with 60
+CplD for x up to about 27 cycles, and posted writes alone with 64 PD for x
+up to about 38. At the full 40 cycles a completion-only stream into one
+port would run at about 90%. The bench's workload mixes completions with
+posted writes, and its partners' latency is shorter, so it does not show
+this. The 512-word payload SRAM can't give both types the 65 credits that
+40 cycles need, so the outside latency that keeps line rate is part of the
+integration notes.
 
 Replay buffer against the Ack round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -761,14 +913,10 @@ at the head of each early tap's tree until every tap's registers arrive
 within half a buffer of the latest tap's. The gate level adds about 0.2 ns
 at slow, well inside the 2.7 ns and 5.1 ns insertion limits.
 
-One path of the top needs the skew budget. Port 0's commit registers reach
-the copies of port 0's credit status in route units 2 and 3, 3 to 4 mm
-east, through about 7.5 ns of logic and wire at slow. The copies' 26 leaf
-nets each take three buffer stages (about 0.3 ns), and the commit
-registers take their clock one leaf buffer early (about 0.15 ns). The
-copies' own outputs have over 2 ns of setup to spare and the commit
-registers' inputs over 1.5 ns. The flat core_clk skew stays at 0.47 ns at
-slow, under the 0.6 ns limit, where five stages had taken it to 0.69 ns.
+No register's clock is moved on purpose. Release 2.0 delayed the clocks of
+port 0's credit status copies and advanced its commit registers' clocks to
+close the status path, and release 2.1 closes it in the RTL instead
+(section Credit status timing).
 
 Checking the gated RTL
 ~~~~~~~~~~~~~~~~~~~~~~
