@@ -190,5 +190,6 @@ TOP_SIGNOFF_DIR ?= $(BUILD)/signoff_redbud_psw
 -include flow/hold_report.mk
 -include tests/arbiter/arbiter.mk
 -include tests/index/index_check.mk
+-include tests/credit/credit.mk
 -include flow/gating.mk
 -include tests/gating/gating.mk
