@@ -114,7 +114,7 @@ set sync_first_stage   {*stage1*}
 # Slices of the north band by register name
 set slice_registers {
   u_route@.* u_arbiter@.* {u_tlp_xbar.g_output\[@\].*} {u_tlp_xbar.g_source\[@\].*}
-  {u_credit_xbar.g_route\[@\].*}
+  {u_credit_xbar.g_source\[@\].*} {u_credit_xbar.g_route\[@\].*}
 }
 # Configuration space, completer and the crossbar's local output, at the west end above
 # port 0. These take only registers that no slice took.
@@ -141,17 +141,6 @@ set cts_max_skew       0.3
 # Taps are evened out to within half a trunk buffer's delay at slow
 set tap_balance_step   0.13
 set tap_balance_rounds 8
-# Registers whose clock comes later, each leaf net's share behind a chain of buffers.
-# A stage is about 0.1 ns at slow. Five stages put these registers 0.69 ns behind the
-# earliest core_clk register in flat timing, past the 0.6 ns skew limit, so three stay.
-set useful_skew_registers {u_credit_xbar.g_route\[2\].g_egress\[0\].g_copy.status_q* u_credit_xbar.g_route\[3\].g_egress\[0\].g_copy.status_q*}
-set useful_skew_buffer   sg13g2_buf_2
-set useful_skew_stages   3
-# Registers that launch that path, each one leaf buffer ahead of its tree (about
-# 0.15 ns). The net ahead of their leaf buffer drives five leaf buffers, so three
-# registers fill it to the fanout limit, and commit_type_q[0] stays.
-set early_clock_registers {u_arbiter0.commit_q* u_arbiter0.commit_type_q\[1\]* u_arbiter0.commit_type_q\[2\]*}
-set clock_max_fanout     8
 # In shift each partition's pclk tree hangs on its scan_clk pin. scan_clk reaches the
 # four pins over a trunk of its own, as long as the core_clk trunk less its last
 # level, behind a chain of delay cells. With one cell the PIPE outputs changed up to
@@ -177,14 +166,16 @@ set setup_margin       0.05
 # than once extracted, and sign-off's maximum RC is 1.12 times nominal, so repair
 # there keeps 1 ns in hand.
 set route_setup_margin 1.0
-# The repair does not go far for a miss of over 4 % of the period, and with the 1 ns
-# margin the long credit status paths stopped 0.8 ns short of it, 0.2 ns past the clock.
-# A second pass toward a margin it can reach took them from -0.12 to +0.08 ns once routed.
-set route_setup_margin_second 0.5
+# The repair does not go far for a miss of over 4 % of the period, and toward 1 ns it
+# stopped with the arbiters' pick and fit paths 0.52 ns from the clock here, 0.29 ns
+# once extracted. A second pass toward a margin just past that takes them further.
+set route_setup_margin_second 0.75
 set hold_margin        0.05
 # The ECO on the routed database repairs on each corner's extraction as sign-off makes
-# it, and keeps 0.15 ns for the nets that it routes again.
-set eco_setup_margin   0.15
+# it. The arbiters' pick and fit paths, about 7 ns of logic inside one slice, read
+# 0.2 to 0.3 ns from the clock once extracted, against the 0.4 ns that setup must keep
+# at slow, so the ECO aims at 0.45 ns.
+set eco_setup_margin   0.45
 # The library's slew limit, which the ECO keeps repair_margin inside
 set eco_slew_limit     2.507
 # Shift hold on the routed database. Late outputs keep 0.1 ns: sign-off read the long
@@ -192,6 +183,7 @@ set eco_slew_limit     2.507
 # platform's cut values, and the margin now covers the nets routed again.
 set shift_eco_hold_margin 0.03
 set shift_port_margin  0.1
+set shift_load_margin  5
 set shift_pad_cell     sg13g2_dlygate4sd3_1
 set hold_buffer_limit  20
 

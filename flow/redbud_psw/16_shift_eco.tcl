@@ -70,6 +70,30 @@ puts "eco: $padded delay cells ahead of output port buffers"
 # The scan outputs' multiplexers in the band drive 1.4 mm to the west pins, and their
 # nets carry data only in shift, so the function ECO never sees their load.
 puts "eco: [upsize_drivers [load_violators]] drivers upsized for load in shift"
+# Sign-off extracts a few percent more than this stage does, so a driver within
+# shift_load_margin of its limit is mended too. One at the strongest size of its kind
+# (the and2_2 that gates a partition's chain output read 591 fF here and 608 fF at
+# sign-off against 600) drives the wire through a port buffer instead.
+set load_buffers 0
+for {set round 0} {$round < 20} {incr round} {
+  set driver [load_near_limit $shift_load_margin]
+  if {$driver eq ""} {
+    break
+  }
+  set inst [[ord::get_db_block] findInst $driver]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+    puts "eco: $driver is near its load limit and can't be changed here"
+    break
+  }
+  if {[upsize_drivers [list $driver]] == 0} {
+    set pin [get_pins -of_objects [get_cells $driver] -filter "direction == output"]
+    set name "shift_load_buffer_$load_buffers"
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell $port_buffer \
+      -buffer_name $name -net_name "${name}_net"
+    incr load_buffers
+  }
+}
+puts "eco: $load_buffers buffers for load in shift"
 # The hold repair inserts buffers even where nothing misses, so it runs only on a miss.
 if {[sta::format_time [sta::worst_slack_cmd min] 4] < 0} {
   repair_timing -hold -hold_margin $shift_eco_hold_margin -max_buffer_percent $hold_buffer_limit

@@ -370,55 +370,6 @@ dict for {net mean} [tap_means] {
 }
 puts "tap delay buffers: $tap_delays"
 
-# Useful skew at the far copies of port 0's credit status
-# Port 0's arbiter sits at the west end, and its commit reaches the copies of its
-# credit status in the route units of ports 2 and 3, 3 to 4 mm east, through the
-# longest path of the top (about 7.5 ns of logic and wire at slow, over a 3.3 ns
-# clock arrival at both ends). Those copies' own outputs have over 2 ns to spare
-# and their inputs over 0.5 ns of hold at fast, so their clock pins move behind a
-# short chain of buffers on each leaf net.
-set skew_loads [dict create]
-foreach pattern $useful_skew_registers {
-  foreach cell [get_cells -quiet $pattern] {
-    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-    dict lappend skew_loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
-  }
-}
-if {[dict size $skew_loads] == 0} {
-  error "no register matches useful_skew_registers"
-}
-set skew_buffers {}
-dict for {net loads} $skew_loads {
-  # Each stage goes between the loads and the stage before it
-  for {set stage 0} {$stage < $useful_skew_stages} {incr stage} {
-    set name "useful_skew_[llength $skew_buffers]"
-    insert_buffer -load_pins [get_pins $loads] -buffer_cell $useful_skew_buffer -buffer_name $name -net_name "${name}_net"
-    lappend skew_buffers $name
-  }
-}
-puts "useful skew: [dict size $skew_loads] leaf nets, [llength $skew_buffers] buffers"
-
-# The same path from its launching end: port 0's commit registers take their clock from
-# the net ahead of their leaf buffer. Their own inputs have over 1.5 ns of setup to spare.
-set early_count 0
-foreach pattern $early_clock_registers {
-  foreach cell [get_cells -quiet $pattern] {
-    set iterm [[$block findInst [get_full_name $cell]] findITerm CLK]
-    set leaf [[$iterm getNet] getFirstOutput]
-    set parent [[[$leaf getInst] findITerm A] getNet]
-    if {[llength [$parent getITerms]] - 1 >= $clock_max_fanout} {
-      error "[$parent getName] already drives $clock_max_fanout pins"
-    }
-    $iterm disconnect
-    $iterm connect $parent
-    incr early_count
-  }
-}
-if {$early_count == 0} {
-  error "no register matches early_clock_registers"
-}
-puts "early clock: $early_count registers one leaf buffer ahead"
-
 assign_slices
 connect_supplies
 detailed_placement

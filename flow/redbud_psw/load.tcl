@@ -347,6 +347,21 @@ proc load_violators {} {
   return $drivers
 }
 
+# The driver with the least load slack, if that is under margin percent of its limit
+proc load_near_limit {margin} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -digits 4
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^(\S+)/\S+\s+([-0-9.]+)\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> driver limit slack]} {
+      if {$slack < $limit * $margin / 100.0} {
+        return $driver
+      }
+      return ""
+    }
+  }
+  error "no capacitance check in the report"
+}
+
 # Each driver to its next stronger size where the library has one; returns the count
 proc upsize_drivers {drivers} {
   set upsized 0
