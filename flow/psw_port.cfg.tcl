@@ -156,6 +156,16 @@ set hold_buffer_limit  20
 set route_layers       Metal2-Metal5
 set layer_adjustments  {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 
+# Detailed route
+# The router sizes its minimum-area patches on Metal2 to Metal5 for 0.21 um2, the
+# kit's 0.144 plus the largest via enclosure on these layers (0.29 by 0.21 um), so a
+# patch meets the rule without the vias on it. Metal4 takes 0.2 um2, the area of a
+# 0.2 by 1.0 um pin, because the unread inputs rx_status[0] and rx_status[1] join
+# nothing and the router flags their pins at any larger figure. TopMetal1 carries no
+# signals here and has no area rule in the kit.
+set min_area_kit       0.144
+set min_area_target    {Metal2 0.21 Metal3 0.21 Metal4 0.2 Metal5 0.21}
+
 # Antennas
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     10

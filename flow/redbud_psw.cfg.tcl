@@ -204,6 +204,14 @@ set route_adjustment   {Metal2 0.5 Metal3 0.1 Metal4 0.15 Metal5 0.1 TopMetal1 0
 # finds free tracks there (GRT-9010), so the detailed router gets them.
 set overflow_allowed   2
 
+# Detailed route
+# The router sizes its minimum-area patches for more than the kit's 0.144 um2, so that
+# a patch meets the rule on its own, whatever the vias on it add. The largest via
+# enclosure on these layers is 0.29 by 0.21 um (0.061 um2), hence 0.21 um2. Metal4
+# stops at 0.2 um2, the area of a 0.2 by 1.0 um pin. TopMetal1 has no area rule.
+set min_area_kit       0.144
+set min_area_target    {Metal2 0.21 Metal3 0.21 Metal4 0.2 Metal5 0.21}
+
 # Antennas
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     10
