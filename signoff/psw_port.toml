@@ -20,6 +20,12 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 figure = "power_mw"
 max = 25.8
 
+# Setup at slow in func, release 2.1: 5% of the period, so the worst path keeps a
+# margin of its own for the next library revision or derivative
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/psw_port_func.sdc"]

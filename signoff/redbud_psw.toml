@@ -33,6 +33,12 @@ extra_rules = false
 figure = "power_mw"
 max = 144.6
 
+# Setup at slow in func, release 2.1: 5% of the period, so the worst path keeps a
+# margin of its own for the next library revision or derivative
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/redbud_psw_func.sdc"]
