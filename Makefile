@@ -99,14 +99,14 @@ clean:
 FORCE:
 
 # Continuous integration: the partition through placement with its checks, equivalence,
-# early sign-off of both levels, the bench at both levels with coverage at the top, and the
-# credit-return bench.
+# early sign-off of both levels, the bench at both levels with coverage at the top, the
+# credit-return bench, the credit crossbar against release 2.0 and the corner-case bench.
 # Mutants take about 40 minutes, twice CI's 20-minute aim, so they run by 'make mutants'.
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-layout ci-signoff
 
-ci: ci-layout ci-signoff credit_return arbiter_check index_check
+ci: ci-layout ci-signoff credit_return arbiter_check index_check credit_cosim credit_cosim_bad cases_bench
 
 ci-layout:
 	$(MAKE) LEVEL=psw_port synth
@@ -191,5 +191,6 @@ TOP_SIGNOFF_DIR ?= $(BUILD)/signoff_redbud_psw
 -include tests/arbiter/arbiter.mk
 -include tests/index/index_check.mk
 -include tests/credit/credit.mk
+-include tests/mutants/cases.mk
 -include flow/gating.mk
 -include tests/gating/gating.mk

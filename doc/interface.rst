@@ -716,3 +716,9 @@ Port 0's own ``link_disable`` is driven only by ``p0_rst_n`` and
 no transfer, and the top treats the port as down. A port accepts traffic
 in the first cycle after its reset ends, as soon as its link is up and
 it has reached DL_Active.
+
+Port N's pclk domain leaves reset on the second rising edge of pclkN after
+``core_rst_n`` and ``pN_rst_n`` are both high. ``pN_link_disable`` falls
+at the earliest three edges later, once a low ``pN_link_up`` has passed its
+two-flop synchronizer and been registered, so never before the fifth
+rising edge of pclkN after the later of the two pins rose.
