@@ -89,8 +89,10 @@ R20     The rows that end at the keep-out are fed from the west only,   moderate
         4.8 mm from the feed, which the plan's 2.5 mm left out.                                                                                   feed points (0.75%)
 R21     A stream granted just before a link loss may still be on its    moderate  None needed. The egress writer takes a word only inside a       reasoned from the RTL; bench
         way into the port while it empties its replay buffer.                     TLP whose first word came while the port was up, so the         ``link_control`` drops a link with
-                                                                                  tail of a cut stream is dropped, and the port stays down        traffic queued, not with a stream
-                                                                                  far longer than the 6 cycles from grant to first word.          known to be in flight
+                                                                                  tail of a cut stream is dropped, and the port stays down        traffic queued; from release 2.1
+                                                                                  far longer than the 6 cycles from grant to first word.          the corner-case bench ``link_cut``
+                                                                                                                                                  drops it at 33 points of a
+                                                                                                                                                  stream's window
 R22     The plan didn't say at which corners hold is repaired, nor      minor     The plan names slow and fast for repair, typical for flat       flat timing at slow, typical, fast
         that the margin comes on top of the 5% derate.                            timing, and the derate in the flow's constraints.
 ======  ==============================================================  ========  ==============================================================  ====================================
@@ -113,9 +115,11 @@ R24     The partition's drop of a non-posted head (header, payload,     moderate
         digest slot) was never used in release 1.0.                               slots of a dropped TLP of any queue. The bench drops reads,     without digest, reads, back-to-back
                                                                                   writes and writes with a digest from the non-posted queue       pairs, with NPH and NPD checked at
                                                                                   and checks the credits after each.                              the partner
-R25     Whether a discard waits for a destination's credits or the      moderate  The interface states that a discard needs no credits, replay    stated; no bench case holds a port's
-        completer was not stated.                                                 space or completer and leaves as soon as its head is            completion credits at zero during a
-                                                                                  eligible (the route unit's fit is always true for a drop).      discard
+R25     Whether a discard waits for a destination's credits or the      moderate  The interface states that a discard needs no credits, replay    stated; from release 2.1 the
+        completer was not stated.                                                 space or completer and leaves as soon as its head is            corner-case bench
+                                                                                  eligible (the route unit's fit is always true for a drop).      ``malformed_held`` discards with the
+                                                                                                                                                  destination out of credits and with
+                                                                                                                                                  the completer busy
 R26     The rule can only change the non-posted head's drop flag, yet   minor     None. The three heads share one routing engine, whose drop      equivalence of the ECO's netlist
         the ECO copies the cones of all three heads' drop registers.              output feeds all three registers, so the patched netlist's      with the patched RTL (sign-off)
                                                                                   cones of all three change.

@@ -378,9 +378,12 @@ the measures after routing.
 
 The margins come from ``hold_margin``, ``shift_eco_hold_margin`` and
 ``shift_port_margin`` in ``flow/psw_port.cfg.tcl`` and
-``flow/redbud_psw.cfg.tcl``. No hold margin changed for release 2.0. The
-only new margin is a setup one, the second setup repair on the top's
-global routes toward 0.5 ns.
+``flow/redbud_psw.cfg.tcl``. No hold margin changed for release 2.0.
+Release 2.1 routes wider minimum-area patches, and in the partition the
+routed wires then took up to 60 ps from the SRAM data pins after the
+repair on the global routes (0.100 ns there, 0.040 ns at sign-off at
+``u_payload_sram`` ``A_DIN[0]``), so that repair keeps 0.13 ns
+(``route_hold_margin``).
 
 ==========  ===========================  =====  =====================  =======  ==================================================================
 level       stage                        mode   parasitics             margin   reason
@@ -388,7 +391,7 @@ level       stage                        mode   parasitics             margin   
 psw_port    ``10_repair``                func   placement estimate     0.10 ns  SRAM pins have long hold and short paths to them, and the estimate
                                                                                 reads these short wires lighter than sign-off's minimum RC
 psw_port    ``11_shift_hold``            shift  placement estimate     0.10 ns  as in function, outputs left out (see below)
-psw_port    ``12_groute``                func   global routes          0.10 ns  as in ``10_repair``
+psw_port    ``12_groute``                func   global routes          0.13 ns  as in ``10_repair``, and routing took up to 60 ps more from 2.1
 redbud_psw  ``10_repair``                func   placement estimate     0.05 ns  no SRAM pins, and register-to-register paths in one domain
 redbud_psw  ``11_shift_hold``            shift  placement estimate     0.05 ns  as in function, outputs included
 redbud_psw  ``12_groute``                func   global routes          0.05 ns  as in ``10_repair``

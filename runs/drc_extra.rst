@@ -121,3 +121,77 @@ on its own.
 
 Not checked: density, at either level. The partition's check above was
 run by hand with the command shown, and is not a make target.
+
+Release 2.1: the M3.d marker
+----------------------------
+
+The marker is not in our layout. The sign-off command checks the top with
+the partition as a black box, and the GDS that its deck reads
+(``drc/checked.gds`` of the run) is not the merged GDS. It is flat, holds no
+``psw_port`` cell and no via cell, and keeps only part of the partition's
+shapes in each copy (201, 488, 1,093 and 892 Metal3 shapes in ``u_port0`` to
+``u_port3``, against 721,625 in the partition). At the via stack under
+``ig_head_dw0[29]`` it kept:
+
+=========  =========================================  ====================
+copy       partition Metal3 kept                      Metal3 the deck saw
+=========  =========================================  ====================
+u_port0    none                                       none
+u_port1    the patch                                  0.104 um2, marked
+u_port2    the patch and the Metal3 of ``Via3_XY``    0.1449 um2
+u_port3    the patch and the Metal3 of both vias      0.1449 um2
+=========  =========================================  ====================
+
+The command does not count markers inside a black box, so the check passed
+as it should. The merge is sound. The merged GDS places one ``psw_port``
+cell four times, its 342 cells match the partition's GDS shape for shape,
+both GDS files draw ``VIA_Via2_YX`` and ``VIA_Via3_XY`` alike, and Metal2 to
+Metal5 of the cell XOR to nothing against the partition's GDS. The part of
+the deck that holds M3.d ran flat on one thread, without tiles. Flat clips of
+a 10 um square at the stack, run with the same deck command line, gave no
+M3.d marker from the merged GDS in any copy, and from ``checked.gds`` exactly
+the reported marker in ``u_port1`` and none in the other copies.
+
+The smallest case is ``tests/cases/drc_min_area_patch.py``, which writes the
+stack alone in five variants. Run through the same deck command line:
+
+=====================================  ==================  =====
+case                                   Metal3 (um2)        M3.d
+=====================================  ==================  =====
+patch and both vias, as drawn          0.1449              0
+patch and ``Via3_XY``                  0.1449              0
+patch and ``Via2_YX``                  0.1420              1
+patch alone, as ``u_port1`` kept it    0.1040              1
+the patch as release 2.1 routes it     0.1700              0
+=====================================  ==================  =====
+
+So the fault lies in the layout that the sign-off command hands to the
+deck, and the README lists it. The layout still takes a margin of its own.
+The router had sized the patch so that patch and vias together just met
+the rule. The detailed routing stages of both levels now give the router
+0.21 um2 on Metal2, Metal3 and Metal5 and 0.2 um2 on Metal4, the kit's 0.144
+and one via enclosure (0.29 by 0.21 um). Metal4 stays at the 0.2 um2 of a
+pin, since the unread ``rx_status[0]`` and ``rx_status[1]`` pins join
+nothing. The patch at ``ig_head_dw0[29]`` is now 0.85 by 0.2 um (0.17 um2)
+on its own. Figures of the partition, routed again from release 2.0's
+antenna stage with 4 threads:
+
+=====================================================  =====================  =====================
+figure                                                 before                 after
+=====================================================  =====================  =====================
+router violations, first pass to end                   167 to 0               268 to 0
+detailed route wall time                               7.6 to 10.7 s          8.5 to 10.5 s
+patches on Metal2, Metal3, Metal4                      16,185, 3,332, 1,052   21,622, 4,168, 1,438
+smallest polygon with vias, Metal2 to Metal5 (um2)     0.1441 to 0.154        0.200 to 0.210
+smallest Metal3 patched polygon without vias (um2)     0.104                  0.170
+patched polygons under 0.144 um2 without vias          19,449                 37 (Metal2)
+drc, all 862 rules, the partition's GDS                PASS, no marker        PASS, no marker
+=====================================================  =====================  =====================
+
+In the 37 Metal2 pieces left (22 polygons, all at least 27 um inside the
+outline) the router drew a patch in two halves on either side of a via
+stack, or leans on two crossed via enclosures. A Metal2 figure of 0.31 um2
+made such halves far more common, so it stays at 0.21. The wider patches
+also took up to 60 ps of hold from the partition's SRAM data pins, so the
+partition's hold repair on the global routes now keeps 0.13 ns
+(hold report).

@@ -151,3 +151,87 @@ equal. 11 changes the replay buffer's freed count when entry 9 is purged
 with an even end, and the bench did not see it. 94 and 110 change
 behaviour only in the cycles around a reset. No new bench file was written
 for these survivors in this release, and they stand as known weaknesses.
+
+Release 2.1
+-----------
+
+Release 2.1 changes only the credit crossbar, so the partition's draw is
+release 2.0's, and the top's numbering did not move either. A new bench
+file, ``tb/redbud_psw_cases_tb.sv``, stands beside the locked bench. It is
+written from the interface and checks only the block's pins. Sign-off
+counts it as an extra bench outside a release, and ``make cases_mutants``
+draws both levels' mutants with it (``make cases_bench`` runs its five
+runs alone, in CI). The release runs themselves take the locked bench
+only, as the release bars require.
+
+==================  ==========================================================  ==================
+run                 what it checks (interface section)                          mutant it catches
+==================  ==========================================================  ==================
+completion_pass     a completion older than every queued posted TLP passes a    partition 97
+                    later posted write that waits for credits, from a full
+                    completion queue whose next slot is 15 (Ordering and
+                    arbitration)
+replay_space        at most 512 words of port 3 outstanding, with the last      top 11
+                    release taken through every replay table entry and a
+                    replay resending unchanged bytes (Transmit and replay)
+reset_release       ``pN_link_disable`` falls no sooner than the fifth pclkN    top 110
+                    edge after the reset pins rise, for ``core_rst_n`` and
+                    each ``pN_rst_n`` alone (Resets)
+link_cut            a 256-byte write into port 2 with port 2's link dropped     design review R21
+                    at 33 points of its 1,962 ns window: the port stays down
+                    at least 128 cycles, comes back, and no tail of a cut
+                    stream reaches it
+malformed_held      4-DW configuration requests discarded while the             design review R25
+                    destination has no NP credits, and while the UR
+                    completer is held: every NP credit comes back within 4 us
+==================  ==========================================================  ==================
+
+Mutant 11 fails at entry 14 of the replay table, not entry 9 as the
+record above supposed: in round 15 port 3 has 513 words in 8 TLPs
+unacknowledged, and the partner sees TLP 15 sent again with different
+bytes. All five runs pass on the unmutated design, at about 20 s of wall
+time together.
+
+==========  ====================================  ====================================  ======
+level       locked bench (release run)            with the corner-case bench            bar
+==========  ====================================  ====================================  ======
+psw_port    27 of 30, 18 of 20 in control         28 of 30 (93.3%), 19 of 20 (95%)      85%, 70%
+redbud_psw  29 of 30, 18 of 20 in control         30 of 30 (100%), 19 of 20 (95%)       85%, 70%
+==========  ====================================  ====================================  ======
+
+Two survivors are proved equal to the design:
+
+- 15 (partition, ``ig_pop_type_q`` never reset). ``ig_pop_q`` and
+  ``ig_pop_type_q`` share one process, and only the type loses its reset.
+  Both load ``ig_pop_type`` at every edge out of reset, so they can differ
+  only from a reset until the first edge after it, while ``ig_pop_q`` is 0.
+  The type's one load is the ingress reader's ``pop_type``, and every use
+  there (``popped``, ``stream_start``, ``streamed_head_busy``,
+  ``pointers_load``) is qualified by ``pop``. So no register or output
+  depends on it while it differs.
+- 94 (top, ``tlp_accept`` never reset in port 0). ``accept`` is 0 unless
+  the link state has left DL_Inactive, which the same reset clears. Its two
+  loads, the Ack scheduler's accept event and the ingress writer's commit,
+  are read only outside reset and DL_Inactive, and the commit also needs
+  ``tlp_done``, which the reset clears. In function mode the synchronizer
+  gives every reset at least two edges, so the first edge after release
+  already loads 0. With ``scan_mode`` at 1 a reset can pass with no edge,
+  and then the link state and ``tlp_done`` still hold both loads off until
+  the flop has loaded 0.
+
+Three survive with an argument, not a proof, and stay open:
+
+- 17 and 21 (partition) invert a clock: the gate of the fourth head word
+  of the posted queue, and the header SRAM's write port. The register or
+  SRAM then loads the same data half a period early. The header word is
+  shown one sampled cycle before ``ig_head_valid`` rises, when the
+  interface gives it no meaning, and the SRAM's port B reads only committed
+  slots, which port A never writes. A zero-delay bench can't see either,
+  and static timing at sign-off would.
+- 93 (partition) keeps a credit capture's gate open while ``core_up`` is
+  high. The capture then reloads the ring entry that its synchronized
+  index points at, which changes only at a core reset or a clear (both
+  with ``core_up`` low) or after three more writes of that type, at least
+  48 ns apart, by which time the index has moved on. This holds for equal
+  clock frequencies and a partner that keeps to flow-control
+  initialization.
