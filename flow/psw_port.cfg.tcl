@@ -147,6 +147,10 @@ set shift_sdc          constraints/$::env(DESIGN)_shift.sdc
 set setup_margin       0.05
 set hold_margin        0.1
 set hold_buffer_limit  20
+# Routing took up to 60 ps of hold from the SRAM data pins after the repair on the
+# global routes (0.100 there, 0.040 ns at sign-off with the wider patches), so that
+# repair keeps 0.13 ns. At 0.15 its 4,100 um2 of delay cells took utilization to 52.04%.
+set route_hold_margin  0.13
 
 # Global route
 # Metal1 holds the rails and the cells' pins, so signals route from Metal2.

@@ -14,7 +14,7 @@ global_route -congestion_report_file [file join $reports 12_congestion.rpt] -ver
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_limit
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_limit
 
 connect_supplies
 detailed_placement
