@@ -219,26 +219,38 @@ arbiter's own slice (``u_credit_xbar.g_source[N].sent_q``), and the copies
 in the route units load that register. The status logic then ends at a
 register next to it, and the band is crossed from register to register.
 The budgets at slow, for the longest case in each direction (port 0 to
-route unit 3 and port 3 to route unit 0 are the same shape), are:
+route unit 3 and port 3 to route unit 0 are the same shape), are below
+with the 5% derate in the cell and wire delays. Clock skew counts against
+us, net of reconvergence, and the 0.6 ns limit would leave the logic
+stage short, so the two registers of that stage must stay within about
+0.35 ns of each other. Both sit in one slice, on the same tap of the trunk.
+The measured column is flat timing of release 2.1 at slow (func), for the
+worst path into ``g_source[0].sent_q`` and the worst from it to route unit
+3.
 
-=====================================================  ==============  ==============
-part                                                   logic to         sent register
-                                                       sent register    to copy
-=====================================================  ==============  ==============
-clock to Q                                             0.43             0.43
-logic                                                  6.27 or less     none
-wire                                                   0.2 in slice     1.0 (3.7 mm)
-setup                                                  0.35             0.35
-uncertainty                                            0.24             0.24
-clock skew between the two registers                   0.1              0.4
-total against 8 ns                                     7.59             2.42
-=====================================================  ==============  ==============
+===========================================  ==============  ===========  ==============  ===========
+part                                         logic to sent   measured     sent register   measured
+                                             register                     to copy
+===========================================  ==============  ===========  ==============  ===========
+clock to Q                                   0.45            0.47         0.45            1.13
+logic, from the commit or a limit register   6.0 or less     5.60         none
+wire and its buffers                         0.2 in slice    (in logic)   1.0 (3.7 mm)    2.98
+setup                                        0.35            0.36         0.35            0.62
+uncertainty                                  0.24            0.24         0.24            0.24
+clock skew, net of reconvergence             0.3             0.19         0.5             0.33
+slack against 8 ns                           0.46            1.15         5.46            2.70
+===========================================  ==============  ===========  ==============  ===========
 
-The logic keeps at least 0.4 ns and the wire over 5 ns, with no register
-clocked early or late on purpose. The limit paths end in the same register,
-with about 1.5 ns to spare. The flow's useful skew on the copies and the
-early clock on port 0's commit registers are gone, and both trees are built
-by the tree builder and the tap evening alone.
+Release 2.0's 6.27 ns of logic held the 280 um gap that its cells
+crossed four times; in one slice the same logic takes 5.6 to 6.0 ns. The
+wire to the far copy takes small buffers and a slow edge, since the path
+has slack to spare, and still keeps 2.70 ns. The limits end in the
+same register. Port 3's worst path into its sent register starts at a
+limit register in ``u_port3`` and keeps 0.73 ns, with 6.04 ns of logic
+behind the partition's output buffer. No register is clocked early or
+late on purpose. The flow's useful skew on the copies and the early clock
+on port 0's commit registers are gone, and both trees are built by the
+tree builder and the tap evening alone.
 
 The copies are now one cycle older. Arbiter X's status of cycle n is in
 ``sent_q`` in cycle n+1 and in the copies in cycle n+2, where it used to
