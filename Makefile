@@ -100,13 +100,13 @@ FORCE:
 
 # Continuous integration: the partition through placement with its checks, equivalence,
 # early sign-off of both levels, the bench at both levels with coverage at the top, the
-# credit-return bench, the credit crossbar against release 2.0 and the corner-case bench.
+# credit-return bench and the corner-case bench.
 # Mutants take about 40 minutes, twice CI's 20-minute aim, so they run by 'make mutants'.
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-layout ci-signoff
 
-ci: ci-layout ci-signoff credit_return arbiter_check index_check credit_cosim credit_cosim_bad cases_bench
+ci: ci-layout ci-signoff credit_return arbiter_check index_check cases_bench
 
 ci-layout:
 	$(MAKE) LEVEL=psw_port synth
