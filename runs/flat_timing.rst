@@ -275,3 +275,36 @@ only as the lines above. The 384 drivers without a load are still the open
 ``A_DOUT`` pins of the write-only SRAM ports, and every other driver is
 annotated. Release 1.1's shift setup was not recorded, so that row has no
 comparison.
+
+Release 2.1
+-----------
+
+Release 2.1 registers the credit status beside each arbiter and drops the
+useful skew, so the top's trees move no register's clock on purpose. Flat
+timing ran on top_route_9 and partition_route_9 (commit 389d124) with each
+level's sign-off netlist and extraction, in the ``make signoff`` that wrote
+their records. All six sessions passed:
+
+===============================================  ==========================  ==========================
+figure (ns)                                      release 2.0, top_route_5    release 2.1, top_route_9
+===============================================  ==========================  ==========================
+setup, func, slow / typical / fast               +0.169 / +2.166 / +2.820    +0.428 / +2.153 / +2.813
+setup, shift, slow                               +13.299                     +12.419
+hold, both modes, slow / typical / fast          +0.214 / +0.118 / +0.054    +0.287 / +0.163 / +0.066
+core_clk insertion / skew, slow                  3.70 / 0.47                 3.47 / 0.27
+pclk insertion / skew, slow                      1.77 / 0.19                 1.75 / 0.16
+===============================================  ==========================  ==========================
+
+The worst setup path at slow is now inside arbiter 1, from
+``u_arbiter1.reserved_for_q[2]`` to ``u_arbiter1.turn_q[0]`` (+0.428 ns),
+and the next ones end in the same arbiter's ``hold_q``. The credit status
+paths, which bound release 2.0 at +0.169 ns, keep +0.73 ns or more
+(``credit_status.rst``). core_clk skew fell from 0.47 to 0.27 ns once the
+copies' clocks were no longer delayed and port 0's commit registers no
+longer advanced. Hold at fast is 12 ps better than release 2.0's.
+
+``make flat_timing_bad`` failed on each of its six cases at typical, as it
+must: setup -0.744 ns with core_clk at 4 ns, hold -0.787 ns with 1 ns of
+hold uncertainty, a missing partition netlist, 71,597 connected drivers
+without parasitics, and one and four synchronizer pins not held by
+scan_en in shift.

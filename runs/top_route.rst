@@ -364,3 +364,18 @@ setup path is the one above, now with 0.43 ns to spare at sign-off::
 
     setup/func/slow_1p08V_125C  0.42502 ns (at least 0),
       u_arbiter0.commit_q$_DFF_PP0_/Q to u_credit_xbar.g_route[3]...
+
+Release 2.1: no useful skew
+---------------------------
+
+Runs top_route_6 to top_route_9 lay out release 2.1's top, whose credit
+crossbar registers each arbiter's status in the arbiter's slice. The flow
+lost the useful skew on the copies and the early clock on port 0's commit
+registers, and the sent registers join their arbiter's slice by the same
+name patterns as the rest of the crossbar. The credit status record
+(``credit_status.rst``) gives each run, the arbiters' pick and fit paths
+that bind now, the repair margins that closed them, and the shift load
+fault of top_route_6. top_route_9's global route left one gcell a track
+over its adjusted capacity (the flow allows two), and detailed routing,
+the two ECOs and fill ended with no violation. Its sign-off run passed
+with setup +0.652 ns and hold +0.104 ns.
