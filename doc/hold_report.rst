@@ -10,14 +10,14 @@ pclk registers over different trees. Hold repair pads these paths with
 buffers and delay cells, and the specification allows them at most 8% of
 the standard-cell area at each level.
 
-This report covers release 2.0, which puts clock gates into the RTL of
-both levels and keeps release 1.1's function. Its figures come from runs
-partition_route_6 and top_route_5 on commit eabbd41. The partition's
-layout is that of commit c959c13, which the later commits left unchanged.
-Where a table has room, release 1.1 stands beside release 2.0. Release
-1.1 is partition_route_4 (commit ba4c81f) for the partition and the ECO
-run eco1_route_1 (commit 34efcfb) for the top. Every figure names its
-run, and slacks are in ns.
+This report covers release 2.1, which registers each egress arbiter's
+credit status in its own slice, moves no register's clock on purpose and
+keeps release 2.0's function, outline and clock gates. Its figures come
+from runs partition_route_9 (commit 4eac11a) and top_route_9 (commit
+389d124, on the partition layout of 4eac11a). Where a table has room,
+release 2.0 stands beside release 2.1. Release 2.0 is partition_route_6
+and top_route_5 on commit eabbd41. Every figure names its run, and slacks
+are in ns.
 
 Hold-buffer area by cause
 -------------------------
@@ -27,57 +27,57 @@ A hold buffer is a cell that hold repair named ``hold*``, or any delay cell
 (``flow/measure_hold_buffers.tcl`` and ``flow/measure_top_hold_buffers.tcl``)
 count them. Fill cells and macros count in neither the hold-buffer area nor
 the standard-cell area, while antenna diodes count in the latter. Shares
-are of the level's standard-cell area. Causes with no cell in either
-release are left out of the tables.
+are of the level's standard-cell area. A part of the rest with no cell in
+either release is left out of the tables.
 
 The partition:
 
 ========================================  ======  ===========  ======  ======  ===========  ======
-cause                                     1.1, partition_route_4       2.0, partition_route_6
+cause                                     2.0, partition_route_6       2.1, partition_route_9
 ----------------------------------------  ---------------------------  ---------------------------
 \                                         cells   area (um2)   share   cells   area (um2)   share
 ========================================  ======  ===========  ======  ======  ===========  ======
-PIPE receive inputs                       142     1,990.4      0.49 %  109     1,738.2      0.45 %
-SRAM address, data and enable pins        172     2,322.4      0.57 %  180     2,471.2      0.64 %
-scan chains crossing clock trees          0       0            0       39      299.4        0.08 %
-partition and top interfaces              3       21.8         0.01 %  13      94.3         0.02 %
-the rest                                  148     2,317.0      0.57 %  15      108.9        0.03 %
-of it: clock-domain crossings in shift    147     2,309.7      0.56 %  2       14.5         0.00 %
-of it: scan chains within one tree        0       0            0       10      72.6         0.02 %
-of it: other logic                        1       7.3          0.00 %  3       21.8         0.01 %
-total                                     465     6,651.6      1.63 %  356     4,712.0      1.22 %
-standard-cell area                                409,207.1                    386,913.5
-commit                                            ba4c81f                      eabbd41
+PIPE receive inputs                       109     1,738.2      0.45 %  109     1,738.2      0.45 %
+SRAM address, data and enable pins        180     2,471.2      0.64 %  190     2,609.1      0.67 %
+scan chains crossing clock trees          39      299.4        0.08 %  141     1,172.1      0.30 %
+partition and top interfaces              13      94.3         0.02 %  94      733.0        0.19 %
+the rest                                  15      108.9        0.03 %  26      244.9        0.06 %
+of it: clock-domain crossings in shift    2       14.5         0.00 %  3       30.8         0.01 %
+of it: scan chains within one tree        10      72.6         0.02 %  19      170.6        0.04 %
+of it: other logic                        3       21.8         0.01 %  4       43.5         0.01 %
+total                                     356     4,712.0      1.22 %  560     6,497.4      1.67 %
+standard-cell area                                386,913.5                    388,630.0
+commit                                            eabbd41                      4eac11a
 ========================================  ======  ===========  ======  ======  ===========  ======
 
 The top:
 
 ============================================  ======  ===========  ======  ======  ===========  ======
-cause                                         1.1, eco1_route_1            2.0, top_route_5
+cause                                         2.0, top_route_5             2.1, top_route_9
 --------------------------------------------  ---------------------------  ---------------------------
 \                                             cells   area (um2)   share   cells   area (um2)   share
 ============================================  ======  ===========  ======  ======  ===========  ======
-PIPE receive inputs                           32      263.1        0.03 %  4       29.0         0.00 %
+PIPE receive inputs                           4       29.0         0.00 %  4       29.0         0.00 %
 SRAM address, data and enable pins            0       0            0       0       0            0
-scan chains crossing clock trees              0       0            0       4       29.0         0.00 %
-partition and top interfaces                  5       72.6         0.01 %  125     918.1        0.12 %
-the rest                                      110     1,382.5      0.17 %  217     3,298.6      0.44 %
-of it: clock-domain crossings in shift        0       0            0       1       7.3          0.00 %
-of it: scan chains within one tree            49      495.3        0.06 %  25      196.0        0.03 %
-of it: scan ports in shift                    33      520.7        0.07 %  35      547.9        0.07 %
+scan chains crossing clock trees              4       29.0         0.00 %  17      123.4        0.02 %
+partition and top interfaces                  125     918.1        0.12 %  360     2,656.3      0.35 %
+the rest                                      217     3,298.6      0.44 %  204     3,240.5      0.43 %
+of it: clock-domain crossings in shift        1       7.3          0.00 %  0       0            0
+of it: scan chains within one tree            25      196.0        0.03 %  7       50.8         0.01 %
+of it: scan ports in shift                    35      547.9        0.07 %  35      544.3        0.07 %
 of it: scan_clk trunk delay                   3       49.0         0.01 %  3       49.0         0.01 %
-of it: ECO pads before outputs late in shift  15      244.9        0.03 %  153     2,498.4      0.33 %
-of it: other logic                            10      72.6         0.01 %  0       0            0
-total                                         147     1,718.2      0.22 %  350     4,274.7      0.57 %
-standard-cell area                                    792,265                      751,932.7
-commit                                                34efcfb                      eabbd41
+of it: ECO pads before outputs late in shift  153     2,498.4      0.33 %  159     2,596.4      0.34 %
+total                                         350     4,274.7      0.57 %  585     6,049.2      0.80 %
+standard-cell area                                    751,932.7                    756,287.3
+commit                                                eabbd41                      389d124
 ============================================  ======  ===========  ======  ======  ===========  ======
 
 The limit is 8% at each level, so both levels stay far inside it in both
-releases. Release 1.1's top column is release 1.0's split (top_route_4)
-with the ECO's one delay cell added to the scan chains within one tree,
-which is what the ECO's own split found. Its shares are of eco1_route_1's
-standard-cell area.
+releases. The partition's hold-buffer area grew by 1,785.4 um2, most of it
+in the gate branches (872.7 um2) and the interfaces (638.7 um2), because
+its repair on the global routes now keeps 0.13 ns instead of 0.10 ns
+(section Repair margins). The top's grew by 1,774.5 um2, almost all of it
+on the queue heads between the partitions and the route units.
 
 The split comes from ``make hold_causes``, which runs
 ``flow/measure_hold_causes.tcl`` on each level's final database (the
@@ -85,19 +85,20 @@ partition's ``16_final.odb``, the top's ``18_final.odb``) and writes the
 table with one line per hold buffer to ``build/hold_report/LEVEL_causes.txt``.
 It first runs the level's hold-buffer measure on the same layout's DEF and
 fails unless its own count, hold-buffer area and standard-cell area equal
-that measure's. On release 2.0 both levels passed that comparison:
+that measure's. On release 2.1 both levels passed that comparison:
 
 ::
 
-   ok   hold causes: 356 hold buffers of 4712 um2 (1.22 %), every one with a cause, as the hold-buffer measure counts them
-   ok   hold causes: 350 hold buffers of 4275 um2 (0.57 %), every one with a cause, as the hold-buffer measure counts them
+   ok   hold causes: 560 hold buffers of 6497 um2 (1.67 %), every one with a cause, as the hold-buffer measure counts them
+   ok   hold causes: 585 hold buffers of 6049 um2 (0.80 %), every one with a cause, as the hold-buffer measure counts them
 
 The plan expected 13,000 to 22,000 um2 in the partition, about 1,800 um2
 of it at the receive inputs and 5,200 um2 at the SRAM pins (plan, section
 Hold buffers and IR drop). The receive inputs came close to their share
-and the SRAM pins took less than half of theirs. The pclk tree came out at
-1.58 ns at slow rather than the 2.2 to 2.7 ns planned, so each receive bit
-needs less delay than the plan counted.
+and the SRAM pins took about half of theirs. The pclk tree came out at
+1.57 ns at slow (partition_route_9, ``make measure``) rather than the 2.2
+to 2.7 ns planned, so each receive bit needs less delay than the plan
+counted.
 
 How a cause is assigned
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,18 +136,19 @@ pads the PIPE transmit outputs as well as scan outputs, so its rule takes
 both and its cause was renamed from "ECO pads before late scan outputs".
 No ``eco_skew_*`` cell has been placed since top_route_4.
 
-Release 2.0 brings one side effect to rules 4 and 7. A clock gate is not a
+Clock gates bring one side effect to rules 4 and 7. A clock gate is not a
 buffer, so every gate, and at the top every copy of a gate, is the root of
 a tree of its own. Scan and data paths between a gated branch and the
 free-running part of the same clock therefore land in these two rules,
 although they cross no clock domain. We traced both ends of every such
-cell of release 2.0 (41 in the partition, 5 at the top) back through the
-gates, and each pair ends at the same clock pin or mux.
+cell of release 2.1 (144 in the partition, 17 at the top) back through the
+gates on the final netlists, and each pair ends at the same clock pin or
+mux.
 
-The useful-skew buffers of the top's clock tree (78 ``sg13g2_buf_2`` cells,
-three on each of 26 leaf nets) and the buffers that even out its taps are
-on clock nets and named otherwise, so the measure does not count them as
-hold buffers.
+Release 2.1 moves no register's clock on purpose, so the top's tree has no
+useful-skew buffers. The buffers that even out its taps
+(``clock_tap_delay_*``) are on clock nets and named otherwise, so the
+measure does not count them as hold buffers.
 
 A hold buffer that can't be traced (no driver, or nothing that it feeds)
 has no cause, and the script fails on it. It also fails on a missing
@@ -157,80 +159,93 @@ drives nothing (``tests/cases/hold_causes_untraced.tcl``), and one with a
 delay cell added ahead of a register, which the measure of the unchanged
 layout does not count (``tests/cases/hold_causes_total.tcl``). It last ran
 on partition_route_6 and on the top build before top_route_5, which had
-394 hold buffers, and failed as it must on every case.
+394 hold buffers, and failed as it must on every case. It has not run on
+release 2.1's layouts.
 
 What the groups hold
 ~~~~~~~~~~~~~~~~~~~~
 
 In the partition 107 of the 109 receive cells sit between the receive pins
-and their input registers, two or three a bit on 38 of the 40 receive
-bits. The other two sit behind ``tx_ready``, one ahead of the transmit
-framer's ``advanced_last`` register and one ahead of the enable pins of
-three flow-control gates (``u_fc_sched.g_sent[*].u_gate_sent_credits``).
-In release 1.1, 44 cells padded paths from ``tx_ready`` into the framer.
-The 13 interface cells pad the output hold of ``ig_dest`` and of the
-credit limits on ``fc_*``.
+and their input registers, three a bit on 31 of the 40 receive bits and
+two on 7 more. The other two sit behind ``tx_ready``, one ahead of the
+transmit framer's ``advanced_last`` register and one ahead of the enable
+pins of three flow-control gates
+(``u_fc_sched.g_sent[*].u_gate_sent_credits``). This group is the same as
+in release 2.0.
 
-The 39 cells of the scan chains crossing trees and the 2 of the crossings
+Of the 94 interface cells, 65 pad the output hold of the credit limits and
+``fc_link_training`` on ``fc_*``, 27 that of ``ig_data``, ``ig_dest`` and
+``ig_sop``, and 2 that of ``eg_entry_limit``. Release 2.0 had 13, on
+``ig_dest`` and the credit limits. These outputs leave from registers
+close to the partition's edge, so they start short of the 0.13 ns that the
+repair on the global routes now asks for.
+
+The 141 cells of the scan chains crossing trees and the 3 of the crossings
 in shift are the gate branches described above. The first pad scan data
 between registers behind different gates of one clock, or between a gated
 and a free-running register (``u_ingress_write.payload_last`` to
-``payload_write_addr``, for example). The two others pad
-``ig_pop_dest_q`` into ``u_ingress_read.stream_dest``, which sits behind the
-stream gate on core_clk. No hold buffer of release 2.0 feeds a
-synchronizer's first-stage ``D`` pin (section Synchronizer first stages in
-shift).
+``payload_write_addr``, for example). About a third of them sit in the
+replay engine's tracking table (``table_end``). The three others pad
+``ig_pop_dest_q`` and ``ig_pop_cfg0_q`` into ``u_ingress_read.stream_dest``
+and ``stream_cfg0``, which sit behind the stream gate on core_clk. No hold
+buffer of release 2.1 feeds a synchronizer's first-stage ``D`` pin
+(section Synchronizer first stages in shift). Four of them pad the scan
+data pin (``SCD``) of a first stage, which the exception does not cover.
 
 At the top, the four receive cells each sit on a ``pN_tx_ready`` pin ahead
-of its partition. The 153 ECO pads are one on each of the 144 PIPE transmit
-outputs and 9 on 8 scan outputs (two on ``scan_out[31]``). Of the 125
-interface cells, 76 pad the partitions' queue heads and stream into the
-route units' head registers and the TLP crossbar's source registers (63 of
-them on ``ig_head_dw2``), 47 sit between the partitions' ``tx_data`` and
-``tx_datak`` pins and the PIPE output ports, and 2 sit on ``p0_rst_n`` and
-``p0_link_up``. Release 1.1 had 5 interface cells. We did not trace why
-the head paths came short in release 2.0. The scan ports group holds the
-shift outputs of the top's chains and of the partitions' chains, whose
-tester edge lies on the core_clk trunk. The route units' offers into the
-arbiters, release 1.1's other logic, need no cells now.
+of its partition. The 159 ECO pads are one on each of the 144 PIPE transmit
+outputs and 15 on 12 scan outputs (two each on ``scan_out[29]``,
+``scan_out[30]`` and ``scan_out[31]``). Of the 360 interface cells, 337
+pad the partitions' queue heads into the route units' head registers (297
+of them on ``ig_head_dw2``, 39 on ``ig_head_dw0`` and one on
+``ig_head_valid``), 19 sit between the partitions' ``tx_data`` and
+``tx_datak`` pins and the PIPE output ports, and 4 sit on ``p0_rst_n``,
+``p0_link_up`` (two) and ``p0_link_training``. Release 2.0 had 125
+interface cells, 67 of them on the heads and 9 into the TLP crossbar's
+source registers. Most of the top's hold buffers came from ``12_groute``
+(317 of 585). We did not trace why the head paths came shorter on the
+global routes in release 2.1. The 17 cells of the scan chains crossing
+trees join registers of route units 1 to 3 behind different gate copies.
+The scan ports group holds the shift outputs of the top's chains and of
+the partitions' chains, whose tester edge lies on the core_clk trunk.
 
 Synchronizer first stages in shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1's partition carried 147 hold buffers in shift alone. Each fed
-one of 53 synchronizer first-stage ``D`` pins. Their hold is cut in
-function, but in shift both halves of the partition run on scan_clk over
-different trees, and the kit's scan flop checks hold at ``D`` whatever
-``SCE`` is (its Liberty puts no condition on that check). The flop captures
-``SCD`` in shift, so these cells did nothing useful. Flat timing already
-set a written hold exception on these pins after proving that each pin's
-``SCE`` comes from ``scan_en`` and is held at 1 (flat timing record,
-section Hold in shift), but the partition's own flow had none.
+Release 1.1's partition carried 147 hold buffers (2,309.7 um2) in shift
+alone. Each fed one of 53 synchronizer first-stage ``D`` pins. Their hold
+is cut in function, but in shift both halves of the partition run on
+scan_clk over different trees, and the kit's scan flop checks hold at
+``D`` whatever ``SCE`` is (its Liberty puts no condition on that check).
+The flop captures ``SCD`` in shift, so these cells did nothing useful.
+Flat timing already set a written hold exception on these pins after
+proving that each pin's ``SCE`` comes from ``scan_en`` and is held at 1
+(flat timing record, section Hold in shift), but the partition's own flow
+had none.
 
-Release 2.0 moves that proof into the partition's shift constraints
+Since release 2.0 that proof stands in the partition's shift constraints
 (``constraints/psw_port_shift.sdc``, with the proof in
 ``constraints/sync_first_stages.tcl``). The constraints stop with an error
 when a first stage is not proved or none is found. They except 103 of the
 106 first-stage ``D`` pins from hold in shift. The three fed straight from
 a pin (``link_up``, ``link_training``) keep their check, so that every input
 timed for setup is also timed for hold, and the tester's 2.0 ns hold meets
-it.
+it. Release 2.1 leaves the constraints as they were.
 
 =================================================  =============================  =============================
-figure                                             1.1, partition_route_4         2.0, partition_route_6
+figure                                             2.0, partition_route_6         2.1, partition_route_9
 =================================================  =============================  =============================
-first-stage ``D`` pins without hold in shift       0                              103
-hold buffers on first-stage ``D`` pins             147 cells, 2,309.7 um2, 0.56%  none
-partition hold buffers in all                      465 cells, 6,651.6 um2, 1.63%  356 cells, 4,712.0 um2, 1.22%
-worst shift hold at fast, sign-off                 +0.066                         +0.071
-worst flat hold in shift at fast                   +0.053                         +0.054
+first-stage ``D`` pins without hold in shift       103                            103
+hold buffers on first-stage ``D`` pins             none                           none
+partition hold buffers in all                      356 cells, 4,712.0 um2, 1.22%  560 cells, 6,497.4 um2, 1.67%
+worst shift hold at fast, sign-off                 +0.071                         +0.085
+worst flat hold in shift at fast                   +0.054                         +0.066
 =================================================  =============================  =============================
 
-The partition's hold-buffer area fell by 1,939.6 um2. The 147 cells alone
-were 2,309.7 um2. The receive inputs need 252.2 um2 less than before,
-while the gate branches, the SRAM pins, the interfaces and the scan chains
-within one tree need about 620 um2 more. The worst shift paths are still
-the SRAM pins, as in function, so the exception moved no worst figure.
+The worst shift paths are still the SRAM pins, as in function, so the
+exception moves no worst figure. The 204 cells that release 2.1 adds to
+the partition pad function and scan paths alike and have nothing to do
+with the first stages.
 
 Hold slack at sign-off
 ----------------------
@@ -239,31 +254,33 @@ Worst hold slack over every register and macro pin, and output hold at
 the ports, on sign-off's own extraction: maximum RC at slow, nominal at
 typical and minimum RC at fast, with the 50 ps hold uncertainty and 5% OCV
 of the constraints. The top reads its partitions through their timing
-models. Both whole sign-off runs ended SIGNOFF PASS with 30 checks, the
-partition's under ``--release``.
+models. Both whole sign-off runs ended SIGNOFF PASS, the partition's with
+29 checks and the top's with 30.
 
 ==========  =====  ===========  ======  ======  ======  ==========================
 level       mode   check        slow    typ     fast    run, commit
 ==========  =====  ===========  ======  ======  ======  ==========================
-psw_port    func   hold         +0.224  +0.127  +0.071  partition_route_6, eabbd41
-psw_port    func   output hold  +0.439  +0.252  +0.148  partition_route_6, eabbd41
-psw_port    shift  hold         +0.224  +0.127  +0.071  partition_route_6, eabbd41
-psw_port    shift  output hold  +0.548  +0.550  +0.558  partition_route_6, eabbd41
-redbud_psw  func   hold         +0.264  +0.145  +0.067  top_route_5, eabbd41
-redbud_psw  func   output hold  +2.278  +1.308  +0.763  top_route_5, eabbd41
-redbud_psw  shift  hold         +0.265  +0.145  +0.067  top_route_5, eabbd41
-redbud_psw  shift  output hold  +2.125  +0.921  +0.205  top_route_5, eabbd41
+psw_port    func   hold         +0.299  +0.204  +0.085  partition_route_9, 4eac11a
+psw_port    func   output hold  +0.492  +0.280  +0.159  partition_route_9, 4eac11a
+psw_port    shift  hold         +0.342  +0.204  +0.085  partition_route_9, 4eac11a
+psw_port    shift  output hold  +0.581  +0.561  +0.557  partition_route_9, 4eac11a
+redbud_psw  func   hold         +0.299  +0.191  +0.104  top_route_9, 389d124
+redbud_psw  func   output hold  +2.227  +1.281  +0.748  top_route_9, 389d124
+redbud_psw  shift  hold         +0.322  +0.191  +0.104  top_route_9, 389d124
+redbud_psw  shift  output hold  +1.971  +0.800  +0.160  top_route_9, 389d124
 ==========  =====  ===========  ======  ======  ======  ==========================
 
 The hold rows are the ``hold_slack_MODE_CORNER_ns`` figures of each level's
 ``report.json``, and the output rows are the ``output_hold`` items of the
-same runs. In shift the worst register paths of both levels are the same
-ones as in function, as each lies within one clock tree. The top's output
-hold in function is that of the PIPE transmit outputs, and in shift that of
-the scan outputs.
+same runs. At typical and fast the worst register paths in shift are the
+same ones as in function, as each lies within one clock tree. At slow the
+worst path in function starts at the ``tx_ready`` input (``pN_tx_ready``
+at the top), which shift times against the tester's budget instead, so
+shift reads higher there. The top's output hold in function is that of
+the PIPE transmit outputs, and in shift that of the scan outputs.
 
-Release 1.1 had +0.209, +0.146 and +0.066 in the partition
-(partition_route_4) and +0.285, +0.170 and +0.093 at the top (eco1_route_1)
+Release 2.0 had +0.224, +0.127 and +0.071 in the partition
+(partition_route_6) and +0.264, +0.145 and +0.067 at the top (top_route_5)
 at slow, typical and fast, in both modes.
 
 Worst paths and their causes
@@ -274,38 +291,39 @@ From the sign-off hold reports at fast of the same runs:
 ==========  ===========  ======  ==============================================================  ==========================================
 level       mode         slack   path                                                            cause
 ==========  ===========  ======  ==============================================================  ==========================================
-psw_port    func, shift  +0.071  ``u_ingress_write.payload_write_data[0]`` to the payload        SRAM data pin, pclk write port
-                                 SRAM's ``A_DIN[0]``
-psw_port    func, shift  +0.073  ``u_ingress_write.payload_write_addr[3]`` to the payload        SRAM address pin, pclk write port
+psw_port    func, shift  +0.085  ``u_ingress_write.payload_write_addr[3]`` to the payload        SRAM address pin, pclk write port
                                  SRAM's ``A_ADDR[3]``
-psw_port    func, shift  +0.075  ``u_tx_path.u_egress_writer.write_data[26]`` to the replay      SRAM data pin, core_clk write port
-                                 buffer's ``A_DIN[26]``
-redbud_psw  func, shift  +0.067  ``u_credit_xbar.g_route[3].g_egress[1].g_copy.status_q[18]``    scan chain within one tree, capture
-                                 to ``g_route[3].g_egress[0].g_copy.status_q[3]/SCD``            register behind the useful skew
-redbud_psw  func, shift  +0.070  ``g_route[3].g_egress[1].g_copy.status_q[22]`` to               as the first
-                                 ``g_route[3].g_egress[0].g_copy.status_q[4]/SCD``
-redbud_psw  func, shift  +0.071  ``g_route[2].g_egress[3].g_copy.status_q[8]`` to                as the first, through one hold buffer
-                                 ``g_route[2].g_egress[0].g_copy.status_q[21]/SCD``              (``hold7071``)
-redbud_psw  shift        +0.205  ``u_port0/scan_out[4]`` to ``scan_out[12]``                     scan port in shift
+psw_port    func, shift  +0.117  ``u_ingress_read.header_read_addr[2]`` to the header            SRAM address pin, core_clk read port
+                                 SRAM's ``B_ADDR[2]``
+psw_port    func, shift  +0.117  ``u_tx_path.u_egress_writer.write_data[27]`` to the replay      SRAM data pin, core_clk write port,
+                                 buffer's ``A_DIN[27]``                                          through one hold buffer (``hold4651``)
+redbud_psw  func, shift  +0.104  ``u_credit_xbar.g_route[0].g_egress[3].g_copy.status_q[10]``    scan chain within one tree
+                                 to ``u_arbiter0.data_consumed_q[29]/SCD``
+redbud_psw  func, shift  +0.104  ``u_route0.write_value_q[14]`` to                               as the first
+                                 ``u_route0.write_value_q[7]/SCD``
+redbud_psw  func, shift  +0.108  ``u_route1.decode_base_lower_fits_q[2]`` to                     as the first
+                                 ``u_route1.write_register_q[0]/SCD``
+redbud_psw  shift        +0.160  ``u_port0/scan_out[5]`` to ``scan_out[13]``                     scan port in shift
 ==========  ===========  ======  ==============================================================  ==========================================
 
 Every one of the partition's worst paths ends at an SRAM pin, where the
-macro's hold (0.38 ns at fast on ``A_DIN``) takes most of the launch
-flop's clock to output. The write-data path above runs through a buffer
-and one hold buffer (``rebuffer1007``, ``hold4647``).
+macro's hold (0.29 ns at fast on the payload SRAM's ``A_ADDR``, 0.35 ns on
+the replay buffer's ``A_DIN``) takes most of the launch flop's clock to
+output. The address path above runs through two inverters of the setup
+repair (``rebuffer2348``, ``rebuffer2349``) and no hold buffer.
 
-At the top the worst paths now end at the far copies of port 0's credit
-status in route units 2 and 3 (``g_egress[0]``), whose clocks come three
-``sg13g2_buf_2`` stages late on purpose to close their setup from port 0's
-commit register. The scan data comes from a copy for another port on the
-same leaf buffer, which has no such stages. At fast the capture clock of
-``status_q[3]`` arrives 0.29 ns after the launch clock, or 0.15 ns after
-pessimism removal, and the first path has no hold buffer at all. The
-repair at 0.05 ns read +0.063 ns on it and added nothing. This spread is
-within the top's core_clk skew of 0.38 ns at sign-off. The ``scan_out[12]``
-path carries two delay cells from the shift hold stage (``hold7157``,
-``hold7158``). After the shift ECO the PIPE transmit outputs hold in shift
-with +0.382 ns at fast (``p3_tx_data[12]``).
+At the top the worst paths are plain scan hops from one register's ``Q``
+to the next one's ``SCD``, with no cell between. Release 2.0's worst paths
+ended at the far copies of port 0's credit status, whose clocks came three
+buffer stages late on purpose, and these are gone with the useful skew. At
+fast the capture clock of ``data_consumed_q[29]`` arrives 0.16 ns after
+the launch clock, or 0.09 ns after pessimism removal, and the first path
+has no hold buffer at all. The repair at 0.05 ns read +0.078 ns on it and
+added nothing. This spread is within the top's core_clk skew of 0.16 ns at
+sign-off. The ``scan_out[13]`` path carries three delay cells from the
+shift hold stage (``hold6359`` to ``hold6361``). After the shift ECO the
+PIPE transmit outputs hold in shift with +0.390 ns at fast
+(``p2_tx_data[15]``).
 
 Flat hold across the hierarchy
 ------------------------------
@@ -319,47 +337,54 @@ corner as well as at slow and fast, since the sign-off corners don't cover
 it across the hierarchy.
 
 Each row is one session of ``make flat_timing`` on the sign-off run
-folders of top_route_5 and partition_route_6. Every session reads both
+folders of top_route_9 and partition_route_9. Every session reads both
 levels' final netlists and the extraction that each level's own sign-off
-run wrote for that corner. Each worst path is the same in all four
-partitions.
+run wrote for that corner. Each worst path in a partition is the same in
+all four partitions.
 
 ======  ======  ===========  ======  ================================================  ==================================
 mode    corner  extraction   worst   path                                              runs, commit
                              hold
 ======  ======  ===========  ======  ================================================  ==================================
-func    slow    maximum RC   +0.214  ``u_ingress_write.payload_write_data[0]``         top_route_5, partition_route_6,
-                                     to the payload SRAM's ``A_DIN[0]``                eabbd41
-func    typ     nominal      +0.118  as at slow                                        top_route_5, partition_route_6,
-                                                                                       eabbd41
-func    fast    minimum RC   +0.054  ``u_ingress_write.payload_write_addr[3]``         top_route_5, partition_route_6,
-                                     to the payload SRAM's ``A_ADDR[3]``               eabbd41
-shift   slow    maximum RC   +0.214  as in func                                        top_route_5, partition_route_6,
-                                                                                       eabbd41
-shift   typ     nominal      +0.118  as in func                                        top_route_5, partition_route_6,
-                                                                                       eabbd41
-shift   fast    minimum RC   +0.054  as in func                                        top_route_5, partition_route_6,
-                                                                                       eabbd41
+func    slow    maximum RC   +0.287  ``u_route3.head_dw2_q[94]``                       top_route_9, partition_route_9,
+                                     to ``u_route3.head_dw2_q[91]/SCD``                389d124
+func    typ     nominal      +0.163  as at slow                                        top_route_9, partition_route_9,
+                                                                                       389d124
+func    fast    minimum RC   +0.066  ``u_ingress_write.payload_write_addr[3]``         top_route_9, partition_route_9,
+                                     to the payload SRAM's ``A_ADDR[3]``               389d124
+shift   slow    maximum RC   +0.287  as in func                                        top_route_9, partition_route_9,
+                                                                                       389d124
+shift   typ     nominal      +0.163  as in func                                        top_route_9, partition_route_9,
+                                                                                       389d124
+shift   fast    minimum RC   +0.066  as in func                                        top_route_9, partition_route_9,
+                                                                                       389d124
 ======  ======  ===========  ======  ================================================  ==================================
 
-No path between the levels is among the reported worst. The worst hold of
-the top's own registers in flat timing is +0.251, +0.138 and +0.063 ns at
-slow, typical and fast in both modes, on the scan paths into the credit
-status copies of the table above. Every session passed its own check of
-setup, hold, insertion and skew.
+At slow and typical the worst path now lies in the top, a scan hop in route
+unit 3. The partitions' worst flat hold is +0.323, +0.181 and +0.066 ns at
+slow, typical and fast in function, all on SRAM pins (the header SRAM's
+``A_DIN[10]`` at slow, the payload SRAM's ``A_ADDR[3]`` at typical and
+fast). The worst hold of the top's own registers is +0.287, +0.163 and
++0.079 ns, at fast on the ``data_consumed_q[29]`` path of the table above.
+The only path between the levels among the reported worst is the
+``pN_tx_ready`` input into each partition's transmit framer, +0.296 ns at
+slow. Every session passed its own check of setup, hold, insertion and
+skew.
 
-Flat timing reads every worst path 4 to 19 ps lower at fast than sign-off
-does: 8 ps on the partition's ``A_DIN[0]`` path, 19 ps on ``A_ADDR[3]`` and
-4 ps on the top's ``status_q[3]`` path. Note that flat timing reads the
-kit's own standard-cell Liberty (revision 0.1.4), while sign-off reads the
-platform's copy of revision 0.1.3. We did not split the difference further.
+Flat timing reads the worst paths 19 to 25 ps lower at fast than sign-off
+does: 19 ps on the partition's ``A_ADDR[3]`` path, 21 ps on the top's
+``write_value_q[7]`` path and 25 ps on its ``data_consumed_q[29]`` path.
+Note that flat timing reads the kit's own standard-cell Liberty (revision
+0.1.4), while sign-off reads the platform's copy of revision 0.1.3. We did
+not split the difference further.
 
 In shift the 106 synchronizer ``D`` pins of each partition and the top's
 reset synchronizer carry a hold exception, which the same session proves
 before it sets it (flat timing record, section Hold in shift).
 
-Release 1.1 (eco1_route_1 and partition_route_4) gave +0.199, +0.140 and
-+0.053 ns at slow, typical and fast in both modes, the same as release 1.0.
+Release 2.0 (top_route_5 and partition_route_6) gave +0.214, +0.118 and
++0.054 ns at slow, typical and fast in both modes, all on the partition's
+SRAM pins.
 
 Repair margins
 --------------
@@ -376,14 +401,15 @@ at the slow and fast corners and may add at most 20% of the instance
 count, far above what these runs added. The 8% area limit is checked by
 the measures after routing.
 
-The margins come from ``hold_margin``, ``shift_eco_hold_margin`` and
-``shift_port_margin`` in ``flow/psw_port.cfg.tcl`` and
-``flow/redbud_psw.cfg.tcl``. No hold margin changed for release 2.0.
-Release 2.1 routes wider minimum-area patches, and in the partition the
-routed wires then took up to 60 ps from the SRAM data pins after the
-repair on the global routes (0.100 ns there, 0.040 ns at sign-off at
-``u_payload_sram`` ``A_DIN[0]``), so that repair keeps 0.13 ns
-(``route_hold_margin``).
+The margins come from ``hold_margin``, ``route_hold_margin``,
+``shift_eco_hold_margin`` and ``shift_port_margin`` in
+``flow/psw_port.cfg.tcl`` and ``flow/redbud_psw.cfg.tcl``. Release 2.1
+changes one of them. It routes wider minimum-area patches, and in the
+partition the routed wires then took up to 60 ps from the SRAM data pins
+after the repair on the global routes (0.100 ns there, 0.040 ns at
+sign-off at ``u_payload_sram`` ``A_DIN[0]``), so that repair now keeps
+0.13 ns (``route_hold_margin``). At 0.15 ns its delay cells took the
+partition's utilization past the 52% target.
 
 ==========  ===========================  =====  =====================  =======  ==================================================================
 level       stage                        mode   parasitics             margin   reason
@@ -391,7 +417,8 @@ level       stage                        mode   parasitics             margin   
 psw_port    ``10_repair``                func   placement estimate     0.10 ns  SRAM pins have long hold and short paths to them, and the estimate
                                                                                 reads these short wires lighter than sign-off's minimum RC
 psw_port    ``11_shift_hold``            shift  placement estimate     0.10 ns  as in function, outputs left out (see below)
-psw_port    ``12_groute``                func   global routes          0.13 ns  as in ``10_repair``, and routing took up to 60 ps more from 2.1
+psw_port    ``12_groute``                func   global routes          0.13 ns  as in ``10_repair``, and routing with the wider patches took up to
+                                                                                60 ps more
 redbud_psw  ``10_repair``                func   placement estimate     0.05 ns  no SRAM pins, and register-to-register paths in one domain
 redbud_psw  ``11_shift_hold``            shift  placement estimate     0.05 ns  as in function, outputs included
 redbud_psw  ``12_groute``                func   global routes          0.05 ns  as in ``10_repair``
@@ -403,31 +430,36 @@ redbud_psw  ``16_shift_eco``, outputs    shift  routed, as sign-off    0.10 ns  
                                                                                 0.06 ns slower than sign-off, now more than the reroute needs
 ==========  ===========================  =====  =====================  =======  ==================================================================
 
-In top_route_5 the top's stages added 11, 80, 72 and 27 hold buffers in
-``10_repair``, ``11_shift_hold``, ``12_groute`` and ``13_antenna``.
-``15_eco`` first upsized 4 drivers that read past the library's slew or
-capacitance limit on the extracted wires, then repaired setup, and found
-no hold violation. Its hold repair only resized 2 cells and ended at
-+0.063 ns at fast on ``status_q[3]/SCD``. Sign-off read +0.067 ns on the
-same path, so the flow reads it 4 ps lower than sign-off does, which is the
-safe side for hold.
+In top_route_9 the top's stages added 0, 54, 317 and 47 hold buffers in
+``10_repair``, ``11_shift_hold``, ``12_groute`` and ``13_antenna``
+(top_route_5: 11, 80, 72 and 27). ``15_eco`` first upsized one driver that
+read past the library's slew or capacitance limit on the extracted wires,
+then repaired setup toward 0.45 ns, and found no hold violation. Its hold
+repair only resized 2 cells and ended at +0.078 ns at fast on
+``data_consumed_q[29]/SCD``. Sign-off read +0.104 ns on the same path, so
+the flow reads it 26 ps lower than sign-off does, which is the safe side
+for hold.
 
 Before ``16_shift_eco`` scan outputs and PIPE transmit outputs missed the
-tester's hold at fast, the worst ``scan_out[31]`` at -0.386 ns and, among
-the transmit outputs, ``p3_tx_data[12]`` at -0.047 ns. The transmit
-outputs had not needed pads before. Release 2.0's deeper core_clk tree
-puts the tester's reference edge later than release 1.1's (1.44 against
-1.22 ns after the scan_clk pin at fast). The ECO padded every output below 0.10 ns with a delay
-cell beside its port buffer, 153 cells in all, and its hold repair then had
-nothing left to do. The worst output ended at +0.205 ns (``scan_out[12]``,
-whose two delay cells come from ``11_shift_hold``). Each pad now stays in
-its port buffer's group, since one that took the group of the chain's
-driver was legalized 1.4 mm away on an earlier build.
+tester's hold at fast, the worst ``scan_out[29]`` at -0.325 ns and, among
+the transmit outputs, ``p2_tx_data[15]`` at -0.024 ns. The tester's
+reference edge lies on the core_clk tree, 1.42 ns after the scan_clk pin
+at fast (1.44 ns in release 2.0). The ECO padded every output below 0.10 ns with a delay
+cell beside its port buffer, 159 cells in all. It also upsized one driver
+that came within 5% of its load limit in shift (``shift_load_margin``),
+and its hold repair then had nothing left to do. The worst output ended at
++0.160 ns (``scan_out[13]``, whose three delay cells come from
+``11_shift_hold``). Each pad stays in its port buffer's group, since one
+that took the group of the chain's driver was legalized 1.4 mm away on a
+build of release 2.0.
 
 The partition's margin is set by its SRAM pins, which hold all of its
-worst paths. Its repair aimed at 0.10 ns and the worst path ended at
-+0.071 ns at sign-off, so about 30 ps of the margin went to the gap
-between the estimate and the routed wires.
+worst paths. Its repair aimed at 0.10 ns on the placement and 0.13 ns on
+the global routes, and the worst path ended at +0.085 ns at sign-off, so
+about 45 ps of the margin went to the gap between the global routes and
+the routed wires. In partition_route_6 the repair on the global routes
+kept 0.10 ns and the worst path ended at +0.071 ns. The higher margin
+added 273 hold buffers in ``12_groute`` against 79 before.
 
 The partition's shift stage leaves its outputs out of repair. Asking every
 output to hold 1 ns past the mean scan_clk arrival took 2,850 hold cells,
@@ -440,15 +472,16 @@ ECO's pads.
 What was not checked
 --------------------
 
-The split by cause ran on the final databases of partition_route_6 and
-top_route_5, and its totals equal the hold-buffer measure's on the same
+The split by cause ran on the final databases of partition_route_9 and
+top_route_9, and its totals equal the hold-buffer measure's on the same
 layouts. Its bad cases were last seen failing on partition_route_6 and on
-the top build before top_route_5, not on top_route_5 itself. Flat hold
-covers the three corners in both modes. The hand-off model check held
-the top's models to flat timing within -8 to +1 ps and the partition's
-models to its netlist within -9 to +5 ps, in both modes at every corner
-(hand-off record, section Release 2.0). Neither level was timed at other voltages or
-temperatures than the three corners, and hold was not checked with
-on-chip variation beyond the 5% derate of the constraints. The difference
-between flat timing and sign-off at fast was not split between the two
-Liberty revisions and the extraction.
+the top build before top_route_5, not on release 2.1. Flat hold covers the
+three corners in both modes. The hand-off model check of release 2.1 has
+not run yet. On release 2.0 it held the top's models to flat timing within
+-8 to +1 ps and the partition's models to its netlist within -9 to +5 ps,
+in both modes at every corner (hand-off record, section Release 2.0), and
+release 2.1's check follows in the run records. Neither level was timed at
+other voltages or temperatures than the three corners, and hold was not
+checked with on-chip variation beyond the 5% derate of the constraints.
+The difference between flat timing and sign-off at fast was not split
+between the two Liberty revisions and the extraction.

@@ -7,35 +7,36 @@ placed, routed and merged into its GDS, so the chip places a single
 rectangle. Its south edge faces the four PHYs and its west edge faces the
 chip's core clock, reset, scan and sideband sources.
 
-This page describes release 2.0, which puts clock gates into the RTL of
-both levels and keeps release 1.1's function and ports. Its figures come
-from runs top_route_5 and partition_route_6 on commit eabbd41, whose
-partition layout is that of commit c959c13. Both whole sign-off runs ended
-SIGNOFF PASS with 30 checks, the partition's under ``--release``. Rows
-marked "flat" were measured by ``make flat_timing`` on those runs'
-netlists with each level's own sign-off extraction, and the pin and strap
-figures were read from the top's final DEF (section Measuring scripts).
+This page describes release 2.1, which registers each egress arbiter's
+credit status in its own slice, moves no register's clock on purpose and
+keeps release 2.0's function, ports, outline and clock gates. Its figures
+come from runs top_route_9 (commit 389d124) and partition_route_9 (commit
+4eac11a). Both whole sign-off runs ended SIGNOFF PASS, the partition's
+with 29 checks and the top's with 30. Rows marked "flat" were measured by
+``make flat_timing`` on those runs' netlists with each level's own
+sign-off extraction. The pin and strap figures were read from top_route_5's
+final DEF (section Measuring scripts), and top_route_9's final DEF carries
+the same outline, pins and blockages.
 
-Release 1.1 (commit 6fe9b01, run eco1_route_1) was release 1.0 with one
-ECO on the top. A configuration request with a 4-DW header is discarded as
-malformed (interface, section Malformed configuration requests), and the
-west-edge scan and link pins got a buffer beside them. Release 2.0 keeps
-both. The gates are inside the block and need nothing from the chip, but
-the smaller outline moves every pin, the keep-out and the straps. For the
+Release 2.0 (commit eabbd41, runs top_route_5 and partition_route_6) put
+clock gates into the RTL of both levels and gave the block its present
+outline. Release 2.1 keeps that outline with its pins and straps. For the
 chip these figures change:
 
 =========================================  ==============================  ==============================
-figure                                     release 1.1, eco1_route_1       release 2.0, top_route_5
+figure                                     release 2.0, top_route_5        release 2.1, top_route_9
 =========================================  ==============================  ==============================
-block (um)                                 5,078.40 x 1,546.02             5,013.12 x 1,519.56
-keep-out, x (um)                           4,778.40 to 5,078.40            4,713.12 to 5,013.12
-keep-out, y (um)                           1,396.02 to 1,546.02            1,369.56 to 1,519.56
-west pins, y (um)                          1,294.02 to 1,525.86            1,278.90 to 1,499.40
-pclkN, x (um)                              606.24 + 1,272.96 N             598.08 + 1,256.64 N
-TopMetal2 strap ends, VDD / VSS            50 / 51                         49 / 50
-power at typical, workload (mW)            201.31                          137.27
-core_clk insertion, flat, slow (ns)        3.13                            3.70
+block (um)                                 5,013.12 x 1,519.56             5,013.12 x 1,519.56
+power at typical, workload (mW)            137.27                          137.60
+top's IR drop, VDD / VSS                   0.590% / 0.576%                 0.592% / 0.580%
+core_clk insertion, flat, slow (ns)        3.70                            3.47
+core_clk skew, flat, slow (ns)             0.47                            0.27
+pclkN insertion, flat, slow (ns)           1.77                            1.75
+scan chain length, at most                 871                             885
 =========================================  ==============================  ==============================
+
+The keep-out, the pins and the TopMetal2 straps are where release 2.0 put
+them.
 
 Outline
 -------
@@ -149,22 +150,22 @@ to the outline.
 Current
 ~~~~~~~
 
-Sign-off puts the block at 137.27 mW in the workload run (line rate on
-every port, both directions) at the typical corner, 1.20 V and 25 C. That
-is 114.4 mA into VDD and out of VSS. The partitions draw most of it, in
-the south part of the block. Release 1.1 drew 201.31 mW (167.8 mA) on the
-same run (power record, release 2.0).
+Sign-off puts the block at 137.60 mW in the workload run (line rate on
+every port, both directions) at the typical corner, 1.20 V and 25 C
+(top_route_9). That is 114.7 mA into VDD and out of VSS. The partitions
+draw most of it, in the south part of the block. Release 2.0 drew
+137.27 mW (114.4 mA) on the same run (top_route_5).
 
 =========================  ==========  ============
 part                       power (mW)  current (mA)
 =========================  ==========  ============
-each partition             24.19       20.2
-four partitions            96.78       80.6
-top's own cells            40.49       33.7
-block                      137.27      114.4
+each partition             24.21       20.2
+four partitions            96.84       80.7
+top's own cells            40.76       34.0
+block                      137.60      114.7
 =========================  ==========  ============
 
-The partition's figure is that of partition_route_6's own run, which the
+The partition's figure is that of partition_route_9's own run, which the
 top's run counts four times. The activity comes from a simulation without
 cell delays, so glitch power is left out, and no figure was taken at the
 slow or fast corner or in scan shift, where every clock gate is open.
@@ -182,13 +183,13 @@ the chip's ring, pads and package come on top of the 2.5%.
 =========================================  ======  ==================================  =================
 level, feed                                limit   VDD / VSS drop                      run
 =========================================  ======  ==================================  =================
-partition, 320 / 357 crossings             1.5%    0.067% / 0.061% (0.80 / 0.73 mV)    partition_route_6
-top, 49 / 50 strap ends                    1.0%    0.590% / 0.576% (7.08 / 6.91 mV)    top_route_5
+partition, 320 / 357 crossings             1.5%    0.068% / 0.061% (0.82 / 0.73 mV)    partition_route_9
+top, 49 / 50 strap ends                    1.0%    0.592% / 0.580% (7.10 / 6.95 mV)    top_route_9
 =========================================  ======  ==================================  =================
 
 The top's worst points lie in the north band above ``u_port2``, the VDD
-one at a logic cell (x 3,039.5 um, y 1,299.96 um) and the VSS one at a
-clock buffer of the trunk (x 2,618.84 um, y 1,327.08 um). Added to the
+one at a leaf clock buffer (x 3,019.16 um, y 1,292.31 um) and the VSS one
+at a logic cell (x 2,802.01 um, y 1,311.82 um). Added to the
 partition's worst, the block drops at most about 0.66%.
 
 Clocks
@@ -222,24 +223,23 @@ early on purpose. The four pclks agree within 1 ps in function.
 =============================  =====  =====  =======  =====
 figure                         limit  slow   typical  fast
 =============================  =====  =====  =======  =====
-core_clk insertion (ns)        5.1    3.703  2.383    1.647
-core_clk skew (ns)             0.6    0.467  0.286    0.198
-core_clk earliest (ns)                3.235  2.097    1.449
-pclkN insertion (ns)           2.7    1.768  1.194    0.856
-pclkN skew (ns)                0.6    0.186  0.188    0.183
-pclkN earliest (ns)                   1.581  1.005    0.673
+core_clk insertion (ns)        5.1    3.466  2.233    1.541
+core_clk skew (ns)             0.6    0.268  0.168    0.122
+core_clk earliest (ns)                3.198  2.065    1.419
+pclkN insertion (ns)           2.7    1.748  1.165    0.829
+pclkN skew (ns)                0.6    0.163  0.156    0.154
+pclkN earliest (ns)                   1.584  1.008    0.675
 =============================  =====  =====  =======  =====
 
-Both trees are deeper than in release 1.1 (core_clk 3.13 ns and pclk
-1.47 ns at slow) by the gate level and its leaf buffers. The top's
-core_clk registers include the 54 credit status registers that come three
-buffer stages late on purpose (hold report, section Worst paths and their
-causes). Sign-off itself sees the partitions only through their models and
-gives 0.38 ns of core_clk skew at slow. In shift, scan_clk reaches the
-registers of the core_clk trees 3.28 to 3.74, 2.12 to 2.41 and 1.46 to
-1.66 ns after its pin at slow, typical and fast, and those of the pclk
-trees 5.88 to 6.10, 3.75 to 3.97 and 2.55 to 2.76 ns after it, through
-its own trunk and delay cells.
+The figures come from top_route_9 and partition_route_9. The core_clk
+tree is 0.24 ns shallower at slow than in release 2.0 (3.70 ns) and its
+skew fell from 0.47 to 0.27 ns, because release 2.1 puts no register's
+clock late or early on purpose. Sign-off itself sees the partitions only
+through their models and gives 0.16 ns of core_clk skew at slow. In shift,
+scan_clk reaches the registers of the core_clk trees 3.24 to 3.51, 2.09 to
+2.26 and 1.43 to 1.56 ns after its pin at slow, typical and fast, and those
+of the pclk trees 5.87 to 6.10, 3.75 to 3.96 and 2.55 to 2.75 ns after it,
+through its own trunk and delay cells.
 
 Flat timing
 ~~~~~~~~~~~
@@ -251,16 +251,19 @@ in ns:
 ==============  =======  =======  =======
 mode, check     slow     typical  fast
 ==============  =======  =======  =======
-func, setup     +0.169   +2.166   +2.820
-func, hold      +0.214   +0.118   +0.054
-shift, setup    +13.299  +17.330  +19.600
-shift, hold     +0.214   +0.118   +0.054
+func, setup     +0.428   +2.153   +2.813
+func, hold      +0.287   +0.163   +0.066
+shift, setup    +12.419  +16.625  +18.968
+shift, hold     +0.287   +0.163   +0.066
 ==============  =======  =======  =======
 
-Sign-off of the top, which reads the partitions through their models,
-gives +0.425 ns of setup at slow and +0.067 ns of hold at fast. Both
-worst setup paths run from port 0's commit register in the arbiter to the
-copies of its credit status in route units 2 and 3. Flat timing reads the
+These are top_route_9 and partition_route_9. Sign-off of the top, which
+reads the partitions through their models, gives +0.652 ns of setup at
+slow and +0.104 ns of hold at fast. Both worst setup paths run inside one
+arbiter's slice, from ``u_arbiter1.reserved_for_q[2]`` to the arbiter's
+turn and hold registers, since the credit status now crosses the band
+from register to register. Release 2.0 gave +0.169 ns of flat setup at
+slow, on port 0's credit status into route unit 3. Flat timing reads the
 kit's own standard-cell Liberty (revision 0.1.4), which is slower per cell
 than the platform's copy of revision 0.1.3 that sign-off reads.
 
@@ -274,36 +277,37 @@ the rising edge of pclkN at the block's pin. Transmit outputs
 0.3 ns after the PHY's next rising edge, again taken at the block's pin.
 The constraints add 240 ps of setup and 50 ps of hold uncertainty,
 drive every input from an ``sg13g2_buf_4`` and load every output with
-20 fF. Worst of the four ports, from the pin slacks of top_route_5's
+20 fF. Worst of the four ports, from the pin slacks of top_route_9's
 sign-off run:
 
 ==========================================  =====  =======  =====
 figure (ns)                                 slow   typical  fast
 ==========================================  =====  =======  =====
-receive setup slack                         1.197  2.544    3.290
-receive hold slack                          0.296  0.337    0.365
-transmit, pclkN pin to output, latest       3.165  1.995    1.341
-transmit, pclkN pin to output, earliest     2.628  1.658    1.113
-transmit setup slack                        0.995  2.165    2.819
-transmit hold slack                         2.278  1.308    0.763
+receive setup slack                         1.247  2.573    3.305
+receive hold slack                          0.299  0.338    0.366
+transmit, pclkN pin to output, latest       3.187  2.009    1.348
+transmit, pclkN pin to output, earliest     2.577  1.631    1.098
+transmit setup slack                        0.973  2.151    2.812
+transmit hold slack                         2.227  1.281    0.748
 ==========================================  =====  =======  =====
 
 These figures read the partitions through their timing models, which
-were held to the partition's netlist within 9 ps at every pin (section
-Timing models). Flat timing agrees where its reports list the same paths:
-transmit setup +2.166 and +2.820 ns at typical and fast, and receive hold
-+0.293 ns at slow. The output times follow from the slacks and the 4.16 ns
+release 2.0's hand-off check held to the partition's netlist within 9 ps
+at every pin (section Timing models). Flat timing agrees where its reports
+list the same paths: transmit setup +2.153 and +2.813 ns at typical and
+fast, and receive hold +0.296 ns at slow. The output times follow from the slacks and the 4.16 ns
 and 0.35 ns bounds that the constraints set.
 
 The worst receive paths, for setup and for hold, start at ``pN_tx_ready``.
 The receive data bits have 0.46 to 0.47 ns of hold slack and at least
 3.63 ns of setup slack. Each receive bit gets delay cells inside the
 partition, so at every corner the inputs could change about 0.3 ns earlier
-than 0.6 ns and still be captured. The transmit outputs now leave about
-0.75 ns later at slow than in release 1.1 (latest 2.419 ns there). The
-pclk tree is 0.30 ns deeper, and every transmit output now passes a delay
-cell beside its port buffer, which the top's shift ECO put in for the
-tester's hold in shift (hold report, section Repair margins).
+than 0.6 ns and still be captured. The latest transmit outputs leave up
+to 22 ps later than in release 2.0 (3.165 ns at slow there) and the
+earliest up to 51 ps earlier (2.628 ns at slow). Every
+transmit output passes a delay cell beside its port buffer, which the
+top's shift ECO puts in for the tester's hold in shift (hold report,
+section Repair margins).
 
 Line rate and the link's latency
 --------------------------------
@@ -346,15 +350,16 @@ Scan
 Every flop is a scan flop on one of 40 chains, and each chain stays in
 one clock domain, so none has a lockup latch. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out`` is held low while
-``scan_mode`` is 0. The block has 21,899 scan flops, 6,967 at the top and
-3,733 in each partition on 8 chains, and a full load takes 871 scan_clk
-cycles (34.84 us at 40 ns).
+``scan_mode`` is 0. The block has 22,007 scan flops, 7,075 at the top and
+3,733 in each partition on 8 chains, and a full load takes 885 scan_clk
+cycles (35.40 us at 40 ns). Release 2.1's registered credit status adds
+108 flops to the top's chains.
 
 ==================  ============================  ==========  ======
 chains              domain in function            flops each  number
 ==================  ============================  ==========  ======
-0                   top, core_clk                 870         1
-1 to 7              top, core_clk                 871         7
+0                   top, core_clk                 880         1
+1 to 7              top, core_clk                 885         7
 8+8N to 10+8N       partition N, pclkN            631         12
 11+8N               partition N, pclkN            628         4
 12+8N to 15+8N      partition N, core_clk         303         16
@@ -371,30 +376,30 @@ every mux are low, to avoid a short pulse on the trees.
 partition, 110 at the top), so every gate is open while the chains shift.
 In capture, with ``scan_en`` at 0, the gates work as in function, and a
 gated register takes a capture edge only where its enable is active. The
-scan shift simulation passes on every chain of release 2.0's netlists, in
+scan shift simulation passes on every chain of release 2.1's netlists, in
 two and in four states, with no reset during shift.
 
 Tester timing in shift
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The shift constraints time every pin against scan_clk as it arrives at a
-top register clocked at the mean arrival (3.25, 2.09 and 1.44 ns after
-the scan_clk pin at slow, typical and fast). That edge is the reference
+top register clocked at the mean arrival (3.22, 2.07 and 1.42 ns after
+the scan_clk pin at slow, typical and fast, in top_route_9's sign-off). That edge is the reference
 below. The chip's own delays on scan_clk and on the scan, reset and PIPE
 pins come on top.
 
 ======================  =======================================================  ==========================================
-pins                    rule against the reference edge                          sign-off worst slack, top_route_5
+pins                    rule against the reference edge                          sign-off worst slack, top_route_9
 ======================  =======================================================  ==========================================
-every input but clocks  changes no earlier than 2.0 ns after it and is settled   setup 16.30 ns at slow (p3_link_training),
-                        16.0 ns after it                                         hold 0.35 ns at slow (p0_link_training)
-every output            holds until 1.0 ns after it and is valid by 16.0 ns      hold 0.205 ns at fast (scan_out[12]),
-                        before the next one                                      setup 15.07 ns at slow (scan_out[32])
+every input but clocks  changes no earlier than 2.0 ns after it and is settled   setup 15.71 ns at slow (core_rst_n),
+                        16.0 ns after it                                         hold 0.42 ns at slow (scan_in[19])
+every output            holds until 1.0 ns after it and is valid by 16.0 ns      hold 0.160 ns at fast (scan_out[13]),
+                        before the next one                                      setup 15.06 ns at slow (scan_out[35])
 ======================  =======================================================  ==========================================
 
-The PIPE transmit outputs hold with 0.382 ns at fast in shift, after the
-delay cells above. The reference edge lies 0.49 ns later at slow than on
-release 1.0 (2.76 ns), because the core_clk tree is deeper. The hand-off's
+The PIPE transmit outputs hold with 0.390 ns at fast in shift, after the
+delay cells above. The reference edge lies 0.03 ns earlier at slow than on
+release 2.0 (3.25 ns). The hand-off's
 shift constraints name the reference register with ``-reference_pin``
 (section Views). Capture has no constraints of its own.
 
@@ -412,21 +417,25 @@ no hold.
 output               high while                            sign-off slack of the 8.0 ns
                                                            bound, slow / typical / fast
 ===================  ====================================  ===============================
-pN_dl_up             port N is in DL_Active                1.63 / 4.12 / 5.54
-pN_link_disable      port N's link must go down            1.99 / 4.24 / 5.55
-pN_retrain_req       port N asks the MAC to retrain        1.48 / 3.98 / 5.39
+pN_dl_up             port N is in DL_Active                1.69 / 4.08 / 5.45
+pN_link_disable      port N's link must go down            1.80 / 4.12 / 5.47
+pN_retrain_req       port N asks the MAC to retrain        1.35 / 3.87 / 5.30
 ===================  ====================================  ===============================
 
-The slacks are the worst of the four ports in top_route_5's sign-off run,
+The slacks are the worst of the four ports in top_route_9's sign-off run,
 which times these outputs through the partition's model, whose arcs count
 the partition's clock tree. The flat delays from register to pin were not
-measured on release 2.0. The asynchronous inputs (``core_rst_n``,
+measured on release 2.0 or 2.1. The asynchronous inputs (``core_rst_n``,
 ``pN_rst_n``, ``pN_link_up`` and ``pN_link_training``) are bounded the
 same way, 8.0 ns from the pin to their synchronizers, with at least
-3.24 ns to spare at slow.
+2.85 ns to spare at slow.
 
 Timing models
 -------------
+
+The figures of this section are release 2.0's (top_route_5 and
+partition_route_6). Release 2.1's hand-off model check has not run yet,
+and its result follows in the run records.
 
 The top has one timing model a mode and corner, and the partition one a
 corner that holds both modes. Each is written one corner a session, with no
@@ -526,6 +535,8 @@ parasitics     LEVEL_{slow,typ,fast}.spef            the sign-off run of each le
 constraints    LEVEL_{func,shift}.sdc                ``flow/handoff/write_sdc.tcl``
 =============  ====================================  =====================================================
 
+The file counts, the reference register and the abstract's figures below
+are those of release 2.0's hand-off (top_route_5 and partition_route_6).
 The partition's views are the ones the top was built and signed off
 with. Each mode's constraints are written as plain SDC from a session
 that read them on the level's final database with all three corners and
@@ -550,8 +561,9 @@ Measuring scripts
 Two read-only scripts measure what sign-off does not report.
 ``tclsh flow/integration_def.tcl DEF`` lists the die, the tracks, the
 signal pins by edge and the supply straps of a DEF, and fails when the
-northeast keep-out holds a cell, a wire or a pin, or lacks a blockage. On top_route_5's final DEF it found the keep-out clear,
-with every layer and the placement blocked:
+northeast keep-out holds a cell, a wire or a pin, or lacks a blockage. On
+top_route_5's final DEF (release 2.0) it found the keep-out clear, with
+every layer and the placement blocked:
 
 ::
 
@@ -560,16 +572,18 @@ with every layer and the placement blocked:
    ok   keep-out clear
 
 It was seen to fail on a copy with one cell moved into the keep-out and on
-a missing DEF, on release 1.0's DEF. That was not repeated on release 2.0.
+a missing DEF, on release 1.0's DEF. Neither was repeated on release 2.0
+or 2.1. The check has not run on top_route_9's DEF, whose pins and
+blockages equal top_route_5's.
 ``flow/integration_timing.tcl`` runs in the layout tool, one corner a
 session (``CORNER``, with ``TOP_DIR`` and ``BLOCK_DIR`` naming the two
 sign-off runs' folders and ``VIEWS_DIR`` as for the flow). It links both
 levels' final netlists with their own sign-off extraction and reports the
 PIPE slacks, the sideband delays and the insertion of every clock. It
 fails on a missing input, an unknown corner or a clock that reaches no
-register. It was not run on release 2.0, so the PIPE figures above come
-from sign-off's pin slacks, the clock figures from ``make flat_timing``,
-and the sideband delays were not measured.
+register. It was not run on release 2.0 or 2.1, so the PIPE figures above
+come from sign-off's pin slacks, the clock figures from ``make
+flat_timing``, and the sideband delays were not measured.
 
 What was not checked
 --------------------
@@ -578,20 +592,18 @@ What was not checked
   drop, and the current at the slow and fast corners and in scan shift.
   On a trial database of release 1.0 with the same 12 um straps the worst
   TopMetal2 segment carried 10.6 mA next to a west feed point (run record
-  of the IR drop). Release 2.0 draws about a third less.
+  of the IR drop). Release 2.1 draws about a third less.
 - Whether the chip's flow reaches the strap ends across the 3.36 um
   margin. The abstract obstructs every layer over the block outside the
   keep-out and the pins, so the chip may route nothing over it.
-- Density on the top's GDS. The kit's extra DRC rules ran on release 1.1's
-  top GDS and found nothing (run record of the extra DRC rules). Their run
-  on release 2.0's GDS is not part of this page, and the top's sign-off
-  runs the main deck only.
-- The flat sideband delays of release 2.0 (section Sideband pins without
+- Density on the top's GDS. The kit's extra DRC rules ran on release 2.0's
+  top GDS and left one M3.d marker uncounted (run record of the extra DRC
+  rules). Their run on release 2.1's GDS is not part of this page, and the
+  top's sign-off runs the main deck only.
+- The flat sideband delays of release 2.1 (section Sideband pins without
   a clock).
+- Release 2.1's timing models (section Timing models).
 - Capture timing, ATPG patterns and fault coverage do not exist yet. The
-  scan shift simulation passes on every chain of release 2.0's netlists.
-- No bench run drops a link with a TLP known to be in flight into the
-  port. The egress writer drops the rest of such a TLP (design review,
-  row R21).
+  scan shift simulation passes on every chain of release 2.1's netlists.
 - Clock jitter and duty cycle at the pins, and a minimum reset pulse
   width, which the specification doesn't give.
