@@ -546,3 +546,36 @@ outputs, eight scan inputs and the two mode pins). They carry arcs in the
 view, since its views hold both modes. The top's function model keeps 308 checks that flat timing lacks.
 No chip-level run has read the models, and the partition's abstract still
 obstructs its whole outline.
+
+Release 2.1
+-----------
+
+``make handoff`` and ``make handoff_check`` ran on release 2.1's layouts,
+partition_route_9 and top_route_9 (commit 389d124), with the netlists and
+extraction of their whole sign-off runs, in the working tree that wrote
+their records. Both passed, and every model is within the limit in both
+modes at every corner. The most optimistic pin of any model is 5 ps
+(the partition's, at slow), and the widest spread the other way 11 ps
+(the top's shift model at ``scan_out[6]``):
+
+==========  =====  ======  ====  ======  ===============  ===========
+level       mode   corner  pins  checks  model - flat     over 20 ps
+==========  =====  ======  ====  ======  ===============  ===========
+redbud_psw  func   slow    300   600     -0.007..+0.001   0
+redbud_psw  func   typ     300   600     -0.009..+0.001   0
+redbud_psw  func   fast    300   600     -0.006..+0.000   0
+redbud_psw  shift  slow    400   800     -0.011..+0.001   0
+redbud_psw  shift  typ     400   800     -0.011..+0.001   0
+redbud_psw  shift  fast    400   800     -0.009..+0.001   0
+psw_port    func   slow    539   1,078   -0.008..+0.005   0
+psw_port    func   typ     539   1,078   -0.009..+0.004   0
+psw_port    func   fast    539   1,078   -0.006..+0.003   0
+psw_port    shift  slow    560   1,120   -0.007..+0.005   0
+psw_port    shift  typ     560   1,120   -0.008..+0.004   0
+psw_port    shift  fast    560   1,120   -0.006..+0.003   0
+==========  =====  ======  ====  ======  ===============  ===========
+
+The abstract keeps the keep-out clear and its 602 obstruction rectangles
+on seven layers, as in release 2.0. ``make handoff_check_bad`` then
+failed on each of its six bad models, as it must (for example the shift
+model with ``scan_out[7]`` hold moved 50 ps: +0.046 ns optimistic).
