@@ -183,3 +183,21 @@ Not checked on release 2.0: the runs without the top's diodes and at half
 the limit were not repeated, so the margin below 200 of the new layouts is
 not known. The rules that the copy leaves as the kit has them (Ant.a, Ant.c,
 Ant.g to Ant.i) are unchanged.
+
+Release 2.1
+-----------
+
+``make antenna_strict`` ran on top_route_9's merged GDS and
+partition_route_9's GDS at the end of the ``make signoff`` that wrote their
+records. Neither has a marker::
+
+    report build/antenna_strict/redbud_psw/antenna.lyrdb: 0 markers, allowance 1.10 times each rule's limit
+    ok   antenna: 0 markers, none above 1.10 times the limit (ratio 220 on metal)
+    report build/antenna_strict/psw_port/antenna.lyrdb: 0 markers, allowance 1.10 times each rule's limit
+    ok   antenna: 0 markers, none above 1.10 times the limit (ratio 220 on metal)
+
+The top's antenna stage placed 2,844 diodes for the nets across the
+partitions' edge. The wider minimum-area patches of release 2.1 add a
+little metal to some nets, and no ratio went past the allowance. ``make
+antenna_strict_bad`` failed again on all three of its inputs, as it must.
+The runs without the top's diodes and at half the limit were not repeated.
