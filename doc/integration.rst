@@ -11,8 +11,8 @@ This page describes release 2.1, which registers each egress arbiter's
 credit status in its own slice, moves no register's clock on purpose and
 keeps release 2.0's function, ports, outline and clock gates. Its figures
 come from runs top_route_9 (commit 389d124) and partition_route_9 (commit
-4eac11a). Both whole sign-off runs ended SIGNOFF PASS, the partition's
-with 29 checks and the top's with 30. Rows marked "flat" were measured by
+4eac11a). Both whole sign-off runs ended SIGNOFF PASS under the release
+bars on a clean clone of commit 389d124, with 30 and 31 checks. Rows marked "flat" were measured by
 ``make flat_timing`` on those runs' netlists with each level's own
 sign-off extraction. The pin and strap figures were read from top_route_5's
 final DEF (section Measuring scripts), and top_route_9's final DEF carries

@@ -29,6 +29,13 @@ eco1_route_1               redbud_psw  34efcfb  ECO, sign-off   +0.561    0     
 partition_route_5          psw_port    0a0e1c5  GDS             not kept  not kept   not kept  not kept     -      util 50.4%
 partition_route_6          psw_port    c959c13  GDS, sign-off   +0.693    0          +0.071    1 edge       0      386,914, util 51.8%
 top_route_5                redbud_psw  eabbd41  GDS, sign-off   +0.425    0          +0.067    0            0      751,933
+top_route_6                redbud_psw  8686e36  GDS, timing     +0.514    0          +0.108    2 gcells     0      not recorded
+top_route_7                redbud_psw  8686e36  GDS, timing     +0.679    0          +0.099    not kept     0      not recorded
+top_route_8                redbud_psw  8686e36  GDS, timing     +0.743    0          +0.094    not kept     0      not recorded
+partition_route_7          psw_port    f3e5b77  GDS, sign-off   +0.688    0          +0.040    not kept     0      386,910, util 51.8%
+partition_route_8          psw_port    f3e5b77  GDS             not run   not run    not run   not kept     -      390,998, util 52.04%
+partition_route_9          psw_port    4eac11a  GDS, sign-off   +0.673    0          +0.085    1 edge       0      388,630, util 51.9%
+top_route_9                redbud_psw  389d124  GDS, sign-off   +0.652    0          +0.104    1 gcell      0      756,287
 =========================  ==========  =======  ==============  ========  =========  ========  ===========  =====  ==================
 
 In top_place_5 the placement estimate gave -0.567 ns (arbiter pick into
@@ -70,6 +77,26 @@ Flat timing in both modes at every corner, the hold-buffer split and the
 stricter antenna deck passed after them, and ``make handoff handoff_check``
 passed in both modes at every corner. ``signoff_psw_port.txt`` and
 ``signoff_redbud_psw.txt`` are now excerpts of those two runs.
+
+Release 2.1 registers the credit status beside each arbiter. top_route_6
+to top_route_8 lay out that RTL on partition_route_6's views, with the
+flow's useful skew gone, each with a change of the flow that the credit
+status record (``credit_status.rst``) gives; their figures come from
+sign-off's timing checks alone, run with ``--only timing``, and their
+commit is that of the RTL, with the flow as the record describes it.
+partition_route_7 routes wider minimum-area patches (``drc_extra.rst``,
+section Release 2.1) and lost 0.03 ns of hold at an SRAM data pin.
+partition_route_8 kept 0.15 ns on the global routes and went past 52%
+utilization, so it was not signed off, and partition_route_9 keeps 0.13
+ns. top_route_9 is the top of release 2.1 on partition_route_9's views.
+Both whole runs wrote their rows of ``signoff.csv`` with ``--record``.
+Release 2.1 is commit 389d124. On a clean clone of it, ``make signoff``
+rebuilt partition_route_9 and top_route_9 to the same DEF files, and both
+whole sign-off runs ended SIGNOFF PASS under the release bars (30 and 31
+checks, the lock passing and the figures matching ``signoff.csv``). Flat
+timing in both modes at every corner, the hold split and the stricter
+antenna deck passed after them. ``signoff_psw_port.txt`` and
+``signoff_redbud_psw.txt`` are excerpts of those two runs.
 
 eco1_route_1 is release 1.1's ECO on top_route_4's routed database. Its
 incremental global route left one gcell edge a track over its adjusted

@@ -195,3 +195,29 @@ made such halves far more common, so it stays at 0.21. The wider patches
 also took up to 60 ps of hold from the partition's SRAM data pins, so the
 partition's hold repair on the global routes now keeps 0.13 ns
 (hold report).
+
+The extra rules then ran once on release 2.1's top GDS (top_route_9 with
+partition_route_9 inside, commit 389d124), with ``make drc_extra``::
+
+    PASS  drc          3 of 3 items passed, 6522 s
+            note: black boxes, not checked inside: psw_port (passed in build/signoff_psw_port/report.json)
+            note: density was not checked
+
+All 862 rules ran, and the raw reports of all nine parts (the main deck's
+front, back and wells parts and the six extra parts) hold no marker, M3.d
+among them. The longest part took 6,132 s on one thread, beside a clean
+clone's ``make signoff`` on the same machine.
+
+=========================  ============================  ============================
+figure                     release 2.0 (top_route_5)     release 2.1 (top_route_9)
+=========================  ============================  ============================
+rules run                  862                           862
+markers counted            0                             0
+markers in the raw report  1 (M3.d, inside ``u_port1``)  0
+run time                   5,793 s                       6,522 s
+verdict of the check       PASS                          PASS
+=========================  ============================  ============================
+
+Not checked: density, at either level, and the layout that the command
+hands to the deck still keeps only part of the partitions' shapes, so a
+marker of the same kind elsewhere could still be an artefact of it.
