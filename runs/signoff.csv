@@ -41,6 +41,20 @@ redbud_psw,setup_slack_ns,0.651761
 redbud_psw,synth_cells,27212
 redbud_psw,timed_endpoints,44250
 redbud_psw,wire_length_um,3.62287e+06
+redbud_psw_deep,bench_line_rate_pct,100
+redbud_psw_deep,cell_area_um2,769580
+redbud_psw_deep,core_area_um2,8.70479e+06
+redbud_psw_deep,die_area_um2,8.75653e+06
+redbud_psw_deep,excepted_endpoints,1550
+redbud_psw_deep,exceptions,20
+redbud_psw_deep,hold_slack_ns,0.099234
+redbud_psw_deep,max_delays_ns,48
+redbud_psw_deep,period_ns,8
+redbud_psw_deep,power_mw,142.079
+redbud_psw_deep,setup_slack_ns,0.748389
+redbud_psw_deep,synth_cells,27322
+redbud_psw_deep,timed_endpoints,44399
+redbud_psw_deep,wire_length_um,3.74373e+06
 redbud_psw_eco1,bench_line_rate_pct,100
 redbud_psw_eco1,cell_area_um2,792265
 redbud_psw_eco1,core_area_um2,7.80258e+06
