@@ -224,6 +224,33 @@ foreach check {max min} {
 }
 close $groups
 report_checks -path_delay max -group_path_count 10 -digits 3 > [file join $reports flat_${run}_setup.rpt]
+
+# Worst setup path into each unit of the top, by the first part of the register's name
+# (u_arbiter0, u_route2, ...), so that a unit's margin is seen where another path is
+# the worst of its clock, as the arbiters' fit paths were in release 2.2
+if {$mode eq "func"} {
+  set unit_cells [dict create]
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {[string match u_port*/* $name]} {
+      continue
+    }
+    dict lappend unit_cells [lindex [split $name .] 0] $cell
+  }
+  set units [open [file join $reports flat_${run}_units.rpt] w]
+  puts $units [format "%-20s %8s  %-70s %s" unit slack endpoint startpoint]
+  foreach unit [lsort [dict keys $unit_cells]] {
+    set path_ends [find_timing_paths -path_delay max -to [dict get $unit_cells $unit] -group_path_count 1 -sort_by_slack]
+    if {[llength $path_ends] == 0} {
+      puts $units [format "%-20s %8s" $unit "no path"]
+      continue
+    }
+    set path_end [lindex $path_ends 0]
+    puts $units [format "%-20s %8.3f  %-70s %s" $unit [expr {[$path_end slack] * 1e9}] \
+      [get_full_name [$path_end pin]] [get_full_name [$path_end startpoint]]]
+  }
+  close $units
+}
 report_checks -path_delay min -group_path_count 10 -digits 3 > [file join $reports flat_${run}_hold.rpt]
 
 # Hold misses by endpoint pin, which tells scan data from functional data
