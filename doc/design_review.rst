@@ -305,7 +305,7 @@ R62     The deeper pclk tree was checked only against the 2.7 ns        minor   
         fail the PIPE transmit budget.                                            partition's 3.76 ns. pclk in the partition is 1.53 ns at slow.
 R63     The 1024x32's read and hold timing was not derived. Its clock   serious   The payload SRAM's read clock leaves the tree for the core_clk  sign-off's slack run of
         to DOUT is 7.42 ns at slow against 6.56 ns for the 512x32, and            port net, about 0.8 ns ahead of the capture registers, which    psw_port_deep
-        with the macro on the tree the payload read missed setup by               stay plain flops off the scan chains. Setup +0.528 ns at slow.
+        with the macro on the tree the payload read missed setup by               stay plain flops off the scan chains. Setup +0.462 ns at slow.
         0.185 ns.                                                                 A hold ECO stage repairs the header SRAM's address pins.
 R64     A write with a 4-DW header takes 70 cycles on the link, not     minor     Text corrected, derived from the 70-cycle link time.            plan, section Replay buffer and the
         69, so its replay buffer limit is 89 cycles each way (87 with                                                                             Ack loop (arithmetic)

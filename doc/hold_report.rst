@@ -511,3 +511,68 @@ The worst sign-off hold at fast is now a release path from a credit status
 copy into arbiter 0's consumed count, 7 ps lighter than in release 2.1
 from the new wires beside it. The hold-buffer split (``make
 eco2_hold_causes``) gives every one of the 593 cells a cause.
+
+Release 3.0: the deep-buffer derivative
+---------------------------------------
+
+The derivative (``psw_port_deep`` and ``redbud_psw_deep``) was laid out
+from scratch with the base's scripts. Its runs are deep_partition_route_9
+and deep_top_route_8, from ``make signoff SIGNOFF_FLAGS=--record`` on the
+scripts of commit 53d40d8 (record commit bd863de), with the split from
+``make hold_causes`` on the same databases. The sections above stay the
+base's.
+
+The 1024x32 payload SRAM takes 7.42 ns from its read clock to its data at
+slow, so its read clock comes from a buffer beside its clock port, ahead
+of the capture registers, which are plain flops (``runs/deep_layout.rst``).
+The SRAM pins' hold was then met by the route margin at the SRAM clock
+pins and a hold ECO on the routed database (stage 15_eco), not by a
+larger margin everywhere, which had bought 3,571 hold buffers (9.36%) in
+deep_partition_route_3.
+
+=======================================  ========================  ========================
+cause                                    psw_port_deep             redbud_psw_deep
+---------------------------------------  ------------------------  ------------------------
+\                                        cells, area (um2), share  cells, area (um2), share
+=======================================  ========================  ========================
+PIPE receive inputs                      128, 1,914.2, 0.49 %      0, 0.0, 0.00 %
+SRAM address, data and enable pins       255, 3,082.7, 0.78 %      0, 0.0, 0.00 %
+scan chains crossing clock trees         294, 2,211.8, 0.56 %      2, 14.5, 0.00 %
+partition and top interfaces             82, 595.1, 0.15 %         371, 3,091.7, 0.40 %
+clock-domain crossings in shift          19, 197.8, 0.05 %         0, 0.0, 0.00 %
+scan chains within one tree              19, 137.9, 0.03 %         0, 0.0, 0.00 %
+scan ports in shift                      0, 0.0, 0.00 %            29, 460.9, 0.06 %
+scan_clk trunk delay                     0, 0.0, 0.00 %            3, 49.0, 0.01 %
+pads before outputs late in shift        0, 0.0, 0.00 %            122, 1,992.2, 0.26 %
+other logic                              13, 101.6, 0.03 %         0, 0.0, 0.00 %
+total                                    810, 8,241.0, 2.09 %      527, 5,608.3, 0.73 %
+standard-cell area (um2)                 394,844                   769,580
+=======================================  ========================  ========================
+
+Both stay far below the 8% limit. The partition holds 250 more hold
+buffers than release 2.1's 560, most of them on scan chains that cross
+between the clock trees (294 cells against 141) and at the SRAM pins (255
+against 190). We have not traced the scan chains' share further.
+
+Hold slack at sign-off, the ``hold_slack_MODE_CORNER_ns`` figures of each
+level's whole sign-off run (register, macro and output pins):
+
+===============  =====  ======  ======  ======
+level            mode   slow    typ     fast
+===============  =====  ======  ======  ======
+psw_port_deep    func   +0.363  +0.225  +0.140
+psw_port_deep    shift  +0.363  +0.225  +0.147
+redbud_psw_deep  func   +0.314  +0.197  +0.099
+redbud_psw_deep  shift  +0.353  +0.197  +0.099
+===============  =====  ======  ======  ======
+
+The partition's worst at fast in function is output hold at
+``fc_ph_limit[6]`` from the credit crossing's capture register (+0.140);
+its worst register pin is the payload SRAM's write address (+0.147). The
+top's worst is a credit status copy's scan data input, fed from arbiter
+2's offer register (+0.099), the same kind of path as release 2.1's.
+
+Flat hold (``make flat_timing``, both levels' sign-off netlists and
+extraction) is +0.316, +0.166 and +0.073 ns at slow, typical and fast in
+function, and +0.317, +0.166 and +0.073 in shift, against the 0.05 ns
+target; no flat hold path misses.

@@ -312,14 +312,14 @@ section Repair margins).
 Line rate and the link's latency
 --------------------------------
 
-The advertised credits (PH 20, PD 64, NPH 12, NPD 4, CPLH 19 and CPLD 60)
-are fixed by the ingress SRAMs. A stream of 256-byte TLPs keeps line rate
-only while the link's latency outside the block, each way, lets the
-credits come back in time: up to about 27 core_clk cycles for a stream of
-completions alone into one port, and about 38 for posted writes alone
-(plan, section Credits and the credit loop). With 40 cycles each way a
-completion-only stream runs at about 90%. These figures come from the
-plan's loop and were not simulated.
+The base's advertised credits (PH 20, PD 64, NPH 12, NPD 4, CPLH 19 and
+CPLD 60) are fixed by its ingress SRAMs. A stream of 256-byte TLPs keeps
+line rate only while the link's latency outside the block, each way, lets
+the credits come back in time. The long-link bench (``make
+longlink_base``) keeps 100% for completions alone up to 20 to 26 core_clk
+cycles each way and for posted writes alone up to 27 to 33, and at 40
+cycles gives 96.8% and 97.9% (plan, section Deep-buffer derivative). For
+longer links the deep-buffer derivative serves (section Release 3.0).
 
 Resets
 ------
@@ -634,3 +634,94 @@ its port's other heads until its destination's partner returns credits,
 so a link partner that returns credits slowly now slows the other traffic
 of a port whose head waits for it (plan, section Forward progress). Every
 other figure of this page is release 2.1's.
+
+Release 3.0: the deep-buffer derivative
+---------------------------------------
+
+Release 3.0 is a second product: each port's ingress payload SRAM is
+RM_IHPSG13_2P_1024x32_c2_bm_bist, and the levels are ``psw_port_deep`` and
+``redbud_psw_deep``. Its runs are deep_partition_route_9 and
+deep_top_route_8 (``make signoff SIGNOFF_FLAGS=--record`` on the scripts
+of commit 53d40d8, record commit bd863de). The ports, pin order, clocks,
+modes, supply pins, layers, track grid, resets, scan and the sections
+above on pins, PIPE timing and sideband pins hold for it unchanged. The
+module and macro names stay ``redbud_psw`` and ``psw_port``, so the two
+products cannot stand in one netlist without renaming one of them.
+
+``make handoff`` writes the derivative's views into
+``build/handoff/redbud_psw_deep`` and ``build/handoff/psw_port_deep``:
+GDS, LEF, Liberty at slow, typical and fast (the top's also in shift),
+netlist, SPEF at each corner and the SDC of each mode. ``make
+handoff_check`` passed in both modes at every corner for both levels, with
+no model more than 3 ps optimistic against flat timing.
+
+Outline:
+
+==========  ==========================  ==========================
+object      x (um)                      y (um)
+==========  ==========================  ==========================
+die         0 to 5,412.48               0 to 1,617.84
+u_port0     3.36 to 1,339.68            15.12 to 1,353.24
+u_port1     1,359.84 to 2,696.16        15.12 to 1,353.24
+u_port2     2,716.32 to 4,052.64        15.12 to 1,353.24
+u_port3     4,072.80 to 5,409.12        15.12 to 1,353.24
+keep-out    5,112.48 to 5,412.48        1,467.84 to 1,617.84
+==========  ==========================  ==========================
+
+The partitions are 1,336.32 by 1,338.12 um, 99.84 um wider and 98.28 um
+taller than the base's, with the same 20.16 um channels and the same
+260.8 um north band. The die is 8,756,530 um2 against the goal of
+8,760,000. ``make top_check_floorplan`` passed: 109 pins on the west edge
+at the band, 312 on the south edge under their partition, each PIPE port
+through one buffer in the strip, nothing in the keep-out.
+
+Figures that differ from the base's:
+
+=======================================  ====================  ====================
+figure                                   release 2.2 (base)    release 3.0
+=======================================  ====================  ====================
+data credits PD / NPD / CPLD             64 / 4 / 60           128 / 8 / 120
+top power on the workload                137.87 mW             142.08 mW
+partition power on the workload          24.21 mW              25.14 mW
+static IR drop, top / partition          0.60% / 0.07%         0.60% / 0.10%
+core_clk insertion / skew, flat, slow    3.50 / 0.49 ns        3.73 / 0.28 ns
+core_clk insertion / skew, flat, fast    not recorded here     1.66 / 0.13 ns
+pclkN insertion / skew, flat, slow       1.75 / 0.16 ns        1.70 / 0.15 ns
+pclkN insertion / skew, flat, fast       not recorded here     0.77 / 0.09 ns
+flat setup at slow / hold at fast        +0.456 / +0.066 ns    +0.453 / +0.073 ns
+=======================================  ====================  ====================
+
+The worst flat setup path is the partition's payload read, whose 1024x32
+macro takes 7.42 ns from its read clock to its data at slow. The macro's
+read clock leaves the tree ahead of the capture registers. SRAM clock
+pins are left out of the skew figures, as above (plan, section
+Deep-buffer derivative, and ``runs/deep_layout.rst``).
+
+Outside latency served
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is for links whose PHY, retimers and partner add about 40
+core_clk cycles (320 ns) each way. The long-link bench (``make
+longlink``, 256-byte payloads, every port, both directions) gives 100% of
+line rate at 40 cycles for posted writes alone and for completions alone.
+What it serves, each way, from the plan's section Deep-buffer derivative
+and the bench:
+
+==========================================================  ================================
+traffic                                                     line rate kept up to
+==========================================================  ================================
+posted writes alone into a port                             172 cycles (bench), 169 (model)
+completions alone into a port                               150 cycles (bench), 151 (model)
+a port transmitting at line rate, partner Ack at the Base   about 90 cycles (bench 99.3% at
+Specification's AckNak latency limit (117 cycles)           90, at least 97% up to 97)
+a port transmitting at line rate, partner Ack 32 cycles     138 cycles (bench)
+after the oldest unacknowledged TLP
+==========================================================  ================================
+
+The transmit limit is the 512-word replay buffer, which the derivative
+keeps. A link partner that returns Acks at the specification's limit
+therefore sets the derivative's practical reach to about 90 cycles each
+way for a port loaded in both directions. Small TLPs are bound by the
+header credits (PH 20, CPLH 19), as in the base: at 40 cycles 4-byte
+payloads keep about 76% (posted) and 73% (completions) of line rate, and
+16 bytes or more keep line rate (plan, section Header credits).

@@ -1689,8 +1689,10 @@ pclk, in the partition         1.57 ns        1.53 ns
 core_clk, in the partition     1.09 ns        1.17 ns
 =============================  =============  ==========  ======
 
-The flat figures of the derivative are estimates, since flat timing of
-the derivative has not been run. The partition's figures are measured by
+The flat figures of the derivative are estimates, made before flat timing
+of the derivative was run. Flat timing of deep_top_route_8 then gave 3.73
+ns for core_clk and 1.70 ns for pclk at slow, with skews of 0.28 and 0.15
+ns (``make flat_timing``). The partition's figures are measured by
 the flow's clock tree check on the routed databases of partition_route_9
 and of ``psw_port_deep``. core_clk grew by 0.08 ns, and pclk came out
 0.04 ns lower than the base's, so the extra level that we allowed for did
@@ -1712,8 +1714,8 @@ margin. On receive, the inputs change 0.6 ns after pclk, so each capture
 flop starts short of hold by about its clock's insertion less 0.6 ns,
 about 1.0 ns here, which the hold repair fills with delay cells. Sign-off
 checks both budgets at the partition's pins in its slack run, which passes
-with setup +0.528 ns at slow and hold +0.135 ns at fast. Hold buffers take
-2.1% of the cells against 8%.
+with setup +0.462 ns at slow and hold +0.140 ns at fast
+(deep_partition_route_9). Hold buffers take 2.1% of the cells against 8%.
 
 Payload read
 ~~~~~~~~~~~~
@@ -1810,7 +1812,7 @@ completion                            at the worst UpdateFC wait    150 to 159 c
 replay buffer at 40 cycles            346 of 445 words              the egress cases of ``make longlink``
 replay buffer, largest x with the     90 cycles (89 for 4-DW        ``make longlink_max`` (90 cycles, 99.3%)
 Ack at 117 cycles                     headers)
-payload read and SRAM hold            setup +0.528 ns, hold +0.135  sign-off's slack run of ``psw_port_deep``
+payload read and SRAM hold            setup +0.462 ns, hold +0.140  sign-off's slack run of ``psw_port_deep``
                                       ns
 PIPE transmit output in the           1.33 ns to spare              sign-off's port budgets in the same slack run
 partition
@@ -1821,7 +1823,7 @@ utilization and hold buffers          51.2% and 2.1%                the flow's c
 static drop                           0.08% and 0.70%               sign-off of both levels
 clock insertion, partition            1.17 and 1.53 ns              the flow's clock tree check and sign-off of
                                                                     ``psw_port_deep``
-clock insertion, flat                 3.8 and 1.9 ns (estimates)    flat timing of the derivative, not run yet
+clock insertion, flat                 3.8 and 1.9 ns (estimates)    ``make flat_timing``: 3.73 and 1.70 ns at slow
 power                                 25.95 and 148.07 mW           sign-off goals, 27.2 and 155.5 mW
 ====================================  ============================  ==================================================
 
@@ -1829,6 +1831,7 @@ The figures from the model and the estimates rest on release 2.2's runs
 (partition_route_9 and eco2_route_1), the SRAMs' Liberty and LEF, and
 the models above. The partition's layout figures are from the routed
 ``psw_port_deep`` and its sign-off slack run, and the measured rates from
-the long-link bench and its record. This section gives no measured
-flat timing, drop or power of the derivative. Those come from flat timing
-and from the sign-off runs of both levels.
+the long-link bench and its record. The estimates of flat timing, drop and
+power were made before the runs that judge them: flat timing and the
+sign-off runs of both levels, whose figures the README gives with their
+runs.

@@ -4,10 +4,73 @@ Releases
 Every release is built from its own commit with ``make signoff`` there,
 which rebuilds both levels from their RTL and runs their whole sign-off
 under the release bars. The lock that stands beside such a checkout holds
-the bench of release 1.1, which releases 2.0 to 2.2 keep. Release 2.2's
-``make signoff`` rebuilds release 2.1 before its ECO. The builds of
-releases 1.0, 1.1 and 2.0 were not repeated for release 2.2, and nothing
-that they read has changed. The table of runs is in ``runs/README.rst``.
+the bench of release 1.1, which releases 2.0 to 3.0 keep. Release 2.2's
+``make signoff`` rebuilds release 2.1 before its ECO. Release 3.0 is a
+second product, the deep-buffer derivative, whose ``make signoff`` builds
+the derivative's levels; the base's releases stand at their own commits.
+The builds of releases 1.0, 1.1 and 2.0 were not repeated for release 2.2
+or 3.0, and nothing that they read has changed. The table of runs is in
+``runs/README.rst``.
+
+Release 3.0
+-----------
+
+Release 3.0 is commit 000217e, the deep-buffer derivative: each
+port's ingress payload SRAM is RM_IHPSG13_2P_1024x32_c2_bm_bist, laid out
+from scratch at both levels, ``psw_port_deep`` (deep_partition_route_9)
+and ``redbud_psw_deep`` (deep_top_route_8). Its specification is the
+plan's section Deep-buffer derivative and the interface's figures for it,
+with review rows R61 to R70.
+
+- One RTL serves both products. The payload depth is set by
+  ``rtl/product/deep/psw_product_pkg.sv`` (1024 words) or
+  ``rtl/product/base/psw_product_pkg.sv`` (512), and the queue split, the
+  advertised data credits (PD 128, NPD 8, CPLD 120 against the base's 64,
+  4 and 60), the address and the counter widths are derived from it.
+  Release 2.2's RTL change is folded into ``rtl/``. The base configuration
+  was proved equal to release 2.2's patched RTL, and its top netlist is
+  byte-identical to 2.2's.
+- The long-link bench (``tests/longlink``) runs posted writes alone and
+  then completions alone, with 256-byte payloads, on every port in both
+  directions, with the partners adding 40 core_clk cycles each way. The
+  base gives 97.9% for posted writes and 96.8% for completions and fails
+  its 97% bar (``make longlink_base``); the derivative gives 100%
+  (``make longlink``), and 99.3% at 90 cycles with the partner's Ack at the
+  Base Specification's 117-cycle latency (``make longlink_max``).
+- The derivative's bench is the locked bench patched with the figures that
+  its specification changes (``make deep_bench``), and release 2.2's bench,
+  the corner-case bench and the credit-return bench run on it (record
+  ``runs/longlink.rst``).
+- The flow builds both products from the same scripts. The payload
+  macro's read clock comes from a buffer beside its clock port, the tree
+  behind one more, and its capture registers are plain flops
+  (``runs/deep_layout.rst``).
+
+``make signoff SIGNOFF_FLAGS=--record`` on 53d40d8's scripts rebuilt both
+levels from their netlists, and both whole runs ended SIGNOFF PASS (29 and
+30 checks), with the goals met in their own configurations: setup +0.462
+and +0.748 ns at slow, hold +0.140 and +0.099 ns at fast, 25.14 and 142.08
+mW against goals of 27.2 and 155.5 mW, die areas 1,788,150 and 8,756,530
+um2 against 1,790,000 and 8,760,000. The top's rows went into
+``runs/signoff.csv`` (commit bd863de); the partition's figures equalled
+those recorded on f09d339. Flat timing in both modes at every corner
+passed (setup +0.453 ns at slow, hold +0.073 ns at fast, core_clk skew
+0.28 ns), and so did the hold split, the stricter antenna deck and the
+hand-off check.
+
+On a clean clone of 000217e with an empty HOME, ``make signoff`` (48
+minutes) rebuilt both levels from their RTL to the same DEF files, and
+both whole runs ended SIGNOFF PASS under the release bars (30 and 31
+checks), with the lock passing, the goals met and the record matching
+``runs/signoff.csv``. Flat timing in both modes at every corner, the
+hold-buffer split and the stricter antenna deck passed after them, and
+``make handoff handoff_check`` wrote the derivative's views, whose model
+check passed in both modes at every corner for both levels (at most 3 ps
+optimistic). ``make drc_extra`` found no marker in any raw report of the
+kit's extra rules on the top's GDS (862 rules). 000217e differs from
+53d40d8 in the record rows and in a flat timing report of each top unit's
+worst setup path. The commits after 000217e change documents and run
+records only.
 
 Release 2.2
 -----------

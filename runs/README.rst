@@ -53,7 +53,7 @@ deep_top_route_4           redbud_psw_deep  -        global route    not run   n
 deep_top_route_5           redbud_psw_deep  -        global route    not run   not run    not run   10,000       -      not recorded
 deep_top_route_6           redbud_psw_deep  -        GDS, timing     +0.748    0          +0.099    10 gcells    -      not recorded
 deep_top_route_7           redbud_psw_deep  -        global route    not run   not run    not run   12 gcells    -      not recorded
-deep_top_route_8           redbud_psw_deep  f09d339  GDS, timing     +0.748    0          +0.099    10 gcells    -      not recorded
+deep_top_route_8           redbud_psw_deep  f09d339  GDS, sign-off   +0.748    0          +0.099    10 gcells    0      769,580
 =========================  ===============  =======  ==============  ========  =========  ========  ===========  =====  ==================
 
 In top_place_5 the placement estimate gave -0.567 ns (arbiter pick into
@@ -136,6 +136,22 @@ figures matching ``signoff.csv``). Flat timing in both modes at every
 corner, the hold split and the stricter antenna deck then passed on the
 ECO's database. ``signoff_redbud_psw_eco2.txt`` is an excerpt of the ECO's
 run on that clone.
+
+deep_partition_route_9 and deep_top_route_8 are release 3.0, the
+deep-buffer derivative, built from the netlists by the scripts of f09d339,
+which later commits up to the release keep for the layout. The runs before
+them used sign-off's slack, clock and electrical checks alone
+(``deep_layout.rst``). The partition's whole run wrote its rows of
+``signoff.csv`` with ``--record`` on f09d339, and ``make signoff
+SIGNOFF_FLAGS=--record`` on 53d40d8 wrote the top's (commit bd863de) and
+gave the partition's figures again. Release 3.0 is commit 000217e. On a
+clean clone of it, ``make signoff`` (48 minutes) rebuilt both levels to
+the same DEF files, and both whole runs ended SIGNOFF PASS under the
+release bars (30 and 31 checks, the lock passing and the figures matching
+``signoff.csv``). Flat timing, the hold split, the stricter antenna deck
+and ``make handoff handoff_check`` passed after them.
+``signoff_psw_port_deep.txt`` and ``signoff_redbud_psw_deep.txt`` are
+excerpts of those two runs.
 
 Records: ``trial_synthesis.rst`` (cell counts and the choice of
 ``REPLAY_ENTRIES``), ``partition_place.rst``, ``top_place.rst``,

@@ -239,3 +239,23 @@ None of the nine raw reports (``front``, ``back``, ``wells`` and
 was left uncounted either. The partial partition layout that the command
 checks at the top (section Release 2.1) is unchanged, and density was not
 checked.
+
+Release 3.0
+-----------
+
+``make drc_extra`` ran the kit's extra rules once on the derivative's top
+GDS (deep_top_route_8 with the partition's GDS of deep_partition_route_9),
+built by ``make signoff SIGNOFF_FLAGS=--record`` on the scripts of commit
+53d40d8:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 3373 s
+    deck ran 862 KLayout rules; markers in build/signoff_drc_extra_redbud_psw_deep/drc
+
+Raw count: none of the nine raw reports (``front``, ``back``, ``wells``
+and ``extra0`` to ``extra5``) holds a marker, 0 in all. The partition's
+own recording run ran the same 862 rules on its GDS with no marker. As in
+earlier releases, the layout that the command checks at the top keeps
+only part of each partition's shapes (section Release 2.1), and density
+was not checked at either level.

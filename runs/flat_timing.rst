@@ -333,3 +333,34 @@ Two earlier ECO layouts read +0.338 ns (a route unit's offer path) and
 the ECO record gives what changed after each. core_clk skew grows to 0.49
 ns because the new registers take their clock from the nearest leaf with
 room, where it arrives up to 0.29 ns early (ECO record, section Result).
+
+Release 3.0
+-----------
+
+``make flat_timing`` on the deep-buffer derivative (deep_top_route_8 on
+deep_partition_route_9), the same in the recording run on 53d40d8's
+scripts and in the release run on a clean clone of 000217e (the same
+summary file):
+
+===============================================  ==========================
+figure                                           release 3.0
+===============================================  ==========================
+setup, func, slow / typical / fast               +0.453 / +2.087 / +2.768
+setup, shift, slow / typical / fast              +13.004 / +17.089 / +19.369
+hold, func, slow / typical / fast                +0.316 / +0.166 / +0.073
+hold, shift, slow / typical / fast               +0.317 / +0.166 / +0.073
+core_clk insertion / skew, slow / fast           3.73 / 0.28, 1.66 / 0.13
+pclkN insertion / skew, slow / fast              1.70 / 0.15, 0.77 / 0.09
+===============================================  ==========================
+
+The worst setup path at slow is inside the partitions: the payload SRAM's
+read data into ``u_ingress_read.payload_capture[10]`` (+0.453 ns, from
+sign-off's +0.462 in the partition alone). The new report of each top
+unit's worst setup path (``flat_func_slow_units.rpt``) gives the arbiters'
+fit paths +1.316 ns (arbiter 3, ``fits_q[1]`` from port 3's
+``eg_space_limit[1]``) to +1.446 ns, against +0.456 ns in release 2.2;
+the top's worst own path is route unit 3's offer words (+0.638 ns, from
+the completer's grant). core_clk skew is 0.28 ns, beside release 2.1's
+0.27 and release 2.2's 0.49: the derivative's trees were built fresh by the
+tree builder, with no ECO register hung on an existing leaf, and the skew
+stays below 0.3 ns.

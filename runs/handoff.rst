@@ -592,3 +592,16 @@ models at slow and typical) to 5 ps optimistic (the partition's function
 model at slow), none over 20 ps. ``make handoff_check_bad`` failed on each
 of its ten bad cases (four partition views and six top models), as it
 must.
+
+Release 3.0
+-----------
+
+``make handoff`` wrote the derivative's views into
+``build/handoff/psw_port_deep`` and ``build/handoff/redbud_psw_deep``
+(GDS, LEF, Liberty at three corners and the top's also in shift, netlist,
+SPEF at three corners, SDC of each mode), on a clean clone of 000217e
+after its ``make signoff``, and in the working tree after the recording
+run. ``make handoff_check`` passed in both modes at every corner for both
+levels, with no pin check more than 3 ps optimistic against flat timing
+(the partition's shift models at slow), and ``make handoff_check_bad``
+failed on each of its ten bad cases, as it must.
