@@ -174,8 +174,14 @@ set scan_clock_buffer  sg13g2_buf_16
 set shift_sdc          constraints/$::env(DESIGN)_shift.sdc
 # Hold is repaired to 0.1 ns to leave room at the SRAM address and data pins,
 # whose own hold is long (up to 1.03 ns at slow).
-# Setup is repaired toward sign-off's goal of 0.4 ns with 0.05 ns to spare for extraction
-set setup_margin       0.45
+# The derivative's setup is repaired toward sign-off's goal of 0.4 ns with 0.05 ns
+# to spare for extraction. The base keeps release 2.1's 0.05 ns, with which it was
+# signed off at +0.673 ns.
+if {$product eq "deep"} {
+  set setup_margin     0.45
+} else {
+  set setup_margin     0.05
+}
 set hold_margin        0.1
 set hold_buffer_limit  20
 # Routing took up to 60 ps of hold from the SRAM data pins after the repair on the
@@ -185,7 +191,11 @@ set hold_buffer_limit  20
 set route_hold_margin  0.13
 # Detailed routing still took the derivative's header SRAM address to 0.036 ns at
 # sign-off, so an ECO on the routed database repairs hold again on the extracted wires.
+# The base was signed off without it (+0.085 ns at fast in release 2.1), and in the
+# base the repair put 438 hold buffers in for 8 endpoints, which took its utilization
+# to 52.2%, so the base's routed database passes through the stage unchanged.
 set eco_hold_margin    0.1
+set eco_repair         [expr {$product eq "deep"}]
 
 # Global route
 # Metal1 holds the rails and the cells' pins, so signals route from Metal2.

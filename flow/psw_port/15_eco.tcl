@@ -2,6 +2,11 @@ set stage_corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 open_stage 14_droute
+if {!$eco_repair} {
+  puts "eco: no repair for this product, the routed database is kept"
+  save_stage 15_eco
+  exit
+}
 
 # Timing on the extracted wires
 # Detailed routing takes up to 0.1 ns of hold from the SRAM input pins that the
