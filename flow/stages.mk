@@ -64,10 +64,13 @@ $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/8_place.odb ;
 $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef $(foreach corner,slow typ fast,$(LAYOUT_DIR)/final_$(corner).spef): $(LAYOUT_DIR)/17_final.odb ;
 $(LAYOUT_DIR)/views/$(PARTITION).lef: $(LAYOUT_DIR)/views/$(PARTITION)_slow.lib ;
 
-# GDS: the routed DEF streamed with the kit's cell and SRAM layouts
+# GDS: the routed DEF streamed with the kit's cell and SRAM layouts. Only the product's
+# own SRAMs are read: the SRAM layouts share cell names, and read into one layout the
+# 1024x32's cells changed the base's 512x32 and 256x32 (sign-off's gds/macros item).
+PRODUCT_SRAM_SIZES := 256x32 512x32 $(if $(filter deep,$(PRODUCT)),1024x32)
 PYTHON_EXE ?= python3
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-           $(foreach sram,256x32 512x32 1024x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_$(sram)_c2_bm_bist.gds)
+           $(foreach sram,$(PRODUCT_SRAM_SIZES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_$(sram)_c2_bm_bist.gds)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/psw_port/gds.py
 	@echo "layout gds ($(PARTITION))"

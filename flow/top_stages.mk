@@ -94,7 +94,7 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/18_fin
 
 # GDS: the routed DEF with the kit's cells and the partitions' own GDS
 TOP_KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-               $(foreach sram,256x32 512x32 1024x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_$(sram)_c2_bm_bist.gds)
+               $(foreach sram,$(PRODUCT_SRAM_SIZES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_$(sram)_c2_bm_bist.gds)
 
 # The partition's GDS is read, never named as a prerequisite, so that making the
 # top never runs the partition's flow.
