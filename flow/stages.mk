@@ -72,7 +72,12 @@ PYTHON_EXE ?= python3
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
            $(foreach sram,$(PRODUCT_SRAM_SIZES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_$(sram)_c2_bm_bist.gds)
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/psw_port/gds.py
+# The list of layouts is a stamp's content, so that a change of product or list
+# streams the GDS again
+$(LAYOUT_DIR)/gds.stamp: FORCE
+	$(call content_stamp,$(KIT_GDS),$(KIT_GDS))
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/psw_port/gds.py $(LAYOUT_DIR)/gds.stamp
 	@echo "layout gds ($(PARTITION))"
 	@$(PYTHON_EXE) flow/psw_port/gds.py --def $< --lefs "$(TECH_LEF) $(CELL_LEFS)" \
 	  --gds "$(KIT_GDS)" --top $(PARTITION) --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
