@@ -69,8 +69,12 @@ check passed in both modes at every corner for both levels (at most 3 ps
 optimistic). ``make drc_extra`` found no marker in any raw report of the
 kit's extra rules on the top's GDS (862 rules). 000217e differs from
 53d40d8 in the record rows and in a flat timing report of each top unit's
-worst setup path. The commits after 000217e change documents and run
-records only.
+worst setup path. The commits after 000217e change documents, run records
+and the base's flow settings, with which main rebuilds the derivative's
+DEF files bit for bit. The base built from main (partition_route_10 and
+top_route_10, commit d6b07f0) passed both whole runs with
+``--record`` (SIGNOFF PASS, 29 and 30 checks), which wrote its rows of
+``runs/signoff.csv`` from that build, and is not a release.
 
 Release 2.2
 -----------

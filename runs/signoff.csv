@@ -1,18 +1,18 @@
 name,figure,value
 psw_port,bench_line_rate_pct,100
-psw_port,cell_area_um2,388630
+psw_port,cell_area_um2,389367
 psw_port,core_area_um2,1.51541e+06
 psw_port,die_area_um2,1.53304e+06
 psw_port,excepted_endpoints,505
 psw_port,exceptions,15
-psw_port,hold_slack_ns,0.085436
+psw_port,hold_slack_ns,0.075821
 psw_port,max_delays_ns,12
 psw_port,period_ns,8
-psw_port,power_mw,24.2088
-psw_port,setup_slack_ns,0.672705
+psw_port,power_mw,24.6457
+psw_port,setup_slack_ns,0.420275
 psw_port,synth_cells,13464
 psw_port,timed_endpoints,23783
-psw_port,wire_length_um,1.37385e+06
+psw_port,wire_length_um,1.3825e+06
 psw_port_deep,bench_line_rate_pct,100
 psw_port_deep,cell_area_um2,394844
 psw_port_deep,core_area_um2,1.76911e+06
@@ -28,19 +28,19 @@ psw_port_deep,synth_cells,13657
 psw_port_deep,timed_endpoints,23967
 psw_port_deep,wire_length_um,1.3278e+06
 redbud_psw,bench_line_rate_pct,100
-redbud_psw,cell_area_um2,756287
+redbud_psw,cell_area_um2,761709
 redbud_psw,core_area_um2,7.56968e+06
 redbud_psw,die_area_um2,7.61774e+06
-redbud_psw,excepted_endpoints,1552
+redbud_psw,excepted_endpoints,1550
 redbud_psw,exceptions,20
-redbud_psw,hold_slack_ns,0.103847
+redbud_psw,hold_slack_ns,0.099486
 redbud_psw,max_delays_ns,48
 redbud_psw,period_ns,8
-redbud_psw,power_mw,137.599
-redbud_psw,setup_slack_ns,0.651761
-redbud_psw,synth_cells,27212
-redbud_psw,timed_endpoints,44250
-redbud_psw,wire_length_um,3.62287e+06
+redbud_psw,power_mw,139.819
+redbud_psw,setup_slack_ns,0.684541
+redbud_psw,synth_cells,27322
+redbud_psw,timed_endpoints,44399
+redbud_psw,wire_length_um,3.57242e+06
 redbud_psw_deep,bench_line_rate_pct,100
 redbud_psw_deep,cell_area_um2,769580
 redbud_psw_deep,core_area_um2,8.70479e+06

@@ -26,8 +26,9 @@ goals met and the record matching `runs/signoff.csv`). Flat timing in
 both modes at every corner, the hold split and the stricter antenna deck
 passed after them, and `make handoff handoff_check` passed in both modes
 at every corner. The record came from `make signoff SIGNOFF_FLAGS=--record`
-on 53d40d8 (rows in bd863de). Later commits change documents and records
-only. The figures below come from those runs (deep_partition_route_9 and
+on 53d40d8 (rows in bd863de). Later commits change documents, records and
+the base's flow settings; main rebuilds the derivative's DEF files bit for
+bit. The figures below come from those runs (deep_partition_route_9 and
 deep_top_route_8 in the [table of runs](runs/README.rst)), and
 `signoff/pending` is empty. Excerpts are in
 [runs/signoff_psw_port_deep.txt](runs/signoff_psw_port_deep.txt) and
@@ -43,9 +44,11 @@ long-link runs in [runs/longlink.rst](runs/longlink.rst).
 | 2.0, 1.1, 1.0 | base | bab7406, 6fe9b01, ba4c81f | [doc/releases.rst](doc/releases.rst) |
 
 Main also builds the base (`PRODUCT=base`, `signoff/psw_port.toml` and
-`signoff/redbud_psw.toml`), proved equal to release 2.2's RTL; CI places
-its partition and runs its early sign-off, but it was not signed off again
-from main.
+`signoff/redbud_psw.toml`), proved equal to release 2.2's RTL. Built from
+main (commit d6b07f0) its whole sign-off runs with `--record` passed
+(SIGNOFF PASS), writing its rows anew: partition
+setup +0.420 ns, hold +0.076 ns at fast, utilization 51.9%; top setup
++0.685 ns, hold +0.099 ns. It is not a release.
 
 ## What the derivative changes
 
@@ -93,9 +96,8 @@ and extraction.
 | netlists equal to the RTL | proved | sign-off's equivalence check, both levels | both levels |
 | scan chains | 1,000 flops, one domain | shift simulation passes on all 40 chains of the top's netlist | the same |
 
-The derivative's core_clk skew (0.28 ns) is back near release 2.1's
-0.27 ns, since its trees were built fresh; 2.2's 0.49 ns came from the
-ECO's registers on leaves chosen by distance. The arbiters' fit paths keep
+The derivative's core_clk skew (0.28 ns) is near release 2.1's 0.27 ns:
+its trees were built fresh, where 2.2's ECO chose leaves by distance. The arbiters' fit paths keep
 more than 1.3 ns in flat timing on the derivative's new floorplan; its
 worst flat path is the partition's payload read (+0.453 ns), whose
 1024x32 macro takes 7.42 ns from clock to data at slow (`runs/deep_layout.rst`).
@@ -114,6 +116,9 @@ worst flat path is the partition's payload read (+0.453 ns), whose
 - The payload SRAM is clocked ahead of its capture registers by a buffer
   beside the clock port, and its capture flops are plain (not scan) flops,
   so those 32 bits per port have no scan capture.
+- The base built from main holds +0.076 ns of hold at fast in the
+  partition and +0.420 ns of setup (release 2.1's: +0.085 and +0.673); the
+  difference from 2.1's layout was not traced.
 - The top's global route leaves 10 gcells a track over, which the detailed
   router cleared.
 - Sign-off times cells with the platform's Liberty 0.1.3, 2 to 5% faster
@@ -134,11 +139,10 @@ synthesis, layout, simulation and equivalence tools are named only in
 [tools/](tools/README.rst). `make model` needs rumur
 (`apt-get install rumur`).
 
-`make ci` is what CI runs, in about 20 minutes: synthesis of every level of
-both products, the derivative's partition and the base's through
-placement with the floorplan and scan checks and equivalence, the early
-sign-off of all four levels, the locked bench on the base and the
-derivative's bench with coverage, and the benches marked below.
+`make ci` is what CI runs, in about 20 minutes: synthesis of all four
+levels, both partitions through placement with their checks and
+equivalence, early sign-off of every level, the benches with coverage, and
+the checks marked below.
 `make signoff` rebuilds the derivative from its RTL: the partition to GDS
 with its views and measures and its whole sign-off run, the top on those
 views with its measures, scan and reset simulations and its whole run, and
@@ -159,7 +163,7 @@ holds the release bars. It took 48 minutes on a clean clone of 000217e.
 | `make deep_bench`, `make deep_eco2_cases`, `make deep_cases_bench`, `make deep_credit_return` | the locked bench with the derivative's figures (a patch on a copy), release 2.2's bench and the corner-case bench on the derivative, credit return (CI) |
 | `make mutants`, `make cases_bench`, `make eco2_cases` | mutants (outside CI), the corner-case bench and release 2.2's bench on the base (CI) |
 | `make arbiter_check`, `make index_check`, `make equiv`, `make check_floorplan`, `make credit_return` | checks that CI runs |
-| `make cosim`, `make credit_cosim`, `make gating_duty` | gated modules and the credit crossbar against earlier forms (a full clone) |
+| `make cosim`, `make credit_cosim`, `make gating_duty` | against earlier forms (a full clone) |
 | `make model` | the Murphi models, outside CI |
 
 Each check of the project's own has a `_bad` target that shows it failing
