@@ -312,6 +312,149 @@ module redbud_psw_cases_tb;
     end
   end
 
+  // Released TLPs at the pins (interface specification, section Transmit and
+  // replay): a replay skips TLPs that are released while it runs, an Ack or
+  // Nak takes effect within 16 cycles of its END on rx_data, and the framer
+  // picks a packet when the MAC takes the fourth word before the packet's
+  // first word. So with watch_release set, a TLP whose STP the MAC takes 21
+  // or more cycles with tx_ready high after the END of an Ack or Nak that
+  // covers it is an error. The 16 cycles of the release count whether
+  // tx_ready is high or not, so counting only cycles with tx_ready high can
+  // let a late STP pass in a run with stalls but never fails a timely one.
+  // Each port's numbers start again when its dl_up falls.
+  localparam int RELEASE_EFFECT_CYCLES = 16;
+  localparam int PICK_WORDS = 4;
+  localparam int RELEASED_STP_CYCLES = RELEASE_EFFECT_CYCLES + PICK_WORDS + 1;
+  bit watch_release [4];
+  bit release_known [4];
+  int release_seq [4];
+  longint unsigned release_ready [4];
+  longint unsigned ready_count [4];
+  bit stp_known [4];
+  int top_seq [4];
+  int last_stp_seq [4];
+  int replay_stps [4];
+  int skip_chances [4];
+  int covered_stps [4];
+  int covered_stp_latest [4];
+  int late_stps [4];
+  // DLLPs whose SDP the MAC took within five cycles of a cycle with tx_ready low
+  int dllps_sent [4];
+  int dllps_after_stall [4];
+
+  function automatic bit seq_covered(int seq, int acked);
+    return ((acked - seq + 4096) % 4096) < 2048;
+  endfunction
+
+  for (genvar p = 0; p < 4; p++) begin : g_release
+    int rx_state;
+    bit [7:0] rx_kind;
+    bit [11:0] rx_seq;
+    int tx_state;
+    bit [11:0] tx_seq;
+    longint unsigned stp_ready;
+    longint unsigned last_low;
+    longint unsigned edge_count;
+
+    initial begin
+      rx_state = 0;
+      tx_state = 0;
+      stp_ready = 0;
+      last_low = 0;
+      edge_count = 0;
+      watch_release[p] = 0;
+      release_known[p] = 0;
+      ready_count[p] = 0;
+      stp_known[p] = 0;
+      replay_stps[p] = 0;
+      skip_chances[p] = 0;
+      covered_stps[p] = 0;
+      covered_stp_latest[p] = 0;
+      late_stps[p] = 0;
+      dllps_sent[p] = 0;
+      dllps_after_stall[p] = 0;
+    end
+
+    always @(posedge pclk[p]) begin
+      edge_count++;
+      if (tx_ready[p] === 1'b1) ready_count[p]++;
+      else last_low = edge_count;
+      if (dl_up[p] !== 1'b1) begin
+        release_known[p] = 0;
+        stp_known[p] = 0;
+        rx_state = 0;
+        tx_state = 0;
+      end else begin
+        // Acks and Naks on rx_data: SDP, four bytes, CRC and END
+        if (rx_valid[p] === 1'b1) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            automatic bit [7:0] symbol = rx_data[p][8 * lane +: 8];
+            automatic bit control = rx_datak[p][lane];
+            if (control) begin
+              if (symbol == 8'hFD && rx_state == 7 && rx_kind inside {8'h00, 8'h10} &&
+                  (!release_known[p] || int'(rx_seq) != release_seq[p])) begin
+                if (stp_known[p] && ((int'(rx_seq) - last_stp_seq[p] + 4096) % 4096) inside {[1:2047]})
+                  skip_chances[p]++;
+                release_known[p] = 1;
+                release_seq[p] = int'(rx_seq);
+                release_ready[p] = ready_count[p];
+              end
+              rx_state = (symbol == 8'h5C) ? 1 : 0;
+            end else if (rx_state >= 1 && rx_state <= 6) begin
+              if (rx_state == 1) rx_kind = symbol;
+              if (rx_state == 3) rx_seq[11:8] = symbol[3:0];
+              if (rx_state == 4) rx_seq[7:0] = symbol;
+              rx_state++;
+            end else begin
+              rx_state = 0;
+            end
+          end
+        end
+
+        // TLP numbers and DLLP starts on tx_data, in words that the MAC takes
+        if (tx_ready[p] === 1'b1) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            automatic bit [7:0] symbol = tx_data[p][8 * lane +: 8];
+            automatic bit control = tx_datak[p][lane];
+            if (control && symbol == 8'hFB) begin
+              tx_state = 1;
+              stp_ready = ready_count[p];
+            end else if (control) begin
+              tx_state = 0;
+              if (symbol == 8'h5C) begin
+                dllps_sent[p]++;
+                if (last_low != 0 && edge_count - last_low <= 5) dllps_after_stall[p]++;
+              end
+            end else if (tx_state == 1) begin
+              tx_seq[11:8] = symbol[3:0];
+              tx_state = 2;
+            end else if (tx_state == 2) begin
+              int seq;
+              int distance;
+              tx_seq[7:0] = symbol;
+              tx_state = 0;
+              seq = int'(tx_seq);
+              if (stp_known[p] && !(((seq - last_stp_seq[p] + 4096) % 4096) inside {[1:2047]})) replay_stps[p]++;
+              if (!stp_known[p] || ((seq - top_seq[p] + 4096) % 4096) inside {[1:2047]}) top_seq[p] = seq;
+              stp_known[p] = 1;
+              last_stp_seq[p] = seq;
+              if (watch_release[p] && release_known[p] && seq_covered(seq, release_seq[p])) begin
+                distance = int'(stp_ready - release_ready[p]);
+                covered_stps[p]++;
+                if (distance > covered_stp_latest[p]) covered_stp_latest[p] = distance;
+                if (distance >= RELEASED_STP_CYCLES) begin
+                  late_stps[p]++;
+                  scoreboard.error($sformatf("port %0d: the STP of TLP %0d left tx_data %0d cycles with tx_ready high after the END of the Ack or Nak %0d that released it on rx_data, %0d at most",
+                                             p, seq, distance, release_seq[p], RELEASED_STP_CYCLES - 1));
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
   // Helpers
   function automatic tlp_t make_tlp(int source, int destination, byte kind, int length_dw);
     return bench.make_tlp(source, destination, kind, length_dw);
@@ -1712,6 +1855,155 @@ module redbud_psw_cases_tb;
     finish_test();
   endtask
 
+  // A replay skips the TLPs that an Ack releases while it runs (interface
+  // specification, section Transmit and replay). In each round port 3's
+  // partner holds its Acks while six writes leave port 3, so REPLAY_TIMER
+  // starts a replay of all six, and the partner lets its Ack of the sixth go
+  // a set number of cycles after the STP of the replay's first TLP. The
+  // rounds move that point from 0 to 95 cycles, over the first replayed TLP
+  // and past its end, so that in some rounds the next TLP has already been
+  // picked and goes out whole. The watch on released TLPs then finds any
+  // released TLP that starts later.
+  task automatic test_replay_skip_released();
+    int replays;
+    time deadline;
+    bring_up(4'hF);
+    bench.enumerate();
+    for (int p = 0; p < 4; p++) expect_stable[p] = 1;
+    watch_release[3] = 1;
+    for (int round = 0; round < 20; round++) begin
+      u_partner3.stop_acking = 1;
+      replays = replay_stps[3];
+      for (int n = 0; n < 6; n++) void'(submit(1, make_tlp(1, 3, "W", n == 0 ? 64 : 12 * n)));
+      deadline = $time + 40_000;
+      while (replay_stps[3] == replays && $time < deadline) @(posedge pclk[3]);
+      if (replay_stps[3] == replays) scoreboard.error($sformatf("round %0d: port 3 started no replay while its partner held its Acks", round));
+      repeat (5 * round) @(posedge pclk[3]);
+      u_partner3.stop_acking = 0;
+      bench.wait_quiet(20_000, "writes to port 3");
+      deadline = $time + 20_000;
+      while (!(release_known[3] && release_seq[3] == top_seq[3]) && $time < deadline) @(posedge core_clk);
+      if (!(release_known[3] && release_seq[3] == top_seq[3])) scoreboard.error($sformatf("round %0d: partner 3 did not acknowledge TLP %0d", round, top_seq[3]));
+      wait_ns(2000);
+    end
+    watch_release[3] = 0;
+    $display("%t port 3: %0d replays, %0d Acks released TLPs ahead of the TLP being sent, %0d released TLPs started, the latest %0d cycles with tx_ready high after the END of the Ack",
+             $time, replay_stps[3], skip_chances[3], covered_stps[3], covered_stp_latest[3]);
+    if (skip_chances[3] < 20)
+      scoreboard.error($sformatf("only %0d Acks released TLPs ahead of the TLP being sent, 20 rounds expected them", skip_chances[3]));
+    finish_test();
+  endtask
+
+  // A released TLP's words return to the egress writer only after its last
+  // word has been read for transmission (interface specification, section
+  // Transmit and replay). In each round port 3's partner holds its Acks while
+  // six writes of 67 words leave port 3, and once REPLAY_TIMER has started
+  // their replay the partner holds tx_ready low from the STP of the replay's
+  // first TLP and lets its Ack of the sixth go. Four more writes of 67 words
+  // then wait for port 3, and the 110 words that the replay buffer has free
+  // ahead of the first TLP's start take only one of them. Had its words been
+  // returned, the others would overwrite them before the framer reads them
+  // after the stall, and the partner would see the first TLP sent again with
+  // different bytes. The rounds move the stall's start over the first words.
+  // Nothing at the pins shows the writes held during the stall, so the run
+  // rests on the partner's comparison of the replayed bytes.
+  task automatic test_replay_release_stall();
+    int replays;
+    int ends;
+    int round_tickets [4];
+    time deadline;
+    bring_up(4'hF);
+    bench.enumerate();
+    for (int p = 0; p < 4; p++) expect_stable[p] = 1;
+    watch_release[3] = 1;
+    for (int round = 0; round < 6; round++) begin
+      u_partner3.stop_acking = 1;
+      replays = replay_stps[3];
+      ends = tx_tlp_ends[3];
+      for (int n = 0; n < 6; n++) void'(submit(1, make_tlp(1, 3, "W", 64)));
+      deadline = $time + 40_000;
+      while (replay_stps[3] == replays && $time < deadline) @(posedge pclk[3]);
+      if (replay_stps[3] == replays) scoreboard.error($sformatf("round %0d: port 3 started no replay while its partner held its Acks", round));
+      if (tx_tlp_ends[3] - ends != 6) scoreboard.error($sformatf("round %0d: %0d TLPs, not six, ended on port 3 before its replay", round, tx_tlp_ends[3] - ends));
+      repeat (4 * round) @(posedge pclk[3]);
+      u_partner3.tx_ready_gap_pct = 100;
+      u_partner3.stop_acking = 0;
+      for (int n = 0; n < 4; n++) round_tickets[n] = submit(1, make_tlp(1, 3, "W", 64));
+      wait_ns(6000);
+      u_partner3.tx_ready_gap_pct = 0;
+      for (int n = 0; n < 4; n++) bench.wait_ticket(round_tickets[n], 20_000, "writes to port 3 after the stall");
+      bench.wait_quiet(20_000, "writes to port 3");
+      wait_ns(2000);
+    end
+    watch_release[3] = 0;
+    $display("%t port 3: %0d replays, %0d Acks released TLPs ahead of the TLP being sent", $time, replay_stps[3], skip_chances[3]);
+    if (skip_chances[3] < 6)
+      scoreboard.error($sformatf("only %0d Acks released TLPs ahead of the TLP being sent, 6 rounds expected them", skip_chances[3]));
+    finish_test();
+  endtask
+
+  task automatic set_tx_ready_gaps(int pct);
+    u_partner0.tx_ready_gap_pct = pct;
+    u_partner1.tx_ready_gap_pct = pct;
+    u_partner2.tx_ready_gap_pct = pct;
+    u_partner3.tx_ready_gap_pct = pct;
+  endtask
+
+  // The MAC may hold tx_ready low in any cycle (interface specification,
+  // section PIPE transmit): the word is not taken and the block holds it. Here
+  // every partner holds tx_ready low in 30% of the cycles, at random, while
+  // traffic flows in every direction with Acks, UpdateFCs, Naks both ways and
+  // replays. The partners check every DLLP's CRC and every TLP's LCRC, number
+  // and replayed bytes, the scoreboard every TLP's bytes, and the watch on
+  // released TLPs every STP. The run needs DLLPs whose SDP followed a stall
+  // closely, so that stalls meet the framer's DLLP slots. Partner 3 holds its
+  // Acks for 800 cycles, so port 3's REPLAY_TIMER runs out; that partner's
+  // check of replay starts stays off, since it counts only cycles with
+  // tx_ready high while REPLAY_TIMER counts every pclk cycle.
+  task automatic test_tx_ready_gaps();
+    int sent;
+    int stalled;
+    bring_up(4'hF);
+    bench.enumerate();
+    for (int p = 0; p < 4; p++) begin
+      expect_stable[p] = 1;
+      watch_release[p] = 1;
+      dllps_sent[p] = 0;
+      dllps_after_stall[p] = 0;
+    end
+    u_partner3.check_replay_start = 0;
+    set_tx_ready_gaps(30);
+    bench.stream_depth = 4;
+    bench.stream_set(0, 1, "CWCC");
+    bench.stream_set(1, 2, "W");
+    bench.stream_set(2, 3, "W");
+    bench.stream_set(3, 0, "W");
+    bench.stream_set(1, 0, "W", 8);
+    bench.stream_set(2, 1, "W", 16);
+    wait_ns(4000);
+    u_partner1.inject_lcrc_errors = 2;
+    u_partner2.discard_rx_tlps = 1;
+    u_partner3.drop_acks = 800;
+    wait_ns(12_000);
+    bench.stream_stop();
+    bench.wait_quiet(60_000, "traffic with tx_ready gaps");
+    sent = 0;
+    stalled = 0;
+    for (int p = 0; p < 4; p++) begin
+      sent += dllps_sent[p];
+      stalled += dllps_after_stall[p];
+      watch_release[p] = 0;
+    end
+    $display("%t %0d DLLPs left the ports, %0d of them within five cycles of a cycle with tx_ready low; replays at the pins %0d %0d %0d %0d",
+             $time, sent, stalled, replay_stps[0], replay_stps[1], replay_stps[2], replay_stps[3]);
+    if (stalled < 100)
+      scoreboard.error($sformatf("only %0d DLLPs left within five cycles of a tx_ready stall, 100 at least expected", stalled));
+    if (replay_stps[2] == 0 || replay_stps[3] == 0)
+      scoreboard.error("ports 2 and 3 did not both replay");
+    set_tx_ready_gaps(0);
+    finish_test();
+  endtask
+
   // Reset start. scan_mode is held until the reset pins have fallen, so that every
   // reset synchronizer passes a falling edge whatever state the simulation starts in.
   initial begin
@@ -1757,6 +2049,9 @@ module redbud_psw_cases_tb;
       "updatefc_spacing": test_updatefc_spacing();
       "k_cut_start_word": test_k_cut_start_word();
       "k_cut_then_start": test_k_cut_then_start();
+      "replay_skip_released": test_replay_skip_released();
+      "replay_release_stall": test_replay_release_stall();
+      "tx_ready_gaps": test_tx_ready_gaps();
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");

@@ -22,7 +22,7 @@ DEEP_BENCH_RUNS  = $(shell python3 -c 'import json; print(" ".join(json.load(ope
 DEEP_PARTNER_TB  := $(DEEP_SRC)/tb/psw_tb_tlp.sv $(DEEP_SRC)/tb/psw_ref_model.sv $(DEEP_SRC)/tb/psw_scoreboard.sv \
                     $(DEEP_SRC)/tb/psw_tb_partner_pkg.sv $(DEEP_SRC)/tb/psw_tb_partner.sv $(DEEP_SRC)/tb/redbud_psw_tb.sv
 DEEP_ECO2_RUNS   = $(or $(ECO2_CASES_RUNS),forward_progress posted_insists insist_link_down nonposted_waits malformed_upstream malformed_downstream)
-DEEP_CASES_RUNS  = $(or $(CASES_RUNS),completion_pass replay_space reset_release link_cut malformed_held link_loss_receive fc_init2_one_set retrain_after_reset updatefc_spacing k_cut_start_word k_cut_then_start)
+DEEP_CASES_RUNS  = $(or $(CASES_RUNS),completion_pass replay_space reset_release link_cut malformed_held link_loss_receive fc_init2_one_set retrain_after_reset updatefc_spacing k_cut_start_word k_cut_then_start replay_skip_released replay_release_stall tx_ready_gaps)
 DEEP_JOBS        ?= 4
 
 .PHONY: deep_bench_sources deep_bench deep_eco2_cases deep_cases_bench deep_credit_return

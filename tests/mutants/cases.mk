@@ -6,7 +6,8 @@ CASES_DIR      := $(BUILD)/cases
 CASES_TOP      := redbud_psw_cases_tb
 CASES_TB       := tb/psw_tb_tlp.sv tb/psw_ref_model.sv tb/psw_scoreboard.sv tb/psw_tb_partner_pkg.sv \
                   tb/psw_tb_partner.sv tb/redbud_psw_tb.sv tb/redbud_psw_cases_tb.sv
-CASES_RUNS     := completion_pass replay_space reset_release link_cut malformed_held link_loss_receive fc_init2_one_set retrain_after_reset updatefc_spacing k_cut_start_word k_cut_then_start
+CASES_RUNS     := completion_pass replay_space reset_release link_cut malformed_held link_loss_receive fc_init2_one_set retrain_after_reset updatefc_spacing k_cut_start_word k_cut_then_start \
+                  replay_skip_released replay_release_stall tx_ready_gaps
 comma_space    := ,$(space)
 
 .PHONY: cases_bench cases_mutants
