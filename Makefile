@@ -109,8 +109,8 @@ FORCE:
 # Continuous integration: the derivative's partition through placement with its checks,
 # equivalence and synthesis of every level, then early sign-off of every level, the
 # locked bench on the base and the derivative's bench with coverage. Beside the layout
-# part run the base's own benches (credit return, index checks, corner cases, release
-# 2.2's cases) and the derivative's (the same on patched copies, and the long-link bench
+# part run the base's own benches (credit return, index checks, corner cases and the
+# one-line faults that only they catch, release 2.2's cases) and the derivative's (the same on patched copies, and the long-link bench
 # with its failing base). Mutants take about 40 minutes, twice CI's 20-minute aim, so
 # they run by 'make mutants'.
 CI_DIR := $(BUILD)/ci
@@ -122,7 +122,7 @@ ci:
 	$(MAKE) ci-signoff
 
 ci-benches-base:
-	$(MAKE) PRODUCT=base credit_return index_check cases_bench eco2_cases
+	$(MAKE) PRODUCT=base credit_return index_check cases_bench cases_faults eco2_cases
 
 ci-benches-deep:
 	$(MAKE) arbiter_check deep_credit_return deep_eco2_cases deep_cases_bench longlink longlink_base
