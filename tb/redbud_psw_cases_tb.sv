@@ -1959,7 +1959,12 @@ module redbud_psw_cases_tb;
   // closely, so that stalls meet the framer's DLLP slots. Partner 3 holds its
   // Acks for 800 cycles, so port 3's REPLAY_TIMER runs out; that partner's
   // check of replay starts stays off, since it counts only cycles with
-  // tx_ready high while REPLAY_TIMER counts every pclk cycle.
+  // tx_ready high while REPLAY_TIMER counts every pclk cycle. The partners'
+  // checks of the port's Ack delay stay off too: a partner takes a TLP as
+  // covered by an Ack whose END comes 10 cycles after the TLP's, counting
+  // cycles with tx_ready low, where the specification counts only cycles
+  // with tx_ready high (section Sideband), so after a stall it can time the
+  // next Ack from a later TLP than the one that started the port's timer.
   task automatic test_tx_ready_gaps();
     int sent;
     int stalled;
@@ -1972,6 +1977,10 @@ module redbud_psw_cases_tb;
       dllps_after_stall[p] = 0;
     end
     u_partner3.check_replay_start = 0;
+    u_partner0.check_ack_delay = 0;
+    u_partner1.check_ack_delay = 0;
+    u_partner2.check_ack_delay = 0;
+    u_partner3.check_ack_delay = 0;
     set_tx_ready_gaps(30);
     bench.stream_depth = 4;
     bench.stream_set(0, 1, "CWCC");
