@@ -40,6 +40,9 @@ on both products. The long-link figures that the README and the
 integration notes give hold (``runs/link_layer_repair.rst``). The interface
 specification states the repaired behaviour and closes eighteen gaps that a
 testbench had to guess at, and its Ack latency figure is now 26 cycles.
+Three runs added to the corner-case bench after these releases (stalls of
+``tx_ready``, and replays that meet a release) pass on their RTL, which
+later commits leave unchanged (``runs/pin_faults.rst``).
 
 All four levels were laid out again from the RTL with the scripts of main
 (deep_partition_route_10, deep_top_route_9, partition_route_12 and

@@ -195,8 +195,8 @@ Records: ``trial_synthesis.rst`` (cell counts and the choice of
 ``partition_route.rst``, ``top_route.rst``, ``scan_shift.rst``,
 ``flat_timing.rst``, ``ir_drop.rst``, ``antenna_strict.rst``,
 ``handoff.rst``, ``mutants_partition.rst``, ``drc_extra.rst``,
-``credit_status.rst``, ``eco1.rst``, ``eco2.rst``, ``eco2_cases.rst`` and
-``link_layer_repair.rst``. The whole sign-off runs of partition_route_4 and top_route_4 on commit
+``credit_status.rst``, ``eco1.rst``, ``eco2.rst``, ``eco2_cases.rst``,
+``link_layer_repair.rst`` and ``pin_faults.rst``. The whole sign-off runs of partition_route_4 and top_route_4 on commit
 ba4c81f, both SIGNOFF PASS, wrote ``signoff.csv`` with ``--record``. The
 same commit, rebuilt by ``make signoff`` on a clean clone to the same DEF
 files, passed both runs under the release bars with the record matching.

@@ -30,7 +30,10 @@ both products. On the recording builds, `make handoff handoff_check`
 passed in both modes at every corner for both levels of both products,
 and `make drc_extra` passed on the derivative's top GDS. The record came from `make signoff
 SIGNOFF_FLAGS=--record` on ca27eba (rows in 270902f). Later commits change
-documents, run records and pictures only. The figures below come from
+documents, run records and pictures, and add three runs to the corner-case
+bench with `make cases_faults`, which shows that they catch three one-line
+faults at the pins ([runs/pin_faults.rst](runs/pin_faults.rst)); none
+changes the RTL, the constraints or the flow. The figures below come from
 those runs (deep_partition_route_10, deep_top_route_9, partition_route_12
 and top_route_11 in the [table of runs](runs/README.rst)), and
 `signoff/pending` is empty. Excerpts of the release runs are in
@@ -150,13 +153,19 @@ at slow (`runs/deep_layout.rst`).
   error, cuts in DL_Init, a TLP cut by a link loss in its first word, an
   UpdateFC or TLP that reaches the port in FC_INIT1, and a Retrain Link
   written during a port reset (`runs/link_layer_repair.rst`).
+- No run checks the port's Ack delay or its replay starts while `tx_ready`
+  stalls: the locked partner counts those bounds over the wrong cycles
+  under stalls, and tx_ready_gaps turns its checks of them off. The replay
+  runs drive port 3 only, and no Ack in them releases part of a running
+  replay (`runs/pin_faults.rst`).
 - Mutant survivors of sign-off's locked bench: partition 6, 16, 20 (all)
   and 92, 94, 95, 99 (control); top 9, 10, 11 (all) and 95, 108 (control),
   listed in the excerpts. Top 9 (the pick mask of every type, not only the
   one picked) delays another type's choice by a cycle in which the framer
   cannot pick anyway, and no run tells it apart. With the corner-case bench beside the locked
   one (`make cases_mutants`, base, outside a release) the partition keeps
-  16, 21, 94 and 95 and the top 9, 10, 95 and 108. Partition 94 (the
+  16, 21, 94 and 95 and the top 9, 10, 95 and 108, the same with the
+  three runs added after the releases (drawn again on 5ef041e). Partition 94 (the
   aligner's clear in DL_Inactive stuck off) is not caught by
   link_loss_receive, and its cause was not traced.
 
@@ -192,6 +201,7 @@ holds the release bars. On clean clones of 270902f, `make signoff` and
 | `make longlink`, `make longlink_base`, `make longlink_max`, `make longlink_sweep` | the long-link bench on the derivative (CI), on the base (CI, must fail), at 90 cycles with the specification's Ack latency, and the latency sweep |
 | `make deep_bench`, `make deep_eco2_cases`, `make deep_cases_bench`, `make deep_credit_return` | the locked bench with the derivative's figures (a patch on a copy), release 2.2's bench and the corner-case bench on the derivative, credit return (CI) |
 | `make mutants`, `make cases_bench`, `make eco2_cases` | mutants (outside CI), the corner-case bench and release 2.2's bench on the base (CI) |
+| `make cases_faults` | the corner-case bench on copies of the RTL with one-line faults from `tests/cases/`, each of which its run must catch (base, CI) |
 | `make arbiter_check`, `make index_check`, `make equiv`, `make check_floorplan`, `make credit_return` | checks that CI runs |
 | `make cosim`, `make credit_cosim`, `make gating_duty` | against earlier forms (a full clone) |
 | `make model` | the Murphi models, outside CI |
